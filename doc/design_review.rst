@@ -1,0 +1,162 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by
+working concrete cases through it: area and pin counts against the
+floorplan, timing budgets across boundaries and corners, the clock and power
+plans, and the design's own hazards. A second pass over the plan and the
+specification added the cases C1 to C6. Each fault below was fixed in the
+specification before the RTL was written, except where the table says
+otherwise. The covering test is a run of a testbench (channel: ccp_channel_tb,
+top: ccp_top_tb, named by its +test value) or a flow run recorded in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With release held by a stalled window, a trigger near the end of the
+       free space opens a window whose last words are written only after the
+       ring drains, about 2 us later, so the window has a seam.
+     - high
+     - A trigger opens a window only when the whole window fits between
+       release and release + 256; otherwise it is refused and counted.
+     - channel ringfull
+   * - R2
+     - A reset of the readout FIFO's write side in mid-record shifts every
+       later record by the words already written; a core reset alone drops
+       rdo_valid in mid-record.
+     - high
+     - Packer and arbiter reset with the FIFO write side, write pointer
+       published at record boundaries, read side resets only at a record
+       boundary, marker on the first word of every record.
+     - top core_reset, top link_reset
+   * - R3
+     - After a reset of the ring, a window with a pre-trigger reaches back
+       into words written before the reset, and release can overtake the
+       head.
+     - high
+     - Triggers are refused until Q+1 words have been written in a row;
+       release holds until the head has passed the pre-trigger plus 8.
+     - channel adc_reset, channel core_reset
+   * - R4
+     - A core reset alone clears the timestamp-reset toggle and the ADC side
+       sees a false edge, clearing every timestamp in mid-run. A trigger on
+       the ts_sync edge could take the old count.
+     - high
+     - Every toggle crossing follows the cross-reset rule; a trigger on the
+       ts_sync edge takes the cleared count.
+     - top ts_reset, channel tsreset
+   * - R5
+     - The ADC baseline enters the amplitude, and each pass subtracts it too,
+       leaving a dip that is marked as a false cluster.
+     - high
+     - A pedestal run setting is subtracted before the trigger and the
+       smoothing.
+     - channel basic
+   * - R6
+     - Release moves past a window that is still being read, so its unread
+       words are overwritten.
+     - medium
+     - Release stays at the start of the oldest window whose last word has
+       not been read.
+     - channel ringfull
+   * - R7
+     - An edge in a window's last word takes its amplitude from the next
+       window's samples, or waits for a word that never comes.
+     - medium
+     - The peak search and the pass stop at the window's last sample.
+     - channel basic
+   * - R8
+     - After a stop, a table or template write meets a lookup or a pass
+       still in flight on a single-port macro.
+     - medium
+     - Run bit and idle status; such accesses are accepted only while
+       stopped and idle, otherwise SLVERR.
+     - top stop_idle, top axi
+   * - R9
+     - About 1,110 nets past the east end of u_ch3 against about 500 tracks
+       in a 120 um north strip.
+     - high
+     - Settings and templates live in the channels behind one configuration
+       bus; AXI slave and register file at the west end; strip of 150 um.
+     - top global route, congestion map in runs/
+   * - R10
+     - 52% utilization cannot be met in a 1,020 x 1,340 um channel.
+     - high
+     - The outline is derived from the placed-cell estimate at the chosen
+       WORKBUF_DEPTH, planned at 1,060 x 1,440 um.
+     - first channel synthesis, floorplan check
+   * - R11
+     - Balancing the top's registers against the channel pins puts the
+       channel's registers 1.5 ns late; ctl_clk lands 1.4 ns after core_clk
+       at the bridge.
+     - high
+     - Channel clock pins are sinks that carry the channel's insertion; the
+       divider is clocked from an early tap.
+     - clock reports after the tree (not yet run)
+   * - R12
+     - DIN and BM hold needs exceed the address pins' figures, and DOUT
+       cannot reach registers in the east column without a buffer.
+     - medium
+     - Hold budgets per pin class; every DOUT register in the band its
+       macro's pins face.
+     - channel placement, hold at both corners (not yet run)
+   * - R13
+     - ADC port hold binds at the slow corner, where clock insertion is
+       largest; delay sized at the fast corner fails there.
+     - medium
+     - About 1.45 ns of added delay a bit at the slow corner, checked at
+       all three corners.
+     - flat timing (not yet run)
+   * - C1
+     - An edge whose amplitude is 0, an edge on the last sample, or an
+       all-zero template leaves the retest finding the same edge forever;
+       the channel never becomes idle.
+     - high
+     - No pass when the amplitude is 0; at most four passes per word, with
+       a limit flag in the trailer.
+     - channel pileup
+   * - C2
+     - With release crossing in Gray code one step per cycle, an emptied
+       ring refuses triggers for about 8 us while release catches up.
+     - medium
+     - Release crosses as a held binary value with a toggle handshake and
+       jumps to its target.
+     - channel deadtime
+   * - C3
+     - A core reset released while rdo_ready is low clears the write
+       pointer while the read side is still mid-record, so about 124 stale
+       records are sent.
+     - high
+     - The link side holds the reset request until the record boundary and
+       the write side stays in reset until the read side acknowledges.
+     - top core_reset
+   * - C4
+     - adc_rst_n alone in mid-window leaves the cluster finder waiting for
+       the window's missing words, or fills them from the next window.
+     - high
+     - A reset of the ring flushes the core-side window pipeline; a window
+       whose header was sent ends with an aborted trailer.
+     - channel adc_reset, top adc_reset
+   * - C5
+     - A window that spans a timestamp reset gives cluster times from the
+       old epoch, and a trigger on the ts_sync edge gives negative times
+       that clip to the longest drift.
+     - medium
+     - Each word carries a timestamp-reset flag in ring bit 80; cluster time
+       restarts at the flagged word, is signed, and negative times map to
+       table index 0.
+     - channel tsreset, top ts_reset
+   * - C6
+     - A crossing in the 32 words after a window with the full pre-trigger
+       falls in no window and is not counted.
+     - medium
+     - Such a crossing opens a window at the word after the previous one,
+       with a shortened pre-trigger.
+     - channel deadtime

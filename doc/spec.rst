@@ -1,0 +1,606 @@
+Sieradz-CCP specification
+=========================
+
+Sieradz-CCP is the digital back end of a drift-chamber readout ASIC in IHP
+SG13G2. A quad 1 GSa/s, 10-bit ADC beside it delivers eight samples per
+channel on every rising edge of its forwarded clock adc_dclk. Four identical
+channel partitions (ccp_channel, instances u_ch0 to u_ch3) keep 64-word
+windows around threshold crossings and find ionization clusters in them by
+smoothing, differencing and template subtraction. The top (ccp_top) merges the
+four record streams, converts drift time to drift distance and sends 16-bit
+words to the readout serializer. Settings, templates and the time-to-distance
+table are written over AXI4-Lite.
+
+Ports, registers and record formats are listed in the Sieradz-CCP interface reference.
+This document gives the behaviour behind them. Every number that verification
+needs is given here once.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Source
+     - Relation
+   * - adc_dclk
+     - 125 MHz (8.000 ns)
+     - forwarded by the ADC with its data
+     - asynchronous
+   * - core_clk
+     - 133 MHz (7.519 ns)
+     - clock pad
+     - asynchronous
+   * - ctl_clk
+     - 66.5 MHz (15.038 ns)
+     - core_clk divided by two in the top
+     - synchronous to core_clk, paths timed
+   * - link_clk
+     - 80 MHz (12.500 ns)
+     - serializer word clock
+     - asynchronous
+   * - scan_clk
+     - 25 MHz (40.000 ns)
+     - test pin
+     - shift mode only
+
+Setup uncertainty is 3% of each period and hold uncertainty is 50 ps. Timing
+uses 5% early and late derates on cells and nets.
+
+Two modes are signed off. In func, test_mode and scan_en are 0. In shift,
+test_mode and scan_en are 1, and a ccp_clock_mux at each clock root of the top
+(core_clk, adc_dclk, link_clk, and ctl_clk after the divider) selects
+scan_clk, so all five domains shift on one tree. test_mode also holds every
+synchronized reset inactive. Every register of 8 bits or more with a load
+enable is clocked through a ccp_clock_gate, whose test enable is scan_en.
+
+Scan chains never mix clock domains, so no lockup latch is needed, and no
+chain ends on the first stage of a synchronizer.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Level
+     - Chain
+     - Domain
+   * - ccp_channel
+     - scan_in[0] to scan_out[0]
+     - adc_dclk
+   * - ccp_channel
+     - scan_in[1..3] to scan_out[1..3]
+     - core_clk
+   * - ccp_top
+     - scan_in[4k..4k+3] to scan_out[4k..4k+3]
+     - the chains of u_chk, passed through
+   * - ccp_top
+     - scan_in[16], scan_in[17], scan_in[18], scan_in[19]
+     - the top's own core_clk, ctl_clk, adc_dclk and link_clk registers
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - What it resets alone
+   * - core_rst_n
+     - core_clk and ctl_clk
+     - readers, smoothing, working buffers, markers, passes, record FIFOs,
+       settings, register file, AXI slave, bridge, counters, relays, arbiter,
+       drift conversion, packer and readout FIFO write side; through the
+       crossings also each ring's write side, descriptor and drop toggles,
+       the timestamp-reset detector and the readout FIFO read side at a
+       record boundary
+   * - adc_rst_n
+     - adc_dclk
+     - port registers, setting synchronizers, trigger, ring write side,
+       timestamp; through the crossings also each ring's read side and
+       window pipeline (see below) and the timestamp-reset toggle
+   * - link_rst_n
+     - link_clk
+     - readout FIFO read side and readout port; through the crossing also
+       the readout FIFO write side, the packer, drift conversion and the
+       arbiter
+
+Each reset is asserted asynchronously and released through a ccp_reset_sync
+in its own domain at each level. A reset of either side of a crossing also
+resets the other side through a reset synchronizer there, so Gray pointers
+and toggles restart together and no edge detector sees a false toggle.
+
+No port accepts a transfer while the logic behind it is in reset: rec_ready,
+the AXI ready outputs and rdo_valid are held low.
+
+Channel: ADC side
+-----------------
+
+Sample format
+~~~~~~~~~~~~~
+
+adc_data[79:0] carries eight unsigned 10-bit samples per adc_dclk cycle. Sample
+i (0 to 7) is adc_data[10i+9:10i], and sample 0 is the earliest in time. The
+eight samples of one cycle form one word. Words are numbered by the stream
+position ``t`` (one per adc_dclk cycle) for the rules below.
+
+Pedestal and trigger
+~~~~~~~~~~~~~~~~~~~~
+
+Each sample is reduced by the channel pedestal P_ped (PEDESTAL, 10 bits) to
+the signed value ``x = s - P_ped``. Lane i of word t crosses the threshold
+T (THRESHOLD, 10 bits, unsigned) when ``x[t][i] >= T`` and the sample before
+it is below T. The sample before lane 0 is lane 7 of word t-1. For the first
+word after adc_rst_n is released, the sample before lane 0 is taken as above
+every threshold, so lane 0 of that word never crosses.
+
+A word with a crossing in any lane is a trigger word H. While the run bit (as
+synchronized to adc_dclk) is 0 no word is a trigger word.
+
+Windows and spans
+~~~~~~~~~~~~~~~~~
+
+A window is 64 consecutive words. A trigger word H that is not inside the span
+of the previous trigger (below) either opens a window or is refused. Either
+way it starts a new span.
+
+* The effective pre-trigger is ``Q = min(PRETRIGGER, H - E0 - 1)``, where E0
+  is the last word of the previous span. With no previous span since the ring
+  was reset, ``Q = PRETRIGGER``. PRETRIGGER is 0 to 32.
+* The window and the span cover words H-Q to H-Q+63. A trigger word inside
+  the current span is ignored and not counted.
+
+So windows never overlap, and a crossing just after a window still gets a
+window with a shorter pre-trigger. Trigger words that start spans are at least
+32 words apart.
+
+Waveform ring
+~~~~~~~~~~~~~
+
+Every word is written into the ring made of u_wave0 to u_wave2 (256 words of
+96 bits) at the head address, unless the ring is full. Bits 79:0 hold the
+samples as received, bit 80 is the timestamp-reset flag of the word (below),
+and bits 95:81 are masked off. u_wave0 holds bits 31:0, u_wave1 bits 63:32
+and u_wave2 bits 95:64.
+
+Head and release are 9-bit pointers (8 address bits and a wrap bit),
+compared modulo 512. The ring is full when ``head - release = 256``. A word
+that arrives while the ring is full is not written and the head does not move.
+
+A trigger word opens a window only if all of these hold, and otherwise it is
+refused and counted as a dropped window:
+
+1. The trigger word itself was written.
+2. Words H-Q to H were all written after the last discard and the last reset
+   of the ring, that is at least Q+1 words have been written in a row.
+3. The whole window fits: ``(head(H) - Q + 64 - release) mod 512 <= 256``,
+   with release as last received from the core side.
+
+A refused trigger still starts its span. Each dropped window gives one
+evt_drop pulse on core_clk.
+
+Timestamp
+~~~~~~~~~
+
+The timestamp is a 32-bit word count. It increments on every word, and the
+first word after adc_rst_n is released counts 0. ts_sync
+(one adc_dclk cycle, from the top) clears it: the word captured on the edge
+where ts_sync is high has timestamp 0 and carries the timestamp-reset flag
+(bit 80). A trigger word with the flag therefore takes the cleared count. The
+window's start timestamp is ``ts(H) - Q`` in 32-bit two's complement, and may
+be negative just after a timestamp reset.
+
+Descriptor crossing
+~~~~~~~~~~~~~~~~~~~
+
+An opened window is announced to core_clk by a toggle synchronizer. Its
+descriptor (start address ``head(H) - Q``, start timestamp, Q) is held
+unchanged until the next window opens, at least 32 words later, and is read
+on the core side after the toggle edge. The head pointer crosses to core_clk
+in Gray code through two registers. Dropped windows cross by a second toggle.
+
+Channel: core side
+------------------
+
+Descriptor queue and reader
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A queue of four descriptors holds the announced windows. Because windows never
+overlap and all of them lie within 256 words of release, at most four windows
+are ever unread, so the queue cannot overflow.
+
+The reader takes windows in order and streams words start to start+63 from
+port B of the ring, one per core_clk cycle at most, each once the synchronized
+head shows it written (``head_sync - address`` modulo 512 between 1 and 256).
+
+Release pointer
+~~~~~~~~~~~~~~~
+
+Release is the start of the oldest window whose last word has not been read.
+With no such window, release follows ``head_sync - PRETRIGGER - 8``, but only
+once ``head_sync - release >= PRETRIGGER + 8``, so after a reset of the ring it
+holds until the head has passed that distance. Release never moves backwards.
+The 8-word margin covers a window announced after its head has already
+crossed.
+
+Release crosses to adc_dclk as a held binary value with a toggle handshake:
+the core side loads a holding register and flips a request toggle, the ADC
+side takes the value after the synchronized toggle edge and returns an
+acknowledge toggle, and only then may the core side load a new value. Release
+can therefore jump to its target in one step, and an empty ring accepts
+triggers again within a few cycles after the last window is read. A stale
+release is always at or behind the true one, so the fit check is
+conservative.
+
+Pedestal and smoothing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The pedestal is subtracted from every sample of the window, ``x = s - P_ped``.
+Let x[n] for n = 0 to 511 be the samples of the window in time order
+(n = 8k + i for word k, lane i). Samples before the window's first are taken
+as equal to x[0] (the first word repeats its first sample in place of the
+previous word). The smoothed samples are 12-bit signed:
+
+::
+
+   y[n] = (x[n-2] + 2 x[n-1] + x[n]) >>> 1
+
+so y is twice the three-tap binomial average, delayed by one sample, and
+y[-1] = y[-2] = 2 x[0]. The first and second differences are
+
+::
+
+   d1[n] = y[n] - y[n-1]
+   d2[n] = d1[n] - d1[n-1] = y[n] - 2 y[n-1] + y[n-2]
+
+The working buffer holds WORKBUF_DEPTH words of smoothed samples: the word
+under test, the words after it and the last two samples before it. The reader
+keeps filling it ahead of the test, so the next window's first words are
+loaded while the current window finishes. WORKBUF_DEPTH changes area only,
+never the records or their timing bounds.
+
+Cluster marker
+~~~~~~~~~~~~~~
+
+The marker tests one word w at a time, from 0 to 63, on the current contents
+of the working buffer (after every subtraction made so far in the window).
+
+* An edge is the first lane l of word w (n = 8w + l) with
+  ``d1[n] > EDGE_THRESHOLD`` and ``d2[n] > 0``. With no edge the marker moves
+  to word w+1.
+* The amplitude is ``A = max(0, max(y[n .. min(n+7, 511)])) >> 1`` (10 bits).
+  The peak search never looks past the window's last sample.
+* The phase is ``floor(16 max(d1[n-1], 0) / d1[n])``, 0 to 15. Since
+  ``d2[n] > 0``, ``d1[n-1] < d1[n]`` and the quotient is below 16.
+
+Each edge gives one cluster record. Then:
+
+* If A is 0, no pass is made and the marker moves to word w+1.
+* Otherwise a pass subtracts the scaled template (below), and word w is tested
+  again, unless it has now had four passes, in which case the marker moves to
+  word w+1 and the window's trailer carries the limit flag.
+
+So every word ends within four passes and every window ends.
+
+Template pass
+~~~~~~~~~~~~~
+
+u_template (256 x 64) holds two banks of 16 phases of 8 template words. The
+word address is ``{bank, phase[3:0], word[2:0]}``. Template word k holds
+template samples 8k to 8k+7, sample j of the word in bits 8j+7:8j, each an
+unsigned 8-bit value. A value of 128 scales to twice the amplitude, that is to
+the peak in y units. The bank is TEMPLATE_BANK.
+
+A pass for an edge at n = 8w + l with amplitude A and phase p subtracts, for
+template sample j = 0 to 63 with ``n + j <= 8w + 63`` and ``n + j <= 511``:
+
+::
+
+   y[n+j] = sat12(y[n+j] - ((A * T[bank][p][j]) >> 6))
+
+where sat12 clips to -2048 to 2047. Template sample 0 is aligned to the edge
+lane, so buffer words w to w+7 are changed and the template's tail beyond word
+w+7 is dropped. The pass reads the phase's 8 words on consecutive cycles and
+scales them in eight 10x8 multipliers, one word per cycle.
+
+Loop and window bounds
+~~~~~~~~~~~~~~~~~~~~~~
+
+The subtract-retest loop, from a decision that finds an edge to the next
+decision on the same word, takes at most 8 core_clk cycles. A second cluster
+found by the retest of the same word may wait for the template port and its
+loop is still at most 8 cycles. Word w is retested as soon as words w and w+1
+have had their subtraction, so the result is the same as that of a pass
+completed in full before the retest.
+
+.. list-table:: Loop stages
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - c0
+     - decision registered (lane, amplitude, phase)
+   * - c1
+     - template address sampled by u_template
+   * - c2
+     - template word registered (u_template access 5.15 ns at the slow
+       corner)
+   * - c3
+     - lane alignment and partial products registered
+   * - c4
+     - product registered
+   * - c5
+     - difference of word w written back to the working buffer
+   * - c6
+     - difference of word w+1 written back, retest differences of word w
+       registered
+   * - c7, c8
+     - peaks registered, next decision registered (at c8 at the latest)
+
+A window's cluster marker work takes 1 cycle per word and at most 8 cycles
+per cluster. With windows queued and the record port ready, a window with 16
+subtractions holds the marker for at most 64 + 16 x 8 = 192 cycles, whatever
+WORKBUF_DEPTH is. The channel testbench prints FIGURE window_cycles (the
+largest interval between successive trailer records in a queue of such
+windows) and FIGURE loop_cycles (the largest interval between a cluster
+record and the next record of the same word), both taken at the record port
+with rec_ready high.
+
+Cluster time
+~~~~~~~~~~~~
+
+The word time of window word k is ``k - j`` if a word j <= k of the window
+carries the timestamp-reset flag (the latest such j), and otherwise
+``start + k``, with start the window's start timestamp. The cluster time is
+``8 wt(w) + l`` in samples, saturated to a signed 32-bit value. It is
+negative when the edge lies before a timestamp reset.
+
+Records
+~~~~~~~
+
+Every window gives a header, its cluster records in the order found, and a
+trailer. They leave through a record FIFO of 8 entries to rec_data[47:0] with
+rec_valid and rec_ready. A record moves on a core_clk edge with both high.
+When the FIFO is full the marker waits. The formats are in the interface
+reference. The window sequence number counts opened windows of the channel
+modulo 256, from 0 after a reset of the ring.
+
+ADC-side reset during a window
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A reset of the ring from adc_rst_n (or core_rst_n, which resets the ring too)
+clears the descriptor queue, reader, smoothing, working buffer, marker and
+pass on the core side. If the header of the window in progress has already
+been written into the record FIFO and its trailer has not, a trailer with the
+aborted flag set (and the clusters counted so far) is written in its place,
+so every header is followed by exactly one trailer. Records already in the
+record FIFO are kept unless core_rst_n itself is asserted.
+
+Run bit and idle
+~~~~~~~~~~~~~~~~
+
+The run input starts and stops the channel. It reaches adc_dclk through two
+registers. The ADC side delays its synchronized value by three more
+registers and returns it to core_clk through two, so that the toggle of a
+window opened before the stop always arrives before the returned value
+falls.
+The channel drives idle high when that returned value is 0, no window toggle
+is pending, and the descriptor queue, reader, working buffer, marker, pass
+and record FIFO are empty. A window opened just before the stop is therefore
+always seen before idle rises.
+
+Settings
+~~~~~~~~
+
+Run settings are written over the configuration bus and are static while the
+run bit is 1. Settings used on adc_dclk (THRESHOLD, PEDESTAL, PRETRIGGER,
+run) cross through two-register synchronizers. A PRETRIGGER write above 32 is
+stored as 32.
+
+Top
+---
+
+AXI slave and bridge
+~~~~~~~~~~~~~~~~~~~~
+
+The AXI4-Lite slave runs on ctl_clk and handles one transaction at a time.
+A write is taken when axi_awvalid and axi_wvalid are both high. When a write
+and a read are both presented while idle, the write is taken first. Writes
+with axi_wstrb other than 4'b1111 return SLVERR and change nothing. Requests
+cross to core_clk in one bridge, where all ctl_clk to core_clk crossing
+registers stand, and the register file is on core_clk.
+
+Register access rules
+~~~~~~~~~~~~~~~~~~~~~
+
+The run bit (CONTROL.run) starts and stops every channel. STATUS.idle is 1
+when every channel is idle, the relays, arbiter, drift conversion and packer
+hold no record, and the readout FIFO is empty as seen from core_clk.
+
+Writes to run settings (channel settings, T2D_SHIFT), templates and the
+time-to-distance table, and reads of templates and the table, are accepted
+only while CONTROL.run is 0 and STATUS.idle is 1. Otherwise they return
+SLVERR, writes change nothing and reads return 0. Accesses to unmapped
+addresses and writes to read-only registers return SLVERR.
+
+Arbiter and relays
+~~~~~~~~~~~~~~~~~~
+
+A round-robin 4:1 arbiter takes one record per core_clk cycle. After a grant
+to channel c the next grant goes to the first requesting channel after c in
+the order 0, 1, 2, 3. Records from u_ch0 and u_ch1 pass a relay register stage
+in the north strip. The arbiter drives rec_ready low while its output stage is
+full and not moving on, so it can take one record in every cycle.
+
+Drift conversion
+~~~~~~~~~~~~~~~~
+
+For a cluster record with cluster time t, the table index is 0 if t is
+negative, else ``min(t >> T2D_SHIFT, 255)``. u_t2d is read at that index and
+the read data is registered at the macro. The 16-bit entry is the drift
+distance of the record. Headers and trailers pass unchanged.
+
+Packer and readout FIFO
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The packer turns each record into four 16-bit words in u_rdo_fifo, port A on
+core_clk and port B on link_clk, with Gray pointers. The write pointer is
+published to link_clk only at record boundaries, so the read side never sees
+part of a record. Bit 15 of the first word of a record is 1 and bit 15 of the
+other three is 0.
+
+A two-word prefetch register drives rdo_data[15:0] and rdo_valid. A word
+moves when rdo_valid and rdo_ready are both high at a link_clk edge.
+
+A reset request from core_rst_n is held on the link side until the record in
+transmission is complete. The read side then clears its pointer and returns an
+acknowledge, and the write side, the packer and the arbiter stay in reset
+until that acknowledge arrives, so both pointers restart at 0 together even
+while rdo_ready is low. link_rst_n resets the read side at once and the write
+side through its reset synchronizer. The serializer never receives part of a
+record, and after any reset the first word sent carries the marker.
+
+Timestamp reset
+~~~~~~~~~~~~~~~
+
+ts_reset is registered on core_clk. Each rise (sampled high after low) is one
+request. It flips a toggle that is synchronized once onto adc_dclk beside the
+adc_dclk root, and the edge detector gives one ts_sync pulse, timed on
+adc_dclk to all four channels, which clear their timestamps on the same edge.
+The word captured with ts_sync (the flagged word) is captured 4 to 6
+adc_dclk cycles after ts_reset rises at the pin. Requests less
+than 8 core_clk cycles apart may merge into one. core_rst_n alone does not
+give a ts_sync pulse, and timestamps run on through it.
+
+Counters
+~~~~~~~~
+
+Per-channel 32-bit counters of opened windows, dropped windows and clusters
+count the evt_window, evt_drop and evt_cluster pulses on core_clk. They wrap,
+and are cleared by core_rst_n only.
+
+Throughput
+~~~~~~~~~~
+
+When all four channels are saturated the readout link limits the rate to 80 M
+words (20 M records) per second. The FIFO then fills, the arbiter stalls the
+channels, windows wait in the rings, and new windows are refused and counted.
+
+Clocking and floorplan
+----------------------
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+core_clk enters on the north edge and passes a ccp_clock_mux to the core_clk
+tree. The divider register is clocked from an early tap of that tree, and
+ctl_clk is defined on the output of the buffer after it, then passes its own
+ccp_clock_mux. ctl_clk_out forwards ctl_clk to the control processor, and the
+AXI port timing counts from that pin. adc_dclk enters on the south edge in the
+middle of the channel span and runs east and west along a spine in the south
+margin to the four channel pins. link_clk enters on the north edge.
+
+.. list-table:: Clock budgets
+   :header-rows: 1
+
+   * - Item
+     - Budget
+   * - core_clk insertion
+     - about 2.0 ns in the top to each channel pin, 1.5 ns in the channel,
+       at most 5.1 ns through the hierarchy
+   * - adc_dclk insertion
+     - 1.2 ns in the top, 0.8 ns in the channel, at most 5.1 ns
+   * - core_clk skew
+     - 0.6 ns within a channel, 0.8 ns across levels
+   * - adc_dclk skew
+     - 0.5 ns among one channel's port registers
+   * - ctl_clk to core_clk
+     - 0.8 ns at the bridge registers
+
+The top's tree treats each channel's core_clk pin as a sink that already
+carries the channel's own 1.5 ns, so the top's own registers arrive at about
+3.5 ns.
+
+Channel floorplan
+~~~~~~~~~~~~~~~~~
+
+The channel outline is derived from the placed standard-cell area at the
+chosen WORKBUF_DEPTH (registers with scan, gates, clock tree, hold and tie
+cells) plus the macros (381,980 um2), at 52% utilization of the core and an
+aspect of 1 to 1.4. The planned outline is about 1,060 x 1,440 um. From south
+to north:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band (y, um)
+     - Contents
+   * - 0 to 120
+     - ADC port registers near the pin span, trigger, write control,
+       timestamp, u_wave0 write and read registers
+   * - 120 to 257
+     - u_wave0, R0, pins facing south
+   * - 287 to 424
+     - u_wave1, mirrored, pins facing north
+   * - 424 to 504
+     - pin channel of u_wave1 and u_wave2 with their registers
+   * - 504 to 641
+     - u_wave2, R0, pins facing south
+   * - 681 to 800
+     - u_template, mirrored, pins facing north
+   * - 800 to 1,440
+     - template registers, working buffer, marker, multipliers, record FIFO,
+       settings, north pins
+
+Macros sit against the west edge. Every SRAM output register is placed in the
+band or channel that the macro's pins face, because DOUT drives at most
+0.064 pF (about 370 um of wire) and no buffer may stand between DOUT and its
+register. The east column (x 800 to 1,060) holds the reader and smoothing.
+
+Top floorplan
+~~~~~~~~~~~~~
+
+The die is L-shaped, about 5,880 x 1,650 um, with a notch of 1,470 x 550 um at
+the southeast corner for the ADC reference and bias block. The channels sit in
+order west to east along the south edge, 30 um apart, above a 40 um south
+margin that carries the adc_dclk spine and the ts_sync synchronizer. A north
+strip of 150 um above the channels carries the configuration bus, the record
+relays and the long wires. The AXI slave, bridge, register file and counters
+sit at its west end beside the AXI pins. The arbiter, u_t2d, packer and
+u_rdo_fifo sit above the notch, next to the readout pins.
+
+Power
+~~~~~
+
+Channels route signals on Metal1 to Metal5. Their grid has Metal5 straps,
+which also cross the SRAM supply pins on Metal4, and TopMetal1 straps, which
+are the channel's supply pins. The top routes signals up to Metal5 and carries
+power on TopMetal1 and TopMetal2, reaching each channel's TopMetal1 pins from
+TopMetal2. The 3% static drop per rail is shared as 2.0% in the channel and
+1.0% at the top.
+
+SRAM budgets
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+   * - 2P 256x32 read
+     - 5.32 ns access at the slow corner, so DOUT is registered beside the
+       macro with no logic in between
+   * - 1P 256x64 read
+     - 5.15 ns access at the slow corner
+   * - DIN and BM hold
+     - 1.05 ns slow, 0.41 ns fast
+   * - ADDR and control hold
+     - 0.85 ns slow, 0.34 ns fast
+   * - ADC port register hold
+     - about 1.45 ns of added delay a bit at the slow corner, checked at all
+       three corners
+   * - hold buffers
+     - under 10% of each level's standard-cell area
+   * - crossings
+     - Gray pointers, toggles and held data bounded by set_max_delay 7.5 ns

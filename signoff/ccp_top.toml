@@ -1,0 +1,33 @@
+include = "signoff/ccp_top.limits.toml"
+design = "designs/ccp_top.json"
+
+[files]
+synth = "build/ccp_top/flow/results/ihp-sg13g2/ccp_top/base/1_2_yosys.v"
+odb = "build/ccp_top/flow/results/ihp-sg13g2/ccp_top/base/6_final.odb"
+gds = "build/ccp_top/flow/results/ihp-sg13g2/ccp_top/base/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "ccp_channel"
+lef = "build/ccp_channel/views/ccp_channel.lef"
+gds = "build/ccp_channel/views/ccp_channel.gds"
+lib = { slow = "build/ccp_channel/views/ccp_channel_slow.lib", typical = "build/ccp_channel/views/ccp_channel_typ.lib", fast = "build/ccp_channel/views/ccp_channel_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ccp_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ccp_top.shift.sdc"]
