@@ -1,5 +1,5 @@
 module ccp_channel #(
-  parameter int WORKBUF_DEPTH = 12
+  parameter int WORKBUF_DEPTH = 8
 ) (
   input  logic        adc_dclk,
   input  logic        adc_rst_n,

@@ -30,15 +30,15 @@ module ccp_cluster_finder #(
 
   logic        fill_enable;
   logic [3:0]  fill_slot;
-  logic [3:0]  test_slot;
+  logic [WORKBUF_DEPTH-1:0] test_select;
   logic [95:0] test_data;
   logic        test_flag;
-  logic [3:0]  before_slot;
+  logic [WORKBUF_DEPTH-1:0] before_select;
   logic [23:0] before_data;
   logic [3:0]  release_slot;
   logic [23:0] release_data;
   logic        update_enable;
-  logic [3:0]  update_slot;
+  logic [WORKBUF_DEPTH-1:0] update_select;
   logic [95:0] update_old;
   logic [95:0] update_new;
   logic [2:0]  update_index;
@@ -97,13 +97,13 @@ module ccp_cluster_finder #(
     .fill_data     (word_data),
     .fill_flag     (word_flag),
     .update_enable (update_enable),
-    .update_slot   (update_slot),
+    .update_select (update_select),
     .update_data   (update_new),
     .update_old    (update_old),
-    .test_slot     (test_slot),
+    .test_select   (test_select),
     .test_data     (test_data),
     .test_flag     (test_flag),
-    .before_slot   (before_slot),
+    .before_select (before_select),
     .before_data   (before_data),
     .release_slot  (release_slot),
     .release_data  (release_data)
@@ -125,10 +125,10 @@ module ccp_cluster_finder #(
     .edge_threshold     (edge_threshold),
     .fill_enable        (fill_enable),
     .fill_slot          (fill_slot),
-    .test_slot          (test_slot),
+    .test_select        (test_select),
     .test_data          (test_data),
     .test_flag          (test_flag),
-    .before_slot        (before_slot),
+    .before_select      (before_select),
     .before_data        (before_data),
     .release_slot       (release_slot),
     .release_data       (release_data),
@@ -184,7 +184,7 @@ module ccp_cluster_finder #(
     .template_address  (pass_template_address),
     .template_data     (template_data),
     .update_enable     (update_enable),
-    .update_slot       (update_slot),
+    .update_select     (update_select),
     .update_old        (update_old),
     .update_new        (update_new),
     .update_index      (update_index),

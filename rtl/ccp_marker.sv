@@ -14,10 +14,10 @@ module ccp_marker #(
   input  logic [11:0] edge_threshold,
   output logic        fill_enable,
   output logic [3:0]  fill_slot,
-  output logic [3:0]  test_slot,
+  output logic [WORKBUF_DEPTH-1:0] test_select,
   input  logic [95:0] test_data,
   input  logic        test_flag,
-  output logic [3:0]  before_slot,
+  output logic [WORKBUF_DEPTH-1:0] before_select,
   input  logic [23:0] before_data,
   output logic [3:0]  release_slot,
   input  logic [23:0] release_data,
@@ -119,6 +119,8 @@ module ccp_marker #(
   logic [23:0]        previous;
   logic signed [11:0] sample [10];
   logic signed [12:0] slope [9];
+  logic signed [13:0] rise [8];
+  logic signed [13:0] curve [8];
   logic [7:0]         edge_found;
   logic               s1_valid;
   logic               s1_advance;
@@ -130,11 +132,18 @@ module ccp_marker #(
   logic [9:0]         s1_height [8];
   logic               s1_clk;
 
-  // second stage: lane, first quotient bit, first peak level
+  // second stage: lane, first quotient bit, peak candidates
+  logic [7:0]  first_edge;
+  logic [7:0]  past_edge;
+  logic        seen_edge;
   logic [2:0]  lane;
+  logic [11:0] numerator;
+  logic [11:0] divisor;
   logic [12:0] step3;
-  logic [9:0]  span [16];
-  logic [9:0]  window_height [8];
+  logic [9:0]  head_height [8];
+  logic [9:0]  head_pair [4];
+  logic [9:0]  next_height [8];
+  logic [13:0] triple_divisor;
   logic        s2_valid;
   logic        s2_advance;
   logic [5:0]  s2_word;
@@ -145,13 +154,18 @@ module ccp_marker #(
   logic [11:0] s2_remainder;
   logic [11:0] s2_divisor;
   logic        s2_quotient;
-  logic [9:0]  s2_peak [4];
-  logic        s2_nonzero;
+  logic [13:0] s2_triple;
+  logic [9:0]  s2_peak [6];
   logic        s2_clk;
 
-  // third stage: two quotient bits, second peak level
-  logic [12:0] step2;
-  logic [12:0] step1;
+  // third stage: two quotient bits, two peak candidates
+  logic [13:0] scaled_remainder;
+  logic [14:0] less_one;
+  logic [14:0] less_two;
+  logic [14:0] less_three;
+  logic [1:0]  quotient_pair;
+  logic [11:0] remainder_pair;
+  logic [9:0]  peak_pair [3];
   logic        s3_valid;
   logic [5:0]  s3_word;
   logic [3:0]  s3_slot;
@@ -162,7 +176,6 @@ module ccp_marker #(
   logic [11:0] s3_divisor;
   logic [2:0]  s3_quotient;
   logic [9:0]  s3_peak [2];
-  logic        s3_nonzero;
   logic        s3_clk;
 
   // decision
@@ -171,6 +184,7 @@ module ccp_marker #(
   logic        limit;
   logic        retest;
   logic        squash;
+  logic        window_end_limit;
 
   // front end
   assign word_ready = (occupancy != FULL) & ~flush;
@@ -194,8 +208,13 @@ module ccp_marker #(
   end
 
   // first stage
-  assign test_slot = test_pointer;
-  assign before_slot = slot_before(test_pointer);
+  always_comb begin
+    for (int s = 0; s < WORKBUF_DEPTH; s++) begin
+      test_select[s] = (test_pointer == 4'(s));
+    end
+  end
+
+  assign before_select = {test_select[0], test_select[WORKBUF_DEPTH-1:1]};
   assign release_slot = release_pointer;
 
   // the word before the one under test is in the buffer until its release,
@@ -210,6 +229,8 @@ module ccp_marker #(
     end
   end
 
+  // rise and curvature come straight from the samples, so the edge test has
+  // one carry chain after the buffer read
   always_comb begin
     sample[0] = previous[11:0];
     sample[1] = previous[23:12];
@@ -220,7 +241,9 @@ module ccp_marker #(
       slope[k] = {sample[k + 1][11], sample[k + 1]} - {sample[k][11], sample[k]};
     end
     for (int i = 0; i < 8; i++) begin
-      edge_found[i] = (slope[i + 1] > $signed({1'b0, edge_threshold})) & (slope[i + 1] > slope[i]);
+      rise[i] = {{2{sample[i + 2][11]}}, sample[i + 2]} - {{2{sample[i + 1][11]}}, sample[i + 1]} - {2'd0, edge_threshold};
+      curve[i] = {{2{sample[i + 2][11]}}, sample[i + 2]} + {{2{sample[i][11]}}, sample[i]} - {sample[i + 1][11], sample[i + 1], 1'b0};
+      edge_found[i] = (rise[i] > 14'sd0) & (curve[i] > 14'sd0);
     end
   end
 
@@ -244,31 +267,41 @@ module ccp_marker #(
     end
   end
 
-  // second stage
+  // second stage, one-hot lane select
   always_comb begin
-    lane = 3'd0;
-    for (int i = 7; i >= 0; i--) begin
-      if (s1_edge[i]) begin
-        lane = 3'(i);
-      end
+    seen_edge = 1'b0;
+    for (int i = 0; i < 8; i++) begin
+      past_edge[i] = seen_edge;
+      seen_edge = seen_edge | s1_edge[i];
+    end
+    first_edge = s1_edge & ~past_edge;
+    lane = {|first_edge[7:4], first_edge[7] | first_edge[6] | first_edge[3] | first_edge[2],
+            first_edge[7] | first_edge[5] | first_edge[3] | first_edge[1]};
+    numerator = '0;
+    divisor = '0;
+    for (int i = 0; i < 8; i++) begin
+      numerator = numerator | (s1_slope[i] & {12{first_edge[i]}});
+      divisor = divisor | (s1_slope[i + 1] & {12{first_edge[i]}});
     end
   end
 
-  assign step3 = divide_step(s1_slope[{1'b0, lane}], s1_slope[lane + 4'd1]);
+  assign step3 = divide_step(numerator, divisor);
+  assign triple_divisor = {2'd0, divisor} + {1'd0, divisor, 1'b0};
 
-  // while the first stage holds word x the test port shows word x+1, which
-  // the peak search needs unless x is the window's last word
+  // the peak window is the edge lane to the end of its word, followed by the
+  // lanes of the next word below the edge lane; while the first stage holds
+  // word x the test port shows word x+1, which is left out after word 63
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      span[i] = s1_height[i];
-      if ((s1_word == 6'd63) | test_data[12 * i + 11]) begin
-        span[i + 8] = 10'd0;
+      head_height[i] = (past_edge[i] | s1_edge[i]) ? s1_height[i] : 10'd0;
+      if ((i == 7) || (s1_word == 6'd63) || test_data[12 * i + 11] || past_edge[(i + 1) % 8] || s1_edge[i]) begin
+        next_height[i] = 10'd0;
       end else begin
-        span[i + 8] = test_data[12 * i + 1 +: 10];
+        next_height[i] = test_data[12 * i + 1 +: 10];
       end
     end
-    for (int j = 0; j < 8; j++) begin
-      window_height[j] = span[4'(lane) + 4'(j)];
+    for (int k = 0; k < 4; k++) begin
+      head_pair[k] = larger(head_height[2 * k], head_height[2 * k + 1]);
     end
   end
 
@@ -286,18 +319,40 @@ module ccp_marker #(
     s2_edge <= |s1_edge;
     s2_lane <= lane;
     s2_remainder <= step3[11:0];
-    s2_divisor <= s1_slope[lane + 4'd1];
+    s2_divisor <= divisor;
+    s2_triple <= triple_divisor;
     s2_quotient <= step3[12];
+    s2_peak[0] <= larger(head_pair[0], head_pair[1]);
+    s2_peak[1] <= larger(head_pair[2], head_pair[3]);
     for (int k = 0; k < 4; k++) begin
-      s2_peak[k] <= larger(window_height[2 * k], window_height[2 * k + 1]);
+      s2_peak[k + 2] <= larger(next_height[2 * k], next_height[2 * k + 1]);
     end
-    s2_nonzero <= (window_height[0] | window_height[1] | window_height[2] | window_height[3] |
-                   window_height[4] | window_height[5] | window_height[6] | window_height[7]) != 10'd0;
   end
 
-  // third stage
-  assign step2 = divide_step(s2_remainder, s2_divisor);
-  assign step1 = divide_step(step2[11:0], s2_divisor);
+  // third stage, two quotient bits at once
+  assign scaled_remainder = {s2_remainder, 2'b00};
+  assign less_one = {1'b0, scaled_remainder} - {3'd0, s2_divisor};
+  assign less_two = {1'b0, scaled_remainder} - {2'd0, s2_divisor, 1'b0};
+  assign less_three = {1'b0, scaled_remainder} - {1'b0, s2_triple};
+
+  always_comb begin
+    if (less_three[14:12] == 3'd0) begin
+      quotient_pair = 2'd3;
+      remainder_pair = less_three[11:0];
+    end else if (less_two[14:12] == 3'd0) begin
+      quotient_pair = 2'd2;
+      remainder_pair = less_two[11:0];
+    end else if (less_one[14:12] == 3'd0) begin
+      quotient_pair = 2'd1;
+      remainder_pair = less_one[11:0];
+    end else begin
+      quotient_pair = 2'd0;
+      remainder_pair = scaled_remainder[11:0];
+    end
+    for (int k = 0; k < 3; k++) begin
+      peak_pair[k] = larger(s2_peak[2 * k], s2_peak[2 * k + 1]);
+    end
+  end
 
   ccp_clock_gate u_s3_gate (
     .clk         (clk),
@@ -312,22 +367,24 @@ module ccp_marker #(
     s3_flag <= s2_flag;
     s3_edge <= s2_edge;
     s3_lane <= s2_lane;
-    s3_remainder <= step1[11:0];
+    s3_remainder <= remainder_pair;
     s3_divisor <= s2_divisor;
-    s3_quotient <= {s2_quotient, step2[12], step1[12]};
-    s3_peak[0] <= larger(s2_peak[0], s2_peak[1]);
-    s3_peak[1] <= larger(s2_peak[2], s2_peak[3]);
-    s3_nonzero <= s2_nonzero;
+    s3_quotient <= {s2_quotient, quotient_pair};
+    s3_peak[0] <= larger(peak_pair[0], peak_pair[1]);
+    s3_peak[1] <= peak_pair[2];
   end
 
   // decision
   assign step0 = {s3_remainder, 1'b0} >= {1'b0, s3_divisor};
 
   assign decision_load = s3_valid & decision_accept;
-  assign make_pass = s3_edge & s3_nonzero;
+  assign make_pass = s3_edge & ((s3_peak[0] | s3_peak[1]) != 10'd0);
   assign limit = make_pass & (pass_count == 2'd3);
   assign retest = make_pass & ~limit;
-  assign squash = decision_load & make_pass;
+  // a limit pass on word 63 changes nothing that is read again, so it is not
+  // made and the next window starts at once
+  assign window_end_limit = limit & (s3_word == 6'd63);
+  assign squash = decision_load & make_pass & ~window_end_limit;
 
   assign decision_header = (s3_word == 6'd0) & (pass_count == 2'd0);
   assign decision_cluster = s3_edge;
@@ -391,7 +448,7 @@ module ccp_marker #(
   assign pass_word = s3_word;
 
   // release and tail
-  assign release_decided = decision_load & ~make_pass;
+  assign release_decided = decision_load & (~make_pass | window_end_limit);
   assign release_passed = pass_written & (pass_written_index == 3'd0) & pass_written_limit;
   assign release_word = release_decided | release_passed;
 

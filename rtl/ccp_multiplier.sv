@@ -1,22 +1,36 @@
 module ccp_multiplier (
   input  logic [9:0]  amplitude,
+  input  logic [11:0] triple,
+  input  logic [12:0] quintuple,
+  input  logic [12:0] septuple,
   input  logic [7:0]  sample,
-  input  logic [11:0] value,
-  output logic [11:0] result
+  output logic [11:0] scaled
 );
 
-  logic [17:0]        product;
-  logic signed [19:0] scaled;
-  logic signed [13:0] difference;
+  logic [12:0] partial [3];
+  logic [2:0]  digit [3];
+  logic [5:0]  fraction_unused;
 
-  assign product = {8'd0, amplitude} * {10'd0, sample};
+  // radix-8 digits select shared multiples of the amplitude
+  assign digit[0] = sample[2:0];
+  assign digit[1] = sample[5:3];
+  assign digit[2] = {1'b0, sample[7:6]};
 
-  // 64 y + 63 - A t shifted down by 6 equals y - floor(A t / 64), so the
-  // product and the subtraction form one adder tree with a single carry chain
-  assign scaled = $signed({{2{value[11]}}, value, 6'b111111}) - $signed({2'b00, product});
-  assign difference = 14'(scaled >>> 6);
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      case (digit[k])
+        3'd0: partial[k] = 13'd0;
+        3'd1: partial[k] = {3'd0, amplitude};
+        3'd2: partial[k] = {2'd0, amplitude, 1'b0};
+        3'd3: partial[k] = {1'd0, triple};
+        3'd4: partial[k] = {1'd0, amplitude, 2'b0};
+        3'd5: partial[k] = quintuple;
+        3'd6: partial[k] = {triple, 1'b0};
+        default: partial[k] = septuple;
+      endcase
+    end
+  end
 
-  // the product is never negative, so only the low bound can be crossed
-  assign result = (difference < -14'sd2048) ? 12'h800 : difference[11:0];
+  assign {scaled, fraction_unused} = {5'd0, partial[0]} + {2'd0, partial[1], 3'd0} + {partial[2][11:0], 6'd0};
 
 endmodule

@@ -17,7 +17,8 @@ module ccp_packer (
 
   // payload
   assign cluster        = in_record[47:46] == 2'b10;
-  assign payload[59:16] = {in_channel, in_record[47:6]};
+  assign payload[59:42] = {in_channel, in_record[47:32]};
+  assign payload[41:16] = cluster ? in_record[25:0] : in_record[31:6];
   assign payload[15:0]  = cluster ? in_distance : {in_record[5:0], 10'd0};
 
   // a record is started only with room for all four words

@@ -20,7 +20,7 @@ module ccp_pass #(
   output logic [7:0]  template_address,
   input  logic [63:0] template_data,
   output logic        update_enable,
-  output logic [3:0]  update_slot,
+  output logic [WORKBUF_DEPTH-1:0] update_select,
   input  logic [95:0] update_old,
   output logic [95:0] update_new,
   output logic [2:0]  update_index,
@@ -30,8 +30,6 @@ module ccp_pass #(
   output logic [5:0]  frontier_word,
   output logic        busy
 );
-
-  localparam logic [3:0] LAST_SLOT = 4'(WORKBUF_DEPTH - 1);
 
   logic        request_valid;
   logic [9:0]  held_amplitude;
@@ -57,10 +55,14 @@ module ccp_pass #(
   logic [2:0]  align_index;
   logic [2:0]  align_lane;
   logic [63:0] aligned;
-  logic [63:0] aligned_q;
+  logic [95:0] scaled;
+  logic [95:0] scaled_q;
   logic        scale_valid;
   logic [2:0]  scale_index;
   logic [9:0]  scale_amplitude;
+  logic [11:0] scale_triple;
+  logic [12:0] scale_quintuple;
+  logic [12:0] scale_septuple;
   logic [2:0]  scale_last;
   logic        scale_limit;
   logic [5:0]  scale_word;
@@ -69,6 +71,7 @@ module ccp_pass #(
   logic        fetch_clk;
   logic        align_clk;
   logic        scale_clk;
+  logic        select_clk;
 
   // request
   ccp_clock_gate u_request_gate (
@@ -175,10 +178,21 @@ module ccp_pass #(
     template_before <= (fetch_index == 3'd0) ? 56'd0 : template_word[63:8];
   end
 
-  always_ff @(posedge clk) begin
-    if (fetch_valid & (fetch_index == 3'd0)) begin
-      align_lane <= held_lane;
-    end
+  logic multiple_clk;
+
+  ccp_clock_gate u_multiple_gate (
+    .clk         (clk),
+    .enable      (fetch_valid & (fetch_index == 3'd0)),
+    .test_enable (scan_en),
+    .gated_clk   (multiple_clk)
+  );
+
+  always_ff @(posedge multiple_clk) begin
+    align_lane <= held_lane;
+    scale_amplitude <= held_amplitude;
+    scale_triple <= {2'd0, held_amplitude} + {1'd0, held_amplitude, 1'b0};
+    scale_quintuple <= {3'd0, held_amplitude} + {1'd0, held_amplitude, 2'b0};
+    scale_septuple <= {held_amplitude, 3'b0} - {3'd0, held_amplitude};
   end
 
   // lane alignment
@@ -190,6 +204,18 @@ module ccp_pass #(
     end
   end
 
+  // scale
+  for (genvar i = 0; i < 8; i++) begin : g_lane
+    ccp_multiplier u_multiplier (
+      .amplitude (scale_amplitude),
+      .triple    (scale_triple),
+      .quintuple (scale_quintuple),
+      .septuple  (scale_septuple),
+      .sample    (aligned[8 * i +: 8]),
+      .scaled    (scaled[12 * i +: 12])
+    );
+  end
+
   ccp_clock_gate u_align_gate (
     .clk         (clk),
     .enable      (align_valid),
@@ -198,10 +224,10 @@ module ccp_pass #(
   );
 
   always_ff @(posedge align_clk) begin
-    aligned_q <= aligned;
+    scaled_q <= scaled;
   end
 
-  // scale and subtract
+  // subtract
   assign scale_first = align_valid & (align_index == 3'd0);
 
   ccp_clock_gate u_scale_gate (
@@ -212,27 +238,36 @@ module ccp_pass #(
   );
 
   always_ff @(posedge scale_clk) begin
-    scale_amplitude <= held_amplitude;
     scale_last <= held_last;
     scale_limit <= held_limit;
     scale_word <= held_word;
   end
 
-  always_ff @(posedge clk) begin
+  // target slot kept one-hot, so the buffer read and write need no decode
+  ccp_clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (scale_first | scale_valid),
+    .test_enable (scan_en),
+    .gated_clk   (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
     if (scale_first) begin
-      update_slot <= held_slot;
-    end else if (scale_valid) begin
-      update_slot <= (update_slot == LAST_SLOT) ? 4'd0 : update_slot + 4'd1;
+      for (int s = 0; s < WORKBUF_DEPTH; s++) begin
+        update_select[s] <= (held_slot == 4'(s));
+      end
+    end else begin
+      update_select <= {update_select[WORKBUF_DEPTH-2:0], update_select[WORKBUF_DEPTH-1]};
     end
   end
 
-  for (genvar i = 0; i < 8; i++) begin : g_lane
-    ccp_multiplier u_multiplier (
-      .amplitude (scale_amplitude),
-      .sample    (aligned_q[8 * i +: 8]),
-      .value     (update_old[12 * i +: 12]),
-      .result    (update_new[12 * i +: 12])
-    );
+  // the scaled template is never negative, so only the low bound can be crossed
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      logic signed [13:0] difference;
+      difference = $signed({{2{update_old[12 * i + 11]}}, update_old[12 * i +: 12]}) - $signed({2'd0, scaled_q[12 * i +: 12]});
+      update_new[12 * i +: 12] = (difference < -14'sd2048) ? 12'h800 : difference[11:0];
+    end
   end
 
   // the template tail past the window's last word is read but not applied

@@ -8,13 +8,13 @@ module ccp_workbuf #(
   input  logic [95:0] fill_data,
   input  logic        fill_flag,
   input  logic        update_enable,
-  input  logic [3:0]  update_slot,
+  input  logic [WORKBUF_DEPTH-1:0] update_select,
   input  logic [95:0] update_data,
   output logic [95:0] update_old,
-  input  logic [3:0]  test_slot,
+  input  logic [WORKBUF_DEPTH-1:0] test_select,
   output logic [95:0] test_data,
   output logic        test_flag,
-  input  logic [3:0]  before_slot,
+  input  logic [WORKBUF_DEPTH-1:0] before_select,
   output logic [23:0] before_data,
   input  logic [3:0]  release_slot,
   output logic [23:0] release_data
@@ -31,7 +31,7 @@ module ccp_workbuf #(
     logic        stored_flag;
 
     assign fill_here = fill_enable & (fill_slot == 4'(s));
-    assign update_here = update_enable & (update_slot == 4'(s));
+    assign update_here = update_enable & update_select[s];
 
     ccp_clock_gate u_gate (
       .clk         (clk),
@@ -62,10 +62,10 @@ module ccp_workbuf #(
     before_data = '0;
     release_data = '0;
     for (int s = 0; s < WORKBUF_DEPTH; s++) begin
-      update_old = update_old | (word[s] & {96{update_slot == 4'(s)}});
-      test_data = test_data | (word[s] & {96{test_slot == 4'(s)}});
-      test_flag = test_flag | (flag[s] & (test_slot == 4'(s)));
-      before_data = before_data | (word[s][95:72] & {24{before_slot == 4'(s)}});
+      update_old = update_old | (word[s] & {96{update_select[s]}});
+      test_data = test_data | (word[s] & {96{test_select[s]}});
+      test_flag = test_flag | (flag[s] & test_select[s]);
+      before_data = before_data | (word[s][95:72] & {24{before_select[s]}});
       release_data = release_data | (word[s][95:72] & {24{release_slot == 4'(s)}});
     end
   end

@@ -19,3 +19,9 @@ sdc = ["constraints/ccp_channel.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/ccp_channel.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement; the RTL declares the scan ports and ties scan_out low"
