@@ -102,9 +102,9 @@ Resets
        window pipeline (see below) and the timestamp-reset toggle
    * - link_rst_n
      - link_clk
-     - readout FIFO read side and readout port; through the crossing also
-       the readout FIFO write side, the packer, drift conversion and the
-       arbiter
+     - readout FIFO read side and readout port; through link_ready also a
+       synchronous clear of the readout FIFO write side, the packer, drift
+       conversion and the arbiter
 
 Each reset is asserted asynchronously and released through a ccp_reset_sync
 in its own domain at each level. A reset of either side of a crossing also
@@ -453,12 +453,23 @@ other three is 0.
 A two-word prefetch register drives rdo_data[15:0] and rdo_valid. A word
 moves when rdo_valid and rdo_ready are both high at a link_clk edge.
 
+The write side (arbiter, drift conversion, packer, readout FIFO write pointer
+and its Gray copy) is reset asynchronously by core_rst_n only. Its release
+from the link side is the link_clk register link_ready, which is cleared by
+link_rst_n and by a core reset request, and is set once the read side is out
+of reset, holds no pending request and has seen the write side cleared. One
+ccp_sync carries link_ready to core_clk. While its output is low the write
+side is cleared synchronously and rec_ready and the relays' ready inputs are
+held low, so every signal that leaves the write side changes only on core_clk
+edges. The write side returns its cleared state to link_clk through a second
+ccp_sync, and after link_rst_n the read side fetches nothing until that
+acknowledge has arrived.
+
 A reset request from core_rst_n is held on the link side until the record in
-transmission is complete. The read side then clears its pointer and returns an
-acknowledge, and the write side, the packer and the arbiter stay in reset
-until that acknowledge arrives, so both pointers restart at 0 together even
-while rdo_ready is low. link_rst_n resets the read side at once and the write
-side through its reset synchronizer. The serializer never receives part of a
+transmission is complete. The read side then clears its pointer, and the write
+side stays cleared until link_ready returns, so both pointers restart at 0
+together even while rdo_ready is low. Records taken by the arbiter before a
+clear are lost with the write side. The serializer never receives part of a
 record, and after any reset the first word sent carries the marker.
 
 Timestamp reset

@@ -5,8 +5,8 @@ module ccp_arbiter (
   input  logic [3:0]        request_valid,
   input  logic [3:0][47:0]  request_data,
   output logic [3:0]        request_ready,
+  input  logic              enable,
   input  logic              advance,
-  output logic              active,
   output logic              out_valid,
   output logic [1:0]        out_channel,
   output logic [47:0]       out_record
@@ -19,14 +19,6 @@ module ccp_arbiter (
   logic       any_request;
   logic       take;
   logic       record_clk;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      active <= 1'b0;
-    end else begin
-      active <= 1'b1;
-    end
-  end
 
   // round robin from the channel after the last grant
   always_comb begin
@@ -46,7 +38,7 @@ module ccp_arbiter (
 
   assign winner      = last_grant + 2'd1 + offset;
   assign any_request = |request_valid;
-  assign take        = active & advance;
+  assign take        = enable & advance;
 
   always_comb begin
     request_ready = '0;
@@ -55,6 +47,9 @@ module ccp_arbiter (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      out_valid  <= 1'b0;
+      last_grant <= 2'd3;
+    end else if (!enable) begin
       out_valid  <= 1'b0;
       last_grant <= 2'd3;
     end else if (take) begin

@@ -1,7 +1,7 @@
 module ccp_drift (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        config_rst_n,
+  input  logic        clear,
   input  logic        scan_en,
   input  logic        advance,
   input  logic [3:0]  shift,
@@ -53,7 +53,7 @@ module ccp_drift (
   end
 
   // table port, shared with configuration accesses made while idle
-  assign lookup           = advance & in_valid & in_cluster;
+  assign lookup           = ~clear & advance & in_valid & in_cluster;
   assign table_enable     = config_select | lookup;
   assign table_write      = config_select & config_write;
   assign table_address    = config_select ? config_address : index;
@@ -62,6 +62,9 @@ module ccp_drift (
   // record waits here while the table is read
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      stage_valid   <= 1'b0;
+      stage_cluster <= 1'b0;
+    end else if (clear) begin
       stage_valid   <= 1'b0;
       stage_cluster <= 1'b0;
     end else if (advance) begin
@@ -91,6 +94,8 @@ module ccp_drift (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
+    end else if (clear) begin
+      out_valid <= 1'b0;
     end else if (advance) begin
       out_valid <= stage_valid;
     end
@@ -113,10 +118,9 @@ module ccp_drift (
     end
   end
 
-  // the read register takes the core reset to keep the table readable over
-  // the configuration bus while the readout path is held in reset
-  always_ff @(posedge clk or negedge config_rst_n) begin
-    if (!config_rst_n) begin
+  // configuration reads share the distance register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       config_read <= 1'b0;
     end else begin
       config_read <= config_select & ~config_write;
@@ -132,8 +136,8 @@ module ccp_drift (
     .gated_clk   (distance_clk)
   );
 
-  always_ff @(posedge distance_clk or negedge config_rst_n) begin
-    if (!config_rst_n) begin
+  always_ff @(posedge distance_clk or negedge rst_n) begin
+    if (!rst_n) begin
       out_distance <= '0;
     end else begin
       out_distance <= table_read_data;

@@ -1,6 +1,7 @@
 module ccp_packer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        clear,
   input  logic        in_valid,
   input  logic [1:0]  in_channel,
   input  logic [47:0] in_record,
@@ -22,11 +23,13 @@ module ccp_packer (
   assign payload[15:0]  = cluster ? in_distance : {in_record[5:0], 10'd0};
 
   // a record is started only with room for all four words
-  assign write_enable = in_valid & ((word != 2'd0) | room);
+  assign write_enable = ~clear & in_valid & ((word != 2'd0) | room);
   assign advance      = ~in_valid | (word == 2'd3);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      word <= 2'd0;
+    end else if (clear) begin
       word <= 2'd0;
     end else if (write_enable) begin
       word <= word + 2'd1;

@@ -2,10 +2,12 @@ module ccp_rdo_read (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        core_reset_n,
+  input  logic        ready_reset_n,
   input  logic        scan_en,
   input  logic [6:0]  published_gray,
   output logic [6:0]  sent_gray,
-  output logic        pending,
+  input  logic        write_held,
+  output logic        link_ready,
   output logic        read_enable,
   output logic [7:0]  read_address,
   input  logic [15:0] read_data,
@@ -14,7 +16,10 @@ module ccp_rdo_read (
   input  logic        rdo_ready
 );
 
+  logic        pending;
   logic        pending_sync;
+  logic        held_sync;
+  logic        acknowledged;
   logic [6:0]  published_sync;
   logic [8:0]  read_pointer;
   logic [8:0]  sent_pointer;
@@ -51,6 +56,33 @@ module ccp_rdo_read (
     .sync_out (pending_sync)
   );
 
+  // acknowledge from the write side
+  // after a link reset nothing is fetched until the write side has been seen
+  // cleared, because the published pointer may still hold its old value
+  ccp_sync u_held_sync (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .async_in (write_held),
+    .sync_out (held_sync)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acknowledged <= 1'b0;
+    end else if (held_sync) begin
+      acknowledged <= 1'b1;
+    end
+  end
+
+  // write side release
+  always_ff @(posedge clk or negedge ready_reset_n) begin
+    if (!ready_reset_n) begin
+      link_ready <= 1'b0;
+    end else begin
+      link_ready <= acknowledged & ~pending;
+    end
+  end
+
   ccp_sync #(
     .WIDTH (7)
   ) u_published_sync (
@@ -68,7 +100,7 @@ module ccp_rdo_read (
   // while a reset is pending only the record already begun is fetched, because
   // the published pointer may be passing through its reset
   assign fetch_gray   = read_pointer[8:2] ^ (read_pointer[8:2] >> 1);
-  assign available    = pending_sync ? (read_pointer[1:0] != 2'd0) : (published_sync != fetch_gray);
+  assign available    = pending_sync ? (read_pointer[1:0] != 2'd0) : (acknowledged & (published_sync != fetch_gray));
   assign space        = ~macro_valid | ~hold_valid | ~rdo_valid | rdo_ready;
   assign read_enable  = available & space;
   assign read_address = read_pointer[7:0];

@@ -1,13 +1,15 @@
 module ccp_rdo_write (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       clear,
   input  logic       scan_en,
   input  logic       write_enable,
   output logic [7:0] write_address,
   input  logic [6:0] sent_gray,
   output logic [6:0] published_gray,
   output logic       room,
-  output logic       empty
+  output logic       empty,
+  output logic       held
 );
 
   logic [8:0] write_pointer;
@@ -19,13 +21,15 @@ module ccp_rdo_write (
 
   ccp_clock_gate u_pointer_gate (
     .clk         (clk),
-    .enable      (write_enable),
+    .enable      (write_enable | clear),
     .test_enable (scan_en),
     .gated_clk   (pointer_clk)
   );
 
   always_ff @(posedge pointer_clk or negedge rst_n) begin
     if (!rst_n) begin
+      write_pointer <= '0;
+    end else if (clear) begin
       write_pointer <= '0;
     end else begin
       write_pointer <= write_pointer + 9'd1;
@@ -37,6 +41,8 @@ module ccp_rdo_write (
   // the record index moves only when the fourth word is written
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      published_gray <= '0;
+    end else if (clear) begin
       published_gray <= '0;
     end else begin
       published_gray <= write_pointer[8:2] ^ (write_pointer[8:2] >> 1);
@@ -62,8 +68,20 @@ module ccp_rdo_write (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sent_record <= '0;
+    end else if (clear) begin
+      sent_record <= '0;
     end else begin
       sent_record <= sent_binary;
+    end
+  end
+
+  // acknowledge to the link side, launched on the edge that clears the
+  // published pointer
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held <= 1'b1;
+    end else begin
+      held <= clear;
     end
   end
 

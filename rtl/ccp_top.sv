@@ -49,7 +49,11 @@ module ccp_top (
   logic             ts_adc_reset_n;
   logic             link_reset_n;
   logic             core_link_reset_n;
-  logic             write_reset_n;
+  logic             link_ready_reset_n;
+  logic             link_ready;
+  logic             write_ready;
+  logic             write_clear;
+  logic             write_held;
   logic             ts_sync;
   logic             run;
   logic [3:0]       t2d_shift;
@@ -69,8 +73,6 @@ module ccp_top (
   logic [3:0][47:0] merge_data;
   logic [3:0]       merge_valid;
   logic [3:0]       merge_ready;
-  logic             arbiter_active;
-  logic             relay_enable;
   logic             advance;
   logic             granted_valid;
   logic [1:0]       granted_channel;
@@ -95,7 +97,6 @@ module ccp_top (
   logic [15:0]      fifo_read_data;
   logic [6:0]       published_gray;
   logic [6:0]       sent_gray;
-  logic             link_pending;
   logic             datapath_idle;
   logic             axi_request_load;
   logic             axi_request_write;
@@ -195,14 +196,25 @@ module ccp_top (
     .rst_n       (core_link_reset_n)
   );
 
-  // the write side leaves reset only after the link side has finished its
-  // record and cleared its pointer. The pending flag is masked while shifting.
-  ccp_reset_sync u_write_reset_sync (
-    .clk         (core_clock),
-    .async_rst_n (core_rst_n & link_rst_n & (~link_pending | test_mode)),
+  ccp_reset_sync u_link_ready_reset_sync (
+    .clk         (link_clock),
+    .async_rst_n (link_rst_n & core_rst_n),
     .test_mode   (test_mode),
-    .rst_n       (write_reset_n)
+    .rst_n       (link_ready_reset_n)
   );
+
+  // readout write side release
+  // link_ready covers link_rst_n and the pending core reset request. It
+  // clears the write side synchronously, so rec_ready and the ready inputs
+  // of the relays change only on core_clk edges while the channels run on.
+  ccp_sync u_link_ready_sync (
+    .clk      (core_clock),
+    .rst_n    (core_reset_n),
+    .async_in (link_ready),
+    .sync_out (write_ready)
+  );
+
+  assign write_clear = ~write_ready;
 
   // timestamp reset
   ccp_ts_reset u_ts_reset (
@@ -415,20 +427,11 @@ module ccp_top (
   );
 
   // record relays for the western channels
-  // the relays take the arbiter's state through a synchronizer because its
-  // reset asserts in mid-cycle on a link reset
-  ccp_sync u_relay_enable_sync (
-    .clk      (core_clock),
-    .rst_n    (core_reset_n),
-    .async_in (arbiter_active),
-    .sync_out (relay_enable)
-  );
-
   ccp_relay u_relay0 (
     .clk       (core_clock),
     .rst_n     (core_reset_n),
     .scan_en   (scan_en),
-    .enable    (relay_enable),
+    .enable    (write_ready),
     .in_valid  (rec_valid[0]),
     .in_data   (rec_data[0]),
     .in_ready  (rec_ready[0]),
@@ -441,7 +444,7 @@ module ccp_top (
     .clk       (core_clock),
     .rst_n     (core_reset_n),
     .scan_en   (scan_en),
-    .enable    (relay_enable),
+    .enable    (write_ready),
     .in_valid  (rec_valid[1]),
     .in_data   (rec_data[1]),
     .in_ready  (rec_ready[1]),
@@ -454,16 +457,16 @@ module ccp_top (
   assign merge_data[3:2]  = rec_data[3:2];
   assign rec_ready[3:2]   = merge_ready[3:2];
 
-  // readout path, reset with the readout FIFO write side
+  // readout path, cleared with the readout FIFO write side
   ccp_arbiter u_arbiter (
     .clk           (core_clock),
-    .rst_n         (write_reset_n),
+    .rst_n         (core_reset_n),
     .scan_en       (scan_en),
     .request_valid (merge_valid),
     .request_data  (merge_data),
     .request_ready (merge_ready),
+    .enable        (write_ready),
     .advance       (advance),
-    .active        (arbiter_active),
     .out_valid     (granted_valid),
     .out_channel   (granted_channel),
     .out_record    (granted_record)
@@ -471,8 +474,8 @@ module ccp_top (
 
   ccp_drift u_drift (
     .clk               (core_clock),
-    .rst_n             (write_reset_n),
-    .config_rst_n      (core_reset_n),
+    .rst_n             (core_reset_n),
+    .clear             (write_clear),
     .scan_en           (scan_en),
     .advance           (advance),
     .shift             (t2d_shift),
@@ -507,7 +510,8 @@ module ccp_top (
 
   ccp_packer u_packer (
     .clk          (core_clock),
-    .rst_n        (write_reset_n),
+    .rst_n        (core_reset_n),
+    .clear        (write_clear),
     .in_valid     (packer_valid),
     .in_channel   (packer_channel),
     .in_record    (packer_record),
@@ -520,14 +524,16 @@ module ccp_top (
 
   ccp_rdo_write u_rdo_write (
     .clk            (core_clock),
-    .rst_n          (write_reset_n),
+    .rst_n          (core_reset_n),
+    .clear          (write_clear),
     .scan_en        (scan_en),
     .write_enable   (fifo_write),
     .write_address  (fifo_write_address),
     .sent_gray      (sent_gray),
     .published_gray (published_gray),
     .room           (fifo_room),
-    .empty          (fifo_empty)
+    .empty          (fifo_empty),
+    .held           (write_held)
   );
 
   ccp_sram_2p_256x16 u_rdo_fifo (
@@ -546,10 +552,12 @@ module ccp_top (
     .clk            (link_clock),
     .rst_n          (link_reset_n),
     .core_reset_n   (core_link_reset_n),
+    .ready_reset_n  (link_ready_reset_n),
     .scan_en        (scan_en),
     .published_gray (published_gray),
     .sent_gray      (sent_gray),
-    .pending        (link_pending),
+    .write_held     (write_held),
+    .link_ready     (link_ready),
     .read_enable    (fifo_read),
     .read_address   (fifo_read_address),
     .read_data      (fifo_read_data),
