@@ -136,7 +136,9 @@ word after adc_rst_n is released, the sample before lane 0 is taken as above
 every threshold, so lane 0 of that word never crosses.
 
 A word with a crossing in any lane is a trigger word H. While the run bit (as
-synchronized to adc_dclk) is 0 no word is a trigger word.
+synchronized to adc_dclk) is 0 no word is a trigger word. The run bit and the
+settings restart their synchronizers with adc_rst_n, so no word is a trigger
+word during the first three words after adc_rst_n is released.
 
 Windows and spans
 ~~~~~~~~~~~~~~~~~

@@ -115,7 +115,7 @@ class Channel:
         self.pulses = []
         self.noisy = []
 
-    def add_window(self, h, clusters, spread=None, small=False, tail=False):
+    def add_window(self, h, clusters, spread=None, small=False, tail=False, early=None):
         # the first pulse crosses the threshold in word h, at lane 2 to 6 or one or two before
         lane = self.rng.randrange(2, 7)
         start = 8 * h + lane - 1 - 0.3 * self.rng.random()
@@ -130,6 +130,9 @@ class Channel:
             offset = -self.rng.uniform(8, 8 * max(2, self.settings.pretrigger - 1))
             high = self.settings.threshold - 3
             self.pulses.append((start + offset, self.rng.randrange(high - 10, high)))
+        if early is not None:
+            # a pulse below the threshold, early words before the trigger word
+            self.pulses.append((start - 8 * early, self.settings.threshold - 4))
         if tail:
             last = 8 * (h - self.settings.pretrigger + 63)
             self.pulses.append((last + self.rng.uniform(2, 7), self.rng.randrange(100, 300)))
@@ -393,6 +396,8 @@ def core_reset():
             scatter(case, channels, 120, 520, (70, 90), (3, 7))
         if mark is not None:
             case.mark(mark, number, 640)
+        if mark == MARK_CORE[1]:
+            case.mark(MARK_STALL_BEGIN, number, 150)
         case.segment(number, channels, 900)
         case.require_no_trigger(number, 600, 900)
     case.template_writes()
@@ -451,15 +456,20 @@ def ts_reset():
     # trigger words lands on it
     targets = list(zip(range(CHANNELS), (2, 3, 4, 5)))
     for c, offset in targets:
-        channels[c].add_window(edge + offset, 2, spread=20, small=True)
-    scatter(case, channels, 1000, 1200, (120, 140), (1, 4), same_word=True)
+        channels[c].add_window(edge + offset, 2, spread=20, early=8)
+    scatter(case, channels, 1000, 1180, (120, 140), (1, 4), same_word=True)
+    # the third request lands inside windows, after their trigger words
     case.mark(MARK_TS[2], 0, 1300)
+    for channel in channels:
+        channel.add_window(1288, 6)
     scatter(case, channels, 1420, 1500, (120, 140), (1, 4), same_word=True)
     case.mark(MARK_CORE[0], 0, 1750)
     case.segment(0, channels, 1900)
     for c, offset in targets:
         case.require_trigger(0, c, edge + offset)
-    for position in (150, 1300, 1750):
+    for c in range(CHANNELS):
+        case.require_trigger(0, c, 1288)
+    for position in (150, 1750):
         case.require_no_window(0, position - 4, position + 12)
 
     channels = channels_for(case)

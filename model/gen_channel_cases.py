@@ -22,6 +22,9 @@ ACCESS_CYCLES = 4
 # a reset release reaches the ring within this many words
 RESET_LATENCY = 8
 
+# stages of a reset synchronizer that an origin window is predicted for
+ORIGIN_LATENCIES = (1, 2, 3)
+
 # windows whose acceptance or survival depends on clock phase are marked, not predicted
 KIND_INFO = 0
 KIND_MUST = 1
@@ -113,6 +116,7 @@ class ExpectedWindow:
     result: object = None
     settings: Settings = None
     workload: bool = False
+    origin: int = 0
 
 
 @dataclass
@@ -149,6 +153,7 @@ class Stimulus:
         self.first_pretrigger = None
         self.first_extra = []
         self.after_analysis = None
+        self.origin_epochs = set()
 
     def fill(self, field_name, first, last, value):
         values = getattr(self, field_name)
@@ -232,6 +237,9 @@ def analyse(stimulus):
     timestamps = word_timestamps(stimulus)
     windows = []
     for number, (first, last) in enumerate(ring_epochs(stimulus)):
+        if first in stimulus.origin_epochs:
+            windows += origin_windows(stimulus, words, number, first, last)
+            continue
         settings = [s if s is not None else Settings() for s in stimulus.settings[first:last]]
         spans = open_spans(words[first:last], settings, stimulus.run[first:last])
         shifted = open_spans(words[first:last], settings,
@@ -265,14 +273,47 @@ def analyse(stimulus):
     return windows
 
 
+# The word that the ring takes first after adc_rst_n depends on the reset synchronizer,
+# so an origin window is predicted for each possible first word. Its trigger lies next
+# to the admission limit, so it opens under some latencies and not under others, and
+# the bench holds every origin window of a run to one latency.
+def origin_windows(stimulus, words, number, first, last):
+    windows = []
+    for latency in ORIGIN_LATENCIES:
+        begin = first + latency
+        settings = [s.stored() for s in stimulus.settings[begin:last]]
+        spans = open_spans(words[begin:last], settings, stimulus.run[begin:last])
+        if len(spans) != 1:
+            raise SystemExit(f"{stimulus.name}: origin epoch at {first} needs exactly one span")
+        span = spans[0]
+        start = begin + span.start
+        if any(stimulus.ts_sync[begin + 1:last]) or begin + span.end >= last:
+            raise SystemExit(f"{stimulus.name}: origin window at {first} is not alone in its epoch")
+        if not span.accepted:
+            continue
+        flags = [stimulus.ts_sync[w] if w >= begin else 0 for w in range(start, start + WINDOW_WORDS)]
+        result = process_window(words[start:start + WINDOW_WORDS], flags, span.start, span.q, 0,
+                                settings[span.h], stimulus.template)
+        window = ExpectedWindow(begin + span.h, span.q, start, number, KIND_MAY_REFUSE,
+                                span.start, result, settings[span.h])
+        window.origin = latency
+        windows.append(window)
+    return windows
+
+
 def mark_reset_windows(stimulus):
     resets = [t for t in range(1, stimulus.length)
               if (stimulus.adc_reset[t] or stimulus.core_reset[t])
               and not (stimulus.adc_reset[t - 1] or stimulus.core_reset[t - 1])]
     finish = 0.0
+    previous = None
     for window in stimulus.windows:
         if window.result is None:
             continue
+        # the alternatives of one origin window are one window in time
+        if window.origin and previous is not None and previous.origin and previous.h == window.h:
+            continue
+        previous = window
         end = window.start + WINDOW_WORDS - 1
         finish = max(end + 12, finish) + core_to_adc(window_core_cycles(window.result))
         for reset in resets:
@@ -388,8 +429,9 @@ def expected_lines(stimulus):
         location = (window.h & 0xFFFF) << 64 | (last_word & 0xFFFF) << 80
         epoch = (window.epoch & 0xFF) << 56
         workload = int(window.workload) << 52
+        origin = (window.origin & 3) << 54 | int(window.origin > 0) << 53
         header = header_record(0, window.q, window.start_ts)
-        lines.append(header | window.kind << 48 | workload | epoch | location)
+        lines.append(header | window.kind << 48 | origin | workload | epoch | location)
         if window.result is None:
             continue
         for cluster in window.result.clusters:
@@ -787,12 +829,13 @@ def build_ringfull(start):
 def build_adc_reset(start):
     settings = Settings(threshold=150, pedestal=40, pretrigger=32, edge_threshold=EDGE_THRESHOLD)
     template, _ = matched_template()
-    length = start + 2400
+    length = start + 3000
     stimulus = new_run("adc_reset", length, settings, template)
     rng = random.Random(51)
     stimulus.fill("run", start, length - 20, 1)
     q = settings.pretrigger
     kinds = {}
+    origins = {}
     t = start + 60
     for _ in range(2):
         window_with(stimulus, t, q, settings, rng, pulses=5, passes=None)
@@ -820,9 +863,30 @@ def build_adc_reset(start):
         t = released + 300
         window_with(stimulus, t, q, settings, rng, pulses=5, passes=None)
         t += 300
+
+    # ts_sync on the last word that a two-stage reset synchronizer holds back, and the
+    # window starting two words and then one word after the release
+    for offset, latencies in ((2, [1, 2]), (1, [1])):
+        stimulus.fill("adc_reset", t, t + 4, 1)
+        released = t + 4
+        stimulus.ts_sync[released + 1] = 1
+        window_with(stimulus, released + q + offset, q, settings, rng, pulses=5, passes=None)
+        stimulus.origin_epochs.add(released)
+        origins[released] = latencies
+        t = released + 300
     if t + 100 > length:
         raise SystemExit("adc_reset: stimulus too short")
-    stimulus.after_analysis = override_kinds(kinds)
+    classify = override_kinds(kinds)
+
+    def check_origins(stimulus):
+        classify(stimulus)
+        for released, latencies in origins.items():
+            found = [w.origin for w in stimulus.windows
+                     if w.origin and w.start >= released and w.start < released + 64]
+            if found != latencies or any(w.kind != KIND_MAY_REFUSE for w in stimulus.windows
+                                         if w.origin):
+                raise SystemExit(f"adc_reset: origin window after {released} opens under {found}")
+    stimulus.after_analysis = check_origins
     stimulus.info_min_windows = 8
     stimulus.info_min_aborted = 2
     return stimulus

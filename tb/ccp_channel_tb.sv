@@ -319,6 +319,51 @@ module ccp_channel_tb;
     return int'(value[50:48]);
   endfunction
 
+  // Origin windows are listed once for each reset synchronizer latency under which they
+  // open, and every origin window of a run, opened or refused, must agree on one latency.
+  int  origin_allowed = 7;
+  int  ring_epoch = -1;
+  bit  in_ring_reset = 1'b1;
+
+  function automatic int origin_latency(input int k);
+    logic [95:0] value;
+    value = expect_memory[window_line[k]];
+    return value[53] ? int'(value[55:54]) : 0;
+  endfunction
+
+  function automatic bit same_origin(input int k, input int other);
+    logic [95:0] value;
+    logic [95:0] next;
+    value = expect_memory[window_line[k]];
+    next = expect_memory[window_line[other]];
+    return value[53] && next[53] && value[79:64] == next[79:64];
+  endfunction
+
+  task automatic limit_origin(input int allowed, input string outcome);
+    origin_allowed &= allowed;
+    if (origin_allowed == 0) begin
+      finish_fail($sformatf("origin window %s fits no reset latency of the earlier ones", outcome));
+    end
+  endtask
+
+  task automatic skip_windows(input int from, input int to);
+    int latencies;
+    latencies = 0;
+    for (int k = from; k < to; k++) begin
+      if (origin_latency(k) == 0) begin
+        if (line_kind(window_line[k]) == KIND_MAY_VANISH) skipped_vanish++;
+        else skipped_drops++;
+      end else begin
+        latencies |= 1 << (origin_latency(k) - 1);
+        if (k + 1 >= window_count || !same_origin(k, k + 1)) begin
+          skipped_drops++;
+          limit_origin(~latencies, $sformatf("%0d refused", k));
+          latencies = 0;
+        end
+      end
+    end
+  endtask
+
   // Acceptance next to a stall and survival across a reset depend on the phase of the
   // two clocks, so such windows are matched by start timestamp and Q, and what is missing
   // is counted against evt_drop and evt_window instead of being expected in place.
@@ -330,7 +375,8 @@ module ccp_channel_tb;
     for (int k = next_window; k < window_count; k++) begin
       line = expect_memory[window_line[k]];
       kind = int'(line[50:48]);
-      if (kind != KIND_REFUSED && line[37:0] == record[37:0]) begin
+      if (kind != KIND_REFUSED && line[37:0] == record[37:0]
+          && (!line[53] || int'(line[63:56]) == ring_epoch)) begin
         found = k;
         break;
       end
@@ -345,10 +391,7 @@ module ccp_channel_tb;
                             describe(record)));
       return;
     end
-    for (int k = next_window; k < found; k++) begin
-      if (line_kind(window_line[k]) == KIND_MAY_VANISH) skipped_vanish++;
-      else skipped_drops++;
-    end
+    skip_windows(next_window, found);
     line = expect_memory[window_line[found]];
     if (int'(line[63:56]) != current_epoch) expected_seq = 0;
     current_epoch = int'(line[63:56]);
@@ -358,6 +401,10 @@ module ccp_channel_tb;
     end
     expected_seq++;
     next_window = found + 1;
+    if (line[53]) begin
+      limit_origin(1 << (int'(line[55:54]) - 1), $sformatf("%0d", found));
+      while (next_window < window_count && same_origin(found, next_window)) next_window++;
+    end
     current_window = found;
     current_line = window_line[found] + 1;
     window_clusters = 0;
@@ -483,6 +530,12 @@ module ccp_channel_tb;
 
   always @(posedge core_clk) begin
     core_cycle++;
+    if (!adc_rst_n || !core_rst_n) begin
+      in_ring_reset = 1'b1;
+    end else if (in_ring_reset) begin
+      in_ring_reset = 1'b0;
+      ring_epoch++;
+    end
     if (!core_rst_n) begin
       if (rec_valid !== 1'b0 && core_cycle > 2) finish_fail("rec_valid high during core reset");
       if (!in_core_reset && loaded) begin
@@ -520,24 +573,19 @@ module ccp_channel_tb;
   // end of run
   task automatic final_checks();
     logic [95:0] line;
-    int          must_missing;
     int          drops_low;
     int          vanish_left;
-    must_missing = 0;
-    drops_low = skipped_drops;
-    vanish_left = skipped_vanish;
     for (int k = next_window; k < window_count; k++) begin
       line = expect_memory[window_line[k]];
-      case (int'(line[50:48]))
-        KIND_MUST: begin
-          finish_fail($sformatf("window %0d (trigger word %0d, %s) never sent", k, line[79:64],
-                                describe(line[47:0])));
-          return;
-        end
-        KIND_MAY_VANISH: vanish_left++;
-        default: drops_low++;
-      endcase
+      if (int'(line[50:48]) == KIND_MUST) begin
+        finish_fail($sformatf("window %0d (trigger word %0d, %s) never sent", k, line[79:64],
+                              describe(line[47:0])));
+        return;
+      end
     end
+    skip_windows(next_window, window_count);
+    drops_low = skipped_drops;
+    vanish_left = skipped_vanish;
     if (in_window) finish_fail($sformatf("window %0d has no trailer", current_window));
     if (drop_events != drops_low) begin
       finish_fail($sformatf("%0d evt_drop pulses, expected %0d", drop_events, drops_low));

@@ -1528,6 +1528,16 @@ module ccp_top_tb;
     read_expect(setting_address(2, 0), setting_copy[2][0], '1, Okay, "unused setting bits read 0");
     write_expect(setting_address(2, 4), 32'hFFFF_FFFE, Okay, "unused bits");
     read_expect(setting_address(2, 4), 32'd0, '1, Okay, "TEMPLATE_BANK unused bits");
+    for (int c = 0; c < 4; c++) begin
+      write_expect(setting_address(c, 4), 32'd1, Okay, "TEMPLATE_BANK");
+      read_expect(setting_address(c, 4), 32'd1, '1, Okay, "TEMPLATE_BANK readback");
+
+      // each bit above the field alone makes the value larger than 32
+      for (int b = 5; b < 32; b++) begin
+        write_expect(setting_address(c, 2), (32'd1 << b) | 32'd5, Okay, "PRETRIGGER above 32");
+        read_expect(setting_address(c, 2), 32'd32, '1, Okay, "PRETRIGGER above 32 stores 32");
+      end
+    end
     configure(0);
     for (int i = 0; i < 8; i++) begin
       read_expect(AddressT2d + 12'(4 * i), {16'd0, t2d_table[i]}, 32'hFFFF, Okay, "T2D readback");
@@ -1635,7 +1645,7 @@ module ccp_top_tb;
     pulse_ts_now();
     set_run(1'b1);
     repeat (40) @(posedge core_clk);
-    read_expect(AddressStatus, 32'h0000_0002, 32'h0000_0003, Okay, "STATUS while running");
+    read_expect(AddressStatus, 32'h0000_0002, 32'h0000_0F03, Okay, "STATUS while running");
     check_refusals("while running");
     write_expect(AddressTemplateChannel, 32'd2, Okay, "TEMPLATE_CHANNEL while running");
     read_expect(setting_address(1, 0), setting_copy[1][0], '1, Okay, "setting read while running");
@@ -1742,8 +1752,13 @@ module ccp_top_tb;
     repeat (40) @(posedge core_clk);
     stream_start(1);
 
+    // a long stall first, so that every channel has dropped windows when the counters reset
+    wait_mark(MarkStallBegin);
+    ready_mode = ReadyLow;
+
     // mid-record with rdo_ready low across the reset
     wait_mark(MarkCore1);
+    ready_mode = ReadyHigh;
     wait_mid_record(1, 1'b1);
     #1.0;
     pulse_core_reset(12);
