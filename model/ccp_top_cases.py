@@ -16,7 +16,7 @@ CHANNELS = 4
 QUIET_SEGMENT = 0xFE
 END_SEGMENT = 0xFF
 
-# plan row kinds, as read by tb/ccp_top_tb.sv
+# plan row kinds read by the top testbench
 KIND_WRITE = 0x01
 KIND_SEGMENT = 0x02
 KIND_MARK = 0x04
@@ -171,7 +171,6 @@ class Case:
         self.spans = []
         self.rows = []
         self.used_phases = [set() for _ in range(CHANNELS)]
-        self.table_entries = set()
 
     def settings(self, channel, group, settings):
         base = ADDRESS_SETTINGS + 0x40 * channel
@@ -392,12 +391,14 @@ def core_reset():
         channels = channels_for(case)
         if mark is None:
             scatter(case, channels, 120, 520, (170, 230), (2, 5))
-        else:
+        elif mark == MARK_CORE[0]:
             scatter(case, channels, 120, 520, (70, 90), (3, 7))
+        else:
+            # enough windows behind a stall to fill every ring
+            scatter(case, channels, 100, 580, (66, 72), (5, 9))
+            case.mark(MARK_STALL_BEGIN, number, 60)
         if mark is not None:
             case.mark(mark, number, 640)
-        if mark == MARK_CORE[1]:
-            case.mark(MARK_STALL_BEGIN, number, 150)
         case.segment(number, channels, 900)
         case.require_no_trigger(number, 600, 900)
     case.template_writes()
@@ -490,7 +491,7 @@ def ts_reset():
 
 
 def backpressure():
-    case = new_case("backpressure", 808)
+    case = new_case("backpressure", 808, pretriggers=(24, 16, 12, 8), edges=(42, 38, 34, 30))
     channels = channels_for(case)
     scatter(case, channels, 120, 2300, (80, 130), (3, 9))
     case.mark(MARK_STALL_BEGIN, 0, 500)

@@ -1758,6 +1758,15 @@ module ccp_top_tb;
 
     // mid-record with rdo_ready low across the reset
     wait_mark(MarkCore1);
+    print_counters("before the second core reset");
+    for (int c = 0; c < 4; c++) begin
+      logic [31:0] dropped;
+      logic [1:0] response;
+      axi_read(AddressDropped + 12'(4 * c), dropped, response);
+      if (dropped == 0) begin
+        fail($sformatf("the stall left channel %0d without a dropped window to clear", c));
+      end
+    end
     ready_mode = ReadyHigh;
     wait_mid_record(1, 1'b1);
     #1.0;
@@ -1774,6 +1783,17 @@ module ccp_top_tb;
     stream_start(2);
     wait (!stream_busy);
     stop_and_drain(500.0);
+  endtask
+
+  task automatic print_counters(input string what);
+    logic [31:0] value [12];
+    logic [1:0] response;
+    for (int i = 0; i < 12; i++) begin
+      axi_read(AddressWindows + 12'(4 * (i % 4) + 32 * (i / 4)), value[i], response);
+    end
+    $display("counters %s: WINDOWS %0d %0d %0d %0d, DROPPED %0d %0d %0d %0d, CLUSTERS %0d %0d %0d %0d", what,
+             value[0], value[1], value[2], value[3], value[4], value[5], value[6], value[7],
+             value[8], value[9], value[10], value[11]);
   endtask
 
   task automatic run_link_reset();
