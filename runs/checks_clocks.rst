@@ -1,0 +1,107 @@
+Clock insertion and skew
+========================
+
+scripts/check_clocks.py runs scripts/check_clocks.tcl in openroad once per
+level and corner (slow, typical, fast), on the latest database after the
+clock tree, with the level's func constraints, propagated clocks, and
+extracted parasitics where the stage has a SPEF, else placement estimates.
+Each figure is the late arrival of the rising edge at the clock pins of
+standard-cell flops (SRAM clock pins left out). Insertion is the latest
+arrival, and skew is the latest minus the earliest arrival of the set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Registers
+     - Limit (ns)
+   * - core_clk and adc_dclk insertion, each level
+     - every flop of the clock
+     - 5.1
+   * - insertion through the hierarchy
+     - arrival at u_chN/core_clk or u_chN/adc_dclk in the top plus the
+       channel's latest arrival
+     - 5.1
+   * - core_clk skew within a channel
+     - every core_clk flop of the channel
+     - 0.6
+   * - core_clk skew across levels
+     - the top's core_clk flops and every channel flop shifted by its pin
+       arrival
+     - 0.8
+   * - adc_dclk skew at the port registers
+     - the 80 flops reached from adc_data through delay cells
+     - 0.5
+   * - ctl_clk to core_clk at the bridge
+     - u_bridge flops, latest of one clock minus earliest of the other
+     - 0.8
+
+Current build
+-------------
+
+build/ccp_channel/flow and build/ccp_top/flow hold no database after the
+clock tree, so ``make check-clocks`` fails::
+
+   clocks: MISS ccp_channel has no database with a clock tree in .../ccp_channel/base (6_final, 6_1_fill, 5_3_fillcell, 5_2_route, 5_1_grt, 4_cts)
+   clocks: MISS ccp_top has no database with a clock tree in .../ccp_top/base (6_final, 6_1_fill, 5_3_fillcell, 5_2_route, 5_1_grt, 4_cts)
+   clocks: FAIL 2 misses: ccp_channel tree, ccp_top tree
+
+On the trial channel build at 1,148 x 1,561 um (build/ccp_channel/flow_1148x1561,
+4_cts, placement estimates), with the top still missing::
+
+   clocks: slow channel core_clk insertion                2.458 ns (limit 5.1 ns)  ok
+   clocks: slow channel core_clk skew (3298 flops)        0.416 ns (limit 0.6 ns)  ok
+   clocks: slow channel adc_dclk insertion                1.554 ns (limit 5.1 ns)  ok
+   clocks: slow channel adc_dclk port skew (80 flops)     0.109 ns (limit 0.5 ns)  ok
+   clocks: FAIL 1 misses: ccp_top tree
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - core_clk insertion
+     - core_clk skew
+     - adc_dclk insertion
+     - adc port skew
+   * - slow
+     - 2.458
+     - 0.416
+     - 1.554
+     - 0.109
+   * - typical
+     - 1.689
+     - 0.295
+     - 1.085
+     - 0.097
+   * - fast
+     - 1.251
+     - 0.235
+     - 0.828
+     - 0.089
+
+The trial's 4_cts database was rebuilt while this check was written. The
+earlier one gave 2.583, 0.460, 1.745 and 0.167 ns at the slow corner, and
+the bad input below was derived from it. The channel's core_clk insertion at
+the slow corner (2.46 ns) is already above the 1.5 ns that the clock budget
+gives the channel, so the top has 2.6 ns left to each channel pin, against
+the 2.0 ns planned.
+
+Bad input
+---------
+
+A copy of the trial 4_cts database with four sg13g2_dlygate4sd3_1 cells
+ahead of the clock pin of u_adc_port.port_data[0] was written by a scratch
+script under build/checks/bad and is not kept::
+
+   clocks: slow channel adc_dclk insertion                3.997 ns (limit 5.1 ns)  ok
+   clocks: slow channel adc_dclk port skew (80 flops)     2.536 ns (limit 0.5 ns)  MISS
+   clocks: typ channel adc_dclk port skew (80 flops)      1.655 ns (limit 0.5 ns)  MISS
+   clocks: fast channel adc_dclk port skew (80 flops)     1.177 ns (limit 0.5 ns)  MISS
+   clocks: FAIL 4 misses: ccp_top tree, slow channel adc_dclk port skew (80 flops), ...
+
+The figures across levels, at the bridge and for the top's own insertion
+have not been measured, since the top has no tree. The script's top session
+was only run on the top's 3_place database, outside the check, to see that
+it finds 975 core_clk flops, 81 core_clk and 80 ctl_clk flops in u_bridge and
+the four channel clock pins. Skew is judged on late arrivals, so on-chip
+derates widen neither side.

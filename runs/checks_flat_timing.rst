@@ -1,0 +1,78 @@
+Flat timing across the hierarchy
+================================
+
+scripts/check_flat_timing.py runs scripts/check_flat_timing.tcl in sta, one
+session per mode and corner. Each session reads the corner's standard-cell
+and SRAM Liberty, the channel's and the top's final netlists, links ccp_top,
+reads the channel's SPEF four times (``-path u_ch0`` to ``u_ch3``) and the
+top's SPEF, then the top's SDC of the mode with propagated clocks. Setup and
+hold are reported in func and shift at the slow, typical and fast corners.
+Four more sessions give typical-corner hold of each level alone, the top
+with the channel's Liberty view. Any negative slack fails
+(``make check-flat-timing``).
+
+The inputs are sign-off's: build/signoff/NAME/layout/final.v and
+build/signoff/NAME/parasitics/CORNER.spef, with the corner named
+slow_1p08V_125C, typ_1p20V_25C or fast_1p32V_m40C (or slow, typ, fast).
+A missing netlist or SPEF fails before any session. A session fails when it
+stops, when its report lacks the slack or annotation lines, or when it
+prints an error or a warning that names a line of a SPEF, SDC or netlist,
+since that means the parasitics or constraints belong to another netlist.
+The count of drivers without parasitics is printed. Unconnected SRAM
+outputs (A_DOUT) always appear there.
+
+Current build
+-------------
+
+Nothing is routed, so the check fails at once::
+
+   flat: FAIL missing /work/main/build/signoff/ccp_channel/layout/final.v
+
+Trial on placement netlists
+---------------------------
+
+To see the sessions work end to end, the script was run on netlists written
+by openroad from the trial channel's 4_cts database and the top's 3_place
+database, with stand-in SPEF files written by a scratch script under
+build/checks/trial (1 fF and 1 ohm a net, the same file for every corner).
+These figures say nothing about the design, because the top has no clock
+tree and the parasitics are invented. They show that the sessions link the
+hierarchy, that the top's SDC finds its pins in the linked netlist
+(u_ctl_div/u_root/X among them), and that a negative slack fails::
+
+   flat: flat func slow: 988 drivers without parasitics, 803 partly annotated
+   flat: flat  func  slow setup worst slack    0.267 ns  ok
+   flat: flat  func  slow hold  worst slack   -1.764 ns  MISS
+   flat: flat  shift fast hold  worst slack   -0.936 ns  MISS
+   flat: ccp_channel alone func  typ  hold  worst slack   -0.602 ns  MISS
+   flat: ccp_top alone func  typ  hold  worst slack   -7.668 ns  MISS
+   flat: FAIL 10 slack misses
+
+.. list-table::
+   :header-rows: 1
+
+   * - Inputs
+     - Sessions
+     - Exit
+   * - sign-off outputs (not yet built)
+     - none
+     - 1
+   * - trial netlists with stand-in SPEF
+     - 10, with 10 hold misses
+     - 1
+   * - stand-in channel SPEF with ``$`` left unescaped
+     - first session stopped at the syntax error
+     - 1
+   * - stand-in channel SPEF whose capacitance nodes name no pin
+     - first session completed, then failed on its warnings
+     - 1
+
+With the unescaped ``$``, sta stopped at
+``Error: 1670 ... slow.spef line 18, syntax error`` and the script gave
+``flat: FAIL flat func slow: the timing session stopped or its report is
+incomplete``. With capacitance nodes that name no pin, sta went on and
+reported slack, and the script failed with
+``flat: FAIL flat func slow: Warning 1656: ... slow.spef line 22, pin
+nosuchpin not found.`` The channel alone on the trial 4_cts database has
+0.048 ns of hold slack at the typical corner with openroad's placement
+estimates, so the -0.602 ns above comes from the stand-in parasitics.

@@ -1,0 +1,82 @@
+set level $::env(CHECK_LEVEL)
+set corner $::env(CHECK_CORNER)
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set corner_suffix [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+set sram_suffix [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
+
+# one corner in this session
+read_liberty $platform/lib/sg13g2_stdcell_$corner_suffix.lib
+foreach master $::env(CHECK_MACROS) {
+  read_liberty $sram_lib/${master}_$sram_suffix.lib
+}
+if {$level eq "ccp_top"} {
+  read_liberty $::env(CHECK_CHANNEL_VIEWS)/ccp_channel_$corner.lib
+}
+read_db $::env(CHECK_ODB)
+source $platform/setRC.tcl
+if {[info exists ::env(CHECK_SPEF)]} {
+  read_spef $::env(CHECK_SPEF)
+} else {
+  estimate_parasitics -placement
+}
+set ::clock_tree_built 1
+read_sdc $::env(CHECK_SDC)
+set_propagated_clock [all_clocks]
+
+# late arrival of the rising edge at each standard-cell flop of a clock
+proc arrivals {clock {prefix *}} {
+  set values {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {![string match sg13g2_* [get_property $cell ref_name]] || ![string match $prefix [get_full_name $cell]]} {
+      continue
+    }
+    lappend values [get_property $pin arrival_max_rise]
+  }
+  return $values
+}
+
+proc report_set {name values} {
+  if {[llength $values] == 0} {
+    puts "clocks $name none"
+    return
+  }
+  set sorted [lsort -real $values]
+  puts [format "clocks %s %d %.4f %.4f" $name [llength $sorted] [lindex $sorted 0] [lindex $sorted end]]
+}
+
+if {$level eq "ccp_channel"} {
+  report_set core_clk [arrivals core_clk]
+  report_set adc_dclk [arrivals adc_dclk]
+
+  # port registers, found through the delay cells ahead of them
+  set port_clocks {}
+  set frontier [get_nets {adc_data[*]}]
+  for {set depth 0} {$depth < 16 && [llength $frontier] > 0} {incr depth} {
+    set next {}
+    foreach load [get_pins -of_objects $frontier -filter "direction==input"] {
+      set cell [get_cells -of_objects $load]
+      set clock_pin [get_pins -of_objects $cell -filter "is_register_clock==1"]
+      if {[llength $clock_pin] == 1} {
+        dict set port_clocks [get_full_name $clock_pin] [get_property $clock_pin arrival_max_rise]
+      } else {
+        lappend next {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+      }
+    }
+    set frontier $next
+  }
+  report_set adc_port [dict values $port_clocks]
+} else {
+  report_set core_clk [arrivals core_clk]
+  report_set adc_dclk [arrivals adc_dclk]
+  report_set bridge_core [arrivals core_clk u_bridge/*]
+  report_set bridge_ctl [arrivals ctl_clk u_bridge/*]
+  foreach cell [get_cells -filter "ref_name==ccp_channel"] {
+    set instance [get_full_name $cell]
+    foreach port {core_clk adc_dclk} {
+      puts [format "clocks pin %s %s %.4f" $instance $port [get_property [get_pins $instance/$port] arrival_max_rise]]
+    }
+  }
+}
+puts "clocks done"
