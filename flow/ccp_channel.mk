@@ -1,0 +1,77 @@
+CHANNEL_BUILD = $(CURDIR)/build/ccp_channel
+CHANNEL_WORK ?= $(CHANNEL_BUILD)/flow
+CHANNEL_RESULTS = $(CHANNEL_WORK)/results/ihp-sg13g2/ccp_channel/base
+CHANNEL_VIEWS = $(CHANNEL_BUILD)/views
+CHANNEL_CONFIG = $(CURDIR)/flow/ccp_channel/config.mk
+CHANNEL_RTL_DIRS ?= rtl
+CHANNEL_CORES = 8
+
+CHANNEL_ORFS = mkdir -p $(CHANNEL_WORK) && $(MAKE) -C $(CHANNEL_WORK) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CHANNEL_CONFIG) WORK_HOME=$(CHANNEL_WORK) NUM_CORES=$(CHANNEL_CORES)
+
+CHANNEL_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+CHANNEL_KIT_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(CHANNEL_SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib \
+  $(CHANNEL_SRAM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
+
+.PHONY: channel-files channel-synth channel-floorplan channel-place channel-cts channel-grt channel-route \
+  channel-final channel-abstract channel-views channel-timing channel-check-floorplan
+
+# the channel's file list follows its hierarchy, so the top's files never enter it
+channel-files:
+	mkdir -p $(CHANNEL_BUILD)
+	CHANNEL_RTL_DIRS="$(CHANNEL_RTL_DIRS)" CHANNEL_KIT_LIBS="$(CHANNEL_KIT_LIBS)" \
+	  CHANNEL_FILE_LIST=$(CHANNEL_BUILD)/rtl_files.txt \
+	  yosys -q -l $(CHANNEL_BUILD)/rtl_files.log -c flow/ccp_channel/rtl_files.tcl
+
+channel-synth: channel-files
+	$(CHANNEL_ORFS) clean_synth
+	$(CHANNEL_ORFS) synth
+
+channel-floorplan:
+	$(CHANNEL_ORFS) do-floorplan
+
+channel-place:
+	$(CHANNEL_ORFS) do-place
+
+channel-cts:
+	$(CHANNEL_ORFS) do-cts
+
+channel-grt:
+	$(CHANNEL_ORFS) do-grt
+
+channel-route:
+	$(CHANNEL_ORFS) do-route
+
+channel-final:
+	$(CHANNEL_ORFS) do-finish
+
+# the abstract comes from the latest database, so the top can start from
+# the floorplan and follow the channel stage by stage
+channel-abstract:
+	mkdir -p $(CHANNEL_VIEWS)
+	CHANNEL_RESULTS=$(CHANNEL_RESULTS) CHANNEL_VIEWS=$(CHANNEL_VIEWS) \
+	  openroad -exit -no_init -threads $(CHANNEL_CORES) flow/ccp_channel/abstract.tcl \
+	  > $(CHANNEL_VIEWS)/abstract.log 2>&1 || (cat $(CHANNEL_VIEWS)/abstract.log; exit 1)
+
+# one corner per session, so that no view takes another corner's arcs
+channel-views: channel-abstract
+	for corner in slow typ fast; do \
+	  CHANNEL_RESULTS=$(CHANNEL_RESULTS) CHANNEL_VIEWS=$(CHANNEL_VIEWS) CHANNEL_VIEW_CORNER=$$corner \
+	    CHANNEL_FUNC_SDC=$(CURDIR)/constraints/ccp_channel.func.sdc \
+	    openroad -exit -no_init -threads $(CHANNEL_CORES) flow/ccp_channel/timing_view.tcl \
+	    > $(CHANNEL_VIEWS)/timing_view_$$corner.log 2>&1 || (cat $(CHANNEL_VIEWS)/timing_view_$$corner.log; exit 1) || exit 1; \
+	done
+
+# slow-corner report by clock group of one stage's database
+CHANNEL_STAGE ?= 3_place
+channel-timing:
+	mkdir -p $(CHANNEL_BUILD)/reports
+	CHANNEL_RESULTS=$(CHANNEL_RESULTS) CHANNEL_STAGE=$(CHANNEL_STAGE) \
+	  CHANNEL_FUNC_SDC=$(CURDIR)/constraints/ccp_channel.func.sdc \
+	  openroad -exit -no_init -threads $(CHANNEL_CORES) flow/ccp_channel/timing_report.tcl \
+	  > $(CHANNEL_BUILD)/reports/$(CHANNEL_STAGE)_slow.rpt
+
+CHANNEL_CHECK_STAGE ?= 3_place
+channel-check-floorplan:
+	openroad -exit -no_init -python scripts/check_floorplan.py $(CHANNEL_RESULTS)/$(CHANNEL_CHECK_STAGE).odb

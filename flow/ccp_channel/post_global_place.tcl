@@ -1,0 +1,2 @@
+source $::env(CHANNEL_FLOW)/dout_registers.tcl
+source $::env(CHANNEL_FLOW)/scan_stitch.tcl

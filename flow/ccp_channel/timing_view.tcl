@@ -1,0 +1,49 @@
+set results $::env(CHANNEL_RESULTS)
+set views $::env(CHANNEL_VIEWS)
+set corner $::env(CHANNEL_VIEW_CORNER)
+
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set corner_files [dict create \
+  slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C} \
+  typ {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C} \
+  fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}]
+lassign [dict get $corner_files $corner] cell_lib sram_suffix
+
+# newest database first
+set source ""
+set stage 0
+foreach {stem number} {6_final 6 5_route 5 4_cts 4 3_place 3 2_floorplan 2} {
+  if {[file exists $results/$stem.odb]} {
+    set source $results/$stem.odb
+    set stage $number
+    break
+  }
+}
+if {$source eq ""} {
+  error "timing view: no channel database in $results"
+}
+
+read_liberty $platform/$cell_lib.lib
+foreach master {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} {
+  read_liberty $sram_lib/${master}_$sram_suffix.lib
+}
+read_db $source
+
+# the model would count an input driver into every arc, so views are
+# written from the constraints without one
+set ::ccp_timing_view 1
+read_sdc $::env(CHANNEL_FUNC_SDC)
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+if {$stage >= 6 && [file exists $results/6_final.spef]} {
+  read_spef $results/6_final.spef
+} elseif {$stage >= 3} {
+  estimate_parasitics -placement
+}
+if {$stage >= 4} {
+  set_propagated_clock [all_clocks]
+}
+
+write_timing_model -library_name ccp_channel_$corner $views/ccp_channel_$corner.lib
+puts "timing view: $views/ccp_channel_$corner.lib from [file tail $source], stage $stage"

@@ -1,0 +1,38 @@
+TOP_CHANNEL_VIEWS ?= $(CURDIR)/build/ccp_channel/views
+TOP_CHANNEL_LIBS ?= $(TOP_CHANNEL_VIEWS)
+TOP_RTL ?= $(CURDIR)/rtl/ccp_top.sv
+TOP_SDC ?= $(CURDIR)/constraints/ccp_top.func.sdc
+TOP_WORK = $(CURDIR)/build/ccp_top/flow
+TOP_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/ccp_top/config.mk WORK_HOME=$(TOP_WORK) \
+           CHANNEL_VIEWS=$(TOP_CHANNEL_VIEWS) CHANNEL_LIB_DIR=$(TOP_CHANNEL_LIBS) TOP_RTL=$(TOP_RTL) SDC_FILE=$(TOP_SDC)
+
+.PHONY: top-synth top-floorplan top-place top-groute top-pictures
+
+top-synth:
+	mkdir -p $(TOP_WORK)
+	tclsh flow/ccp_top/channel_stub.tcl $(TOP_CHANNEL_VIEWS)/ccp_channel.lef $(TOP_WORK)/ccp_channel_stub.sv
+	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+top-floorplan:
+	$(TOP_ORFS) do-floorplan
+
+top-place:
+	$(TOP_ORFS) do-place
+
+top-groute:
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ccp_top/groute.tcl RUN_LOG_NAME_STEM=5_1_grt_place
+
+PYTHON_EXE ?= python3
+TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/ccp_top/base
+TOP_REPORTS = $(TOP_WORK)/reports/ihp-sg13g2/ccp_top/base
+TOP_PICTURE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x16_c2_bm_bist.lef \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x16_c2_bm_bist.lef \
+  $(TOP_CHANNEL_VIEWS)/ccp_channel.lef
+
+top-pictures:
+	$(PYTHON_EXE) flow/ccp_top/picture.py $(TOP_RESULTS)/5_1_grt_place.def runs/ccp_top_place.png $(TOP_PICTURE_LEFS)
+	$(PYTHON_EXE) flow/ccp_top/picture.py $(TOP_RESULTS)/5_1_grt_place.def runs/ccp_top_congestion.png \
+	  $(TOP_PICTURE_LEFS) --heat $(TOP_REPORTS)/5_1_grt_place_congestion.csv
+	$(PYTHON_EXE) flow/ccp_top/picture.py $(TOP_RESULTS)/5_1_grt_place.def runs/ccp_top_strip_congestion.png \
+	  $(TOP_PICTURE_LEFS) --heat $(TOP_REPORTS)/5_1_grt_place_congestion.csv --area 3300 1250 5880 1650

@@ -1,0 +1,68 @@
+export DESIGN_NAME = ccp_top
+export DESIGN_NICKNAME = ccp_top
+export PLATFORM = ihp-sg13g2
+
+TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(TOP_FLOW_DIR)/../..)
+
+# hardened channel views, from the channel flow
+CHANNEL_VIEWS ?= $(PROJECT_ROOT)/build/ccp_channel/views
+CHANNEL_LIB_DIR ?= $(CHANNEL_VIEWS)
+CHANNEL_LEF = $(CHANNEL_VIEWS)/ccp_channel.lef
+
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+TOP_SRAMS = RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
+
+# synthesis: the top's RTL with a port-only channel, other modules found by name in rtl/
+TOP_RTL ?= $(PROJECT_ROOT)/rtl/ccp_top.sv
+export VERILOG_FILES = $(TOP_RTL) $(WORK_HOME)/ccp_channel_stub.sv
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SLANG_ARGS = -y $(PROJECT_ROOT)/rtl --libext .sv
+export SYNTH_BLACKBOXES = ccp_channel
+export SDC_FILE ?= $(PROJECT_ROOT)/constraints/ccp_top.func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 7519
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ABC_AREA = 1
+
+# views of the macros and the channel
+export ADDITIONAL_LEFS = $(foreach macro,$(TOP_SRAMS),$(SRAM_DIR)/lef/$(macro).lef) $(CHANNEL_LEF)
+export ADDITIONAL_GDS = $(foreach macro,$(TOP_SRAMS),$(SRAM_DIR)/gds/$(macro).gds) \
+                        $(wildcard $(CHANNEL_VIEWS)/ccp_channel.gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach macro,$(TOP_SRAMS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib) \
+                              $(CHANNEL_LIB_DIR)/ccp_channel_slow.lib
+export ADDITIONAL_FAST_LIBS = $(foreach macro,$(TOP_SRAMS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib) \
+                              $(CHANNEL_LIB_DIR)/ccp_channel_fast.lib
+export ADDITIONAL_TYP_LIBS = $(foreach macro,$(TOP_SRAMS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib) \
+                             $(CHANNEL_LIB_DIR)/ccp_channel_typ.lib
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# the RTL instantiates its clock gates, so sg13g2_slgcp_1 leaves the list
+override DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+export DONT_USE_CELLS
+
+# floorplan: L-shaped die with the notch at the southeast corner
+export DIE_AREA := $(shell tclsh $(TOP_FLOW_DIR)/outline.tcl $(CHANNEL_LEF) die)
+export CORE_AREA := $(shell tclsh $(TOP_FLOW_DIR)/outline.tcl $(CHANNEL_LEF) core)
+export MAKE_TRACKS = $(TOP_FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(TOP_FLOW_DIR)/fastroute.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 10 10
+export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/pins.tcl
+export LOAD_ADDITIONAL_FILES = 0
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# placement
+export PLACE_DENSITY = 0.45
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/groups.tcl
+export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_TIMING_DRIVEN = 0
+export SKIP_REPORT_METRICS = 1
+
+# global route; groute.tcl sources the same hook before the clock tree exists
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/antenna.tcl
+
+export NUM_CORES = 4

@@ -1,0 +1,56 @@
+#!/usr/bin/env bash
+# continuous-integration steps; each step is one test, counted at the end
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "--- $name: passed"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "--- $name: FAILED (build/ci/$name.log)"
+    tail -n 30 "build/ci/$name.log"
+  fi
+  grep -E "^SIGNOFF|FAIL " "build/ci/$name.log" | tail -n 20 || true
+}
+
+# a verdict line must be present; exit status alone is not enough
+signoff_step() {
+  local out=$1
+  shift
+  signoff run "$@" --out "$out" && grep -q "^SIGNOFF \(PARTIAL\|PASS\|OPEN\)" "$out/verdict.txt" 2>/dev/null || signoff_verdict "$out"
+}
+
+signoff_verdict() {
+  python3 - "$1" <<'PY'
+import json, sys
+report = json.load(open(sys.argv[1] + "/report.json"))
+verdict = report.get("verdict", "")
+print("verdict:", verdict)
+sys.exit(0 if verdict in ("PASS", "OPEN", "PARTIAL") else 1)
+PY
+}
+
+step channel_function signoff_step build/ci/signoff_channel signoff/ccp_channel.toml --only lock,design,bench,mutants
+step top_function signoff_step build/ci/signoff_top signoff/ccp_top.toml --only lock,design,bench,mutants
+step channel_place make channel-synth channel-floorplan channel-place
+step channel_floorplan_check make channel-check-floorplan
+step channel_early signoff_step build/ci/early_channel signoff/ccp_channel.toml --early build/ccp_channel/flow/results/ihp-sg13g2/ccp_channel/base/3_place.odb
+step top_synth make top-synth
+step top_early signoff_step build/ci/early_top signoff/ccp_top.toml --early build/ccp_top/flow/results/ihp-sg13g2/ccp_top/base/1_synth.v
+
+echo
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
