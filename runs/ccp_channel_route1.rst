@@ -92,10 +92,23 @@ adjustment of 0.15 in place of the placer's uniform 0.3.
      - B and a 40% partial blockage over the wave1 and wave2 pin channel
      - 9,307
      - 3,402,043
+   * - D
+     - B and a soft blockage over the east 130 um of that channel
+     - 94
+     - 2,790,972
 
 Run C pushed the smoother out of the channel but stretched every wave output
-net across the macros, so the blockage was dropped again. Run B still stops
-with GRT-0116 on 21 overflows, 17 of them on Metal5 at the same place.
+net across the macros. Run D kept the passing logic out of the channel's
+mouth, and the overflow moved to its edges. Both blockages were dropped
+again. Run B still stops with GRT-0116 on 21 overflows, 17 of them on Metal5,
+all in 20 tiles at x 612 to 691 um and y 417 to 518 um, where the channel
+meets the east column. Two ways remain untried: a wider channel or a shorter
+run of wave outputs toward the east column (the output registers stand at
+their pins along the whole 700 um), and the tracks of the SRAM grid's Metal5
+straps over the macros' east ends.
+
+The database left in build/ccp_channel/flow_1148x1561 is a fresh run of B's
+settings (floorplan to global route).
 
 Not run
 -------

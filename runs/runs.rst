@@ -103,6 +103,17 @@ ccp_channel runs
      - 0.04
      - 9,307
      - not run
+   * - ccp_channel_route1 D
+     - global route (failed, GRT-0116)
+     - 1,148 x 1,561
+     - not kept
+     - not kept
+     - not kept
+     - -0.01, both corners, flow's report
+     - -0.05
+     - 0.02
+     - 94
+     - not run
 
 Timing is at the slow corner (1.08 V, 125 C) with 5% derates and the setup
 uncertainty in. Placement rows have ideal clocks, and the route1 rows give the

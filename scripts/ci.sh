@@ -23,30 +23,27 @@ step() {
   grep -E "^SIGNOFF|FAIL " "build/ci/$name.log" | tail -n 20 || true
 }
 
-# a verdict line must be present; exit status alone is not enough
+# a run passes only with an exit status of 0 and a verdict of PASS, OPEN or PARTIAL in its report
 signoff_step() {
   local out=$1
   shift
-  signoff run "$@" --out "$out" && grep -q "^SIGNOFF \(PARTIAL\|PASS\|OPEN\)" "$out/verdict.txt" 2>/dev/null || signoff_verdict "$out"
-}
-
-signoff_verdict() {
-  python3 - "$1" <<'PY'
+  signoff run "$@" --out "$out" || return 1
+  python3 - "$out/report.json" <<'PY'
 import json, sys
-report = json.load(open(sys.argv[1] + "/report.json"))
-verdict = report.get("verdict", "")
+verdict = json.load(open(sys.argv[1])).get("verdict", "")
 print("verdict:", verdict)
 sys.exit(0 if verdict in ("PASS", "OPEN", "PARTIAL") else 1)
 PY
 }
 
-step channel_function signoff_step build/ci/signoff_channel signoff/ccp_channel.toml --only lock,design,bench,mutants
-step top_function signoff_step build/ci/signoff_top signoff/ccp_top.toml --only lock,design,bench,mutants
+step channel_function signoff_step build/ci/signoff_channel signoff/ccp_channel.toml --only lock,design,bench,coverage,mutants
+step top_function signoff_step build/ci/signoff_top signoff/ccp_top.toml --only lock,design,bench,coverage,mutants
 step channel_place make channel-synth channel-floorplan channel-place
 step channel_floorplan_check make channel-check-floorplan
 step channel_early signoff_step build/ci/early_channel signoff/ccp_channel.toml --early build/ccp_channel/flow/results/ihp-sg13g2/ccp_channel/base/3_place.odb
+step channel_abstract make channel-abstract
 step top_synth make top-synth
-step top_early signoff_step build/ci/early_top signoff/ccp_top.toml --early build/ccp_top/flow/results/ihp-sg13g2/ccp_top/base/1_synth.v
+step top_early signoff_step build/ci/early_top signoff/ccp_top.toml --early build/ccp_top/flow/results/ihp-sg13g2/ccp_top/base/1_2_yosys.v
 
 echo
 for name in "${failures[@]}"; do

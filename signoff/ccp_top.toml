@@ -37,3 +37,10 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; the RTL declares the scan ports and ties scan_out low"
+
+# in func the scan ports are timed on the clock of their chain
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.76]
+output_ns = [0.0, 3.76]

@@ -17,30 +17,16 @@ set macros [lsort -command {apply {{a b} {
 }}} $macros]
 
 set gap_limit [ord::microns_to_dbu 45.0]
-set mouth_length 130.0
 for {set i 1} {$i < [llength $macros]} {incr i} {
   set lower [[lindex $macros [expr {$i - 1}]] getBBox]
   set upper [[lindex $macros $i] getBBox]
   set lower_faces_up [string match {*MX*} [[lindex $macros [expr {$i - 1}]] getOrient]]
   set upper_faces_down [string equal R0 [[lindex $macros $i] getOrient]]
   set gap [expr {[$upper yMin] - [$lower yMax]}]
+  if {$gap <= 0 || $gap > $gap_limit || $lower_faces_up || $upper_faces_down} {
+    continue
+  }
   set x_max [expr {max([$lower xMax], [$upper xMax]) + [ord::microns_to_dbu 10.0]}]
-  if {$gap <= 0} {
-    continue
-  }
-
-  # the mouth of a pin channel carries every wire out of it, so logic that
-  # only passes by is kept out of its east end
-  if {$lower_faces_up && $upper_faces_down} {
-    set mouth [expr {$x_max - [ord::microns_to_dbu $mouth_length]}]
-    set blockage [odb::dbBlockage_create $block $mouth [$lower yMax] $x_max [$upper yMin]]
-    $blockage setSoft
-    puts "soft blockage at the mouth of the pin channel above [[lindex $macros [expr {$i - 1}]] getName]"
-    continue
-  }
-  if {$gap > $gap_limit || $lower_faces_up || $upper_faces_down} {
-    continue
-  }
   set blockage [odb::dbBlockage_create $block [$lower xMin] [$lower yMax] $x_max [$upper yMin]]
   $blockage setSoft
   puts "soft blockage between [[lindex $macros [expr {$i - 1}]] getName] and [[lindex $macros $i] getName]"

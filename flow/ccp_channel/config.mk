@@ -39,8 +39,8 @@ export ABC_CLOCK_PERIOD_IN_PS = 7519
 export REMOVE_ABC_BUFFERS = 1
 
 # floorplan
-export CHANNEL_WIDTH ?= 1060
-export CHANNEL_HEIGHT ?= 1440
+export CHANNEL_WIDTH ?= 1110.72
+export CHANNEL_HEIGHT ?= 1519.56
 export DIE_AREA = 0 0 $(CHANNEL_WIDTH) $(CHANNEL_HEIGHT)
 export CORE_AREA = 4.80 3.78 $(shell echo "$(CHANNEL_WIDTH) - 4.80" | bc) $(shell echo "$(CHANNEL_HEIGHT) - 3.78" | bc)
 export MAKE_TRACKS = $(CHANNEL_FLOW)/tracks.tcl
