@@ -300,7 +300,9 @@ The top drives one bus to the four channels and u_t2d. An access is one
 core_clk cycle with cfg_select high. With cfg_write high it is a write of
 cfg_wdata. With cfg_write low it is a read, and cfg_rdata holds the result
 from the second rising edge after that cycle until the next read. The top
-issues at most one access every four cycles.
+issues at most one access every four cycles. Template read data comes from
+the register that also takes the template words of a pass, so after a
+template read cfg_rdata holds only until the next read or the next pass.
 
 .. list-table:: Channel configuration addresses
    :header-rows: 1

@@ -77,9 +77,9 @@ module ccp_cluster_finder #(
   logic [7:0]  template_address;
   logic [63:0] template_mask;
   logic [63:0] template_data;
+  logic [63:0] template_word;
   logic        read_pending;
   logic        read_half;
-  logic        read_clk;
   logic        marker_busy;
   logic        pass_busy;
   logic        record_busy;
@@ -183,6 +183,8 @@ module ccp_cluster_finder #(
     .template_enable   (pass_template_enable),
     .template_address  (pass_template_address),
     .template_data     (template_data),
+    .config_read       (read_pending),
+    .template_word     (template_word),
     .update_enable     (update_enable),
     .update_select     (update_select),
     .update_old        (update_old),
@@ -251,27 +253,20 @@ module ccp_cluster_finder #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pending <= 1'b0;
-      read_half <= 1'b0;
     end else begin
       read_pending <= cfg_template_select & ~cfg_write;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_half <= 1'b0;
+    end else if (cfg_template_select & ~cfg_write) begin
       read_half <= cfg_half_addr[0];
     end
   end
 
-  ccp_clock_gate u_read_gate (
-    .clk         (clk),
-    .enable      (read_pending),
-    .test_enable (scan_en),
-    .gated_clk   (read_clk)
-  );
-
-  always_ff @(posedge read_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      cfg_template_rdata <= '0;
-    end else begin
-      cfg_template_rdata <= read_half ? template_data[63:32] : template_data[31:0];
-    end
-  end
+  assign cfg_template_rdata = read_half ? template_word[63:32] : template_word[31:0];
 
   assign busy = marker_busy | pass_busy | record_busy | ~fifo_empty;
 

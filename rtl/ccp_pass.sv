@@ -19,6 +19,8 @@ module ccp_pass #(
   output logic        template_enable,
   output logic [7:0]  template_address,
   input  logic [63:0] template_data,
+  input  logic        config_read,
+  output logic [63:0] template_word,
   output logic        update_enable,
   output logic [WORKBUF_DEPTH-1:0] update_select,
   input  logic [95:0] update_old,
@@ -49,7 +51,6 @@ module ccp_pass #(
   logic [3:0]  ready_count;
   logic        fetch_valid;
   logic [2:0]  fetch_index;
-  logic [63:0] template_word;
   logic [55:0] template_before;
   logic        align_valid;
   logic [2:0]  align_index;
@@ -166,9 +167,10 @@ module ccp_pass #(
   end
 
   // template word registered straight from the macro
+  // a configuration read of the template uses the same register, so DOUT has one load
   ccp_clock_gate u_fetch_gate (
     .clk         (clk),
-    .enable      (fetch_valid),
+    .enable      (fetch_valid | config_read),
     .test_enable (scan_en),
     .gated_clk   (fetch_clk)
   );

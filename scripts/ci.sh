@@ -41,7 +41,7 @@ step top_function signoff_step build/ci/signoff_top signoff/ccp_top.toml --only 
 step channel_place make channel-synth channel-floorplan channel-place
 step channel_floorplan_check make channel-check-floorplan
 step channel_early signoff_step build/ci/early_channel signoff/ccp_channel.toml --early build/ccp_channel/flow/results/ihp-sg13g2/ccp_channel/base/3_place.odb
-step channel_abstract make channel-abstract
+step channel_views make channel-views
 step top_synth make top-synth
 step top_early signoff_step build/ci/early_top signoff/ccp_top.toml --early build/ccp_top/flow/results/ihp-sg13g2/ccp_top/base/1_2_yosys.v
 
