@@ -1,10 +1,13 @@
 include = "signoff/ccp_channel.limits.toml"
 design = "designs/ccp_channel.json"
 
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/ccp_channel/flow/results/ihp-sg13g2/ccp_channel/base/1_2_yosys.v"
-odb = "build/ccp_channel/flow/results/ihp-sg13g2/ccp_channel/base/6_final.odb"
-gds = "build/ccp_channel/flow/results/ihp-sg13g2/ccp_channel/base/6_final.gds"
+odb = "build/ccp_channel/flow/results/ihp-sg13g2/ccp_channel/base/$stage.odb"
+gds = "build/ccp_channel/flow/results/ihp-sg13g2/ccp_channel/base/$stage.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
@@ -82,3 +85,33 @@ output_ns = [0.0, 8.0]
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+# clock-domain crossings between adc_dclk and core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["run"]
+to = ["u_run_sync.stage1"]
+reason = "the run bit is a static setting and reaches adc_dclk through two registers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["release_request", "u_ring_writer.drop_toggle", "u_ring_writer.head_gray", "u_ring_writer.release_ack", "u_ring_writer.window_toggle", "u_settings.pedestal", "u_settings.pretrigger", "u_settings.threshold", "u_trigger.run_settled"]
+reason = "toggles and the Gray head pointer change one bit at a time; settings are static while running"
+
+[[crossing]]
+scheme = "reset"
+from = ["adc_rst_n", "core_rst_n"]
+modes = ["func"]
+reason = "each reset is released through a ccp_reset_sync in its own domain and, across the ring, in the other domain too"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_release.release_hold"]
+to = ["u_ring_writer.release_point"]
+reason = "release is held unchanged from its request toggle until the acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_writer.trigger_time", "u_ring_writer.window_q", "u_ring_writer.window_start"]
+to = ["u_reader.g_entry[*].stored"]
+reason = "the descriptor is held from its window toggle until the next window opens, at least 32 words later"

@@ -1,10 +1,13 @@
 include = "signoff/ccp_top.limits.toml"
 design = "designs/ccp_top.json"
 
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/ccp_top/flow/results/ihp-sg13g2/ccp_top/base/1_2_yosys.v"
-odb = "build/ccp_top/flow/results/ihp-sg13g2/ccp_top/base/6_final.odb"
-gds = "build/ccp_top/flow/results/ihp-sg13g2/ccp_top/base/6_final.gds"
+odb = "build/ccp_top/flow/results/ihp-sg13g2/ccp_top/base/$stage.odb"
+gds = "build/ccp_top/flow/results/ihp-sg13g2/ccp_top/base/$stage.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
