@@ -140,7 +140,7 @@ module ccp_top (
 
   ccp_clock_div2 u_ctl_div (
     .clk     (core_clock),
-    .rst_n   (core_rst_n),
+    .rst_n   (core_reset_n),
     .clk_div (ctl_clock_divided)
   );
 

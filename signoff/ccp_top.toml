@@ -47,3 +47,27 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 3.76]
 output_ns = [0.0, 3.76]
+
+# clock-domain crossings of the top; the channels synchronize their own inputs
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rdo_read.link_ready", "u_rdo_read.sent_gray", "u_rdo_write.held", "u_rdo_write.published_gray", "u_ts_reset.toggle"]
+reason = "readout FIFO Gray pointers, the link-side release and its acknowledge, and the timestamp-reset toggle"
+
+[[crossing]]
+scheme = "other"
+from = ["u_regfile.run"]
+to = ["u_ch*.run"]
+reason = "the channel passes its run input through two registers onto adc_dclk and back; proved by the channel's own crossings check"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "adc_rst_n"]
+to = ["u_ch*.core_rst_n", "u_ch*.adc_rst_n"]
+reason = "raw resets enter the channel partitions, which release them through their own ccp_reset_sync in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["adc_rst_n", "core_rst_n", "link_rst_n"]
+modes = ["func"]
+reason = "each reset is released through a ccp_reset_sync in its own domain and, across each crossing, in the other domain too"
