@@ -4,9 +4,14 @@ TOP_RTL ?= $(CURDIR)/rtl/ccp_top.sv
 TOP_SDC ?= $(CURDIR)/constraints/ccp_top.func.sdc
 TOP_WORK = $(CURDIR)/build/ccp_top/flow
 TOP_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/ccp_top/config.mk WORK_HOME=$(TOP_WORK) \
-           CHANNEL_VIEWS=$(TOP_CHANNEL_VIEWS) CHANNEL_LIB_DIR=$(TOP_CHANNEL_LIBS) TOP_RTL=$(TOP_RTL) SDC_FILE=$(TOP_SDC)
+           CHANNEL_VIEWS=$(TOP_CHANNEL_VIEWS) CHANNEL_LIB_DIR=$(TOP_CHANNEL_LIBS) TOP_RTL=$(TOP_RTL) \
+           TOP_FUNC_SDC=$(TOP_SDC) NUM_CORES=4
 
-.PHONY: top-synth top-floorplan top-place top-groute top-pictures
+# until the channel flow writes its GDS, the top's GDS holds an empty ccp_channel
+TOP_EMPTY_GDS = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+TOP_GDS_ARGS = $(if $(wildcard $(TOP_CHANNEL_VIEWS)/ccp_channel.gds),,GDS_ALLOW_EMPTY='$(TOP_EMPTY_GDS)|ccp_channel')
+
+.PHONY: top-synth top-floorplan top-place top-groute top-pictures top-cts top-grt top-route top-fill top-final
 
 top-synth:
 	mkdir -p $(TOP_WORK)
@@ -19,6 +24,23 @@ top-floorplan:
 top-place:
 	$(TOP_ORFS) do-place
 
+top-cts:
+	$(TOP_ORFS) do-cts
+
+top-grt:
+	$(TOP_ORFS) do-grt
+
+top-route:
+	$(TOP_ORFS) do-5_2_route
+
+top-fill:
+	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+
+top-final:
+	$(TOP_ORFS) do-finish
+	$(TOP_ORFS) do-gds $(TOP_GDS_ARGS)
+
+# global route of the placed top before the clock tree, for floorplan studies
 top-groute:
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ccp_top/groute.tcl RUN_LOG_NAME_STEM=5_1_grt_place
 

@@ -7,7 +7,7 @@ PROJECT_ROOT := $(abspath $(TOP_FLOW_DIR)/../..)
 
 # hardened channel views, from the channel flow
 CHANNEL_VIEWS ?= $(PROJECT_ROOT)/build/ccp_channel/views
-CHANNEL_LIB_DIR ?= $(CHANNEL_VIEWS)
+export CHANNEL_LIB_DIR ?= $(CHANNEL_VIEWS)
 CHANNEL_LEF = $(CHANNEL_VIEWS)/ccp_channel.lef
 
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -19,7 +19,9 @@ export VERILOG_FILES = $(TOP_RTL) $(WORK_HOME)/ccp_channel_stub.sv
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_SLANG_ARGS = -y $(PROJECT_ROOT)/rtl --libext .sv
 export SYNTH_BLACKBOXES = ccp_channel
-export SDC_FILE ?= $(PROJECT_ROOT)/constraints/ccp_top.func.sdc
+export TOP_FUNC_SDC ?= $(PROJECT_ROOT)/constraints/ccp_top.func.sdc
+export TOP_FLOW_SDC = $(TOP_FLOW_DIR)/flow.sdc
+export SDC_FILE ?= $(TOP_FLOW_SDC)
 export ABC_CLOCK_PERIOD_IN_PS = 7519
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
@@ -50,6 +52,7 @@ export FASTROUTE_TCL = $(TOP_FLOW_DIR)/fastroute.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 10 10
 export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/scan_swap.tcl
 export LOAD_ADDITIONAL_FILES = 0
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -57,12 +60,33 @@ export MAX_ROUTING_LAYER = Metal5
 
 # placement
 export PLACE_DENSITY = 0.45
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/groups.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_global_place.tcl
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 0
 export SKIP_REPORT_METRICS = 1
+export SETUP_SLACK_MARGIN = 0.0
+export HOLD_SLACK_MARGIN = 0.05
+export TNS_END_PERCENT = 100
+
+# clock tree: CTS_ARGS takes the place of CTS_CLUSTER_SIZE and CTS_BUF_DISTANCE,
+# so the kit's fanout limit of 8 is repeated here; clock_split.tcl adds the
+# -clk_nets list after it has built the channel spines
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_split.tcl
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
+  -distance_between_buffers 250 -repair_clock_nets -no_insertion_delay
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
+# the channel's own core_clk insertion, or "lib" to take it from the channel's
+# slow view once that view has a clock tree
+export CHANNEL_CORE_INSERTION ?= 1.5
 
 # global route; groute.tcl sources the same hook before the clock tree exists
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/antenna.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# detailed route and fill
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+# plain fill: the kit's decap cells break M1.b
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 export NUM_CORES = 4

@@ -117,3 +117,9 @@ set members [members_of $block margin \
   {u_ts_reset/u_toggle_sync/* u_ts_reset/*toggle_last* u_ts_reset/*ts_sync* u_ts_adc_reset_sync/*}]
 spread_into margin $members [list [expr { $middle - 130 * $dbu }] [$core yMin] [expr { $middle - 30 * $dbu }] \
   [$first_channel yMin]]
+
+# the adc_dclk root mux beside its pin, so that the spine starts in the south
+# margin; the placer pulls it north towards scan_clk and test_mode otherwise
+set adc_mux [$block findInst u_adc_clk_mux/u_cell]
+set adc_pin [[$block findBTerm adc_dclk] getBBox]
+$adc_mux setLocation [expr { ([$adc_pin xMin] + [$adc_pin xMax]) / 2 }] [$core yMin]

@@ -1,0 +1,158 @@
+# after the tree: the top's own core_clk registers land the channels' own
+# insertion after the channel clock pins, and ctl_clk at the bridge lands
+# with core_clk. Delay cells go on one net at a time, ahead of the tree
+# builder's buffers, because the tree builder ignores pin latencies.
+set block [ord::get_db_block]
+
+# the top's tree starts at every mux behind the core_clk port but the early
+# one, through the buffers of the port's own tree, since the tree builder may
+# clone the root mux
+set top_groups {}
+set frontier [list [[$block findBTerm core_clk] getNet]]
+while {[llength $frontier] > 0} {
+  set next {}
+  foreach net $frontier {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set output [$inst findITerm X]
+      if {![$iterm isInputSignal] || $output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+      }
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend next [$output getNet]
+      } elseif {[$inst getName] ne "core_clk_early_mux"} {
+        # the mux drives the root buffer of the top's tree
+        lappend top_groups [lmap load [[$output getNet] getITerms] {
+          if {![$load isInputSignal]} continue
+          string cat [[$load getInst] getName]/[[$load getMTerm] getName]
+        }]
+      }
+    }
+  }
+  set frontier $next
+}
+utl::info FLW 35 "core_clk: the top's tree starts at [llength $top_groups] nets"
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# channel insertion: midway between the earliest and the latest register of
+# the channel view, or the planned figure while the view has ideal clocks
+proc channel_insertion {} {
+  if {$::env(CHANNEL_CORE_INSERTION) ne "lib"} {
+    return $::env(CHANNEL_CORE_INSERTION)
+  }
+  set file [open $::env(CHANNEL_LIB_DIR)/ccp_channel_slow.lib]
+  set text [read $file]
+  close $file
+  set start [string first {pin("core_clk")} $text]
+  set values {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set pattern [string map [list KIND $kind] {timing_type : KIND;\s*cell_rise\(scalar\)\s*.\s*values\("([0-9.]+)"\)}]
+    if {![regexp -start $start $pattern $text -> value]} {
+      utl::error FLW 31 "no $kind of core_clk in the slow channel view"
+    }
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+proc register_clock_pins {clock pattern} {
+  set pins {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    set name [get_full_name $cell]
+    if {[string match sg13g2_* [get_property $cell ref_name]] && [string match $pattern $name]
+        && ![string match u_ctl_div/* $name]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# one delay cell between a net's driver and the given loads, placed at the driver
+proc add_delay {net loads cell} {
+  set driver [lindex [get_pins -of_objects [get_nets $net] -filter "direction==output"] 0]
+  set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $driver]]]
+  lassign [$inst getLocation] x y
+  incr ::clock_delay_cells
+  set name clock_delay_$::clock_delay_cells
+  insert_buffer -buffer_cell $cell -net $net -load_pins $loads \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name ${name}_net
+}
+
+proc delay_cell {gap} {
+  if {$gap > 0.6} {
+    return sg13g2_dlygate4sd3_1
+  } elseif {$gap > 0.3} {
+    return sg13g2_dlygate4sd1_1
+  }
+  return sg13g2_buf_2
+}
+
+proc report_arrivals {label} {
+  set top [mean_arrival [register_clock_pins core_clk *]]
+  set bridge_core [mean_arrival [register_clock_pins core_clk u_bridge/*]]
+  set bridge_ctl [mean_arrival [register_clock_pins ctl_clk u_bridge/*]]
+  set channels [lmap k {0 1 2 3} { get_property [get_pins u_ch$k/core_clk] arrival_max_rise }]
+  utl::info FLW 32 [format "clock %s: top core_clk %.3f, channel pins %s, bridge core %.3f ctl %.3f ns" $label \
+    $top [join [lmap value $channels { format %.3f $value }] " "] $bridge_core $bridge_ctl]
+  return [list $top $channels $bridge_core $bridge_ctl]
+}
+
+set ::clock_delay_cells 0
+set insertion [channel_insertion]
+set tolerance 0.1
+utl::info FLW 33 "channel core_clk insertion taken as $insertion ns"
+
+# the top's tree later, at the inputs of its root buffers, until it trails the
+# latest channel pin by the insertion and ctl_clk trails core_clk at the
+# bridge by no more than half of the 0.8 ns allowed
+for {set step 0} {$step < 12} {incr step} {
+  lassign [report_arrivals "step $step"] top channels bridge_core bridge_ctl
+  set gap [expr {max([tcl::mathfunc::max {*}$channels] + $insertion - $top, $bridge_ctl - $bridge_core - 0.4)}]
+  if {$gap <= $tolerance} {
+    break
+  }
+  set cell [delay_cell $gap]
+  foreach pins $top_groups {
+    set loads [get_pins $pins]
+    add_delay [get_name [get_nets -of_objects [lindex $loads 0]]] $loads $cell
+  }
+}
+
+# each channel pin later, until it leads the top's registers by the insertion
+foreach k {0 1 2 3} {
+  for {set step 0} {$step < 12} {incr step} {
+    lassign [report_arrivals "u_ch$k step $step"] top channels
+    set gap [expr {$top - $insertion - [lindex $channels $k]}]
+    if {$gap <= $tolerance} {
+      break
+    }
+    # a buffer after the delay cell drives the channel's heavy clock pin
+    set pin [get_pins u_ch$k/core_clk]
+    add_delay [get_name [get_nets -of_objects $pin]] $pin [delay_cell $gap]
+    add_delay [get_name [get_nets -of_objects $pin]] $pin sg13g2_buf_16
+  }
+}
+
+# the divider later, until ctl_clk lands on core_clk at the bridge
+for {set step 0} {$step < 12} {incr step} {
+  lassign [report_arrivals "divider step $step"] top channels bridge_core bridge_ctl
+  set gap [expr {$bridge_core - $bridge_ctl}]
+  if {$gap <= $tolerance} {
+    break
+  }
+  set pin [get_pins -of_objects [get_cells u_ctl_div/phase*] -filter "name==CLK"]
+  add_delay [get_name [get_nets -of_objects $pin]] $pin [delay_cell $gap]
+}
+report_arrivals aligned
+utl::info FLW 34 "$::clock_delay_cells delay cells in the clock trees"
+detailed_placement
