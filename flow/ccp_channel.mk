@@ -15,7 +15,7 @@ CHANNEL_KIT_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20
   $(CHANNEL_SRAM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
 
 .PHONY: channel-files channel-synth channel-floorplan channel-place channel-cts channel-grt channel-route \
-  channel-final channel-abstract channel-views channel-timing channel-check-floorplan
+  channel-final channel-eco channel-abstract channel-views channel-timing channel-check-floorplan
 
 # the channel's file list follows its hierarchy, so the top's files never enter it
 channel-files:
@@ -34,17 +34,23 @@ channel-floorplan:
 channel-place:
 	$(CHANNEL_ORFS) do-place
 
+# the tree and its func repair, then shift-mode hold in a session of its own,
+# since one session holds the constraints of one mode
 channel-cts:
-	$(CHANNEL_ORFS) do-cts
+	$(CHANNEL_ORFS) do-4_1_cts
+	$(CHANNEL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ccp_channel/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold \
+	  CHANNEL_SHIFT_SDC=$(CURDIR)/constraints/ccp_channel.shift.sdc
+	cp $(CHANNEL_RESULTS)/4_2_shift_hold.odb $(CHANNEL_RESULTS)/4_cts.odb
 
 channel-grt:
-	$(CHANNEL_ORFS) do-grt
+	$(CHANNEL_ORFS) do-5_1_grt
 
 channel-route:
-	$(CHANNEL_ORFS) do-route
+	$(CHANNEL_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 channel-final:
 	$(CHANNEL_ORFS) do-finish
+	$(CHANNEL_ORFS) do-gds
 
 # the abstract comes from the latest database, so the top can start from
 # the floorplan and follow the channel stage by stage
@@ -63,14 +69,16 @@ channel-views: channel-abstract
 	    > $(CHANNEL_VIEWS)/timing_view_$$corner.log 2>&1 || (cat $(CHANNEL_VIEWS)/timing_view_$$corner.log; exit 1) || exit 1; \
 	done
 
-# slow-corner report by clock group of one stage's database
+# report of one stage's database at one corner in one mode
 CHANNEL_STAGE ?= 3_place
+CHANNEL_CORNER ?= slow
+CHANNEL_MODE ?= func
 channel-timing:
 	mkdir -p $(CHANNEL_BUILD)/reports
-	CHANNEL_RESULTS=$(CHANNEL_RESULTS) CHANNEL_STAGE=$(CHANNEL_STAGE) \
-	  CHANNEL_FUNC_SDC=$(CURDIR)/constraints/ccp_channel.func.sdc \
+	CHANNEL_RESULTS=$(CHANNEL_RESULTS) CHANNEL_STAGE=$(CHANNEL_STAGE) CHANNEL_CORNER=$(CHANNEL_CORNER) \
+	  CHANNEL_MODE=$(CHANNEL_MODE) CHANNEL_SDC=$(CURDIR)/constraints/ccp_channel.$(CHANNEL_MODE).sdc \
 	  openroad -exit -no_init -threads $(CHANNEL_CORES) flow/ccp_channel/timing_report.tcl \
-	  > $(CHANNEL_BUILD)/reports/$(CHANNEL_STAGE)_slow.rpt
+	  > $(CHANNEL_BUILD)/reports/$(CHANNEL_STAGE)_$(CHANNEL_MODE)_$(CHANNEL_CORNER).rpt
 
 CHANNEL_CHECK_STAGE ?= 3_place
 channel-check-floorplan:

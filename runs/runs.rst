@@ -120,3 +120,57 @@ uncertainty in. Placement rows have ideal clocks, and the route1 rows give the
 timing after the clock tree with placement parasitics, since global route
 stopped before its own timing. Hold is the worst hold slack at the slow
 corner. No run reached detailed route, so no DRC count exists yet.
+
+ccp_top runs
+============
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - Die (um)
+     - Cells
+     - Std-cell area (um2)
+     - Utilization
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+   * - ccp_top_place1 to ccp_top_place3
+     - detailed placement
+     - 5,880 x 1,650
+     - 6,705
+     - 111,903
+     - 4.8% of free rows
+     - 0.29 (top registers)
+     -
+     -
+     - not routed
+     - not run
+   * - ccp_top_groute1
+     - global route before the tree
+     - 5,880 x 1,650
+     - 7,611
+     - 116,835
+     - 72.4% with macros
+     - -5.86
+     -
+     - -0.20
+     - 0
+     - not run
+   * - ccp_top_cts1
+     - clock tree, global route failed (GRT-0116)
+     - 6,151 x 1,730
+     - 9,657
+     - 171,056
+     - not measured
+     - -4.35, both corners, flow's report
+     - -49.85
+     - -0.10
+     - 12,938
+     - not run
+
+Timing of the top is at the slow corner with 5% derates, and every path that
+starts or ends at a channel pin rests on a channel view without a clock tree.

@@ -61,14 +61,22 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export POST_GLOBAL_PLACE_TCL = $(CHANNEL_FLOW)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(CHANNEL_FLOW)/place_repair.tcl
 export SETUP_SLACK_MARGIN = 0.0
-export HOLD_SLACK_MARGIN = 0.03
 export TNS_END_PERCENT = 100
 
 # clock tree
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# CTS_ARGS replaces the cluster size and buffer distance, so the fanout limit
+# of 8 is repeated here; sg13g2_buf_16 stays out of the tree to save area
+export PRE_CTS_TCL = $(CHANNEL_FLOW)/sram_clocks_off.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+  -distance_between_buffers 100 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
+  -root_buf sg13g2_buf_8 -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CHANNEL_FLOW)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.05
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(CHANNEL_FLOW)/global_route.tcl
+
+# detailed route and fill
+# decap cells break M1.b beside the routed wires, so plain fill only
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

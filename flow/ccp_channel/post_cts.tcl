@@ -1,7 +1,19 @@
+source $::env(CHANNEL_FLOW)/clock_report.tcl
+
 # port budgets follow the tree, so the constraints are read again once it stands
 set ::clock_tree_built 1
 source $::env(CHANNEL_FLOW)/flow.sdc
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+source $::env(CHANNEL_FLOW)/sram_clocks_on.tcl
+estimate_parasitics -placement
+report_channel_clocks
+report_tns
+report_wns
+report_worst_slack -min
+
+# setup and hold at both corners
 repair_timing_helper
 
 set_placement_padding -global \
@@ -10,6 +22,7 @@ set_placement_padding -global \
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+report_channel_clocks
 report_tns
 report_wns
 report_worst_slack -min

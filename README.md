@@ -39,9 +39,9 @@ the commit that carries this README unless the record says otherwise.
 | Core and ADC clock insertion | at most 5.1 ns | channel core_clk 2.46 ns (trial tree, depth 12) | checks_clocks |
 | Skew within a channel | 0.6 ns | 0.42 ns (trial tree, depth 12) | checks_clocks |
 | ADC port register skew | 0.5 ns | 0.11 ns (trial tree, depth 12) | checks_clocks |
-| Hold buffers | under 10% per level | 1.76% channel (trial tree, depth 12); top not measured | checks_hold_area |
+| Hold buffers | under 10% per level | channel 2.18% (trial tree); top 12.1% | check-hold-area after ccp_top_cts1 |
 | Reset four-state simulation | no unknown control output | 0 of 5 (channel), 0 of 11 (top) | checks_xprop |
-| Scan shift | every chain | channel 4 chains pass; top chains 16 to 19 missing | checks_scan |
+| Scan shift | every chain | all 20 chains shift, 15,673 of 15,673 flops | check-scan after ccp_top_cts1 |
 | Setup and hold at every corner, both modes | met | not run (no routed database) | |
 | Static IR drop | 2.0% channel, 1.0% top | not run | |
 | DRC and LVS | clean | not run | |
