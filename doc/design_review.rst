@@ -5,10 +5,11 @@ The plan was reviewed against the requirements before design work began, by
 working concrete cases through it: area and pin counts against the
 floorplan, timing budgets across boundaries and corners, the clock and power
 plans, and the design's own hazards. A second pass over the plan and the
-specification added the cases C1 to C6. Each fault below was fixed in the
-specification before the RTL was written, except where the table says
-otherwise. The covering test is a run of a testbench (channel: ccp_channel_tb,
-top: ccp_top_tb, named by its +test value) or a flow run recorded in runs/.
+specification added the cases C1 to C6, and work on the readout reset added
+C7. Each fault below was fixed in the specification before the RTL was
+written, except where the table says otherwise. The covering test is a run of
+a testbench (channel: ccp_channel_tb, top: ccp_top_tb, named by its +test
+value) or a flow run recorded in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -135,8 +136,10 @@ top: ccp_top_tb, named by its +test value) or a flow run recorded in runs/.
        records are sent.
      - high
      - The link side holds the reset request until the record boundary and
-       the write side stays in reset until the read side acknowledges.
-     - top core_reset
+       the write side stays in reset until the read side acknowledges. A
+       record fetched when the cleared pointer reaches link_clk before the
+       request is removed from the prefetch registers before it can move.
+     - top core_reset, with the FIFO drained before its last reset
    * - C4
      - adc_rst_n alone in mid-window leaves the cluster finder waiting for
        the window's missing words, or fills them from the next window.
@@ -160,3 +163,13 @@ top: ccp_top_tb, named by its +test value) or a flow run recorded in runs/.
      - Such a crossing opens a window at the word after the previous one,
        with a shortened pre-trigger.
      - channel deadtime
+   * - C7
+     - core_rst_n while rdo_ready is low at a record boundary clears the
+       prefetch registers, so rdo_valid falls with the first word of the next
+       record offered and not taken. No word is lost or repeated, but a
+       serializer that expects rdo_valid to stay high until the word moves
+       would see it withdrawn.
+     - low
+     - None yet. The specification does not require rdo_valid to stay high,
+       while the testbench treats a withdrawn word as an error.
+     - not covered

@@ -387,7 +387,7 @@ def stop_idle():
 
 def core_reset():
     case = new_case("core_reset", 404)
-    for number, mark in enumerate((MARK_CORE[0], MARK_CORE[1], None)):
+    for number, mark in enumerate((MARK_CORE[0], MARK_CORE[1], None, None)):
         channels = channels_for(case)
         if mark is None:
             scatter(case, channels, 120, 520, (170, 230), (2, 5))

@@ -1735,6 +1735,9 @@ module ccp_top_tb;
   endtask
 
   task automatic run_core_reset();
+    int stream_records;
+    int drained_records;
+    int drained_words;
     reset_all();
     configure(0);
     pulse_ts_now();
@@ -1780,7 +1783,32 @@ module ccp_top_tb;
     end
     ready_mode = ReadyHigh;
     repeat (40) @(posedge core_clk);
+    stream_records = rx_payload.size();
     stream_start(2);
+    wait (!stream_busy);
+    stop_and_drain(500.0);
+
+    // drained readout FIFO with its read pointer away from 0
+    // core_rst_n falls 1 ns before a link_clk edge, where the published pointer and the
+    // request may reach the read side one edge apart, so any word sent here is stale
+    drained_records = rx_payload.size() - stream_records;
+    $display("core reset with the readout FIFO drained after %0d records", drained_records);
+    if (drained_records % 128 == 0) begin
+      fail("the read pointer is at 0 before the core reset with the readout FIFO drained");
+    end
+    drained_words = link_transfers;
+    @(posedge link_clk);
+    #11.5;
+    pulse_core_reset(12);
+    check_reset_registers("after core reset with the readout FIFO drained");
+    if (link_transfers != drained_words) begin
+      fail($sformatf("%0d words left the readout port across a core reset with the readout FIFO drained",
+                     link_transfers - drained_words));
+    end
+    configure(1);
+    set_run(1'b1);
+    repeat (40) @(posedge core_clk);
+    stream_start(3);
     wait (!stream_busy);
     stop_and_drain(500.0);
   endtask
