@@ -139,7 +139,7 @@ value) or a flow run recorded in runs/.
        the write side stays in reset until the read side acknowledges. A
        record fetched when the cleared pointer reaches link_clk before the
        request is removed from the prefetch registers before it can move.
-     - top core_reset, with the FIFO drained before its last reset
+     - top core_reset, with the FIFO drained before its third reset
    * - C4
      - adc_rst_n alone in mid-window leaves the cluster finder waiting for
        the window's missing words, or fills them from the next window.
@@ -170,6 +170,9 @@ value) or a flow run recorded in runs/.
        serializer that expects rdo_valid to stay high until the word moves
        would see it withdrawn.
      - low
-     - None yet. The specification does not require rdo_valid to stay high,
-       while the testbench treats a withdrawn word as an error.
-     - not covered
+     - Fixed in the specification and the RTL after C3. An offered first
+       word begins its record, so the clear waits until that record has
+       moved. No first word is offered when a stale word can be fetched, so
+       the C3 flush still holds.
+     - top core_reset, with a first word offered and rdo_ready low across
+       its fourth reset

@@ -154,7 +154,8 @@ Top ports
      - 1
      - link_clk
      - north
-     - rdo_data holds a word
+     - rdo_data holds a word, which stays until it moves, across a core
+       reset too
    * - rdo_ready
      - in
      - 1

@@ -29,7 +29,7 @@ FLAG_OPTIONAL = 2
 
 # mark numbers shared with the testbench
 MARK_TS = [1, 2, 3, 4, 5]
-MARK_CORE = [10, 11]
+MARK_CORE = [10, 11, 12]
 MARK_ADC = [20, 21]
 MARK_LINK = [30, 31]
 MARK_STOP = 40
@@ -387,11 +387,11 @@ def stop_idle():
 
 def core_reset():
     case = new_case("core_reset", 404)
-    for number, mark in enumerate((MARK_CORE[0], MARK_CORE[1], None, None)):
+    for number, mark in enumerate((MARK_CORE[0], MARK_CORE[1], None, None, MARK_CORE[2], None)):
         channels = channels_for(case)
         if mark is None:
             scatter(case, channels, 120, 520, (170, 230), (2, 5))
-        elif mark == MARK_CORE[0]:
+        elif mark in (MARK_CORE[0], MARK_CORE[2]):
             scatter(case, channels, 120, 520, (70, 90), (3, 7))
         else:
             # enough windows behind a stall to fill every ring

@@ -26,6 +26,7 @@ module ccp_rdo_read (
   logic [6:0]  fetch_gray;
   logic [1:0]  sent_low;
   logic        take;
+  logic        offered;
   logic        clear;
   logic        available;
   logic        space;
@@ -92,9 +93,12 @@ module ccp_rdo_read (
     .sync_out (published_sync)
   );
 
+  // a first word already offered has begun its record, so the clear waits
+  // until that record has moved, because a serializer may not see it withdrawn
   assign take     = rdo_valid & rdo_ready;
+  assign offered  = rdo_valid & ~take;
   assign sent_low = sent_pointer[1:0] + {1'b0, take};
-  assign clear    = pending_sync & (sent_low == 2'd0);
+  assign clear    = pending_sync & (sent_low == 2'd0) & ~offered;
 
   // fetch
   // while a reset is pending only the record already begun is fetched, because

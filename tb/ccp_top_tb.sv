@@ -46,6 +46,7 @@ module ccp_top_tb;
   localparam int MarkTs4 = 5;
   localparam int MarkCore0 = 10;
   localparam int MarkCore1 = 11;
+  localparam int MarkCore2 = 12;
   localparam int MarkAdc0 = 20;
   localparam int MarkAdc1 = 21;
   localparam int MarkLink0 = 30;
@@ -376,11 +377,13 @@ module ccp_top_tb;
   // readout monitor
   logic [59:0] rx_payload [$];
   realtime rx_time [$];
+  realtime rx_offer_time [$];
   int rx_channel [$];
   int rx_list [4][$];
   int link_word_index = 0;
   logic [14:0] link_words [4];
   realtime link_marker_time;
+  realtime link_offer_time;
   bit link_reset_seen = 1'b0;
   int partial_records_lost = 0;
   int link_cycles = 0;
@@ -388,11 +391,15 @@ module ccp_top_tb;
 
   logic [15:0] offered_data;
   bit offered = 1'b0;
+  realtime offer_time;
 
   always @(posedge link_clk) begin
     link_cycles++;
     if (link_rst_n && offered && (rdo_valid !== 1'b1 || rdo_data !== offered_data)) begin
       fail($sformatf("readout word %h withdrawn or changed before it moved", offered_data));
+    end
+    if (!offered) begin
+      offer_time = $realtime;
     end
     offered = link_rst_n && rdo_valid === 1'b1 && !rdo_ready;
     offered_data = rdo_data;
@@ -413,6 +420,7 @@ module ccp_top_tb;
           fail($sformatf("marker in word %0d of a record", link_word_index));
         end
         link_marker_time = $realtime;
+        link_offer_time = offer_time;
         link_words[0] = rdo_data[14:0];
         link_word_index = 1;
       end else if (link_word_index == 0) begin
@@ -423,6 +431,7 @@ module ccp_top_tb;
         if (link_word_index == 4) begin
           rx_payload.push_back({link_words[0], link_words[1], link_words[2], link_words[3]});
           rx_time.push_back(link_marker_time);
+          rx_offer_time.push_back(link_offer_time);
           rx_channel.push_back(int'(link_words[0][14:13]));
           rx_list[link_words[0][14:13]].push_back(rx_payload.size() - 1);
           link_word_index = 0;
@@ -1197,7 +1206,7 @@ module ccp_top_tb;
   // The cycle at which a reset or a stall meets the record stream cannot be predicted, so the
   // comparison keeps each channel in model order and allows only what a reset explains: whole
   // windows it caught may be missing, an open window may end in an aborted trailer, and no record
-  // older than a core reset may start after it. Counters and framing are checked exactly.
+  // older than a core reset may be offered after it. Counters and framing are checked exactly.
   task automatic match_channel(input int c);
     int flat_span [$];
     int flat_item [$];
@@ -1228,11 +1237,13 @@ module ccp_top_tb;
     foreach (rx_list[c][n]) begin
       logic [59:0] got;
       realtime arrival;
+      realtime offer;
       int found;
       int j;
       int item;
       got = rx_payload[rx_list[c][n]];
       arrival = rx_time[rx_list[c][n]];
+      offer = rx_offer_time[rx_list[c][n]];
       if (got[57:56] == 2'b00) begin
         fail($sformatf("channel %0d record %0d has type 0: %h", c, n, got));
         continue;
@@ -1283,7 +1294,7 @@ module ccp_top_tb;
                        span_trigger[j]));
       end
       for (int e = 0; e < event_count; e++) begin
-        if (event_kind[e] == EventCore && arrival > event_time[e] + stale_grace_ns
+        if (event_kind[e] == EventCore && offer > event_time[e] + stale_grace_ns
             && span_start_edge(j) <= event_edge[e]) begin
           fail($sformatf("channel %0d record %0d: stale record after core reset %0d", c, n, e));
         end
@@ -1738,6 +1749,9 @@ module ccp_top_tb;
     int stream_records;
     int drained_records;
     int drained_words;
+    int offered_words;
+    int offered_records;
+    logic [15:0] first_word;
     reset_all();
     configure(0);
     pulse_ts_now();
@@ -1809,6 +1823,46 @@ module ccp_top_tb;
     set_run(1'b1);
     repeat (40) @(posedge core_clk);
     stream_start(3);
+    wait (!stream_busy);
+    stop_and_drain(500.0);
+
+    // first word of a record offered with rdo_ready low across the reset
+    // the record counts as begun, so it must stay offered and then be sent whole
+    set_run(1'b1);
+    repeat (40) @(posedge core_clk);
+    ready_mode = ReadyLow;
+    stream_start(4);
+    wait_mark(MarkCore2);
+    ready_mode = ReadyHigh;
+    offered_words = link_transfers;
+    wait (link_transfers >= offered_words + 10);
+    wait_mid_record(0, 1'b1);
+    @(negedge link_clk);
+    if (rdo_valid !== 1'b1 || rdo_data[15] !== 1'b1) begin
+      fail("no first word offered at the record boundary before the core reset");
+    end
+    first_word = rdo_data;
+    offered_words = link_transfers;
+    offered_records = rx_payload.size();
+    pulse_core_reset(12);
+    check_reset_registers("after core reset with a first word offered");
+    configure(1);
+    set_run(1'b1);
+    #2000.0;
+    if (link_transfers != offered_words) begin
+      fail("readout word moved while rdo_ready was low");
+    end
+    ready_mode = ReadyHigh;
+    #200.0;
+    if (rx_payload.size() != offered_records + 1) begin
+      fail($sformatf("%0d records sent after the core reset with a first word offered, expected 1",
+                     rx_payload.size() - offered_records));
+    end else if (rx_payload[offered_records][59:45] !== first_word[14:0]) begin
+      fail($sformatf("record sent after the core reset starts with %h, offered %h",
+                     rx_payload[offered_records][59:45], first_word[14:0]));
+    end
+    repeat (40) @(posedge core_clk);
+    stream_start(5);
     wait (!stream_busy);
     stop_and_drain(500.0);
   endtask
