@@ -474,6 +474,25 @@ together even while rdo_ready is low. Records taken by the arbiter before a
 clear are lost with the write side. The serializer never receives part of a
 record, and after any reset the first word sent carries the marker.
 
+A record is in transmission once its first word is offered (rdo_valid high).
+An offered word stays on rdo_data until it moves, also across a core reset
+with rdo_ready low, and the read side then fetches the rest of its record
+before the clear. The clear empties the prefetch registers as well as the
+pointers, so records that were fetched but not offered are discarded with the
+rest of the FIFO. This also closes a race at the assertion of core_rst_n. The
+published pointer is cleared at once and may reach link_clk one edge before
+the request (metastability, or reset skew across an edge), and the read side
+can then fetch the stale record at its old read pointer. This happens only
+when every published word has been fetched. No first word is offered then,
+because the macro output and the two prefetch registers hold three words,
+fewer than a record, so the clear is not held back. The request follows the
+pointer by at most one link_clk edge, while a fetched word needs three edges
+(macro output, hold register, output register) to reach rdo_valid. The clear
+therefore comes before the stale word can move, with one edge of margin, and
+no stale or repeated word is sent. After the clear the read side fetches
+nothing until the cleared request has passed its synchronizer, two edges
+later, by which time the published pointer seen on link_clk is 0.
+
 Timestamp reset
 ~~~~~~~~~~~~~~~
 
@@ -541,8 +560,9 @@ Channel floorplan
 The channel outline is derived from the placed standard-cell area at the
 chosen WORKBUF_DEPTH (registers with scan, gates, clock tree, hold and tie
 cells) plus the macros (381,980 um2), at 52% utilization of the core and an
-aspect of 1 to 1.4. The planned outline is about 1,060 x 1,440 um. From south
-to north:
+aspect of 1 to 1.4. The planned outline was about 1,060 x 1,440 um. The
+placed area with scan, the clock tree and hold repair gave 1,110.72 x
+1,519.56 um. From south to north:
 
 .. list-table::
    :header-rows: 1
@@ -556,13 +576,15 @@ to north:
      - u_wave0, R0, pins facing south
    * - 287 to 424
      - u_wave1, mirrored, pins facing north
-   * - 424 to 504
-     - pin channel of u_wave1 and u_wave2 with their registers
-   * - 504 to 641
+   * - 424 to 544
+     - pin channel of u_wave1 and u_wave2 with their registers, 120 um wide
+       so that the wave outputs, the smoother nets and the clock and hold
+       buffers fit where the channel meets the east column
+   * - 544 to 681
      - u_wave2, R0, pins facing south
-   * - 681 to 800
+   * - 721 to 840
      - u_template, mirrored, pins facing north
-   * - 800 to 1,440
+   * - 840 to 1,519
      - template registers, working buffer, marker, multipliers, record FIFO,
        settings, north pins
 
