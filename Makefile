@@ -6,7 +6,7 @@ BUILD := $(ROOT)/build
 
 export TMPDIR ?= /tmp
 
-.PHONY: all bench ci signoff views clean
+.PHONY: all bench ci signoff signoff-channel signoff-top views clean
 
 all: bench
 
@@ -20,6 +20,25 @@ bench:
 
 ci:
 	bash scripts/ci.sh
+
+# every level from RTL to GDS, then the sign-off command and the project's
+# own checks; make -k keeps going past a failing level or check
+SIGNOFF_OUT = $(BUILD)/signoff
+
+signoff-channel:
+	signoff run signoff/ccp_channel.toml --out $(SIGNOFF_OUT)/ccp_channel
+
+signoff-top:
+	signoff run signoff/ccp_top.toml --out $(SIGNOFF_OUT)/ccp_top
+
+signoff:
+	$(MAKE) channel-synth channel-floorplan channel-place channel-cts channel-grt channel-route channel-final channel-views
+	$(MAKE) top-synth top-floorplan top-place top-cts top-grt top-route top-fill top-final
+	$(MAKE) views
+	$(MAKE) -k signoff-channel signoff-top check-all
+
+# hand-off views of both levels
+views: channel-handoff top-handoff
 
 clean:
 	rm -rf $(BUILD)/*

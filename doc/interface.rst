@@ -184,8 +184,9 @@ Top ports
      - in, out
      - 20, 20
      - scan_clk
-     - west
-     - chains 0 to 15 pass through the channels, 16 to 19 are the top's
+     - north, west
+     - chains 0 to 15 pass through the channels and their ports stand on the
+       north edge above their channel, 16 to 19 are the top's, on the west edge
 
 Channel ports
 -------------

@@ -600,7 +600,7 @@ The die is L-shaped, about 5,880 x 1,650 um, with a notch of 1,470 x 550 um at
 the southeast corner for the ADC reference and bias block. The channels sit in
 order west to east along the south edge, 30 um apart, above a 40 um south
 margin that carries the adc_dclk spine and the ts_sync synchronizer. A north
-strip of 150 um above the channels carries the configuration bus, the record
+strip of 200 um above the channels carries the configuration bus, the record
 relays and the long wires. The AXI slave, bridge, register file and counters
 sit at its west end beside the AXI pins. The arbiter, u_t2d, packer and
 u_rdo_fifo sit above the notch, next to the readout pins.

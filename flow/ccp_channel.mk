@@ -15,7 +15,8 @@ CHANNEL_KIT_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20
   $(CHANNEL_SRAM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
 
 .PHONY: channel-files channel-synth channel-floorplan channel-place channel-cts channel-grt channel-route \
-  channel-final channel-eco channel-abstract channel-views channel-timing channel-check-floorplan
+  channel-eco channel-final channel-abstract channel-views channel-timing channel-check-floorplan \
+  channel-handoff
 
 # the channel's file list follows its hierarchy, so the top's files never enter it
 channel-files:
@@ -48,6 +49,14 @@ channel-grt:
 channel-route:
 	$(CHANNEL_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# setup and hold repair on the routed database with extracted parasitics,
+# from the filled route so that the stage can run again
+CHANNEL_ECO_SETUP_MARGIN ?= 0.15
+channel-eco:
+	$(CHANNEL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ccp_channel/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  CHANNEL_ECO_SETUP_MARGIN=$(CHANNEL_ECO_SETUP_MARGIN)
+	cp $(CHANNEL_RESULTS)/5_4_eco.odb $(CHANNEL_RESULTS)/5_route.odb
+
 channel-final:
 	$(CHANNEL_ORFS) do-finish
 	$(CHANNEL_ORFS) do-gds
@@ -60,8 +69,10 @@ channel-abstract:
 	  openroad -exit -no_init -threads $(CHANNEL_CORES) flow/ccp_channel/abstract.tcl \
 	  > $(CHANNEL_VIEWS)/abstract.log 2>&1 || (cat $(CHANNEL_VIEWS)/abstract.log; exit 1)
 
-# one corner per session, so that no view takes another corner's arcs
+# one corner per session, so that no view takes another corner's arcs; the
+# top streams the channel's GDS from the views once the channel has one
 channel-views: channel-abstract
+	if [ -f $(CHANNEL_RESULTS)/6_final.gds ]; then cp $(CHANNEL_RESULTS)/6_final.gds $(CHANNEL_VIEWS)/ccp_channel.gds; fi
 	for corner in slow typ fast; do \
 	  CHANNEL_RESULTS=$(CHANNEL_RESULTS) CHANNEL_VIEWS=$(CHANNEL_VIEWS) CHANNEL_VIEW_CORNER=$$corner \
 	    CHANNEL_FUNC_SDC=$(CURDIR)/constraints/ccp_channel.func.sdc \
@@ -83,3 +94,14 @@ channel-timing:
 CHANNEL_CHECK_STAGE ?= 3_place
 channel-check-floorplan:
 	openroad -exit -no_init -python scripts/check_floorplan.py $(CHANNEL_RESULTS)/$(CHANNEL_CHECK_STAGE).odb
+
+# hand-off set: layout, abstract, timing views, netlist, parasitics and constraints
+CHANNEL_HANDOFF = $(CURDIR)/build/handoff/ccp_channel
+channel-handoff:
+	mkdir -p $(CHANNEL_HANDOFF)
+	cp $(CHANNEL_RESULTS)/6_final.gds $(CHANNEL_HANDOFF)/ccp_channel.gds
+	cp $(CHANNEL_RESULTS)/6_final.v $(CHANNEL_HANDOFF)/ccp_channel.v
+	cp $(CHANNEL_VIEWS)/ccp_channel.lef $(CHANNEL_VIEWS)/ccp_channel_slow.lib $(CHANNEL_VIEWS)/ccp_channel_typ.lib \
+	  $(CHANNEL_VIEWS)/ccp_channel_fast.lib $(CHANNEL_HANDOFF)/
+	cp $(CHANNEL_RESULTS)/6_final.spef $(CHANNEL_HANDOFF)/ccp_channel.spef
+	cp constraints/ccp_channel.func.sdc constraints/ccp_channel.shift.sdc $(CHANNEL_HANDOFF)/

@@ -24,8 +24,22 @@ top-floorplan:
 top-place:
 	$(TOP_ORFS) do-place
 
+# the tree and its setup repair at the slow corner, the scan clock aligned
+# for shift mode (shift_align.tcl), then hold at the fast
+# corner in func and shift and at the slow corner in func, each in a session
+# of its own (hold.tcl)
+TOP_HOLD = $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ccp_top/hold.tcl
 top-cts:
-	$(TOP_ORFS) do-cts
+	$(TOP_ORFS) do-4_1_cts
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ccp_top/shift_align.tcl RUN_LOG_NAME_STEM=4_1_shift_align \
+	  CORNERS=slow TOP_SHIFT_SDC=$(CURDIR)/constraints/ccp_top.shift.sdc
+	$(TOP_HOLD) RUN_LOG_NAME_STEM=4_2_hold_fast CORNERS=fast TOP_HOLD_IN=4_1_shift_align TOP_HOLD_OUT=4_2_hold_fast \
+	  TOP_HOLD_SDC=$(CURDIR)/flow/ccp_top/flow.sdc
+	$(TOP_HOLD) RUN_LOG_NAME_STEM=4_3_hold_shift CORNERS=fast TOP_HOLD_IN=4_2_hold_fast TOP_HOLD_OUT=4_3_hold_shift \
+	  TOP_HOLD_SDC=$(CURDIR)/constraints/ccp_top.shift.sdc
+	$(TOP_HOLD) RUN_LOG_NAME_STEM=4_4_hold_slow CORNERS=slow TOP_HOLD_IN=4_3_hold_shift TOP_HOLD_OUT=4_4_hold_slow \
+	  TOP_HOLD_SDC=$(CURDIR)/flow/ccp_top/flow.sdc
+	cp $(TOP_RESULTS)/4_4_hold_slow.odb $(TOP_RESULTS)/4_cts.odb
 
 top-grt:
 	$(TOP_ORFS) do-grt

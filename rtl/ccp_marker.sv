@@ -129,7 +129,7 @@ module ccp_marker #(
   logic               s1_flag;
   logic [7:0]         s1_edge;
   logic [11:0]        s1_slope [9];
-  logic [9:0]         s1_height [8];
+  logic [7:0][9:0]    s1_height;
   logic               s1_clk;
 
   // second stage: lane, first quotient bit, peak candidates
@@ -155,7 +155,7 @@ module ccp_marker #(
   logic [11:0] s2_divisor;
   logic        s2_quotient;
   logic [13:0] s2_triple;
-  logic [9:0]  s2_peak [6];
+  logic [5:0][9:0]  s2_peak;
   logic        s2_clk;
 
   // third stage: two quotient bits, two peak candidates

@@ -26,8 +26,8 @@ SUPPLY_PIN_LAYER = "TopMetal1"
 MACROS = [
     ("u_wave0", "RM_IHPSG13_2P_256x32_c2_bm_bist", 120.0, 257.0, "R0"),
     ("u_wave1", "RM_IHPSG13_2P_256x32_c2_bm_bist", 287.0, 424.0, "MX"),
-    ("u_wave2", "RM_IHPSG13_2P_256x32_c2_bm_bist", 504.0, 641.0, "R0"),
-    ("u_template", "RM_IHPSG13_1P_256x64_c2_bm_bist", 681.0, 800.0, "MX"),
+    ("u_wave2", "RM_IHPSG13_2P_256x32_c2_bm_bist", 544.0, 681.0, "R0"),
+    ("u_template", "RM_IHPSG13_1P_256x64_c2_bm_bist", 721.0, 840.0, "MX"),
 ]
 CHAIN_CLOCKS = ["adc_dclk", "core_clk", "core_clk", "core_clk"]
 SOUTH_PATTERNS = [r"adc_dclk", r"adc_data\[\d+\]", r"ts_sync"]
@@ -165,6 +165,19 @@ def check_keep_outs(block, placed):
                 soft += 1
                 break
     report("soft blockages between macro backs", soft == len(backs), soft, len(backs))
+
+    east = max(box.xMax() for box in boxes.values())
+    inside = 0
+    outside = []
+    for inst in block.getInsts():
+        name = inst.getName()
+        if name.startswith("u_smoother.") and not name.startswith("u_smoother.read_word"):
+            if inst.getLocation()[0] > east:
+                inside += 1
+            else:
+                outside.append(name)
+    report("smoother registers in the east column", inside > 0 and not outside,
+           f"{inside} east of the macros, {len(outside)} west", "all east of the macros")
 
 
 def check_output_registers(block, placed):

@@ -10,8 +10,8 @@ set macro_x 10.08
 set plan [list \
   u_wave0 $wave_master 120.0 R0 \
   u_wave1 $wave_master 287.0 MX \
-  u_wave2 $wave_master 504.0 R0 \
-  u_template $template_master 681.0 MX]
+  u_wave2 $wave_master 544.0 R0 \
+  u_template $template_master 721.0 MX]
 
 proc macro_instance {block master leaf} {
   set found {}

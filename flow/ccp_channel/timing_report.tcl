@@ -21,6 +21,9 @@ source $platform/setRC.tcl
 
 set stage [string index $stem 0]
 set spef $results/[string map {.odb ""} $stem].$corner.spef
+if {![file exists $spef]} {
+  set spef $results/$stem.spef
+}
 if {[file exists $spef]} {
   read_spef $spef
 } elseif {$stage >= 5} {
@@ -35,6 +38,16 @@ if {$stage >= 4} {
   set_propagated_clock [all_clocks]
 }
 read_sdc $::env(CHANNEL_SDC)
+
+# loads and drivers read after the parasitics are timed wrongly until the
+# parasitics are estimated again
+if {![file exists $spef]} {
+  if {$stage >= 5} {
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
+}
 
 # register clock arrival by clock, and the adc port registers apart
 proc arrival_range {pins} {

@@ -80,7 +80,11 @@ proc register_clock_pins {clock pattern} {
 # one delay cell between a net's driver and the given loads, placed at the driver
 proc add_delay {net loads cell} {
   set driver [lindex [get_pins -of_objects [get_nets $net] -filter "direction==output"] 0]
-  set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $driver]]]
+  if {$driver ne ""} {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  } else {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects [lindex $loads 0]]]
+  }
   lassign [$inst getLocation] x y
   incr ::clock_delay_cells
   set name clock_delay_$::clock_delay_cells
@@ -107,7 +111,68 @@ proc report_arrivals {label} {
   return [list $top $channels $bridge_core $bridge_ctl]
 }
 
+# register clock pins of the top's tree, grouped by the net that reaches them
+proc leaf_groups {clock} {
+  set groups {}
+  foreach pin [register_clock_pins $clock *] {
+    dict lappend groups [get_name [get_nets -of_objects $pin]] $pin
+  }
+  return $groups
+}
+
+proc mean_of {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# the tree builder balances each net it is given but not the nets against
+# each other, so gated branches land up to 0.7 ns after direct ones and the
+# ends of the 5 mm strip apart. Registers of a net that land early get a
+# delay cell and a buffer of their own between the net and their clock pins,
+# so that nothing else below the net moves.
+proc balance_leaves {clock} {
+  set target ""
+  for {set pass 0} {$pass < 5} {incr pass} {
+    set groups [leaf_groups $clock]
+    set means {}
+    foreach {net pins} $groups {
+      dict set means $net [mean_arrival $pins]
+    }
+    if {$target eq ""} {
+      set target [tcl::mathfunc::max {*}[dict values $means]]
+    }
+    set early [dict filter $means script {net mean} { expr {$target - $mean > 0.1} }]
+    utl::info FLW 36 [format "%s leaves pass %d: %d nets from %.3f to %.3f ns against %.3f, %d early" $clock $pass \
+      [dict size $means] [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]] \
+      $target [dict size $early]]
+    if {[dict size $early] == 0} {
+      break
+    }
+    dict for {net mean} $early {
+      set pins [get_pins [dict get $groups $net]]
+      set gap [expr {$target - $mean}]
+      if {$gap > 0.35} {
+        add_delay $net $pins [leaf_delay_cell $gap]
+        set net [get_name [get_nets -of_objects [lindex $pins 0]]]
+      }
+      add_delay $net $pins sg13g2_buf_4
+    }
+    estimate_parasitics -placement
+  }
+}
+
+proc leaf_delay_cell {gap} {
+  if {$gap > 0.8} {
+    return sg13g2_dlygate4sd3_1
+  } elseif {$gap > 0.55} {
+    return sg13g2_dlygate4sd2_1
+  }
+  return sg13g2_dlygate4sd1_1
+}
+
 set ::clock_delay_cells 0
+foreach clock {core_clk ctl_clk link_clk} {
+  balance_leaves $clock
+}
 set insertion [channel_insertion]
 set tolerance 0.1
 utl::info FLW 33 "channel core_clk insertion taken as $insertion ns"

@@ -108,15 +108,21 @@ utl::info FLW 22 "clock spines: $::spine_buffers buffers to the channel pins and
 root_buffer $block $root_mux core_clock_root
 
 # the tree builder takes the root buffer outputs and every clock gate output
+set clock_nets [expr {[info exists ::env(TOP_CLOCK_NETS)] ? $::env(TOP_CLOCK_NETS) : "gates"}]
 set tree_nets [list [[[[$block findInst clock_core_clock_root] findITerm X] getNet] getName]]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
   if {$name in {u_link_clk_mux/u_cell u_ctl_clk_mux/u_cell}} {
     lappend tree_nets [[[$inst findITerm X] getNet] getName]
-  } elseif {$master eq "sg13g2_slgcp_1"} {
+  } elseif {$master eq "sg13g2_slgcp_1" && $clock_nets eq "gates"} {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
-set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {[join $tree_nets { }]}"
+if {$clock_nets ne "stock"} {
+  set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {[join $tree_nets { }]}"
+}
+if {[info exists ::env(TOP_CTS_EXTRA)]} {
+  set ::env(CTS_ARGS) "$::env(CTS_ARGS) $::env(TOP_CTS_EXTRA)"
+}
 detailed_placement

@@ -37,7 +37,10 @@ export ADDITIONAL_FAST_LIBS = $(foreach macro,$(TOP_SRAMS),$(SRAM_DIR)/lib/$(mac
                               $(CHANNEL_LIB_DIR)/ccp_channel_fast.lib
 export ADDITIONAL_TYP_LIBS = $(foreach macro,$(TOP_SRAMS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib) \
                              $(CHANNEL_LIB_DIR)/ccp_channel_typ.lib
-export CORNERS = slow fast
+# the flow repairs at the slow corner alone; with the fast corner loaded too,
+# the divided ctl_clk would take slow latencies at the fast corner, so hold
+# is repaired corner by corner in sessions of its own (hold.tcl)
+export CORNERS = slow
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # the RTL instantiates its clock gates, so sg13g2_slgcp_1 leaves the list

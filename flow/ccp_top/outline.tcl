@@ -5,7 +5,7 @@ set ::south_margin 40.0
 set ::west_margin 40.0
 set ::channel_gap 30.0
 set ::notch_gap 40.0
-set ::strip_height 150.0
+set ::strip_height 200.0
 set ::north_margin 20.0
 set ::core_margin 10.0
 

@@ -49,8 +49,25 @@ proc port_names { block patterns } {
 set y [expr { $die_height - 15.0 }]
 foreach name [port_names $block {axi_aw* axi_w* axi_b* axi_ar* axi_r* ctl_clk_out ts_reset core_rst_n
                                   test_mode scan_clk scan_en scan_in* scan_out*}] {
+  if { [regexp {^scan_(in|out)\[([0-9]+)\]$} $name -> direction chain] && $chain < 16 } {
+    continue
+  }
   place_pin -pin_name $name -layer Metal3 -location [list 0.3 $y] -pin_size {0.6 0.2} -force_to_die_boundary
   set y [expr { $y - 0.84 }]
+}
+
+# north edge: the chains of each channel straight above its own scan pins, so
+# that no chain crosses the strip lengthwise
+for { set channel 0 } { $channel < 4 } { incr channel } {
+  set origin [expr { $::west_margin + $channel * ($channel_width + $::channel_gap) }]
+  for { set bit 0 } { $bit < 4 } { incr bit } {
+    set chain [expr { 4 * $channel + $bit }]
+    foreach direction {in out} {
+      set x [expr { $origin + [pin_center_x $channel_master "scan_$direction\[$bit\]"] / $dbu }]
+      place_pin -pin_name "scan_$direction\[$chain\]" -layer Metal2 -location [list $x [expr { $die_height - 0.3 }]] \
+        -pin_size {0.2 0.6} -force_to_die_boundary
+    }
+  }
 }
 
 # north edge: core_clk over the middle of the channel span, for an even tree to the

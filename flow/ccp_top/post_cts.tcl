@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] clock_align.tcl]
 set ::clock_tree_built 1
 source $::env(TOP_FLOW_SDC)
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -setup
 
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
