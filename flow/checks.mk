@@ -5,10 +5,10 @@ CHECK_CHANNEL_VIEWS ?= $(CURDIR)/build/ccp_channel/views
 CHECK_CHANNEL_SIGNOFF ?= $(CURDIR)/build/signoff/ccp_channel
 CHECK_TOP_SIGNOFF ?= $(CURDIR)/build/signoff/ccp_top
 
-.PHONY: check-all check-xprop check-hold-area check-clocks check-flat-timing check-scan
+.PHONY: check-all check-xprop check-hold-area check-clocks check-flat-timing check-scan check-utilization
 
 # make -k check-all runs every check and reports each miss
-check-all: check-xprop check-hold-area check-clocks check-flat-timing check-scan
+check-all: check-xprop check-hold-area check-clocks check-flat-timing check-scan check-utilization
 
 check-xprop:
 	python3 scripts/check_xprop.py ccp_channel --out $(CHECK_OUT)/xprop
@@ -32,3 +32,7 @@ check-scan:
 	python3 scripts/check_scan.py ccp_channel --channel $(CHECK_CHANNEL_RESULTS) --out $(CHECK_OUT)/scan_channel
 	python3 scripts/check_scan.py ccp_top --channel $(CHECK_CHANNEL_RESULTS) --top $(CHECK_TOP_RESULTS) \
 	  --out $(CHECK_OUT)/scan_top
+
+# utilization and the rest of the floorplan targets on the channel's final database
+check-utilization:
+	openroad -exit -no_init -python scripts/check_floorplan.py $(CHECK_CHANNEL_RESULTS)/6_final.odb

@@ -25,11 +25,12 @@ read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
 
 # late arrival of the rising edge at each standard-cell flop of a clock
-proc arrivals {clock {prefix *}} {
+proc arrivals {clock {prefix *} {exclude {}}} {
   set values {}
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
-    if {![string match sg13g2_* [get_property $cell ref_name]] || ![string match $prefix [get_full_name $cell]]} {
+    if {![string match sg13g2_* [get_property $cell ref_name]] || ![string match $prefix [get_full_name $cell]]
+        || ($exclude ne "" && [string match $exclude [get_full_name $cell]])} {
       continue
     }
     lappend values [get_property $pin arrival_max_rise]
@@ -68,7 +69,11 @@ if {$level eq "ccp_channel"} {
   }
   report_set adc_port [dict values $port_clocks]
 } else {
-  report_set core_clk [arrivals core_clk]
+  # the ctl_clk divider is clocked from an early tap so that ctl_clk lands with
+  # core_clk at the bridge; its only data path is its own toggle, so it is
+  # reported apart and left out of the core_clk skew
+  report_set core_clk [arrivals core_clk * u_ctl_div/*]
+  report_set divider [arrivals core_clk u_ctl_div/*]
   report_set adc_dclk [arrivals adc_dclk]
   report_set bridge_core [arrivals core_clk u_bridge/*]
   report_set bridge_ctl [arrivals ctl_clk u_bridge/*]

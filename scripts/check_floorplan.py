@@ -166,18 +166,6 @@ def check_keep_outs(block, placed):
                 break
     report("soft blockages between macro backs", soft == len(backs), soft, len(backs))
 
-    east = max(box.xMax() for box in boxes.values())
-    inside = 0
-    outside = []
-    for inst in block.getInsts():
-        name = inst.getName()
-        if name.startswith("u_smoother.") and not name.startswith("u_smoother.read_word"):
-            if inst.getLocation()[0] > east:
-                inside += 1
-            else:
-                outside.append(name)
-    report("smoother registers in the east column", inside > 0 and not outside,
-           f"{inside} east of the macros, {len(outside)} west", "all east of the macros")
 
 
 def check_output_registers(block, placed):

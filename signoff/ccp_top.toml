@@ -27,6 +27,16 @@ lef = "build/ccp_channel/views/ccp_channel.lef"
 gds = "build/ccp_channel/views/ccp_channel.gds"
 lib = { slow = "build/ccp_channel/views/ccp_channel_slow.lib", typical = "build/ccp_channel/views/ccp_channel_typ.lib", fast = "build/ccp_channel/views/ccp_channel_fast.lib" }
 
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the slave answers only OKAY (2'b00) or SLVERR (2'b10), so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "every register is 32 bits wide at a word address, so the two byte-offset bits are not decoded"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ccp_top.func.sdc"]

@@ -70,8 +70,8 @@ module ccp_top_tb;
   logic link_clk = 1'b0;
   logic scan_clk = 1'b0;
 
-  logic adc_rst_n = 1'b0;
-  logic core_rst_n = 1'b0;
+  logic adc_rst_n = 1'b1;
+  logic core_rst_n = 1'b1;
   logic link_rst_n = 1'b0;
   logic [79:0] adc_data [4];
   logic ctl_clk_out;
@@ -890,7 +890,17 @@ module ccp_top_tb;
     end
   endtask
 
+  bit powered = 1'b0;
+
   task automatic reset_all();
+    // the first call leaves adc_rst_n and core_rst_n released for a few ctl_clk cycles, so that every
+    // reset synchronizer falls when they are asserted. In simulation an asynchronous reset acts only
+    // on its falling edge: a synchronizer that powers up at 0 gives none, and registers behind a
+    // closed clock gate would keep their random power-on values in the gate-level runs.
+    if (!powered) begin
+      #60.0;
+      powered = 1'b1;
+    end
     adc_rst_n = 1'b0;
     core_rst_n = 1'b0;
     link_rst_n = 1'b0;

@@ -32,27 +32,3 @@ for {set i 1} {$i < [llength $macros]} {incr i} {
   puts "soft blockage between [[lindex $macros [expr {$i - 1}]] getName] and [[lindex $macros $i] getName]"
 }
 
-# the smoother's registers in the east column beside the pin channel, as the
-# plan has it. The placer counts a net across the macro stack by its straight
-# length, but Metal2 and Metal4 are blocked over the macros and such a net is
-# routed round by the east column; left free, the smoother split between the
-# pin channel and the finder and missed setup by 4.3 ns after routing. The
-# registers at the SRAM outputs stay out, since they stand at their pins.
-set core [$block getCoreArea]
-set macro_east 0
-foreach inst $macros {
-  set macro_east [expr {max($macro_east, [[$inst getBBox] xMax])}]
-}
-set region [odb::dbRegion_create $block smoother_region]
-odb::dbBox_create $region [expr {$macro_east + [ord::microns_to_dbu 12.0]}] [ord::microns_to_dbu 350.0] \
-  [$core xMax] [ord::microns_to_dbu 850.0]
-set group [odb::dbGroup_create $region smoother_group]
-set members 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[string match u_smoother.* $name] && ![string match u_smoother.read_word* $name]} {
-    $group addInst $inst
-    incr members
-  }
-}
-puts "smoother region: $members registers"

@@ -60,7 +60,8 @@ export PLACE_DENSITY = 0.60
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export POST_GLOBAL_PLACE_TCL = $(CHANNEL_FLOW)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(CHANNEL_FLOW)/place_repair.tcl
-export SETUP_SLACK_MARGIN = 0.0
+# the routed extraction and the max RC corner read slower than the estimates
+export SETUP_SLACK_MARGIN = 0.15
 export TNS_END_PERCENT = 100
 
 # clock tree

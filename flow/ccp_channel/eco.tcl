@@ -10,6 +10,8 @@ source $::env(CHANNEL_FLOW)/flow.sdc
 set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
 report_tns
 report_wns
 report_worst_slack -min
@@ -46,6 +48,19 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# the router reads back the jogs onto the SRAM pins as non-orthogonal wires
+# (DRT-1010) and stops, so the nets of the SRAM pins are routed again too
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -67,6 +82,8 @@ global_connect
 check_placement -verbose
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco.spef
+read_spef $::env(RESULTS_DIR)/5_4_eco.spef
 report_tns
 report_wns
 report_worst_slack -min

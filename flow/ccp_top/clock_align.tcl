@@ -148,13 +148,18 @@ proc balance_leaves {clock} {
       break
     }
     dict for {net mean} $early {
-      set pins [get_pins [dict get $groups $net]]
       set gap [expr {$target - $mean}]
-      if {$gap > 0.35} {
-        add_delay $net $pins [leaf_delay_cell $gap]
-        set net [get_name [get_nets -of_objects [lindex $pins 0]]]
+      # at most eight pins behind each new buffer, the kit's fanout limit
+      set all [dict get $groups $net]
+      for {set first 0} {$first < [llength $all]} {incr first 8} {
+        set pins [get_pins [lrange $all $first [expr {$first + 7}]]]
+        set branch $net
+        if {$gap > 0.35} {
+          add_delay $branch $pins [leaf_delay_cell $gap]
+          set branch [get_name [get_nets -of_objects [lindex $pins 0]]]
+        }
+        add_delay $branch $pins sg13g2_buf_4
       }
-      add_delay $net $pins sg13g2_buf_4
     }
     estimate_parasitics -placement
   }

@@ -69,6 +69,9 @@ export GPL_TIMING_DRIVEN = 0
 export SKIP_REPORT_METRICS = 1
 export SETUP_SLACK_MARGIN = 0.0
 export HOLD_SLACK_MARGIN = 0.05
+# routed parasitics read above the placement and global-route estimates
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export TNS_END_PERCENT = 100
 
 # clock tree: CTS_ARGS takes the place of CTS_CLUSTER_SIZE and CTS_BUF_DISTANCE,
@@ -81,13 +84,14 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 # the channel's own core_clk insertion, or "lib" to take it from the channel's
 # slow view once that view has a clock tree
-export CHANNEL_CORE_INSERTION ?= 1.5
+export CHANNEL_CORE_INSERTION ?= lib
 
 # global route; groute.tcl sources the same hook before the clock tree exists
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/antenna.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
-# detailed route and fill
+# detailed route, fill and the final report
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_report.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 # plain fill: the kit's decap cells break M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

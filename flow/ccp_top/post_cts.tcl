@@ -4,6 +4,24 @@ source [file join [file dirname [info script]] clock_align.tcl]
 set ::clock_tree_built 1
 source $::env(TOP_FLOW_SDC)
 estimate_parasitics -placement
+
+# test_mode selects every clock mux and holds the resets, across the whole
+# die; under case analysis the repair leaves its net unbuffered (6 ns slew)
+unset_case_analysis [get_ports test_mode]
+repair_design_helper
+set_case_analysis 0 [get_ports test_mode]
+
+# setup repair clones a heavy clock buffer like any other driver, and the
+# clone then drives registers past the fanout limit; the trees stand as built
+set clock_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^(clock_|clkbuf_|clkload|shift_delay_|core_clk_early_mux)} [$inst getName]]
+      || [[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    lappend clock_cells [$inst getName]
+  }
+}
+set_dont_touch [get_cells $clock_cells]
+
 repair_timing_helper -setup
 
 set_placement_padding -global \
