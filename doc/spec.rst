@@ -639,3 +639,13 @@ SRAM budgets
      - under 10% of each level's standard-cell area
    * - crossings
      - Gray pointers, toggles and held data bounded by set_max_delay 7.5 ns
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen from commit afbb508 on, after the first
+routed runs of both levels. The last changes before the freeze kept an
+offered readout word across a core reset (C7) and made the marker's s1_height
+and s2_peak packed arrays, so that synthesis keeps their register names. A
+later change to rtl/ needs a reason from a sign-off report, a review case or
+a failing test, and is named in its commit message.

@@ -26,7 +26,7 @@ top-place:
 
 # the tree and its setup repair at the slow corner, the scan clock aligned
 # for shift mode (shift_align.tcl), then hold at the fast
-# corner in func and shift and at the slow corner in func, each in a session
+# corner in func and shift and at the slow corner in func and shift, each in a session
 # of its own (hold.tcl)
 TOP_HOLD = $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ccp_top/hold.tcl
 top-cts:
@@ -39,7 +39,9 @@ top-cts:
 	  TOP_HOLD_SDC=$(CURDIR)/constraints/ccp_top.shift.sdc
 	$(TOP_HOLD) RUN_LOG_NAME_STEM=4_4_hold_slow CORNERS=slow TOP_HOLD_IN=4_3_hold_shift TOP_HOLD_OUT=4_4_hold_slow \
 	  TOP_HOLD_SDC=$(CURDIR)/flow/ccp_top/flow.sdc
-	cp $(TOP_RESULTS)/4_4_hold_slow.odb $(TOP_RESULTS)/4_cts.odb
+	$(TOP_HOLD) RUN_LOG_NAME_STEM=4_5_hold_shift_slow CORNERS=slow TOP_HOLD_IN=4_4_hold_slow \
+	  TOP_HOLD_OUT=4_5_hold_shift_slow TOP_HOLD_SDC=$(CURDIR)/constraints/ccp_top.shift.sdc
+	cp $(TOP_RESULTS)/4_5_hold_shift_slow.odb $(TOP_RESULTS)/4_cts.odb
 
 top-grt:
 	$(TOP_ORFS) do-grt

@@ -115,11 +115,46 @@ ccp_channel runs
      - 94
      - not run
 
+   * - ccp_channel_route2
+     - GDS, sign-off
+     - 1,110.72 x 1,519.56
+     - 32,696
+     - 505,261
+     - 53.3%
+     - -4.34 / met, sign-off
+     - -68.41
+     - -0.028 (fast)
+     - 0
+     - 0
+   * - ccp_channel_fence (two trials)
+     - global route (failed, GRT-0116)
+     - 1,110.72 x 1,519.56
+     - not kept
+     - not kept
+     - not kept
+     - -1.43 after the tree, flow's report
+     - -30.07
+     - 0.05
+     - 112
+     - not run
+   * - ccp_channel_route3
+     - GDS, sign-off
+     - 1,110.72 x 1,519.56
+     - 32,173
+     - 500,236
+     - 53.0%
+     - -2.38 / met, sign-off
+     - -21.93
+     - -0.020 (fast)
+     - 0
+     - 0
 Timing is at the slow corner (1.08 V, 125 C) with 5% derates and the setup
 uncertainty in. Placement rows have ideal clocks, and the route1 rows give the
 timing after the clock tree with placement parasitics, since global route
 stopped before its own timing. Hold is the worst hold slack at the slow
-corner. No run reached detailed route, so no DRC count exists yet.
+corner, or at the corner named. Rows marked sign-off give the figures of
+signoff run, with extracted parasitics at the max RC corner; their DRC count is
+the sign-off deck's.
 
 ccp_top runs
 ============
@@ -172,5 +207,42 @@ ccp_top runs
      - 12,938
      - not run
 
-Timing of the top is at the slow corner with 5% derates, and every path that
-starts or ends at a channel pin rests on a channel view without a clock tree.
+   * - ccp_top_route1
+     - GDS, sign-off without DRC (stopped in DRC)
+     - 6,151 x 1,780
+     - 9,467
+     - 171,078
+     - not measured
+     - -2.75, sign-off
+     - -31.54
+     - -1.44 (shift)
+     - 0
+     - not finished
+   * - ccp_top_route2
+     - GDS, sign-off without DRC
+     - 6,151 x 1,780
+     - 9,518
+     - 171,845
+     - not measured
+     - -0.80, sign-off
+     - -8.25
+     - -1.10 (shift)
+     - 0
+     - not run
+   * - ccp_top_route3
+     - GDS, sign-off without DRC, DRC apart
+     - 6,151 x 1,780
+     - 9,601
+     - 173,638
+     - not measured
+     - -0.82, sign-off
+     - -3.17
+     - -0.68 (shift)
+     - 0
+     - router 3, sign-off short 1
+
+Timing of the top is at the slow corner with 5% derates. Up to ccp_top_cts1
+every path that starts or ends at a channel pin rests on a channel view
+without a clock tree; the route rows use the views of the routed channel
+(ccp_channel_route2 for route1, ccp_channel_route3 after). Hold in the route
+rows is the worst of all corners and modes.

@@ -213,15 +213,21 @@ foreach k {0 1 2 3} {
   }
 }
 
-# the divider later, until ctl_clk lands on core_clk at the bridge
+# the divider later, until ctl_clk lands on core_clk at the bridge. The timer
+# keeps the latency of a generated clock from before the edit, so the shift
+# is read at the divider's own clock pin, which moves ctl_clk one for one.
+lassign [report_arrivals "divider"] top channels bridge_core bridge_ctl
+set divider_pin [get_pins -of_objects [get_cells u_ctl_div/phase*] -filter "name==CLK"]
+set divider_start [get_property $divider_pin arrival_max_rise]
+set shift [expr {$bridge_core - $bridge_ctl}]
 for {set step 0} {$step < 12} {incr step} {
-  lassign [report_arrivals "divider step $step"] top channels bridge_core bridge_ctl
-  set gap [expr {$bridge_core - $bridge_ctl}]
+  set gap [expr {$shift - ([get_property $divider_pin arrival_max_rise] - $divider_start)}]
+  utl::info FLW 38 [format "divider step %d: %.3f ns still to add at its clock pin" $step $gap]
   if {$gap <= $tolerance} {
     break
   }
-  set pin [get_pins -of_objects [get_cells u_ctl_div/phase*] -filter "name==CLK"]
-  add_delay [get_name [get_nets -of_objects $pin]] $pin [delay_cell $gap]
+  add_delay [get_name [get_nets -of_objects $divider_pin]] $divider_pin [delay_cell $gap]
+  estimate_parasitics -placement
 }
 report_arrivals aligned
 utl::info FLW 34 "$::clock_delay_cells delay cells in the clock trees"

@@ -37,8 +37,23 @@ proc add_spine {block buffer source_net sink spine_y spacing} {
 }
 
 # core_clk: a copy of the root mux feeds the channel pins and the divider,
-# so that the top's own tree can be delayed apart from them
+# so that the top's own tree can be delayed apart from them; the port itself
+# meets one buffer, which drives both muxes
 set root_mux [$block findInst u_core_clk_mux/u_cell]
+set port_net [[$root_mux findITerm A0] getNet]
+set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clock_core_port]
+lassign [$root_mux getLocation] x y
+$port_buffer setLocation $x [expr {$y - [ord::microns_to_dbu 11.34]}]
+$port_buffer setPlacementStatus PLACED
+set buffered_net [odb::dbNet_create $block core_clk_buffered]
+foreach iterm [$port_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    $iterm disconnect
+    $iterm connect $buffered_net
+  }
+}
+[$port_buffer findITerm A] connect $port_net
+[$port_buffer findITerm X] connect $buffered_net
 set root_net [[$root_mux findITerm X] getNet]
 set early_mux [odb::dbInst_create $block [$root_mux getMaster] core_clk_early_mux]
 foreach pin {A0 A1 S} {

@@ -6,3 +6,15 @@ proc ::odb::dbObstruction_destroy {obstruction} {
     ::odb::dbObstruction_destroy_all $obstruction
   }
 }
+
+# cells that the clock and scan scripts create after the grid carry no
+# supply connection until the rules are applied again, and global_connect
+# skips dont_touch cells, which the clock cells are since the tree
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+  }
+}
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect

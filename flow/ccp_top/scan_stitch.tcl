@@ -5,6 +5,19 @@ set row_pitch [ord::microns_to_dbu 40.0]
 set chain_of_mux {u_core_clk_mux 16 u_ctl_clk_mux 17 u_adc_clk_mux 18 u_link_clk_mux 19}
 set clock_of_chain {16 core_clk 17 ctl_clk 18 adc_dclk 19 link_clk}
 
+# every port meets a buffer, beside its pin, before any register
+proc port_buffer {block port input output name} {
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
+  set box [$port getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 5000)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 3780)}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $output
+}
+
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -92,11 +105,13 @@ dict for {k members} $chains {
   set chain [linsert [lreplace $chain $index $index] end $tail]
 
   set scan_in [$block findBTerm "scan_in\[$k\]"]
-  set previous [$scan_in getNet]
-  if {$previous eq "NULL"} {
-    set previous [odb::dbNet_create $block "scan_in_${k}_net"]
-    $scan_in connect $previous
+  set port_net [$scan_in getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block "scan_in_${k}_net"]
+    $scan_in connect $port_net
   }
+  set previous [odb::dbNet_create $block "scan_in_${k}_buffered"]
+  port_buffer $block $scan_in $port_net $previous scan_in_${k}_buffer
   foreach inst $chain {
     set scd [$inst findITerm SCD]
     $scd disconnect
@@ -122,6 +137,8 @@ dict for {k members} $chains {
       odb::dbNet_destroy $tie_net
     }
   }
-  $scan_out connect $previous
+  set port_net [odb::dbNet_create $block "scan_out_${k}_net"]
+  $scan_out connect $port_net
+  port_buffer $block $scan_out $previous $port_net scan_out_${k}_buffer
   puts "scan: chain $k on [dict get $clock_of_chain $k] has [llength $chain] flops, ends at [[lindex $chain end] getName]"
 }

@@ -1,6 +1,6 @@
-# in shift mode scan_clk reaches every tree through its mux, and the ctl_clk
-# and link_clk trees are far shorter than the core_clk tree with its delay
-# cells, so their registers would clock up to 2 ns early. Delay cells on the
+# in shift mode scan_clk reaches every tree through its mux, and the ctl_clk,
+# link_clk and adc_dclk trees are far shorter than the core_clk tree with its
+# delay cells, so their registers would clock up to 3 ns early. Delay cells on the
 # scan input of those muxes land them with core_clk; func is not affected.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -52,7 +52,7 @@ proc mean_arrival {pins} {
 
 set core_pins [tree_registers $block u_core_clk_mux/u_cell]
 set cells 0
-foreach mux {u_ctl_clk_mux/u_cell u_link_clk_mux/u_cell} {
+foreach mux {u_ctl_clk_mux/u_cell u_link_clk_mux/u_cell u_adc_clk_mux/u_cell} {
   set pins [tree_registers $block $mux]
   for {set step 0} {$step < 8} {incr step} {
     set core [mean_arrival $core_pins]
@@ -81,7 +81,7 @@ foreach mux {u_ctl_clk_mux/u_cell u_link_clk_mux/u_cell} {
     estimate_parasitics -placement
   }
 }
-utl::info FLW 41 "$cells delay cells on the scan inputs of the ctl_clk and link_clk muxes"
+utl::info FLW 41 "$cells delay cells on the scan inputs of the ctl_clk, link_clk and adc_dclk muxes"
 
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
