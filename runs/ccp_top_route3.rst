@@ -93,8 +93,13 @@ Project checks on this database
    * - check-flat-timing
      - miss: flat setup -2.38 ns slow (the smoother), flat hold -1.05 ns
        slow; 1,108 drivers of the flat netlist read no parasitics
-   * - check-scan, check-xprop
-     - pass (channel; top in the README)
+   * - check-scan
+     - pass: all 20 chains shift, 15,545 of 15,545 scan flops
+   * - check-utilization
+     - pass: channel 36 of 36 floorplan targets on its final database
+   * - check-xprop
+     - pass on the frozen RTL: 0 of 5 channel and 0 of 11 top control
+       outputs unknown after reset
 
 Not run: the top's whole run with --record, and the DRC run had not finished
 when this record was written.

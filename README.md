@@ -54,7 +54,7 @@ of the commit that carries this README.
 | ctl_clk to core_clk at the bridge | 0.8 ns | 0.46 ns slow, 0.21 ns fast | check-clocks |
 | Hold buffers | under 10% per level | channel 2.90%, top 5.67% | check-hold-area |
 | Flat timing, slow, typical and fast, both modes | met | func setup -2.38 ns slow, hold -1.05 ns slow; shift setup met, hold -1.04 ns slow; 1,108 drivers unannotated | check-flat-timing |
-| Scan shift | every chain | SCAN | check-scan |
+| Scan shift | every chain | all 20 chains shift, 15,545 of 15,545 scan flops | check-scan, ccp_top_route3 |
 | Reset four-state simulation | no unknown control output | 0 of 5 (channel), 0 of 11 (top) | check-xprop |
 
 ## Tools
