@@ -9,6 +9,8 @@ clusters by template subtraction. The top (ccp_top) holds the AXI4-Lite
 registers, the 4:1 arbiter, drift-distance conversion, the record packer and
 the readout FIFO. There are 18 SRAM macros in all.
 
+![ccp_top routed on the L-shaped die, the four channels along the south edge](runs/ccp_top_final.png)
+
 ![ccp_channel routed, macros on the west edge](runs/ccp_channel_final.png)
 
 **Status: not signed off.** Both levels are routed to GDS and `signoff run`
