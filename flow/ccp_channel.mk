@@ -105,3 +105,11 @@ channel-handoff:
 	  $(CHANNEL_VIEWS)/ccp_channel_fast.lib $(CHANNEL_HANDOFF)/
 	cp $(CHANNEL_RESULTS)/6_final.spef $(CHANNEL_HANDOFF)/ccp_channel.spef
 	cp constraints/ccp_channel.func.sdc constraints/ccp_channel.shift.sdc $(CHANNEL_HANDOFF)/
+
+# layout picture of the routed channel, drawn in klayout from its DEF
+PYTHON_EXE ?= python3
+CHANNEL_PICTURE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(CHANNEL_SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(CHANNEL_SRAM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+.PHONY: channel-picture
+channel-picture:
+	$(PYTHON_EXE) flow/ccp_top/picture.py $(CHANNEL_RESULTS)/6_final.def runs/ccp_channel_final.png $(CHANNEL_PICTURE_LEFS)

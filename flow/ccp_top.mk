@@ -2,7 +2,7 @@ TOP_CHANNEL_VIEWS ?= $(CURDIR)/build/ccp_channel/views
 TOP_CHANNEL_LIBS ?= $(TOP_CHANNEL_VIEWS)
 TOP_RTL ?= $(CURDIR)/rtl/ccp_top.sv
 TOP_SDC ?= $(CURDIR)/constraints/ccp_top.func.sdc
-TOP_WORK = $(CURDIR)/build/ccp_top/flow
+TOP_WORK ?= $(CURDIR)/build/ccp_top/flow
 TOP_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/ccp_top/config.mk WORK_HOME=$(TOP_WORK) \
            CHANNEL_VIEWS=$(TOP_CHANNEL_VIEWS) CHANNEL_LIB_DIR=$(TOP_CHANNEL_LIBS) TOP_RTL=$(TOP_RTL) \
            TOP_FUNC_SDC=$(TOP_SDC) NUM_CORES=4
@@ -11,7 +11,7 @@ TOP_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/ccp_top/config.m
 TOP_EMPTY_GDS = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 TOP_GDS_ARGS = $(if $(wildcard $(TOP_CHANNEL_VIEWS)/ccp_channel.gds),,GDS_ALLOW_EMPTY='$(TOP_EMPTY_GDS)|ccp_channel')
 
-.PHONY: top-synth top-floorplan top-place top-groute top-pictures top-cts top-grt top-route top-fill top-final \
+.PHONY: top-synth top-floorplan top-place top-groute top-pictures top-cts top-cts-tree top-cts-align top-grt top-route top-fill top-final \
   top-handoff
 
 top-synth:
@@ -30,8 +30,13 @@ top-place:
 # corner in func and shift and at the slow corner in func and shift, each in a session
 # of its own (hold.tcl)
 TOP_HOLD = $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ccp_top/hold.tcl
-top-cts:
+# top-cts-align restarts after the tree itself
+top-cts: top-cts-tree top-cts-align
+
+top-cts-tree:
 	$(TOP_ORFS) do-4_1_cts
+
+top-cts-align:
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ccp_top/shift_align.tcl RUN_LOG_NAME_STEM=4_1_shift_align \
 	  CORNERS=slow TOP_SHIFT_SDC=$(CURDIR)/constraints/ccp_top.shift.sdc
 	$(TOP_HOLD) RUN_LOG_NAME_STEM=4_2_hold_fast CORNERS=fast TOP_HOLD_IN=4_1_shift_align TOP_HOLD_OUT=4_2_hold_fast \
@@ -68,6 +73,11 @@ TOP_PICTURE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x16_c2_bm_bist.lef \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x16_c2_bm_bist.lef \
   $(TOP_CHANNEL_VIEWS)/ccp_channel.lef
+
+# layout picture of the routed top
+.PHONY: top-picture
+top-picture:
+	$(PYTHON_EXE) flow/ccp_top/picture.py $(TOP_RESULTS)/6_final.def runs/ccp_top_final.png $(TOP_PICTURE_LEFS)
 
 top-pictures:
 	$(PYTHON_EXE) flow/ccp_top/picture.py $(TOP_RESULTS)/5_1_grt_place.def runs/ccp_top_place.png $(TOP_PICTURE_LEFS)

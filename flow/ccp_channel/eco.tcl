@@ -61,6 +61,14 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# and so are the jogs onto the partition's own pins (DRT-1010 on cfg_rdata[13]
+# in the ECO on ccp_channel_route3)
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && ![$net isSpecial]} {
+    dict set touched [$net getName] $net
+  }
+}
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -68,7 +76,10 @@ foreach net [dict values $touched] {
   }
 }
 utl::info FLW 50 "eco: [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+# the routed wires that stay hold their tracks, so the guides of the nets
+# routed again overflowed in a few cells (GRT-0232 in the first ECO on
+# ccp_channel_route4); the detailed router resolves those
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty OR_SEED]} {

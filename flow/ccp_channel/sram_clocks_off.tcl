@@ -1,3 +1,4 @@
+source $::env(CHANNEL_FLOW)/back_blockages.tcl
 # the builder would give the sram clock pins a macro tree of their own,
 # apart from the registers, so they leave their nets until the tree stands
 set block [ord::get_db_block]

@@ -20,7 +20,7 @@ while {[llength $frontier] > 0} {
       }
       if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
         lappend next [$output getNet]
-      } elseif {[$inst getName] ne "core_clk_early_mux"} {
+      } elseif {[$inst getName] ni {core_clk_early_mux core_clk_divider_mux}} {
         # the mux drives the root buffer of the top's tree
         lappend top_groups [lmap load [[$output getNet] getITerms] {
           if {![$load isInputSignal]} continue
@@ -33,6 +33,13 @@ while {[llength $frontier] > 0} {
 }
 utl::info FLW 35 "core_clk: the top's tree starts at [llength $top_groups] nets"
 set_propagated_clock [all_clocks]
+
+source [file join [file dirname [info script]] clock_fanout.tcl]
+# the wire from the core_clk mux to the root buffer of the top's tree runs
+# 1.8 mm and got its buffers only at global route, so the arrivals that this
+# script and shift_align.tcl balanced were up to 1.5 ns later than sign-off's
+# (shift mode, trial after ccp_top_route3); long clock wires are buffered first
+repair_clock_nets
 estimate_parasitics -placement
 
 # channel insertion: midway between the earliest and the latest register of
@@ -77,15 +84,19 @@ proc register_clock_pins {clock pattern} {
   return $pins
 }
 
-# one delay cell between a net's driver and the given loads, placed at the driver
+# one delay cell between a net's driver and the given loads, placed at the
+# loads' pins: the driver keeps the long wire, which a weak delay cell at the
+# driver's end drove with 1.8 ns of slew (ccp_top_route3)
 proc add_delay {net loads cell} {
-  set driver [lindex [get_pins -of_objects [get_nets $net] -filter "direction==output"] 0]
-  if {$driver ne ""} {
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-  } else {
-    set inst [sta::sta_to_db_inst [get_cells -of_objects [lindex $loads 0]]]
+  set x 0
+  set y 0
+  foreach load $loads {
+    lassign [[sta::sta_to_db_pin $load] getAvgXY] found pin_x pin_y
+    set x [expr {$x + $pin_x}]
+    set y [expr {$y + $pin_y}]
   }
-  lassign [$inst getLocation] x y
+  set x [expr {$x / [llength $loads]}]
+  set y [expr {$y / [llength $loads]}]
   incr ::clock_delay_cells
   set name clock_delay_$::clock_delay_cells
   insert_buffer -buffer_cell $cell -net $net -load_pins $loads \
@@ -158,7 +169,7 @@ proc balance_leaves {clock} {
           add_delay $branch $pins [leaf_delay_cell $gap]
           set branch [get_name [get_nets -of_objects [lindex $pins 0]]]
         }
-        add_delay $branch $pins sg13g2_buf_4
+        add_delay $branch $pins sg13g2_buf_8
       }
     }
     estimate_parasitics -placement
@@ -229,6 +240,8 @@ for {set step 0} {$step < 12} {incr step} {
   add_delay [get_name [get_nets -of_objects $divider_pin]] $divider_pin [delay_cell $gap]
   estimate_parasitics -placement
 }
+repair_clock_nets
+estimate_parasitics -placement
 report_arrivals aligned
 utl::info FLW 34 "$::clock_delay_cells delay cells in the clock trees"
 detailed_placement

@@ -83,11 +83,29 @@ proc root_buffer {block mux net_name} {
 }
 set early_net [odb::dbNet_create $block core_clock_early]
 [[root_buffer $block $early_mux core_clock_early_root] findITerm X] connect $early_net
+
+# the divider has a copy of its own: in shift mode the early tap put it 2.07 ns
+# before the mean of the port registers against 1.2 ns (ccp_top_route3), and
+# shift_align.tcl delays its scan input alone, which the channel pins must not see
+set divider_mux [odb::dbInst_create $block [$root_mux getMaster] core_clk_divider_mux]
+foreach pin {A0 A1 S} {
+  [$divider_mux findITerm $pin] connect [[$root_mux findITerm $pin] getNet]
+}
+$divider_mux setLocation [expr {$x + [ord::microns_to_dbu 20.0]}] [expr {$y - [ord::microns_to_dbu 7.56]}]
+$divider_mux setPlacementStatus PLACED
+set divider_net [odb::dbNet_create $block core_clock_divider]
+[[root_buffer $block $divider_mux core_clock_divider_root] findITerm X] connect $divider_net
+
 set strip_y [expr {$y - [ord::microns_to_dbu 30.0]}]
 foreach iterm [$root_net getITerms] {
   set inst [$iterm getInst]
-  if {[$iterm isInputSignal] && ([[$inst getMaster] getName] eq "ccp_channel" || [string match u_ctl_div/* [$inst getName]])} {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  if {[[$inst getMaster] getName] eq "ccp_channel"} {
     add_spine $block $buffer $early_net $iterm $strip_y $spacing
+  } elseif {[string match u_ctl_div/* [$inst getName]]} {
+    add_spine $block $buffer $divider_net $iterm $strip_y $spacing
   }
 }
 

@@ -67,11 +67,16 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_global_place.tcl
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 0
 export SKIP_REPORT_METRICS = 1
-export SETUP_SLACK_MARGIN = 0.0
-export HOLD_SLACK_MARGIN = 0.05
+# margins for what routing and extraction add: the routed top missed setup
+# by 0.82 ns at a margin of 0 (ccp_top_route3) and by 0.95 ns at 0.1, where
+# global route had read +0.15 ns; weak cells on the long wires of the control
+# group read 1.6 ns of slew after extraction. Port hold missed by 0.2 ns at a
+# hold margin of 0.05.
+export SETUP_SLACK_MARGIN = 0.4
+export HOLD_SLACK_MARGIN = 0.1
 # routed parasitics read above the placement and global-route estimates
-export SLEW_MARGIN = 20
-export CAP_MARGIN = 20
+export SLEW_MARGIN = 40
+export CAP_MARGIN = 40
 export TNS_END_PERCENT = 100
 
 # clock tree: CTS_ARGS takes the place of CTS_CLUSTER_SIZE and CTS_BUF_DISTANCE,

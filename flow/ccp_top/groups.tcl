@@ -79,9 +79,11 @@ proc spread_into { name members box } {
 # AXI slave, bridge, register file and counters at the west end of the north strip
 set strip_low [expr { $strip_bottom + 10 * $dbu }]
 # at a lower density than the relays, since the 230 west pins and the hold
-# buffers of the bridge crossings share this end of the strip
+# buffers of the bridge crossings share this end of the strip; at 0.35 the
+# south-west corner, where the channels' read-back data comes in, overflowed
+# by 3 at global route once each channel output had its own buffer
 set members [members_of $block control {u_axi_slave/* u_bridge/* u_regfile/* u_counters/*}]
-set length [length_for $members [expr { [$core yMax] - $strip_low }] 0.35]
+set length [length_for $members [expr { [$core yMax] - $strip_low }] 0.3]
 spread_into control $members [list [$core xMin] $strip_low [expr { [$core xMin] + $length }] [$core yMax]]
 
 # record relays of u_ch0 and u_ch1 at the east end of the strip: their ready to the

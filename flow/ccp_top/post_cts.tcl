@@ -11,11 +11,14 @@ unset_case_analysis [get_ports test_mode]
 repair_design_helper
 set_case_analysis 0 [get_ports test_mode]
 
+source [file join [file dirname [info script]] clock_fanout.tcl]
+estimate_parasitics -placement
+
 # setup repair clones a heavy clock buffer like any other driver, and the
 # clone then drives registers past the fanout limit; the trees stand as built
 set clock_cells {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp {^(clock_|clkbuf_|clkload|shift_delay_|core_clk_early_mux)} [$inst getName]]
+  if {[regexp {^(clock_|clkbuf_|clkload|shift_delay_|core_clk_early_mux|core_clk_divider_mux)} [$inst getName]]
       || [[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
     lappend clock_cells [$inst getName]
   }
@@ -23,6 +26,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 set_dont_touch [get_cells $clock_cells]
 
 repair_timing_helper -setup
+source [file join [file dirname [info script]] clock_fanout.tcl]
+estimate_parasitics -placement
 
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \

@@ -9,8 +9,25 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SHIFT_SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+# scan_clk is no clock in func, so its 2.3 mm trunk from the west edge to the
+# muxes had no buffers yet, and this script read the core_clk tree 1.7 ns
+# later than sign-off did, which put the ctl_clk registers 2 ns late in shift
+# (trial after ccp_top_route3); the trunk is buffered before it is measured
+# the clock cells are dont_touch since the tree step, which the buffering
+# refuses (RSZ-3006), so they are released around it
 set block [ord::get_db_block]
+set kept {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend kept $inst
+    $inst setDoNotTouch 0
+  }
+}
+repair_clock_nets
+foreach inst $kept {
+  $inst setDoNotTouch 1
+}
+estimate_parasitics -placement
 
 # register clock pins behind a mux, through buffers, delay cells and clock gates
 proc tree_registers {block mux} {
@@ -51,10 +68,13 @@ proc mean_arrival {pins} {
 }
 
 set core_pins [tree_registers $block u_core_clk_mux/u_cell]
+# the divider's mux is kept from the repair as a clock cell; its scan input
+# takes delay cells here all the same
+unset_dont_touch [get_cells core_clk_divider_mux]
 set cells 0
-foreach mux {u_ctl_clk_mux/u_cell u_link_clk_mux/u_cell u_adc_clk_mux/u_cell} {
+foreach mux {u_ctl_clk_mux/u_cell u_link_clk_mux/u_cell u_adc_clk_mux/u_cell core_clk_divider_mux} {
   set pins [tree_registers $block $mux]
-  for {set step 0} {$step < 8} {incr step} {
+  for {set step 0} {$step < 12} {incr step} {
     set core [mean_arrival $core_pins]
     set mean [mean_arrival $pins]
     set gap [expr {$core - $mean}]
@@ -81,7 +101,8 @@ foreach mux {u_ctl_clk_mux/u_cell u_link_clk_mux/u_cell u_adc_clk_mux/u_cell} {
     estimate_parasitics -placement
   }
 }
-utl::info FLW 41 "$cells delay cells on the scan inputs of the ctl_clk, link_clk and adc_dclk muxes"
+set_dont_touch [get_cells core_clk_divider_mux]
+utl::info FLW 41 "$cells delay cells on the scan inputs of the ctl_clk, link_clk, adc_dclk and divider muxes"
 
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \

@@ -1,0 +1,123 @@
+# the smoother's stages in the east column beside u_wave1 and the pin
+# channel, as the floorplan plan has it. Left free, the placer put the sample
+# stage in the pin channel and the smooth stage north of u_template, and the
+# adders between them were routed round the macro stack (ccp_channel_route3:
+# -2.38 ns, nets of up to 1.6 mm). The finder takes the registered output
+# word, so the one crossing to the north band is then a register-to-register
+# path. A region serves no better: the global placer keeps every other cell
+# out of it and charged it more fixed area than it held (GPL-0301). So after
+# global placement the smoother's registers, clock gates and the logic that
+# feeds nothing else move into the box, held there while an incremental
+# global placement makes room round them. The registers at the SRAM outputs
+# and their clock gates stay out, since they stand at their pins.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set waves {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [string match *u_wave* [$inst getName]]} {
+    lappend waves $inst
+  }
+}
+set waves [lsort -command {apply {{a b} { expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]} }}} $waves]
+set wave_east 0
+foreach inst $waves {
+  set wave_east [expr {max($wave_east, [[$inst getBBox] xMax])}]
+}
+
+proc is_state {inst} {
+  return [regexp {^sg13g2_(sdf|df|dl|slgcp|lgcp)} [[$inst getMaster] getName]]
+}
+set members {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match u_smoother.* $name] && ![string match u_smoother.read_word* $name] \
+      && ![string match u_smoother.u_read_gate* $name]} {
+    dict set members $name $inst
+  }
+}
+set registers [dict size $members]
+# logic joins when every load it drives is already a member
+set grown 1
+while {$grown} {
+  set grown 0
+  foreach inst [dict values $members] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach source [$net getITerms] {
+        if {![$source isOutputSignal]} {
+          continue
+        }
+        set driver [$source getInst]
+        if {[dict exists $members [$driver getName]] || [[$driver getMaster] isBlock] || [is_state $driver]} {
+          continue
+        }
+        set private 1
+        foreach output [$driver getITerms] {
+          if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+            continue
+          }
+          if {[llength [[$output getNet] getBTerms]] > 0} {
+            set private 0
+          }
+          foreach load [[$output getNet] getITerms] {
+            if {[$load isInputSignal] && ![dict exists $members [[$load getInst] getName]]} {
+              set private 0
+            }
+          }
+        }
+        if {$private} {
+          dict set members [$driver getName] $driver
+          set grown 1
+        }
+      }
+    }
+  }
+}
+set members [dict values $members]
+set area 0.0
+foreach inst $members {
+  set area [expr {$area + [[$inst getMaster] getWidth] * double([[$inst getMaster] getHeight])}]
+}
+
+# the box: the east column from the top of u_wave0 north, as tall as the
+# members need at a density of 0.38; at 0.6 and at 0.45 the column beside
+# u_wave1, which the reader and the ring writer share, overflowed at global
+# route (channel trials after ccp_channel_route3)
+set smoother_density 0.38
+set row_height [ord::microns_to_dbu 3.78]
+set x_min [expr {$wave_east + [ord::microns_to_dbu 12.0]}]
+set x_max [$core xMax]
+set y_min [expr {[$core yMin] + int(ceil(double([[[lindex $waves 0] getBBox] yMax] - [$core yMin]) / $row_height)) * $row_height}]
+set y_max [expr {$y_min + int($area / ($smoother_density * ($x_max - $x_min)))}]
+set y_max [expr {$y_min + int(ceil(double($y_max - $y_min) / $row_height)) * $row_height}]
+
+# members keep their order in x and in y, spread evenly over the box
+set count [llength $members]
+set rank 0
+foreach entry [lsort -integer -index 1 [lmap inst $members { list $inst [lindex [$inst getLocation] 0] }]] {
+  set new_x([lindex $entry 0]) [expr {$x_min + int(($x_max - $x_min) * ($rank + 0.5) / $count)}]
+  incr rank
+}
+set rank 0
+foreach entry [lsort -integer -index 1 [lmap inst $members { list $inst [lindex [$inst getLocation] 1] }]] {
+  set new_y([lindex $entry 0]) [expr {$y_min + int(($y_max - $y_min) * ($rank + 0.5) / $count)}]
+  incr rank
+}
+foreach inst $members {
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  $inst setLocation [expr {min($new_x($inst), $x_max - $width)}] [expr {min($new_y($inst), $y_max - $height)}]
+  $inst setPlacementStatus FIRM
+}
+utl::info FLW 51 [format "smoother: %d registers and clock gates, %d logic cells, %.0f um2, into x %.1f to %.1f, y %.1f to %.1f um" \
+  $registers [expr {$count - $registers}] [expr {$area / 1e6}] [ord::dbu_to_microns $x_min] [ord::dbu_to_microns $x_max] \
+  [ord::dbu_to_microns $y_min] [ord::dbu_to_microns $y_max]]
+
+global_placement -incremental -density $::env(PLACE_DENSITY) \
+  -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
+foreach inst $members {
+  $inst setPlacementStatus PLACED
+}
