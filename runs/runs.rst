@@ -148,6 +148,28 @@ ccp_channel runs
      - -0.020 (fast)
      - 0
      - 0
+   * - ccp_channel_smoother (five trials)
+     - global route at most
+     - 1,110.72 x 1,519.56
+     - 
+     - 
+     - 
+     - +0.127 at global route (last trial)
+     - 0.00
+     - 
+     - 1,459, then 0
+     - not routed
+   * - ccp_channel_route4
+     - GDS, sign-off with --record
+     - 1,110.72 x 1,519.56
+     - 32,113
+     - 497,394
+     - 52.8%
+     - -1.92 / met, sign-off
+     - -28.25
+     - -0.049 (fast, shift)
+     - 0
+     - 0
 Timing is at the slow corner (1.08 V, 125 C) with 5% derates and the setup
 uncertainty in. Placement rows have ideal clocks, and the route1 rows give the
 timing after the clock tree with placement parasitics, since global route
@@ -240,9 +262,43 @@ ccp_top runs
      - -0.68 (shift)
      - 0
      - router 3, sign-off short 1
+   * - ccp_top_trial4
+     - GDS, sign-off in part (old channel views)
+     - 6,151 x 1,780
+     - 
+     - 
+     - not measured
+     - -1.67, sign-off
+     - 
+     - -1.11 (shift)
+     - 0
+     - router 0, sign-off DRC not run
+   * - ccp_top_route4a
+     - GDS, sign-off without DRC, DRC apart (stopped)
+     - 6,151 x 1,780
+     - 
+     - 179,810
+     - not measured
+     - -0.95, sign-off
+     - -3.86
+     - -1.06 (shift)
+     - 0
+     - router 0; DRC stopped with M2.d 1 and NW.b1 found
+   * - ccp_top_route4
+     - GDS, whole sign-off with --record
+     - 6,151 x 1,780
+     - 9,841
+     - 181,444
+     - not measured
+     - -0.88, sign-off
+     - -1.72
+     - -0.72 (shift)
+     - 0
+     - router 0; sign-off DRC in the README
 
 Timing of the top is at the slow corner with 5% derates. Up to ccp_top_cts1
 every path that starts or ends at a channel pin rests on a channel view
 without a clock tree; the route rows use the views of the routed channel
-(ccp_channel_route2 for route1, ccp_channel_route3 after). Hold in the route
+(ccp_channel_route2 for route1, ccp_channel_route3 up to route3 and the trial,
+ccp_channel_route4 after). Hold in the route
 rows is the worst of all corners and modes.

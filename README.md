@@ -14,49 +14,50 @@ the readout FIFO. There are 18 SRAM macros in all.
 ![ccp_channel routed, macros on the west edge](runs/ccp_channel_final.png)
 
 **Status: not signed off.** Both levels are routed to GDS and `signoff run`
-has been run at both levels in both modes. The channel's run ends SIGNOFF
-OPEN: DRC, LVS, IR, gate-level simulation, equivalence and every other check
-pass, while setup in the smoother, clock slew and pin slew stay open. The
-top's run (without DRC, which ran apart) ends with setup, shift-mode hold,
-clock slew and skew, pin slew and one routing short open. The RTL is frozen
-(see the specification, section RTL freeze). signoff/pending lists each open
-item with its figure.
+has been run at both levels in both modes. The channel's run with --record
+(ccp_channel_route4) ends SIGNOFF OPEN: DRC, LVS, IR, gate-level simulation,
+equivalence and 23 other checks pass, while setup (the reader's time counter,
+-1.92 ns), clock-pin slew and pin slew stay open. The top's whole run with
+--record (ccp_top_route4) is reported below: setup on the channels'
+read-back path (-0.88 ns), shift-mode hold and port skew, and its DRC stay
+open. The RTL is frozen (see the specification, section RTL freeze).
+signoff/pending lists each open item with its figure.
 
 ## Targets and results
 
 Figures come from the runs named in the last column; records are in runs/
 (runs.rst has the table of runs). Sign-off figures are those of
-`signoff run` on the routed databases of commit afbb508 plus the flow changes
-of the commit that carries this README.
+`signoff run` on the databases that the flows of the commit carrying this
+README build; TOP_RECORD_NOTE
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Subtract-retest loop | at most 8 cycles | 8 | channel sign-off, bench_max_loop_cycles (ccp_channel_route3) |
+| Subtract-retest loop | at most 8 cycles | 8 | channel sign-off, bench_max_loop_cycles (ccp_channel_route4) |
 | Window with 16 subtractions | at most 192 cycles | 192 | same, bench_max_window_cycles |
-| Benches on RTL | pass | channel 10 of 10 runs, top 8 of 8 runs | ccp_channel_route3, ccp_top_route3 |
-| Gate-level simulation | pass | channel and top, synthesized and final netlists | ccp_channel_route3, ccp_top_route3 |
-| Top power, whole chip at the workload | | 144.0 mW | ccp_top_route3 |
-| Mutants | 26 of 30, 14 of 20 | channel 26 of 30, 17 of 20; top 28 of 30, 18 of 20 | ccp_channel_route3, ccp_top_route3 |
-| Coverage | 90% lines and branches | channel 99.7% / 99.4%, top 99.7% / 99.0% | ccp_channel_route3, ccp_top_route3 |
-| Channel setup, slow corner | met | -2.38 ns (40 endpoints in u_smoother) | ccp_channel_route3 |
-| Channel hold, all corners | met | -0.007 ns func, -0.020 ns shift (fast) | ccp_channel_route3 |
-| Channel DRC, LVS | clean | 0 violations, LVS clean | ccp_channel_route3 |
-| Channel static IR drop | 2.0% | 0.080% | ccp_channel_route3 |
-| Channel power, workload | | 34.7 mW | ccp_channel_route3 |
-| Channel utilization | 52% | 53.0% (500,236 um2 cells, 381,980 um2 macros) | ccp_channel_route3, check-utilization |
-| Top setup, slow corner | met | -0.82 ns (11 endpoints, channel cfg_rdata into the bridge); shift met | ccp_top_route3 |
-| Top hold | met | func met at every corner (worst +0.044 ns fast); shift -0.68 ns slow | ccp_top_route3 |
-| Top routing | clean | one Metal5 short, VDD to u_t2d/net943, which LVS also reports | ccp_top_route3 |
-| Top DRC | clean | run apart (--only drc), not finished when this was written | ccp_top_route3 |
-| Top static IR drop | 1.0% | 0.40% | ccp_top_route3 |
-| Core and ADC clock insertion through the hierarchy | at most 5.1 ns | core_clk 4.76 ns, adc_dclk 3.49 ns at most, slow corner | check-clocks, ccp_top_route3 |
-| Skew within a channel | 0.6 ns | 0.88 ns slow (miss), 0.55 ns typical, 0.39 ns fast | check-clocks |
-| Skew across levels | 0.8 ns | 1.35 ns slow, 0.85 ns typical (misses), 0.63 ns fast | check-clocks |
-| ADC port register skew | 0.5 ns | 0.26 ns slow | check-clocks |
-| ctl_clk to core_clk at the bridge | 0.8 ns | 0.46 ns slow, 0.21 ns fast | check-clocks |
-| Hold buffers | under 10% per level | channel 2.90%, top 5.67% | check-hold-area |
-| Flat timing, slow, typical and fast, both modes | met | func setup -2.38 ns slow, hold -1.05 ns slow; shift setup met, hold -1.04 ns slow; 1,108 drivers unannotated | check-flat-timing |
-| Scan shift | every chain | all 20 chains shift, 15,545 of 15,545 scan flops | check-scan, ccp_top_route3 |
+| Benches on RTL | pass | channel 14 of 14 items, top TOP_BENCH | ccp_channel_route4, ccp_top_route4 |
+| Gate-level simulation | pass | channel 20 of 20 items, top TOP_GATESIM | ccp_channel_route4, ccp_top_route4 |
+| Top power, whole chip at the workload | | 142.6 mW | ccp_top_route4 |
+| Mutants | 26 of 30, 14 of 20 | channel 26 of 30, 17 of 20; top TOP_MUTANTS | ccp_channel_route4, ccp_top_route4 |
+| Coverage | 90% lines and branches | channel 99.7% / 99.4%, top TOP_COVERAGE | ccp_channel_route4, ccp_top_route4 |
+| Channel setup, slow corner | met | -1.92 ns (45 endpoints, u_reader.current_time); recovery -0.22 ns, idle output -0.50 ns | ccp_channel_route4 |
+| Channel hold, all corners | met | -0.029 ns func, -0.049 ns shift (fast, template SRAM address pins) | ccp_channel_route4 |
+| Channel DRC, LVS | clean | 0 violations, LVS clean | ccp_channel_route4 |
+| Channel static IR drop | 2.0% | 0.099% | ccp_channel_route4 |
+| Channel power, workload | | 34.2 mW | ccp_channel_route4 |
+| Channel utilization | 52% | 52.8% (497,394 um2 cells, 381,980 um2 macros) | ccp_channel_route4, check-utilization |
+| Top setup, slow corner | met | -0.88 ns (6 endpoints, u_ch1 cfg_rdata into the bridge); scan_out[0] output -0.44 ns | ccp_top_route4 |
+| Top hold | met | func -0.094 ns fast (scan and cfg_wdata inputs of the channels); shift -0.72 ns slow | ccp_top_route4 |
+| Top routing, LVS | clean | router 0 violations, routing and LVS pass | ccp_top_route4 |
+| Top DRC | clean | TOP_DRC | ccp_top_route4 |
+| Top static IR drop | 1.0% | TOP_IR | ccp_top_route4 |
+| Core and ADC clock insertion through the hierarchy | at most 5.1 ns | core_clk 4.21 ns, adc_dclk 3.18 ns at most, slow corner | check-clocks, ccp_top_route4 |
+| Skew within a channel | 0.6 ns | 0.55 ns slow, 0.35 ns typical, 0.22 ns fast | check-clocks |
+| Skew across levels | 0.8 ns | 1.39 ns slow, 0.89 ns typical (misses), 0.59 ns fast | check-clocks |
+| ADC port register skew | 0.5 ns | 0.25 ns slow | check-clocks |
+| ctl_clk to core_clk at the bridge | 0.8 ns | 0.51 ns slow, 0.22 ns fast | check-clocks |
+| Hold buffers | under 10% per level | channel 2.94%, top 4.67% | check-hold-area |
+| Flat timing, slow, typical and fast, both modes | met | func setup -1.92 ns slow, hold -0.75 ns slow; shift setup met, hold -0.96 ns slow; 1,112 drivers unannotated | check-flat-timing |
+| Scan shift | every chain | all 20 chains shift, 15,545 of 15,545 scan flops | check-scan, ccp_channel_route4 in ccp_top_route4 |
 | Reset four-state simulation | no unknown control output | 0 of 5 (channel), 0 of 11 (top) | check-xprop |
 
 ## Tools
@@ -86,9 +87,12 @@ past a failing level or check and ends with an error if any failed.
 Stages of a level can be rerun alone (`make channel-cts`, `make top-route`
 and so on); each writes the database of its stage under build/.
 `make channel-eco` repairs setup and hold on the routed channel with
-extracted parasitics; it is not part of `make signoff`, because its
-incremental detailed route stops on the routed jogs at block and SRAM pins
-(DRT-1010, runs/ccp_channel_route3.rst).
+extracted parasitics; it is not part of `make signoff`: on ccp_channel_route3
+its incremental detailed route stopped on the routed jogs at block and SRAM
+pins (DRT-1010), and on ccp_channel_route4 its incremental global route
+overflowed and the detailed router read 394,588 violations after its first
+pass (runs/ccp_channel_route4.rst). `make channel-picture` and
+`make top-picture` draw the routed layouts under runs/.
 
 ## Own checks and what they stand for
 
@@ -130,28 +134,37 @@ full RTL of both levels, frozen; benches of both levels from the
 specification, with gate-level runs on the synthesized and final netlists;
 scan at both levels (20 chains); clock trees of both levels with their own
 balancing and alignment scripts; routed GDS of both levels; the channel's
-DRC, LVS, IR, power, crossings, equivalence and register checks; the channel's
-timing views written one corner per session.
+DRC, LVS, IR, power, crossings, equivalence and register checks, its
+core_clk port-register skew and the smoother's timing; the top's routing,
+LVS, pin slew, capacitance, fanout and clock-pin slew; the timing views of
+the channel written one corner per session; skew within a channel.
 
 Open, each in signoff/pending with its figure:
 
-- Channel setup in u_smoother (-2.38 ns). Its stage registers sit north of
-  the macro stack while part of its logic sits in the pin channel under it,
-  and the router takes those nets round the stack. Blocking Metal2 to Metal4
-  over the SRAMs at global route halved the miss; a fence and a soft
-  blockage did not help (runs/ccp_channel_fence.rst). The routed ECO stage
-  stops on DRT-1010.
-- Clock slew over 150 ps at typical on a few leaf nets at both levels, and
-  pin slew and capacitance over the Liberty limits on the same smoother nets.
-- The top's remaining setup and shift-mode hold misses, its routing short, and
-  the top's DRC, which takes over an hour on the whole chip's GDS and ran
-  apart from the rest.
-- Skew across levels against 0.8 ns (check-clocks), bounded by the channel's
-  own spread.
-- The top's whole run with --record, once DRC fits in one run.
+- Channel setup on the reader's time counter (-1.92 ns), recovery and the
+  idle output. Placing the smoother in the east column (runs/
+  ccp_channel_smoother.rst) fixed its own paths but packed the column beside
+  u_wave0 and u_wave1, so the reader and the trigger now sit far from their
+  logic, while the pin channel under u_wave2 is almost empty. The routed ECO
+  stage does not complete.
+- Channel clock-pin slew (166 ps on 7 trigger registers) and pin slew and
+  capacitance on the same displaced nets; small channel hold misses at the
+  template SRAM's address pins.
+- Top setup on the read-back path from the channels through the register
+  file into the bridge (-0.88 ns), scan_out[0] in func (-0.44 ns, the
+  channel's adc chain ends at its south edge), func hold on port and
+  register-file paths into the channels (-0.094 ns), and shift-mode hold
+  (-0.72 ns) and port skew (1.39 ns), where the ctl_clk tree still lands late
+  in shift mode.
+- The top's DRC (TOP_DRC_SHORT).
+- Skew across levels against 0.8 ns (check-clocks) and flat timing, whose
+  netlist still has 1,112 drivers without parasitics.
+- levels: the channel's own run is OPEN.
 
 Weaknesses found and listed: the RTL benches start from zeros, so only the
 gate-level runs, which start from random states, see power-on effects (one
 such effect was found and the top bench now asserts its resets after
 power-on); the channel-level bench covers no withdrawn readout word, which
-the top bench covers (C7).
+the top bench covers (C7); flat timing leaves 1,112 drivers unannotated, so
+its figures are not sign-off's; the channel's routed ECO stage has not once
+completed.
