@@ -69,7 +69,8 @@
       "+test=core_reset",
       "+test=tsreset",
       "+test=deadtime",
-      "+test=settings"
+      "+test=settings",
+      "+test=slow_adc +adc_period_ns=24"
     ]
   },
   "spec": "doc/spec.rst",

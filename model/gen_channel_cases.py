@@ -1117,10 +1117,30 @@ def build_stall_end(start):
     return stimulus
 
 
+def build_slow_adc(start):
+    # run with adc_dclk at half its rate, so the reader waits on the head and passes start
+    # before their last buffer words have arrived
+    settings = Settings(threshold=150, pedestal=40, pretrigger=8, edge_threshold=EDGE_THRESHOLD)
+    template, _ = matched_template()
+    spacing = 160
+    windows = 8
+    length = start + 60 + windows * spacing + 100
+    stimulus = new_run("slow_adc", length, settings, template)
+    rng = random.Random(111)
+    stimulus.fill("run", start, length - 20, 1)
+    q = settings.pretrigger
+    t = start + 60
+    for _ in range(windows):
+        window_with(stimulus, t, q, settings, rng, pulses=6, passes=None, doubles=1)
+        t += spacing
+    stimulus.info_min_windows = windows
+    return stimulus
+
+
 BUILDERS = {"workload": build_workload, "basic": build_basic, "pileup": build_pileup,
             "ringfull": build_ringfull, "adc_reset": build_adc_reset, "core_reset": build_core_reset,
             "tsreset": build_tsreset, "deadtime": build_deadtime, "settings": build_settings,
-            "stall_end": build_stall_end}
+            "stall_end": build_stall_end, "slow_adc": build_slow_adc}
 
 
 def main():

@@ -24,6 +24,7 @@ module ccp_channel_tb;
 
   string test_name;
   real core_period;
+  real adc_period;
 
   logic        adc_dclk = 1'b0;
   logic        core_clk = 1'b0;
@@ -122,6 +123,7 @@ module ccp_channel_tb;
     logic [95:0] line;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 7.519;
+    if (!$value$plusargs("adc_period_ns=%f", adc_period)) adc_period = ADC_PERIOD;
     for (int i = 0; i < ADC_DEPTH; i++) adc_memory[i] = '0;
     for (int i = 0; i < CFG_DEPTH; i++) cfg_memory[i] = '0;
     for (int i = 0; i < EXPECT_DEPTH; i++) expect_memory[i] = '0;
@@ -165,9 +167,9 @@ module ccp_channel_tb;
     #1.3;
     forever begin
       adc_dclk = 1'b1;
-      #(ADC_PERIOD / 2);
+      #(adc_period / 2);
       adc_dclk = 1'b0;
-      #(ADC_PERIOD / 2);
+      #(adc_period / 2);
     end
   end
 
@@ -560,7 +562,9 @@ module ccp_channel_tb;
       if (evt_drop) drop_events++;
       if (evt_cluster) cluster_events++;
       run_cycles = run && adc_rst_n ? run_cycles + 1 : 0;
-      if (idle && run_cycles > RUN_SETTLE_CYCLES) finish_fail("idle high while running");
+      if (idle && run_cycles > RUN_SETTLE_CYCLES * adc_period / ADC_PERIOD) begin
+        finish_fail("idle high while running");
+      end
       if (idle && rec_valid) finish_fail("idle high with a record waiting");
       if (idle && !idle_previous) begin
         if (in_window) finish_fail($sformatf("idle rose inside window %0d", current_window));
@@ -640,7 +644,7 @@ module ccp_channel_tb;
   // watchdog
   initial begin
     wait (loaded);
-    #((adc_count + 60000) * ADC_PERIOD);
+    #((adc_count + 60000) * adc_period);
     finish_fail("watchdog expired");
   end
 
