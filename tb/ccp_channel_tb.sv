@@ -323,7 +323,10 @@ module ccp_channel_tb;
 
   // Origin windows are listed once for each reset synchronizer latency under which they
   // open, and every origin window of a run, opened or refused, must agree on one latency.
-  int  origin_allowed = 7;
+  // adc_rst_n changes on a falling adc_dclk edge, so the two-register reset synchronizer
+  // releases the ring on exactly the second rising edge and only latency 2 is accepted.
+  localparam int ORIGIN_LATENCY = 2;
+  int  origin_allowed = 1 << (ORIGIN_LATENCY - 1);
   int  ring_epoch = -1;
   bit  in_ring_reset = 1'b1;
 
@@ -344,7 +347,7 @@ module ccp_channel_tb;
   task automatic limit_origin(input int allowed, input string outcome);
     origin_allowed &= allowed;
     if (origin_allowed == 0) begin
-      finish_fail($sformatf("origin window %s fits no reset latency of the earlier ones", outcome));
+      finish_fail($sformatf("origin window %s fits no allowed reset latency", outcome));
     end
   endtask
 
