@@ -22,6 +22,10 @@ module ccp_channel_tb;
   localparam int RUN_SETTLE_CYCLES = 16;
   localparam int IDLE_TIMEOUT_CYCLES = 40000;
 
+  // loop and window bounds in core cycles
+  localparam int LOOP_BOUND = 8;
+  localparam int WINDOW_BOUND = 192;
+
   string test_name;
   real core_period;
   real adc_period;
@@ -634,12 +638,14 @@ module ccp_channel_tb;
       if (print_loop) begin
         $display("run %s: loop measured on %0d cluster pairs", test_name, loop_pairs);
         $display("FIGURE loop_cycles %0d", loop_cycles);
+        if (loop_cycles > LOOP_BOUND) finish_fail($sformatf("loop of %0d cycles", loop_cycles));
       end
       if (print_window) begin
         $display("run %s: window measured on %0d trailer intervals", test_name, window_intervals);
         $display("FIGURE window_cycles %0d", window_cycles);
+        if (window_cycles > WINDOW_BOUND) finish_fail($sformatf("window of %0d cycles", window_cycles));
       end
-      $display("BENCH PASS");
+      if (!failed) $display("BENCH PASS");
     end
     $finish;
   end
