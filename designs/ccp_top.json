@@ -98,7 +98,8 @@
       "+test=link_reset",
       "+test=adc_reset",
       "+test=ts_reset",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=relay_hold"
     ]
   },
   "spec": "doc/spec.rst",

@@ -502,6 +502,24 @@ def backpressure():
     case.save()
 
 
+def relay_hold():
+    # channel 0 alone, with more records than the readout path below its relay can hold; the
+    # windows are far enough apart for the marker to keep up, so the ring refuses none while
+    # rdo_ready is low
+    case = new_case("relay_hold", 909)
+    channels = channels_for(case)
+    spacing = 180
+    for k in range(9):
+        channels[0].add_window(120 + spacing * k, 5, spread=40)
+    case.segment(0, channels, 120 + spacing * 9 + 200)
+    records = sum(2 + s[4] for s in case.spans)
+    if not 76 <= records <= 100:
+        raise ValueError(f"{case.name}: {records} records, expected 76 to 100")
+    case.template_writes()
+    case.table_writes(range(8), 15)
+    case.save()
+
+
 RUNS = {
     "workload": workload,
     "axi": axi,
@@ -511,6 +529,7 @@ RUNS = {
     "adc_reset": adc_reset,
     "ts_reset": ts_reset,
     "backpressure": backpressure,
+    "relay_hold": relay_hold,
 }
 
 

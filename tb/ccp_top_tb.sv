@@ -62,6 +62,7 @@ module ccp_top_tb;
   localparam int ReadyLow = 1;
   localparam int ReadyRandom = 2;
   localparam int ReadyBursts = 3;
+  localparam int ReadyCount = 4;
 
   // clocks and ports
   real core_period = 7.519;
@@ -410,6 +411,9 @@ module ccp_top_tb;
       link_reset_seen = 1'b1;
     end else if (rdo_valid === 1'b1 && rdo_ready) begin
       link_transfers++;
+      if (ready_budget > 0) begin
+        ready_budget--;
+      end
       if (link_word_index != 0 && link_reset_seen) begin
         partial_records_lost++;
         link_word_index = 0;
@@ -442,6 +446,7 @@ module ccp_top_tb;
 
   // rdo_ready patterns
   int ready_mode = ReadyHigh;
+  int ready_budget = 0;
   int ready_percent = 50;
   int ready_run = 0;
 
@@ -453,6 +458,7 @@ module ccp_top_tb;
         ReadyHigh: rdo_ready = 1'b1;
         ReadyLow: rdo_ready = 1'b0;
         ReadyRandom: rdo_ready = $urandom_range(99) < ready_percent;
+        ReadyCount: rdo_ready = ready_budget > 0;
         default: begin
           if (ready_run == 0) begin
             rdo_ready = ~rdo_ready;
@@ -1975,6 +1981,69 @@ module ccp_top_tb;
 
   int rotation_first = -1;
 
+  // A STATUS.idle of 1 with the run bit 0 means that no record is held anywhere, so none may
+  // leave the port afterwards. Channel 0 is drained into its relay with the readout FIFO full,
+  // and link_rst_n then clears the FIFO while the relay still holds its last records.
+  task automatic run_relay_hold();
+    logic [31:0] status;
+    logic [1:0] response;
+    int steps;
+    int number;
+    int before_reset;
+    bit idle_in_reset;
+    link_loss = 1'b1;
+    reset_all();
+    configure(0);
+    pulse_ts_now();
+    ready_mode = ReadyCount;
+    set_run(1'b1);
+    repeat (40) @(posedge core_clk);
+    stream_start(0);
+    wait (!stream_busy);
+    set_run(1'b0);
+
+    // one record out of the readout FIFO at a time until channel 0 reports idle
+    steps = 0;
+    axi_read(AddressStatus, status, response);
+    while (status[8] !== 1'b1 && steps < 120) begin
+      ready_budget = 4;
+      wait (ready_budget == 0);
+      #400.0;
+      axi_read(AddressStatus, status, response);
+      steps++;
+    end
+    $display("relay hold: channel 0 idle after %0d records pulled, STATUS %h", steps, status);
+    if (status[8] !== 1'b1) begin
+      fail("channel 0 never reported idle with the readout FIFO full");
+    end
+    if (status[0] !== 1'b0) begin
+      fail($sformatf("STATUS %h shows idle with the readout FIFO full", status));
+    end
+
+    #1.0;
+    link_rst_n = 1'b0;
+    number = add_event(EventLink);
+    repeat (8) @(posedge link_clk);
+    axi_read(AddressStatus, status, response);
+    idle_in_reset = status[0] === 1'b1;
+    $display("relay hold: STATUS %h during link reset", status);
+    repeat (4) @(posedge link_clk);
+    #2.0;
+    link_rst_n = 1'b1;
+    event_release_edge[number] = adc_edges + 1;
+    before_reset = rx_payload.size();
+    ready_mode = ReadyHigh;
+    #2000.0;
+    $display("relay hold: %0d records after the link reset", rx_payload.size() - before_reset);
+    if (rx_payload.size() == before_reset) begin
+      fail("no record was held across the link reset");
+    end else if (idle_in_reset) begin
+      fail($sformatf("STATUS.idle was 1 during the link reset, and %0d records left the port after it",
+                     rx_payload.size() - before_reset));
+    end
+    stop_and_drain(500.0);
+  endtask
+
   task automatic final_checks();
     int hits;
     check_records();
@@ -2023,6 +2092,7 @@ module ccp_top_tb;
       "adc_reset": run_adc_reset();
       "ts_reset": run_ts_reset();
       "backpressure": run_backpressure();
+      "relay_hold": run_relay_hold();
       default: fail({"unknown test ", test_name});
     endcase
     final_checks();
