@@ -4,10 +4,19 @@ CHANNEL_RESULTS = $(CHANNEL_WORK)/results/ihp-sg13g2/ccp_channel/base
 CHANNEL_VIEWS = $(CHANNEL_BUILD)/views
 CHANNEL_CONFIG = $(CURDIR)/flow/ccp_channel/config.mk
 CHANNEL_RTL_DIRS ?= rtl
+# threads of each stage, pinned, since placement and routing repeat exactly
+# only at a fixed thread count: synthesis and floorplan on 8, placement,
+# tree and global route on 4, detailed route and the final step on 6, as
+# ccp_channel_route5 was built
 CHANNEL_CORES = 8
+CHANNEL_PLACE_CORES = 4
+CHANNEL_ROUTE_CORES = 6
 
-CHANNEL_ORFS = mkdir -p $(CHANNEL_WORK) && $(MAKE) -C $(CHANNEL_WORK) -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CHANNEL_CONFIG) WORK_HOME=$(CHANNEL_WORK) NUM_CORES=$(CHANNEL_CORES)
+CHANNEL_ORFS_AT = mkdir -p $(CHANNEL_WORK) && $(MAKE) -C $(CHANNEL_WORK) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CHANNEL_CONFIG) WORK_HOME=$(CHANNEL_WORK) NUM_CORES=$(1)
+CHANNEL_ORFS = $(call CHANNEL_ORFS_AT,$(CHANNEL_CORES))
+CHANNEL_ORFS_PLACE = $(call CHANNEL_ORFS_AT,$(CHANNEL_PLACE_CORES))
+CHANNEL_ORFS_ROUTE = $(call CHANNEL_ORFS_AT,$(CHANNEL_ROUTE_CORES))
 
 CHANNEL_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 CHANNEL_KIT_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
@@ -33,21 +42,21 @@ channel-floorplan:
 	$(CHANNEL_ORFS) do-floorplan
 
 channel-place:
-	$(CHANNEL_ORFS) do-place
+	$(CHANNEL_ORFS_PLACE) do-place
 
 # the tree and its func repair, then shift-mode hold in a session of its own,
 # since one session holds the constraints of one mode
 channel-cts:
-	$(CHANNEL_ORFS) do-4_1_cts
-	$(CHANNEL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ccp_channel/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold \
+	$(CHANNEL_ORFS_PLACE) do-4_1_cts
+	$(CHANNEL_ORFS_PLACE) run RUN_SCRIPT=$(CURDIR)/flow/ccp_channel/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold \
 	  CHANNEL_SHIFT_SDC=$(CURDIR)/constraints/ccp_channel.shift.sdc
 	cp $(CHANNEL_RESULTS)/4_2_shift_hold.odb $(CHANNEL_RESULTS)/4_cts.odb
 
 channel-grt:
-	$(CHANNEL_ORFS) do-5_1_grt
+	$(CHANNEL_ORFS_PLACE) do-5_1_grt
 
 channel-route:
-	$(CHANNEL_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(CHANNEL_ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # setup and hold repair on the routed database with extracted parasitics,
 # from the filled route so that the stage can run again
@@ -58,8 +67,8 @@ channel-eco:
 	cp $(CHANNEL_RESULTS)/5_4_eco.odb $(CHANNEL_RESULTS)/5_route.odb
 
 channel-final:
-	$(CHANNEL_ORFS) do-finish
-	$(CHANNEL_ORFS) do-gds
+	$(CHANNEL_ORFS_ROUTE) do-finish
+	$(CHANNEL_ORFS_ROUTE) do-gds
 
 # the abstract comes from the latest database, so the top can start from
 # the floorplan and follow the channel stage by stage

@@ -59,6 +59,10 @@ export MAX_ROUTING_LAYER = Metal5
 export PLACE_DENSITY = 0.60
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export POST_GLOBAL_PLACE_TCL = $(CHANNEL_FLOW)/post_global_place.tcl
+# the smoother's box in the east column (smoother_place.tcl): its foot, the
+# foot (wave0_foot) or the top (wave0_top) of u_wave0, and its density
+export CHANNEL_SMOOTHER_FOOT ?= wave0_foot
+export CHANNEL_SMOOTHER_DENSITY ?= 0.27
 export POST_DETAIL_PLACE_TCL = $(CHANNEL_FLOW)/place_repair.tcl
 # the routed extraction and the max RC corner read slower than the estimates
 export SETUP_SLACK_MARGIN = 0.15

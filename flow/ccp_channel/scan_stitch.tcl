@@ -148,6 +148,17 @@ for {set k 0} {$k < 4} {incr k} {
   }
   set port_net [odb::dbNet_create $block "scan_out_${k}_net"]
   $scan_out connect $port_net
-  port_buffer $block $scan_out $previous $port_net scan_out_${k}_buffer
+  # the chain ends in the south and its port stands on the north edge: a
+  # buffer beside the last register drives the wire north, which its Q
+  # drove alone before (219 fF and 1.27 ns on u_adc_port.port_data[55] in
+  # func, scan_out[0] -0.44 ns at the top in ccp_top_route4)
+  set driven [odb::dbNet_create $block "scan_out_${k}_driven"]
+  set driver [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] scan_out_${k}_driver]
+  lassign [location [lindex $chain end]] x y
+  $driver setLocation $x $y
+  $driver setPlacementStatus PLACED
+  [$driver findITerm A] connect $previous
+  [$driver findITerm X] connect $driven
+  port_buffer $block $scan_out $driven $port_net scan_out_${k}_buffer
   puts "scan: chain $k on [lindex $chain_clocks $k] has [llength $chain] flops, ends at [[lindex $chain end] getName]"
 }

@@ -82,15 +82,24 @@ foreach inst $members {
   set area [expr {$area + [[$inst getMaster] getWidth] * double([[$inst getMaster] getHeight])}]
 }
 
-# the box: the east column from the top of u_wave0 north, as tall as the
-# members need at a density of 0.38; at 0.6 and at 0.45 the column beside
+# the box: the east column from the foot of u_wave0 north, as tall as the
+# members need at a density of 0.27. At 0.6 and at 0.45 the column beside
 # u_wave1, which the reader and the ring writer share, overflowed at global
-# route (channel trials after ccp_channel_route3)
-set smoother_density 0.38
+# route (channel trials after ccp_channel_route3). At 0.38 from the top of
+# u_wave0 (ccp_channel_route4) the box filled solid once the reader and the
+# ring writer joined it, the global route took the reader's nets round by
+# the macro stack (up to 150 fF on a NOR2 of size 1, -1.92 ns), and the
+# column beside u_wave0 stayed empty; this box takes that column as well.
+set smoother_density $::env(CHANNEL_SMOOTHER_DENSITY)
 set row_height [ord::microns_to_dbu 3.78]
 set x_min [expr {$wave_east + [ord::microns_to_dbu 12.0]}]
 set x_max [$core xMax]
-set y_min [expr {[$core yMin] + int(ceil(double([[[lindex $waves 0] getBBox] yMax] - [$core yMin]) / $row_height)) * $row_height}]
+if {$::env(CHANNEL_SMOOTHER_FOOT) eq "wave0_top"} {
+  set foot [[[lindex $waves 0] getBBox] yMax]
+} else {
+  set foot [[[lindex $waves 0] getBBox] yMin]
+}
+set y_min [expr {[$core yMin] + int(ceil(double($foot - [$core yMin]) / $row_height)) * $row_height}]
 set y_max [expr {$y_min + int($area / ($smoother_density * ($x_max - $x_min)))}]
 set y_max [expr {$y_min + int(ceil(double($y_max - $y_min) / $row_height)) * $row_height}]
 
