@@ -54,6 +54,7 @@ export MAKE_TRACKS = $(TOP_FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(TOP_FLOW_DIR)/fastroute.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 10 10
+export TAPCELL_TCL = $(TOP_FLOW_DIR)/tapcell.tcl
 export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/scan_swap.tcl
 export LOAD_ADDITIONAL_FILES = 0
@@ -74,8 +75,12 @@ export SKIP_REPORT_METRICS = 1
 # hold margin of 0.05.
 export SETUP_SLACK_MARGIN = 0.4
 export HOLD_SLACK_MARGIN = 0.1
-# routed parasitics read above the placement and global-route estimates
-export SLEW_MARGIN = 40
+# routed parasitics read above the placement and global-route estimates; at
+# a slew margin of 40 the register file's read multiplexer drove its long
+# wires at 1.0 to 1.2 ns of slew with cells of size 1 and 2, and the
+# channels' read-back path into the bridge missed setup by 0.63 ns once
+# routed (ccp_top_route5)
+export SLEW_MARGIN = 60
 export CAP_MARGIN = 40
 export TNS_END_PERCENT = 100
 
