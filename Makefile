@@ -33,7 +33,8 @@ signoff-top:
 
 signoff:
 	$(MAKE) channel-synth channel-floorplan channel-place channel-cts channel-grt channel-route channel-final channel-views
-	$(MAKE) top-synth top-floorplan top-place top-cts top-grt top-route top-fill top-final
+	$(MAKE) top-synth top-floorplan top-place top-cts top-grt top-route top-fill
+	$(MAKE) top-shift-measure top-grt top-route top-fill top-final
 	$(MAKE) views
 	$(MAKE) -k signoff-channel signoff-top check-all
 

@@ -102,3 +102,24 @@ top-handoff:
 	    TOP_FUNC_SDC=$(TOP_SDC) openroad -exit -no_init flow/ccp_top/timing_view.tcl \
 	    > $(TOP_HANDOFF)/timing_view_$$corner.log 2>&1 || (cat $(TOP_HANDOFF)/timing_view_$$corner.log; exit 1) || exit 1; \
 	done
+
+# report of one stage's database at one corner in one mode
+TOP_STAGE ?= 6_final
+TOP_CORNER ?= slow
+TOP_MODE ?= func
+.PHONY: top-timing
+top-timing:
+	mkdir -p $(CURDIR)/build/ccp_top/reports
+	TOP_RESULTS=$(TOP_RESULTS) TOP_STAGE=$(TOP_STAGE) TOP_CORNER=$(TOP_CORNER) CHANNEL_VIEWS=$(TOP_CHANNEL_VIEWS) \
+	  TOP_SDC=$(CURDIR)/constraints/ccp_top.$(TOP_MODE).sdc \
+	  openroad -exit -no_init flow/ccp_top/timing_report.tcl \
+	  > $(CURDIR)/build/ccp_top/reports/$(TOP_STAGE)_$(TOP_MODE)_$(TOP_CORNER).rpt
+
+# the shift-mode alignment measured on the first route with extracted
+# parasitics (shift_measure.tcl); its delay-cell swaps go into the tree's
+# database (shift_swaps.tcl), and global and detailed route run again
+.PHONY: top-shift-measure
+top-shift-measure:
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ccp_top/shift_measure.tcl RUN_LOG_NAME_STEM=5_4_shift_measure \
+	  CORNERS=slow TOP_SHIFT_SDC=$(CURDIR)/constraints/ccp_top.shift.sdc
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ccp_top/shift_swaps.tcl RUN_LOG_NAME_STEM=5_4_shift_swaps
