@@ -66,6 +66,11 @@ export CHANNEL_SMOOTHER_DENSITY ?= 0.27
 export POST_DETAIL_PLACE_TCL = $(CHANNEL_FLOW)/place_repair.tcl
 # the routed extraction and the max RC corner read slower than the estimates
 export SETUP_SLACK_MARGIN = 0.15
+# slew and capacitance repaired against 60% of Liberty's limits: at the full
+# limits the routed channel had 43 pins over the slew limit and 10 over
+# capacitance (ccp_channel_route5), at these 4 and 1 (ccp_channel_route6)
+export SLEW_MARGIN = 40
+export CAP_MARGIN = 40
 export TNS_END_PERCENT = 100
 
 # clock tree
@@ -77,7 +82,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
   -root_buf sg13g2_buf_8 -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CHANNEL_FLOW)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.05
+# at 0.05 the template SRAM's data pins missed hold by up to 0.136 ns after
+# routing (ccp_channel_route5); at 0.15 hold is met (ccp_channel_route6)
+export HOLD_SLACK_MARGIN = 0.15
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(CHANNEL_FLOW)/global_route.tcl

@@ -74,7 +74,11 @@ export SKIP_REPORT_METRICS = 1
 # group read 1.6 ns of slew after extraction. Port hold missed by 0.2 ns at a
 # hold margin of 0.05.
 export SETUP_SLACK_MARGIN = 0.4
-export HOLD_SLACK_MARGIN = 0.1
+# at 0.1 the channels' scan inputs missed hold by up to 0.094 ns at the
+# fast corner after routing (ccp_top_route6); at 0.2 by 0.033 ns, but the
+# hold cells grew from 4.9% to 11.0% of the standard-cell area, over the 10%
+# that the requirements allow (ccp_top_route7)
+export HOLD_SLACK_MARGIN = 0.2
 # routed parasitics read above the placement and global-route estimates; at
 # a slew margin of 40 the register file's read multiplexer drove its long
 # wires at 1.0 to 1.2 ns of slew with cells of size 1 and 2, and the
