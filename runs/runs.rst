@@ -170,6 +170,39 @@ ccp_channel runs
      - -0.049 (fast, shift)
      - 0
      - 0
+   * - ccp_channel_route4, rerun on a new machine
+     - GDS and views, flow's extraction
+     - 1,110.72 x 1,519.56
+     - 
+     - 
+     - 
+     - -1.29 / met, flow's extraction
+     - -9.38
+     - -0.04
+     - 0
+     - not run
+   * - ccp_channel_route5
+     - GDS, sign-off with --record
+     - 1,110.72 x 1,519.56
+     - 32,112
+     - 497,953
+     - 52.9%
+     - -0.55 / met, sign-off
+     - -4.65
+     - -0.136 (slow, shift)
+     - 0
+     - 0
+   * - ccp_channel_route6
+     - GDS, sign-off with --record
+     - 1,110.72 x 1,519.56
+     - 
+     - 515,794
+     - 53.9%
+     - -0.60 / met, sign-off
+     - -5.73
+     - +0.036
+     - 0
+     - 0
 Timing is at the slow corner (1.08 V, 125 C) with 5% derates and the setup
 uncertainty in. Placement rows have ideal clocks, and the route1 rows give the
 timing after the clock tree with placement parasitics, since global route
@@ -285,7 +318,7 @@ ccp_top runs
      - 0
      - router 0; DRC stopped with M2.d 1 and NW.b1 found
    * - ccp_top_route4
-     - GDS, whole sign-off with --record
+     - GDS, whole sign-off with --record, stopped in DRC when its machine was shut down
      - 6,151 x 1,780
      - 9,841
      - 181,444
@@ -294,11 +327,45 @@ ccp_top runs
      - -1.72
      - -0.72 (shift)
      - 0
-     - router 0; sign-off DRC in the README
+     - router 0; sign-off DRC not finished, record not written
+   * - ccp_top_route5
+     - GDS, flow's extraction, routed-ECO trials
+     - 6,151 x 1,780
+     - 
+     - 
+     - not measured
+     - -0.63, flow's extraction
+     - -2.27
+     - -0.41 (shift)
+     - 0
+     - router 0; not run
+   * - ccp_top_route6
+     - GDS, whole sign-off with --record
+     - 6,151 x 1,780
+     - 10,089
+     - 185,450
+     - not measured
+     - -0.57, sign-off
+     - -1.07
+     - -0.094 (fast, shift)
+     - 0
+     - router 0; sign-off DRC stopped with the main deck and four of six extra decks run: 1 M2.d
+   * - ccp_top_route7
+     - GDS, whole sign-off with --record
+     - 6,151 x 1,780
+     - 
+     - 
+     - not measured
+     - -0.61, sign-off
+     - -1.45
+     - -0.033 (fast, shift)
+     - 0
+     - router 0; sign-off DRC stopped with the main deck and four of six extra decks run: 0
 
 Timing of the top is at the slow corner with 5% derates. Up to ccp_top_cts1
 every path that starts or ends at a channel pin rests on a channel view
 without a clock tree; the route rows use the views of the routed channel
 (ccp_channel_route2 for route1, ccp_channel_route3 up to route3 and the trial,
-ccp_channel_route4 after). Hold in the route
+ccp_channel_route4 for route4 and route5, ccp_channel_route5 for route6,
+ccp_channel_route6 for route7). Hold in the route
 rows is the worst of all corners and modes.
