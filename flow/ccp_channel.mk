@@ -7,7 +7,7 @@ CHANNEL_RTL_DIRS ?= rtl
 # threads of each stage, pinned, since placement and routing repeat exactly
 # only at a fixed thread count: synthesis and floorplan on 8, placement,
 # tree and global route on 4, detailed route and the final step on 6, as
-# ccp_channel_route5 was built
+# ccp_channel_route5 and ccp_channel_route6 were built
 CHANNEL_CORES = 8
 CHANNEL_PLACE_CORES = 4
 CHANNEL_ROUTE_CORES = 6

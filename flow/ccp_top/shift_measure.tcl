@@ -13,7 +13,7 @@
 # itself was tried: the detailed router read the routed jogs onto block, SRAM
 # and port pins back as non-orthogonal wires (DRT-1010), rerouting the nets
 # on such pins read 112,389 violations after its first pass, and rerouting
-# every net left one violation after 64 passes (runs/ccp_top_route6.rst).
+# every net left one violation after 64 passes (runs/ccp_top_route5.rst).
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
