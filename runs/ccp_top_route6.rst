@@ -50,14 +50,17 @@ the second route, sign-off read shift hold at the slow corner as met.
      - pass (gatesim 18 of 18, mutants 29 of 30 and 18 of 20)
    * - DRC
      - not finished
-     - main deck and extra rules extra1, 2, 3 and 5 run: one Metal2 minimum-area shape (M2.d, 0.21 x 0.29 um at x 1,566.6 um, y 1,559.0 um, on u_ch1's north edge), no NWell spacing fault; extra0 and extra4 still running after 2.5 hours, when the run was stopped
+     - main deck and extra rules extra1, 2, 3 and 5: one Metal2 minimum-area shape (M2.d, 0.21 x 0.29 um at x 1,566.6 um, y 1,559.0 um, on u_ch1's north edge), no NWell spacing fault; extra0 and extra4 stopped at the 180-minute time-out
    * - cells, standard-cell area
      - 9,841, 181,444 um2
      - 10,089, 185,450 um2
 
-No verdict: the run was stopped in DRC at the end of the session, so its
-record was not written. Its other checks: 26 passed, slack open, clocks
-passed (the pending row for clocks was removed before this run).
+Verdict: SIGNOFF OPEN, 26 checks pass; slack, drc and levels open. The DRC
+deck's extra rules extra0 and extra4 had not finished after 180 minutes,
+the command's time-out for them, so drc could not judge them; the top's
+configuration now sets patience = 8. The record was written: the ccp_top
+rows of runs/signoff.csv come from this run (power 142.4 mW, cell area
+185,450 um2, setup -0.574 ns, hold -0.094 ns).
 
 Project checks on ccp_channel_route5 in ccp_top_route6 (make -k check-all):
 xprop, hold area (channel 2.98%, top 4.89%), scan (20 chains, 15,545 flops)

@@ -349,7 +349,7 @@ ccp_top runs
      - -1.07
      - -0.094 (fast, shift)
      - 0
-     - router 0; sign-off DRC stopped with the main deck and four of six extra decks run: 1 M2.d
+     - router 0; sign-off DRC: main deck and four of six extra decks 1 M2.d, extra0 and extra4 timed out at 180 minutes
    * - ccp_top_route7
      - GDS, whole sign-off with --record
      - 6,151 x 1,780

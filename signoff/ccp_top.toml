@@ -1,5 +1,8 @@
 include = "signoff/ccp_top.limits.toml"
 design = "designs/ccp_top.json"
+# the DRC deck's extra rules extra0 and extra4 ran past the 180-minute time-out on the
+# whole top (ccp_top_route6), so every time-out is multiplied by 8
+patience = 8
 
 [vars]
 stage = "6_final"

@@ -19,17 +19,21 @@ The channel (ccp_channel_route6) ends SIGNOFF OPEN: DRC, LVS, IR, gate-level
 simulation, equivalence and 21 other checks pass and hold is met at every
 corner, while setup (-0.60 ns on the reader's time counter), recovery and
 the idle output (within 0.07 ns), one clock pin's slew and five pins' slew
-and capacitance stay open. The top's whole run (ccp_top_route7) had not
-ended when this README was written: the extra rules extra0 and extra4 of its
-DRC deck were still running, so the top has no verdict and no recorded
-figures. Of its checks, 26 passed (clocks, electrical, routing, LVS, IR,
-power, gate-level simulation, equivalence, mutants, coverage and the rest)
-and slack is open: setup on the channels' read-back path into the bridge
-(-0.61 ns), scan_out[0] in func (-0.13 ns) and hold of 0.033 ns at the
-channels' scan inputs; drc, levels, goals and record were not yet judged,
-and levels stays open while the channel's run is OPEN. The RTL is frozen
-(see the specification, section RTL freeze). signoff/pending lists each
-open item with its figure.
+and capacitance stay open. The top's whole run on ccp_top_route6 ended
+SIGNOFF OPEN (26 checks pass; slack, drc and levels open; its DRC extra
+rules extra0 and extra4 reached the command's 180-minute time-out, so the
+top's configuration now sets patience = 8), and runs/signoff.csv holds its
+top figures. The whole run on ccp_top_route7, the top that the committed
+flow builds, had not ended when this README was written: the extra rules
+extra0 and extra4 of its DRC deck were still running, so the top has no
+verdict and no recorded figures. Of its checks, 26 passed (clocks,
+electrical, routing, LVS, IR, power, gate-level simulation, equivalence,
+mutants, coverage and the rest) and slack is open: setup on the channels'
+read-back path into the bridge (-0.61 ns), scan_out[0] in func (-0.13 ns)
+and hold of 0.033 ns at the channels' scan inputs; drc, levels, goals and
+record were not yet judged, and levels stays open while the channel's run is
+OPEN. The RTL is frozen (see the specification, section RTL freeze).
+signoff/pending lists each open item with its figure.
 
 ## Targets and results
 
@@ -38,7 +42,8 @@ Figures come from the runs named in the last column; records are in runs/
 on the databases that `make signoff` builds from the commit carrying this
 README (ccp_channel_route6, and ccp_top_route7 on its views); the project's
 checks ran on the same databases. The top's figures are read from the log
-of its unfinished run; runs/signoff.csv holds the channel's alone.
+of its unfinished run; the ccp_top rows of runs/signoff.csv come from the
+whole run on ccp_top_route6 (power 142.4 mW).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -181,8 +186,8 @@ Open, each in signoff/pending with its figure:
 - The top's DRC: the main deck and the extra rules extra1, extra2, extra3
   and extra5 found nothing in ccp_top_route7 (the Metal2 minimum-area shape
   and the NWell spacing faults of earlier runs are gone); extra0 and extra4
-  had not finished when this README was written, nor had those of
-  ccp_top_route6 after 2.5 hours. Until they finish the top is not judged.
+  had not finished when this README was written; those of ccp_top_route6
+  reached the 180-minute time-out. Until they finish the top is not judged.
 - The top's hold cells, 11.04% of its standard-cell area against 10%, since
   the hold margin went from 0.1 to 0.2 ns (check-hold-area).
 - Skew across levels against 0.8 ns (check-clocks) and flat timing, whose
