@@ -649,3 +649,12 @@ offered readout word across a core reset (C7) and made the marker's s1_height
 and s2_peak packed arrays, so that synthesis keeps their register names. A
 later change to rtl/ needs a reason from a sign-off report, a review case or
 a failing test, and is named in its commit message.
+
+Changes after the freeze:
+
+* ccp_reader: the start-time adjustment subtracts Q from the low six bits and
+  takes the upper bits' decrement on a borrow, formed side by side, in place
+  of one 32-bit subtraction. Reason: the ccp_channel_route6 sign-off report,
+  setup -0.60 ns slow from u_reader.current_q to u_reader.current_time. The
+  result is the same for every input; the channel bench and the equivalence
+  check of the next sign-off run cover it.

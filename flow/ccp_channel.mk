@@ -66,9 +66,13 @@ channel-eco:
 	  CHANNEL_ECO_SETUP_MARGIN=$(CHANNEL_ECO_SETUP_MARGIN)
 	cp $(CHANNEL_RESULTS)/5_4_eco.odb $(CHANNEL_RESULTS)/5_route.odb
 
+# the extraction again with each sign-off corner's capacitance (spef_corner.tcl)
 channel-final:
 	$(CHANNEL_ORFS_ROUTE) do-finish
 	$(CHANNEL_ORFS_ROUTE) do-gds
+	for corner in slow fast; do \
+	  tclsh flow/spef_corner.tcl $(CHANNEL_RESULTS)/6_final.spef $$corner $(CHANNEL_RESULTS)/6_final.$$corner.spef || exit 1; \
+	done
 
 # the abstract comes from the latest database, so the top can start from
 # the floorplan and follow the channel stage by stage

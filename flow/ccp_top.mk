@@ -26,9 +26,10 @@ top-place:
 	$(TOP_ORFS) do-place
 
 # the tree and its setup repair at the slow corner, the scan clock aligned
-# for shift mode (shift_align.tcl), then hold at the fast
-# corner in func and shift and at the slow corner in func and shift, each in a session
-# of its own (hold.tcl)
+# for shift mode (shift_align.tcl), then hold at the fast corner in func and
+# shift, each followed by a pass at the channels' input pins alone with their
+# own margin, and at the slow corner in func and shift, each in a session of
+# its own (hold.tcl)
 TOP_HOLD = $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ccp_top/hold.tcl
 # top-cts-align restarts after the tree itself
 top-cts: top-cts-tree top-cts-align
@@ -41,9 +42,13 @@ top-cts-align:
 	  CORNERS=slow TOP_SHIFT_SDC=$(CURDIR)/constraints/ccp_top.shift.sdc
 	$(TOP_HOLD) RUN_LOG_NAME_STEM=4_2_hold_fast CORNERS=fast TOP_HOLD_IN=4_1_shift_align TOP_HOLD_OUT=4_2_hold_fast \
 	  TOP_HOLD_SDC=$(CURDIR)/flow/ccp_top/flow.sdc
-	$(TOP_HOLD) RUN_LOG_NAME_STEM=4_3_hold_shift CORNERS=fast TOP_HOLD_IN=4_2_hold_fast TOP_HOLD_OUT=4_3_hold_shift \
-	  TOP_HOLD_SDC=$(CURDIR)/constraints/ccp_top.shift.sdc
-	$(TOP_HOLD) RUN_LOG_NAME_STEM=4_4_hold_slow CORNERS=slow TOP_HOLD_IN=4_3_hold_shift TOP_HOLD_OUT=4_4_hold_slow \
+	$(TOP_HOLD) RUN_LOG_NAME_STEM=4_2_hold_fast_channel CORNERS=fast TOP_HOLD_IN=4_2_hold_fast \
+	  TOP_HOLD_OUT=4_2_hold_fast_channel TOP_HOLD_SDC=$(CURDIR)/flow/ccp_top/flow.sdc TOP_HOLD_CHANNEL_INPUTS=1
+	$(TOP_HOLD) RUN_LOG_NAME_STEM=4_3_hold_shift CORNERS=fast TOP_HOLD_IN=4_2_hold_fast_channel \
+	  TOP_HOLD_OUT=4_3_hold_shift TOP_HOLD_SDC=$(CURDIR)/constraints/ccp_top.shift.sdc
+	$(TOP_HOLD) RUN_LOG_NAME_STEM=4_3_hold_shift_channel CORNERS=fast TOP_HOLD_IN=4_3_hold_shift \
+	  TOP_HOLD_OUT=4_3_hold_shift_channel TOP_HOLD_SDC=$(CURDIR)/constraints/ccp_top.shift.sdc TOP_HOLD_CHANNEL_INPUTS=1
+	$(TOP_HOLD) RUN_LOG_NAME_STEM=4_4_hold_slow CORNERS=slow TOP_HOLD_IN=4_3_hold_shift_channel TOP_HOLD_OUT=4_4_hold_slow \
 	  TOP_HOLD_SDC=$(CURDIR)/flow/ccp_top/flow.sdc
 	$(TOP_HOLD) RUN_LOG_NAME_STEM=4_5_hold_shift_slow CORNERS=slow TOP_HOLD_IN=4_4_hold_slow \
 	  TOP_HOLD_OUT=4_5_hold_shift_slow TOP_HOLD_SDC=$(CURDIR)/constraints/ccp_top.shift.sdc
@@ -58,9 +63,13 @@ top-route:
 top-fill:
 	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
+# the extraction again with each sign-off corner's capacitance (spef_corner.tcl)
 top-final:
 	$(TOP_ORFS) do-finish
 	$(TOP_ORFS) do-gds $(TOP_GDS_ARGS)
+	for corner in slow fast; do \
+	  tclsh flow/spef_corner.tcl $(TOP_RESULTS)/6_final.spef $$corner $(TOP_RESULTS)/6_final.$$corner.spef || exit 1; \
+	done
 
 # global route of the placed top before the clock tree, for floorplan studies
 top-groute:

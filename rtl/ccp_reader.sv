@@ -187,11 +187,21 @@ module ccp_reader (
     .gated_clk   (time_clk)
   );
 
+  // Q has six bits, so only the low six bits are subtracted; the upper bits
+  // take their decrement when the low part borrows. The decrement and the
+  // borrow are formed side by side, which keeps the adjustment within one
+  // cycle at the slow corner (a whole 32-bit subtraction missed setup by
+  // 0.60 ns in the ccp_channel_route6 sign-off)
+  logic [6:0]  low_difference;
+  logic [25:0] upper_less_one;
+  assign low_difference = {1'b0, current_time[5:0]} - {1'b0, current_q};
+  assign upper_less_one = current_time[31:6] - 26'd1;
+
   always_ff @(posedge time_clk or negedge rst_n) begin
     if (!rst_n) begin
       current_time <= '0;
     end else if (adjust) begin
-      current_time <= current_time - 32'(current_q);
+      current_time <= {low_difference[6] ? upper_less_one : current_time[31:6], low_difference[5:0]};
     end else begin
       current_time <= queue_head[37:6];
     end

@@ -10,6 +10,8 @@ export CHANNEL_FILE_LIST ?= $(CCP_ROOT)/build/ccp_channel/rtl_files.txt
 export VERILOG_FILES = $(shell cat $(CHANNEL_FILE_LIST))
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(CHANNEL_FLOW)/flow.sdc
+# each corner's capacitance and the via resistance as sign-off reads them (rc.tcl)
+export LAYER_PARASITICS_FILE = $(CCP_ROOT)/flow/rc.tcl
 export CHANNEL_FUNC_SDC = $(CCP_ROOT)/constraints/ccp_channel.func.sdc
 
 # libraries

@@ -5,7 +5,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/4_1_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(CHANNEL_SHIFT_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] .. rc.tcl]
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 report_worst_slack -min

@@ -17,7 +17,8 @@ foreach master {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
   read_liberty $sram_lib/${master}_$sram_suffix.lib
 }
 read_db $results/$stem.odb
-source $platform/setRC.tcl
+set ::env(CCP_RC_CORNER) $corner
+source [file join [file dirname [info script]] .. rc.tcl]
 
 set stage [string index $stem 0]
 set spef $results/[string map {.odb ""} $stem].$corner.spef

@@ -34,15 +34,42 @@ read_db $source
 # written from the constraints without one
 set ::ccp_timing_view 1
 read_sdc $::env(CHANNEL_FUNC_SDC)
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set ::env(CCP_RC_CORNER) $corner
+source [file join [file dirname [info script]] .. rc.tcl]
 
-if {$stage >= 6 && [file exists $results/6_final.spef]} {
-  read_spef $results/6_final.spef
+# the routed extraction with the corner's capacitance (spef_corner.tcl)
+set spef $results/6_final.$corner.spef
+if {![file exists $spef]} {
+  set spef $results/6_final.spef
+}
+if {$stage >= 6 && [file exists $spef]} {
+  read_spef $spef
 } elseif {$stage >= 3} {
   estimate_parasitics -placement
 }
 if {$stage >= 4} {
   set_propagated_clock [all_clocks]
+}
+
+# the arrival range of the channel's own core_clk registers, which the top's
+# tree aligns with its registers (clock_align.tcl). The midpoint of the view's
+# min and max clock-tree paths, 1.64 ns, lay 0.56 ns before the registers'
+# mean at the slow corner (ccp_channel_route6)
+if {$corner eq "slow" && $stage >= 4} {
+  set times {}
+  foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+    if {[string match sg13g2_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend times [get_property $pin arrival_max_rise]
+    }
+  }
+  if {[llength $times] == 0} {
+    error "timing view: no core_clk registers"
+  }
+  set times [lsort -real $times]
+  set file [open $views/ccp_channel_clock_slow.txt w]
+  puts $file [format "# core_clk register arrivals at the slow corner from the core_clk pin (timing_view.tcl); generated\ncore_clk %d %.4f %.4f %.4f" \
+    [llength $times] [lindex $times 0] [lindex $times end] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+  close $file
 }
 
 write_timing_model -library_name ccp_channel_$corner $views/ccp_channel_$corner.lib

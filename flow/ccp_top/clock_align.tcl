@@ -42,25 +42,29 @@ source [file join [file dirname [info script]] clock_fanout.tcl]
 repair_clock_nets
 estimate_parasitics -placement
 
-# channel insertion: midway between the earliest and the latest register of
-# the channel view, or the planned figure while the view has ideal clocks
+# channel insertion: midway between the earliest and the latest core_clk
+# register of the channel at the slow corner, as the channel's timing view
+# step measured it (ccp_channel_clock_slow.txt), or a figure given in
+# CHANNEL_CORE_INSERTION. The midpoint of the view's own min and max
+# clock-tree paths (1.21 and 2.07 ns) lay 0.56 ns before the registers' mean
+# (ccp_channel_route6), and the channel's registers landed that much after
+# the top's (ccp_top_route7)
 proc channel_insertion {} {
   if {$::env(CHANNEL_CORE_INSERTION) ne "lib"} {
     return $::env(CHANNEL_CORE_INSERTION)
   }
-  set file [open $::env(CHANNEL_LIB_DIR)/ccp_channel_slow.lib]
+  set path $::env(CHANNEL_LIB_DIR)/ccp_channel_clock_slow.txt
+  if {![file exists $path]} {
+    utl::error FLW 31 "no $path: the channel's views are written by make channel-views"
+  }
+  set file [open $path]
   set text [read $file]
   close $file
-  set start [string first {pin("core_clk")} $text]
-  set values {}
-  foreach kind {min_clock_tree_path max_clock_tree_path} {
-    set pattern [string map [list KIND $kind] {timing_type : KIND;\s*cell_rise\(scalar\)\s*.\s*values\("([0-9.]+)"\)}]
-    if {![regexp -start $start $pattern $text -> value]} {
-      utl::error FLW 31 "no $kind of core_clk in the slow channel view"
-    }
-    lappend values $value
+  if {![regexp -line {^core_clk ([0-9]+) ([0-9.]+) ([0-9.]+) ([0-9.]+)$} $text -> count earliest latest mean]} {
+    utl::error FLW 39 "no core_clk line in $path"
   }
-  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+  utl::info FLW 40 "channel core_clk registers: $count from $earliest to $latest ns, mean $mean"
+  return [expr {($earliest + $latest) / 2.0}]
 }
 
 proc mean_arrival {pins} {
@@ -196,6 +200,14 @@ utl::info FLW 33 "channel core_clk insertion taken as $insertion ns"
 # the top's tree later, at the inputs of its root buffers, until it trails the
 # latest channel pin by the insertion and ctl_clk trails core_clk at the
 # bridge by no more than half of the 0.8 ns allowed
+# Each step puts a delay cell and a strong buffer ahead of the root buffers:
+# a delay cell alone drove them with a slow edge and moved the tree 1.15 ns
+# for a gap of 0.33 ns (trial on ccp_channel_route6). A step that overshoots
+# the gap by more than the tolerance takes the next shorter delay cell.
+proc shorter_cell {cell} {
+  return [dict get {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1
+    sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_2 ""} $cell]
+}
 for {set step 0} {$step < 12} {incr step} {
   lassign [report_arrivals "step $step"] top channels bridge_core bridge_ctl
   set gap [expr {max([tcl::mathfunc::max {*}$channels] + $insertion - $top, $bridge_ctl - $bridge_core - 0.4)}]
@@ -203,9 +215,25 @@ for {set step 0} {$step < 12} {incr step} {
     break
   }
   set cell [delay_cell $gap]
+  set delays {}
   foreach pins $top_groups {
     set loads [get_pins $pins]
     add_delay [get_name [get_nets -of_objects [lindex $loads 0]]] $loads $cell
+    lappend delays clock_delay_$::clock_delay_cells
+    add_delay [get_name [get_nets -of_objects [lindex $loads 0]]] $loads sg13g2_buf_16
+  }
+  estimate_parasitics -placement
+  while {1} {
+    set added [expr {[lindex [report_arrivals "step $step with $cell"] 0] - $top}]
+    set next [shorter_cell $cell]
+    if {$added <= $gap + $tolerance || $next eq ""} {
+      break
+    }
+    set cell $next
+    foreach name $delays {
+      [$block findInst $name] swapMaster [[ord::get_db] findMaster $cell]
+    }
+    estimate_parasitics -placement
   }
 }
 

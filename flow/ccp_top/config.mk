@@ -22,6 +22,10 @@ export SYNTH_BLACKBOXES = ccp_channel
 export TOP_FUNC_SDC ?= $(PROJECT_ROOT)/constraints/ccp_top.func.sdc
 export TOP_FLOW_SDC = $(TOP_FLOW_DIR)/flow.sdc
 export SDC_FILE ?= $(TOP_FLOW_SDC)
+# each corner's capacitance and the via resistance as sign-off reads them, and
+# clock wires on the upper metals, where the routed tree runs (rc.tcl)
+export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/rc.tcl
+export CCP_CLOCK_WIRE = upper
 export ABC_CLOCK_PERIOD_IN_PS = 7519
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
@@ -77,8 +81,13 @@ export SETUP_SLACK_MARGIN = 0.4
 # at 0.1 the channels' scan inputs missed hold by up to 0.094 ns at the
 # fast corner after routing (ccp_top_route6); at 0.2 by 0.033 ns, but the
 # hold cells grew from 4.9% to 11.0% of the standard-cell area, over the 10%
-# that the requirements allow (ccp_top_route7)
-export HOLD_SLACK_MARGIN = 0.2
+# that the requirements allow (ccp_top_route7). Of the 1,094 endpoints under
+# 0.2 ns at the tree stage, most lay between 0.08 and 0.15 ns on paths inside
+# the top (drift, relays, counters, bridge; trial on ccp_channel_route6), so
+# the margin is 0.1 ns on the whole top and 0.2 ns at the channels' input
+# pins alone, in passes of their own (hold.tcl, TOP_CHANNEL_HOLD_MARGIN)
+export HOLD_SLACK_MARGIN = 0.1
+export TOP_CHANNEL_HOLD_MARGIN = 0.2
 # routed parasitics read above the placement and global-route estimates; at
 # a slew margin of 40 the register file's read multiplexer drove its long
 # wires at 1.0 to 1.2 ns of slew with cells of size 1 and 2, and the

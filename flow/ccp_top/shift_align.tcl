@@ -8,7 +8,7 @@ read_db $::env(RESULTS_DIR)/4_1_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SHIFT_SDC)
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] .. rc.tcl]
 # scan_clk is no clock in func, so its 2.3 mm trunk from the west edge to the
 # muxes had no buffers yet, and this script read the core_clk tree 1.7 ns
 # later than sign-off did, which put the ctl_clk registers 2 ns late in shift

@@ -20,14 +20,15 @@ read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SHIFT_SDC)
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] .. rc.tcl]
 source [file join [file dirname [info script]] shift_procs.tcl]
 set block [ord::get_db_block]
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_4_shift_measure.spef
-read_spef $::env(RESULTS_DIR)/5_4_shift_measure.spef
+source [file join [file dirname [info script]] .. spef_corner.tcl]
+read_spef [::ccp_spef::write $::env(RESULTS_DIR)/5_4_shift_measure.spef slow $::env(RESULTS_DIR)/5_4_shift_measure.slow.spef]
 report_worst_slack -min
 report_tns -min
 

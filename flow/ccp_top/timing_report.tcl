@@ -19,11 +19,15 @@ read_db $results/$::env(TOP_STAGE).odb
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
-set spef $results/$::env(TOP_STAGE).spef
+set spef $results/$::env(TOP_STAGE).$corner.spef
+if {![file exists $spef]} {
+  set spef $results/$::env(TOP_STAGE).spef
+}
 if {[file exists $spef]} {
   read_spef $spef
 } else {
-  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  set ::env(CCP_RC_CORNER) $corner
+  source [file join [file dirname [info script]] .. rc.tcl]
   estimate_parasitics -placement
 }
 

@@ -22,7 +22,11 @@ read_db $results/6_final.odb
 set ::ccp_timing_view 1
 read_sdc $::env(TOP_FUNC_SDC)
 set_propagated_clock [all_clocks]
-read_spef $results/6_final.spef
+set spef $results/6_final.$corner.spef
+if {![file exists $spef]} {
+  set spef $results/6_final.spef
+}
+read_spef $spef
 
 write_timing_model -library_name ccp_top_$corner $views/ccp_top_$corner.lib
 puts "timing view: $views/ccp_top_$corner.lib"
