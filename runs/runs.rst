@@ -203,6 +203,17 @@ ccp_channel runs
      - +0.036
      - 0
      - 0
+   * - ccp_channel_route7
+     - GDS, sign-off with --record
+     - 1,110.72 x 1,519.56
+     - 34,029
+     - 527,967
+     - 54.7%
+     - -0.40 / met, sign-off
+     - -1.04
+     - +0.105 (fast, shift)
+     - 0
+     - 0
 Timing is at the slow corner (1.08 V, 125 C) with 5% derates and the setup
 uncertainty in. Placement rows have ideal clocks, and the route1 rows give the
 timing after the clock tree with placement parasitics, since global route
@@ -361,11 +372,22 @@ ccp_top runs
      - -0.033 (fast, shift)
      - 0
      - router 0; sign-off DRC stopped with the main deck and four of six extra decks run: 0
+   * - ccp_top_route8
+     - GDS, whole sign-off with --record
+     - 6,151 x 1,780
+     - 10,322
+     - 191,299
+     - not measured
+     - +0.077 core_clk, -0.072 scan_out[0] output, sign-off
+     - -0.077
+     - -0.017 (fast, shift)
+     - 0
+     - router 0; sign-off DRC: main deck and four of six extra decks 0 while this table was written, extra0 and extra4 running
 
 Timing of the top is at the slow corner with 5% derates. Up to ccp_top_cts1
 every path that starts or ends at a channel pin rests on a channel view
 without a clock tree; the route rows use the views of the routed channel
 (ccp_channel_route2 for route1, ccp_channel_route3 up to route3 and the trial,
 ccp_channel_route4 for route4 and route5, ccp_channel_route5 for route6,
-ccp_channel_route6 for route7). Hold in the route
+ccp_channel_route6 for route7, ccp_channel_route7 for route8). Hold in the route
 rows is the worst of all corners and modes.

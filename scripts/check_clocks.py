@@ -57,7 +57,10 @@ def session(level, odb, corner):
     environment = dict(os.environ, CHECK_LEVEL=level, CHECK_CORNER=corner, CHECK_ODB=odb,
                        CHECK_MACROS=MACROS[level], CHECK_SDC=f"constraints/{level}.func.sdc",
                        CHECK_CHANNEL_VIEWS=args.views)
-    spef = odb[:-4] + ".spef"
+    # the extraction with the corner's capacitance (flow/spef_corner.tcl) where the flow wrote one
+    spef = f"{odb[:-4]}.{corner}.spef"
+    if not os.path.isfile(spef):
+        spef = odb[:-4] + ".spef"
     if os.path.isfile(spef):
         environment["CHECK_SPEF"] = spef
     log = f"{args.out}/{level}_{corner}.log"

@@ -14,7 +14,8 @@ if {$level eq "ccp_top"} {
   read_liberty $::env(CHECK_CHANNEL_VIEWS)/ccp_channel_$corner.lib
 }
 read_db $::env(CHECK_ODB)
-source $platform/setRC.tcl
+set ::env(CCP_RC_CORNER) $corner
+source flow/rc.tcl
 if {[info exists ::env(CHECK_SPEF)]} {
   read_spef $::env(CHECK_SPEF)
 } else {

@@ -14,67 +14,64 @@ the readout FIFO. There are 18 SRAM macros in all.
 ![ccp_channel routed, macros on the west edge](runs/ccp_channel_final.png)
 
 **Status: not signed off.** Both levels are routed to GDS and `signoff run`
-has been started on the whole of each level, in both modes, with --record.
-The channel (ccp_channel_route6) ends SIGNOFF OPEN: DRC, LVS, IR, gate-level
-simulation, equivalence and 21 other checks pass and hold is met at every
-corner, while setup (-0.60 ns on the reader's time counter), recovery and
-the idle output (within 0.07 ns), one clock pin's slew and five pins' slew
-and capacitance stay open. The top's whole run on ccp_top_route6 ended
-SIGNOFF OPEN (26 checks pass; slack, drc and levels open; its DRC extra
-rules extra0 and extra4 reached the command's 180-minute time-out, so the
-top's configuration now sets patience = 8), and runs/signoff.csv holds its
-top figures. The whole run on ccp_top_route7, the top that the committed
-flow builds, had not ended when this README was written: the extra rules
-extra0 and extra4 of its DRC deck were still running, so the top has no
-verdict and no recorded figures. Of its checks, 26 passed (clocks,
-electrical, routing, LVS, IR, power, gate-level simulation, equivalence,
-mutants, coverage and the rest) and slack is open: setup on the channels'
-read-back path into the bridge (-0.61 ns), scan_out[0] in func (-0.13 ns)
-and hold of 0.033 ns at the channels' scan inputs; drc, levels, goals and
-record were not yet judged, and levels stays open while the channel's run is
-OPEN. The RTL is frozen (see the specification, section RTL freeze).
-signoff/pending lists each open item with its figure.
+has been run on the whole of each level, in both modes, with --record. The
+channel (ccp_channel_route7) ends SIGNOFF OPEN: 27 checks pass, among them
+DRC, LVS, IR, electrical, gate-level simulation and equivalence, and hold is
+met at every corner; setup misses by 0.40 ns on 6 endpoints (the pedestal
+setting into the smoother) and one clock net's pin slew (330 ps at typical
+against 150 ps) stays open. The top (ccp_top_route8, on the views of
+ccp_channel_route7) meets setup on its core_clk paths (+0.077 ns) and hold in
+func; open are scan_out[0]'s output budget in func (-0.072 ns), one shift
+hold at a channel's scan input at the fast corner (-0.017 ns) and levels,
+which stays open while the channel's run is OPEN. The top's whole run had
+not ended when this README was written: its DRC deck's main rules and the
+extra rules extra1, extra2, extra3 and extra5 found nothing, and extra0 and
+extra4 were still running (their time-out is 8 times the command's, since
+on ccp_top_route6 they reached 180 minutes). The RTL is frozen (see the
+specification, section RTL freeze, for the changes made since and their
+reasons). signoff/pending lists each open item with its figure.
 
 ## Targets and results
 
 Figures come from the runs named in the last column; records are in runs/
 (runs.rst has the table of runs). Sign-off figures are those of `signoff run`
 on the databases that `make signoff` builds from the commit carrying this
-README (ccp_channel_route6, and ccp_top_route7 on its views); the project's
+README (ccp_channel_route7, and ccp_top_route8 on its views); the project's
 checks ran on the same databases. The top's figures are read from the log
-of its unfinished run; the ccp_top rows of runs/signoff.csv come from the
-whole run on ccp_top_route6 (power 142.4 mW).
+and reports of its run, which was still in DRC; runs/signoff.csv holds the
+channel's figures of ccp_channel_route7 and the top's of the last whole top
+run that ended (ccp_top_route6, power 142.4 mW).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Subtract-retest loop | at most 8 cycles | 8 | channel sign-off, bench_max_loop_cycles (ccp_channel_route6) |
+| Subtract-retest loop | at most 8 cycles | 8 | channel sign-off, bench_max_loop_cycles (ccp_channel_route7) |
 | Window with 16 subtractions | at most 192 cycles | 192 | same, bench_max_window_cycles |
-| Benches on RTL | pass | channel 15 of 15 items, top 15 of 15 | ccp_channel_route6, ccp_top_route7 |
-| Gate-level simulation | pass | channel 22 of 22 items, top 18 of 18 | ccp_channel_route6, ccp_top_route7 |
-| Mutants | 85% of 30, 70% of 20 | channel 27 of 30, 18 of 20; top 29 of 30, 18 of 20 | ccp_channel_route6, ccp_top_route7 |
-| Coverage | 90% lines and branches | channel 99.7% / 99.4%, top 99.7% / 99.0% | ccp_channel_route6, ccp_top_route7 |
-| Channel setup, slow corner | met | -0.60 ns (23 endpoints, u_reader.current_time); recovery -0.056 ns, idle output -0.066 ns | ccp_channel_route6 |
-| Channel hold, all corners | met | met (+0.036 ns) | ccp_channel_route6 |
-| Channel clocks | pass | clock-pin slew 212 ps at typical on 1 pin against 150 ps | ccp_channel_route6 |
-| Channel pin slew and capacitance | within Liberty | 4 pins over the slew limit at the slow corner (worst 2.95 ns, u_trigger.level[9]), 1 over capacitance | ccp_channel_route6 |
-| Channel DRC, LVS | clean | DRC deck 0 violations, LVS clean | ccp_channel_route6 |
-| Channel static IR drop | 2.0% | 0.123% | ccp_channel_route6 |
-| Channel power, workload | | 34.5 mW | ccp_channel_route6 |
-| Channel utilization | 52% | 53.9% (515,794 um2 cells, 381,980 um2 macros) | ccp_channel_route6, check-utilization |
-| Top power, whole chip at the workload | | the power check passed; its figure is written only at the end of the run, which had not come | ccp_top_route7 |
-| Top setup, slow corner | met | -0.61 ns (8 endpoints, the channels' cfg_rdata into the bridge); scan_out[0] output -0.13 ns | ccp_top_route7 |
-| Top hold | met | -0.004 ns fast func (1 endpoint), -0.033 ns fast shift (scan_in[7] into u_ch1/scan_in[3], 3 endpoints); slow and typical met | ccp_top_route7 |
-| Top clocks, pin slew, capacitance | pass | pass | ccp_top_route7 |
-| Top routing, LVS | clean | router 0 violations, routing and LVS pass | ccp_top_route7 |
-| Top DRC | clean | main deck and extra rules extra1, extra2, extra3 and extra5: 0 violations; extra0 and extra4 unfinished | ccp_top_route7 |
-| Top static IR drop | 1.0% | 0.12% (VDD), 0.08% (VSS) | ccp_top_route7 |
-| Core and ADC clock insertion through the hierarchy | at most 5.1 ns | core_clk 4.22 ns, adc_dclk 3.31 ns at most, slow corner | check-clocks |
-| Skew within a channel | 0.6 ns | 0.52 ns slow, 0.32 ns typical, 0.21 ns fast | check-clocks |
-| Skew across levels | 0.8 ns | 1.37 ns slow, 0.87 ns typical (misses), 0.60 ns fast | check-clocks |
-| ADC port register skew | 0.5 ns | 0.20 ns slow | check-clocks |
-| ctl_clk to core_clk at the bridge | 0.8 ns | 0.57 ns slow, 0.26 ns fast | check-clocks |
-| Hold buffers | under 10% per level | channel 5.44%, top 11.04% (miss; 4.89% at a hold margin of 0.1 ns in ccp_top_route6) | check-hold-area |
-| Flat timing, slow, typical and fast, both modes | met | func setup -2.89 ns slow (a channel-internal crossing timed without the channel's exceptions; next -0.97 ns), hold -0.24 ns slow; shift setup met, hold -0.78 ns slow; 1,116 drivers unannotated | check-flat-timing |
+| Benches on RTL | pass | channel 15 of 15 items, top 15 of 15 | ccp_channel_route7, ccp_top_route8 |
+| Gate-level simulation | pass | channel 22 of 22 items, top 18 of 18 | ccp_channel_route7, ccp_top_route8 |
+| Mutants | 85% of 30, 70% of 20 | channel 27 of 30, 18 of 20; top 28 of 30, 18 of 20 | ccp_channel_route7, ccp_top_route8 |
+| Coverage | 90% lines and branches | channel 99.7% / 99.4%, top pass (3 of 3 items) | ccp_channel_route7, ccp_top_route8 |
+| Channel setup, slow corner | met | -0.40 ns (6 endpoints, 1.04 ns in all, u_settings.pedestal[1] to u_smoother.sample[86]); recovery and the idle output met | ccp_channel_route7 |
+| Channel hold, all corners | met | met (+0.105 ns, fast shift) | ccp_channel_route7 |
+| Channel clocks | pass | clock-pin slew 330 ps at typical on 8 pins of one adc_dclk net against 150 ps | ccp_channel_route7 |
+| Channel pin slew and capacitance | within Liberty | pass | ccp_channel_route7 |
+| Channel DRC, LVS | clean | DRC deck 0 violations, LVS clean | ccp_channel_route7 |
+| Channel static IR drop | 2.0% | 0.064% | ccp_channel_route7 |
+| Channel power, workload | | 34.9 mW | ccp_channel_route7 |
+| Channel utilization | 52% | 54.7% (527,967 um2 cells, 381,980 um2 macros) | ccp_channel_route7, check-utilization |
+| Top power, whole chip at the workload | | the power check passed; its figure is written only at the end of the run | ccp_top_route8 |
+| Top setup, slow corner | met | core_clk +0.077 ns (the channels' cfg_rdata into the bridge); scan_out[0] output -0.072 ns (2 of 76 output endpoints) | ccp_top_route8 |
+| Top hold | met | func met at every corner (+0.15 ns fast); shift -0.017 ns fast (scan_in[9] into u_ch2/scan_in[1], 1 endpoint), +0.038 ns typical, +0.12 ns slow | ccp_top_route8 |
+| Top clocks, pin slew, capacitance | pass | pass | ccp_top_route8 |
+| Top routing, LVS | clean | router 0 violations, routing and LVS pass | ccp_top_route8 |
+| Top DRC | clean | main deck and extra rules extra1, extra2, extra3 and extra5: 0 violations; extra0 and extra4 running | ccp_top_route8 |
+| Top static IR drop | 1.0% | 0.14% (VDD), 0.12% (VSS) | ccp_top_route8 |
+| Core and ADC clock insertion through the hierarchy | at most 5.1 ns | core_clk 4.25 ns, adc_dclk 3.38 ns at most, slow corner | check-clocks |
+| Skew within a channel | 0.6 ns | 0.66 ns slow (miss), 0.39 ns typical | check-clocks |
+| Skew across levels | 0.8 ns | 1.27 ns slow (miss), 0.69 ns typical, 0.38 ns fast | check-clocks |
+| ADC port register skew | 0.5 ns | 0.27 ns slow | check-clocks |
+| ctl_clk to core_clk at the bridge | 0.8 ns | 0.28 ns slow, 0.12 ns fast | check-clocks |
+| Hold buffers | under 10% per level | channel 6.00%, top 3.65% | check-hold-area |
+| Flat timing, slow, typical and fast, both modes | met | func setup -2.11 ns slow and hold -0.27 ns slow, shift hold -1.30 ns slow; the worst path of each ends on a clock crossing inside a channel, which the flat run times without the channel's exceptions; 1,133 drivers unannotated | check-flat-timing |
 | Scan shift | every chain | all 20 chains shift, 15,545 of 15,545 scan flops | check-scan |
 | Reset four-state simulation | no unknown control output | 0 of 5 (channel), 0 of 11 (top) | check-xprop |
 
@@ -161,57 +158,64 @@ specification, with gate-level runs on the synthesized and final netlists;
 scan at both levels (20 chains); clock trees of both levels with their own
 balancing and alignment scripts, the top's shift-mode alignment measured on
 its first route; routed GDS of both levels; the channel's DRC, LVS, IR,
-power, clocks, crossings, equivalence and register checks; the top's
-routing, LVS, clocks, pin slew, capacitance and fanout, and its shift-mode
-hold at the slow corner; the timing views of the channel written one corner
-per session; skew within a channel; the channel's utilization.
+power, electrical, crossings, equivalence and register checks, its recovery
+and output budgets and its hold at every corner; the top's setup on its
+core_clk paths, its func hold, routing, LVS, clocks, pin slew, capacitance
+and fanout; the timing views of the channel written one corner per session;
+the hold-cell budget of both levels; the ADC port and bridge skews; the
+channel's utilization.
 
 Open, each in signoff/pending with its figure:
 
-- Channel setup (-0.60 ns, 23 endpoints) on the reader's time counter,
-  recovery on the smoother's read registers (-0.056 ns), which the core reset
-  reaches through a chain of buffers that the placement repair built, and
-  the idle output (-0.066 ns). The smoother's box from the foot of u_wave0
-  (runs/ccp_channel_route5.rst) took the reader's detoured nets from
-  -1.92 ns to -0.55 ns; the slew, capacitance and hold margins of
-  ccp_channel_route6 fixed hold and all but five of the electrical misses.
-- Channel clock-pin slew on one ring-writer register (212 ps at typical) and
-  pin slew and capacitance on four trigger nets and one register output.
-- Top setup on the read-back path from the channels through the register
-  file's read multiplexer into the bridge, which stands at the west end
-  beside the AXI slave (median x 56 um, while u_ch2 and u_ch3 lie 2.4 to
-  4.5 mm east) (-0.61 ns, 8 endpoints), scan_out[0] in func
-  (-0.13 ns), and hold at the channels' scan inputs from the scan_in ports
-  at the fast corner (-0.033 ns).
-- The top's DRC: the main deck and the extra rules extra1, extra2, extra3
-  and extra5 found nothing in ccp_top_route7 (the Metal2 minimum-area shape
-  and the NWell spacing faults of earlier runs are gone); extra0 and extra4
-  had not finished when this README was written; those of ccp_top_route6
-  reached the 180-minute time-out. Until they finish the top is not judged.
-- The top's hold cells, 11.04% of its standard-cell area against 10%, since
-  the hold margin went from 0.1 to 0.2 ns (check-hold-area).
-- Skew across levels against 0.8 ns (check-clocks) and flat timing, whose
-  netlist still has drivers without parasitics.
+- Channel setup from the pedestal setting in the channel settings to the
+  smoother's eight subtractors (-0.40 ns, 6 endpoints): the setting's
+  register drives 222 fF with 1.40 ns of slew across the channel.
+- Channel clock-pin slew on one adc_dclk tree net (330 ps at typical), whose
+  driver the tree builder put 400 um from its loads, one adc port register
+  among them.
+- Top: scan_out[0]'s output budget in func (-0.072 ns; the end of u_ch0's
+  adc_dclk chain) and hold at u_ch2's scan input from scan_in[9] in shift at
+  the fast corner (-0.017 ns).
+- The top's DRC: extra0 and extra4 had not finished when this README was
+  written; until they finish the top is not judged.
+- Skew within a channel at the slow corner (0.66 ns against 0.6) and across
+  levels (1.27 ns against 0.8; check-clocks), and flat timing, whose netlist
+  still has drivers without parasitics and which times the channels'
+  crossings without their exceptions.
 - levels: the channel's own run is OPEN.
+
+The flow's estimates and extractions now carry sign-off's capacitance at
+each corner (flow/rc.tcl, flow/spef_corner.tcl): with the platform's
+nominal figures the channel's flow ended 0.49 ns better than sign-off read
+the same path (runs/ccp_channel_route7.rst). The top's tree is aligned on
+the channel's register arrivals, with clock wires estimated on the upper
+metals, which took the read-back path from -0.61 to +0.077 ns and the top's
+hold cells from 11.04% to 3.65% together with a hold margin of 0.2 ns at
+the channels' input pins alone (runs/ccp_top_route8.rst).
 
 Weaknesses found and listed: the RTL benches start from zeros, so only the
 gate-level runs, which start from random states, see power-on effects (one
 such effect was found and the top bench now asserts its resets after
 power-on); the channel-level bench covers no withdrawn readout word, which
-the top bench covers (C7). Flat timing leaves 1,116 drivers unannotated and
+the top bench covers (C7). Flat timing leaves 1,133 drivers unannotated and
 times the channels' own clock crossings without the channel's exceptions
-(its worst func setup path, -2.89 ns, ends on u_ch0/u_reader.g_entry at a
-required time of 2,378.9 ns, a crossing that the channel's constraints
-bound), so its figures are not sign-off's. Neither routed-database ECO stage
+(its worst func setup path, -2.11 ns, ends on u_ch0/u_drop_toggle.u_sync at
+a required time of 2,378.5 ns, a crossing that the channel's constraints
+bound), so its figures are not sign-off's. check-clocks adds the channel's
+standalone register arrivals, taken with its constraints' driving cell on
+the clock port, to the channel pin's arrival; the channel's view gives
+arrivals 0.26 ns earlier at a pin driven without one, so the figure across
+levels may read late. Neither routed-database ECO stage
 completes: the channel's (make channel-eco, not in make signoff) and a top
 trial (runs/ccp_top_route5.rst); the top's shift alignment therefore routes
 the top a second time. Mutants that survive, with the reason each is not
 caught at the ports (equivalent under the reset synchronizers' latency,
 ranges the ring cannot reach, or timing only): channel ccp_reader.sv:109,
 u_reader.u_head_sync.stage2 reset, ccp_release.sv:29,
-ccp_cluster_finder.sv:257 and ccp_marker.sv:386; top ccp_counters.sv:17,
-u_ch1.u_run_sync.stage2 reset, and ccp_pass.sv:288 inside u_ch3 (caught at
-the channel level, where the loop and window bounds are measured). The
+ccp_cluster_finder.sv:257 and ccp_marker.sv:386; top ccp_counters.sv:17, and ccp_pass.sv:288 inside u_ch3 (caught at
+the channel level, where the loop and window bounds are measured); the
+top's survivor u_ch2.u_reader.head_binary[2] inverted (ccp_reader.sv:55),
+new in ccp_top_route8, has no better test yet. The
 specification states no reset latency in adc_dclk edges, which the channel
 bench now fixes at two; its slow_adc run drives adc_dclk at 24 ns, outside
 the 125 MHz that the specification names, to make the passes wait for their
