@@ -214,6 +214,28 @@ ccp_channel runs
      - +0.105 (fast, shift)
      - 0
      - 0
+   * - ccp_channel_route8 (trial, not kept)
+     - GDS, sign-off slack, clocks, electrical
+     - 1,110.72 x 1,519.56
+     - 
+     - 
+     - 
+     - -1.37 / met, sign-off
+     - -11.4
+     - 
+     - not read
+     - not run
+   * - ccp_channel_route9 (trial, not kept)
+     - GDS, sign-off slack, clocks, electrical
+     - 1,110.72 x 1,519.56
+     - 
+     - 
+     - 
+     - -3.09 / met, sign-off
+     - -26.2
+     - 
+     - 0
+     - not run
 Timing is at the slow corner (1.08 V, 125 C) with 5% derates and the setup
 uncertainty in. Placement rows have ideal clocks, and the route1 rows give the
 timing after the clock tree with placement parasitics, since global route

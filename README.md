@@ -169,7 +169,11 @@ Open, each in signoff/pending with its figure:
 
 - Channel setup from the pedestal setting in the channel settings to the
   smoother's eight subtractors (-0.40 ns, 6 endpoints): the setting's
-  register drives 222 fF with 1.40 ns of slew across the channel.
+  register drives 222 fF with 1.40 ns of slew across the channel. Two
+  trials took this path and the clock-pin slew off the list, but opened
+  setup misses of -1.37 and -3.09 ns on the reader's time arithmetic, which
+  the area mapping of synthesis turns into a ripple whatever its RTL
+  structure; they are not in the committed flow (runs/ccp_channel_route8.rst).
 - Channel clock-pin slew on one adc_dclk tree net (330 ps at typical), whose
   driver the tree builder put 400 um from its loads, one adc port register
   among them.
