@@ -76,3 +76,35 @@ reported slack, and the script failed with
 nosuchpin not found.`` The channel alone on the trial 4_cts database has
 0.048 ns of hold slack at the typical corner with openroad's placement
 estimates, so the -0.602 ns above comes from the stand-in parasitics.
+
+Channel exceptions and annotation classes
+-----------------------------------------
+
+The sessions of the first routed pair (ccp_channel_route7 in
+ccp_top_route8) missed func setup by 2.11 ns and func hold by 0.27 ns at
+the slow corner, on synchronizer first stages inside the channels: the top's
+SDC has no adc_dclk to core_clk exception, since the top has no such path of
+its own, and the flat session read only the top's SDC. The flat session now
+also applies each clock-to-clock exception of the channel's SDC of the mode
+(``set_max_delay`` and ``set_false_path`` lines with ``-from [get_clocks ...]
+-to [get_clocks ...]``; four in func, none in shift), since the clock names
+are the same at both levels. The channel's port budgets and reset-port
+bounds are not carried over, so paths through the channel's pins are timed
+whole.
+
+The 1,133 drivers without parasitics were listed with
+``report_parasitic_annotation -report_unannotated`` on the typical corner
+(func): 544 clock-tree dummy loads (clkload*) inside the channels, 444 unused
+SRAM data outputs, tie cells, four unread AXI address inputs and the like.
+Each session now counts, for every such driver, the pins its net reaches,
+and fails when a driver with loads has no parasitics, since that means a
+SPEF that misses nets. On the routed pair all 1,133 drive no pin. The 883
+partly annotated drivers are the nets that cross a channel's edge, which
+each SPEF covers up to the channel's pin.
+
+Bad input: the three channel SPEF files with one net's section (``*D_NET
+*14953``) removed, under /tmp, everything else as built::
+
+   flat: FAIL flat func slow: 4 drivers with loads have no parasitics (.../flat_func_slow.log)
+
+exit 1, at the first session (one driver for each channel copy).

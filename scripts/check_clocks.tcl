@@ -22,6 +22,12 @@ if {[info exists ::env(CHECK_SPEF)]} {
   estimate_parasitics -placement
 }
 set ::clock_tree_built 1
+# the channel's arrivals are added to the arrival at its pin in the top, so
+# they are taken from the pin itself, without the constraints' driving cell
+# on the clock port (0.26 ns at the slow corner), as its timing view is
+if {$level eq "ccp_channel"} {
+  set ::ccp_timing_view 1
+}
 read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
 

@@ -49,14 +49,22 @@ def session(scope, corner, mode):
     text = open(log).read()
     figures = dict(re.findall(r"^flat (setup|hold) (\S+)$", text, re.M))
     annotation = re.search(r"^Found (\d+) unannotated drivers.*\n^Found (\d+) partially", text, re.M)
-    if result.returncode != 0 or "flat done" not in text or len(figures) != 2 or not annotation:
+    loads = re.search(r"^flat unannotated (\d+) with loads, (\d+) without$", text, re.M)
+    carried = re.search(r"^flat channel exceptions (\d+)$", text, re.M)
+    if result.returncode != 0 or "flat done" not in text or len(figures) != 2 or not annotation or not loads \
+            or (scope == "flat") != bool(carried):
         fail(f"{scope} {mode} {corner}: the timing session stopped or its report is incomplete ({log})")
+    # a driver with loads but no parasitics means a SPEF that misses nets
+    if loads.group(1) != "0":
+        fail(f"{scope} {mode} {corner}: {loads.group(1)} drivers with loads have no parasitics ({log})")
     # a parasitics line that names nothing in the netlist means the SPEF belongs elsewhere
     stray = re.search(r"^(Error.*|Warning \d+: \S+\.(spef|sdc|v) line.*)$", text, re.M)
     if stray:
         fail(f"{scope} {mode} {corner}: {stray.group(1)} ({log})")
-    print(f"flat: {scope} {mode} {corner}: {annotation.group(1)} drivers without parasitics, "
-          f"{annotation.group(2)} partly annotated")
+    print(f"flat: {scope} {mode} {corner}: {annotation.group(1)} drivers without parasitics "
+          f"({loads.group(1)} with loads, {loads.group(2)} driving no pin), "
+          f"{annotation.group(2)} partly annotated"
+          + (f"; {carried.group(1)} clock-to-clock exceptions of the channel carried over" if carried else ""))
     return float(figures["setup"]), float(figures["hold"])
 
 

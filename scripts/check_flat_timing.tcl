@@ -34,10 +34,75 @@ if {$scope eq "ccp_channel"} {
 }
 report_parasitic_annotation
 
+# drivers without parasitics: those that drive no pin (clock-tree dummy
+# loads, unused SRAM outputs, spare tie cells) lose nothing; the rest are
+# counted apart
+sta::with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+set section ""
+set loaded_unannotated 0
+set loadless_unannotated 0
+foreach line [split $text "\n"] {
+  if {[regexp {^Found \d+ unannotated drivers} $line]} {
+    set section whole
+    continue
+  }
+  if {[regexp {^Found \d+ partially} $line]} {
+    set section partial
+    continue
+  }
+  set name [string trim $line]
+  if {$section ne "whole" || $name eq ""} {
+    continue
+  }
+  set pins [get_pins -quiet $name]
+  if {[llength $pins] > 0} {
+    set net [get_nets -quiet -of_objects $pins]
+  } elseif {[llength [get_ports -quiet $name]] > 0} {
+    set net [get_nets -quiet $name]
+  } else {
+    error "flat: unannotated driver $name is neither a pin nor a port"
+  }
+  set loads 0
+  if {[llength $net] > 0} {
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      incr loads
+    }
+    foreach port [get_ports -quiet -of_objects $net -filter "direction == output"] {
+      incr loads
+    }
+  }
+  if {$loads > 0} {
+    incr loaded_unannotated
+  } else {
+    incr loadless_unannotated
+  }
+}
+if {$section eq ""} {
+  error "flat: no unannotated-driver report"
+}
+puts "flat unannotated $loaded_unannotated with loads, $loadless_unannotated without"
+
 set design [expr {$scope eq "ccp_channel" ? "ccp_channel" : "ccp_top"}]
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC_DIR)/$design.$mode.sdc
 set_propagated_clock [all_clocks]
+
+# in the flat design the channels' own clock-to-clock exceptions stand beside
+# the top's, as each channel's constraints state them for its crossings (the
+# clock names are the same at both levels); the channels' port budgets and
+# reset-port bounds are not carried over, so those paths are timed whole
+if {$scope eq "flat"} {
+  set carried 0
+  set file [open $::env(FLAT_SDC_DIR)/ccp_channel.$mode.sdc]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^set_(max_delay|false_path) .*-from \[get_clocks \w+\] -to \[get_clocks \w+\]$} $line]} {
+      eval $line
+      incr carried
+    }
+  }
+  close $file
+  puts "flat channel exceptions $carried"
+}
 
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
