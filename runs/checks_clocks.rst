@@ -105,3 +105,17 @@ was only run on the top's 3_place database, outside the check, to see that
 it finds 975 core_clk flops, 81 core_clk and 80 ctl_clk flops in u_bridge and
 the four channel clock pins. Skew is judged on late arrivals, so on-chip
 derates widen neither side.
+
+Channel arrivals without the driving cell
+-----------------------------------------
+
+The channel's session read the channel's SDC with its set_driving_cell on
+the clock ports, so every channel arrival carried the input driver's delay,
+which the top's arrival at the channel pin already holds. The session now
+reads the channel's SDC as the timing views do (``::ccp_timing_view``, no
+driving cell). On ccp_channel_route7 in ccp_top_route8 (check-clocks, slow
+corner): channel core_clk insertion 2.379 ns (from 2.636), adc_dclk 1.662
+ns (from 2.034), channel pins' register insertion 3.75 to 4.00 ns core_clk
+and 2.64 to 3.01 ns adc_dclk, skew across levels 1.012 ns (from 1.270;
+limit 0.8); the skew within the channel, 0.655 ns, does not move. The
+check's verdict and its handling of a bad input are unchanged.
