@@ -99,7 +99,8 @@
       "+test=adc_reset",
       "+test=ts_reset",
       "+test=backpressure",
-      "+test=relay_hold"
+      "+test=relay_hold",
+      "+test=workload +adc_period_ns=24"
     ]
   },
   "spec": "doc/spec.rst",

@@ -105,9 +105,14 @@ module ccp_top_tb;
     forever #(core_period / 2.0) core_clk = ~core_clk;
   end
 
+  // a slower ADC clock lets the channels' readers catch up with the ring's
+  // head, so that they read words as soon as they are written
+  real adc_period = 8.0;
+
   initial begin
+    void'($value$plusargs("adc_period_ns=%f", adc_period));
     #2.3;
-    forever #4.0 adc_dclk = ~adc_dclk;
+    forever #(adc_period / 2.0) adc_dclk = ~adc_dclk;
   end
 
   initial begin
