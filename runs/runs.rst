@@ -236,6 +236,39 @@ ccp_channel runs
      - 
      - 0
      - not run
+   * - ccp_channel_route10 (trial, not kept)
+     - GDS, sign-off slack, clocks, electrical
+     - 1,110.72 x 1,519.56
+     - 
+     - 
+     - 
+     - -0.33 / met, sign-off
+     - -2.0
+     - +0.026
+     - not read
+     - not run
+   * - ccp_channel_route11 (trial, stopped)
+     - global route
+     - 1,110.72 x 1,519.56
+     - 
+     - 
+     - 
+     - -0.73 / met, flow estimate
+     - 
+     - 
+     - 
+     - not run
+   * - ccp_channel_route12 (trial, cut off)
+     - detailed route (lost when the machine stopped)
+     - 1,110.72 x 1,519.56
+     - 
+     - 
+     - 
+     - -0.38 / met, flow estimate at global route
+     - 
+     - 
+     - 
+     - not run
 Timing is at the slow corner (1.08 V, 125 C) with 5% derates and the setup
 uncertainty in. Placement rows have ideal clocks, and the route1 rows give the
 timing after the clock tree with placement parasitics, since global route
