@@ -32,7 +32,7 @@ signoff-top:
 	signoff run signoff/ccp_top.toml --out $(SIGNOFF_OUT)/ccp_top
 
 signoff:
-	$(MAKE) channel-synth channel-floorplan channel-place channel-cts channel-grt channel-route channel-final channel-views
+	$(MAKE) channel-synth channel-floorplan channel-place channel-cts channel-grt channel-route channel-eco channel-final channel-views
 	$(MAKE) top-synth top-floorplan top-place top-cts top-grt top-route top-fill
 	$(MAKE) top-shift-measure top-grt top-route top-fill top-final
 	$(MAKE) views

@@ -60,10 +60,11 @@ channel-route:
 
 # setup and hold repair on the routed database with extracted parasitics,
 # from the filled route so that the stage can run again
-CHANNEL_ECO_SETUP_MARGIN ?= 0.15
+CHANNEL_ECO_SETUP_MARGIN ?= 0.2
+CHANNEL_ECO_HOLD_MARGIN ?= 0.0
 channel-eco:
 	$(CHANNEL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ccp_channel/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  CHANNEL_ECO_SETUP_MARGIN=$(CHANNEL_ECO_SETUP_MARGIN)
+	  CHANNEL_ECO_SETUP_MARGIN=$(CHANNEL_ECO_SETUP_MARGIN) CHANNEL_ECO_HOLD_MARGIN=$(CHANNEL_ECO_HOLD_MARGIN)
 	cp $(CHANNEL_RESULTS)/5_4_eco.odb $(CHANNEL_RESULTS)/5_route.odb
 
 # the extraction again with each sign-off corner's capacitance (spef_corner.tcl)

@@ -73,11 +73,18 @@ route10:
 Its tree stage read -1.02 ns and its global route -0.38 ns after repair
 (flow estimates with the 0.15 ns margin, slow corner) on
 u_finder.u_pass/scaled_q[17]; the marker's path was no longer the worst.
-Detailed routing was under way when the machine stopped, and its result is
-lost.
+Detailed routing was under way when the machine stopped; the trial was
+built again from synthesis on the replaced machine (same pinned thread
+counts) and timed by ``signoff run signoff/ccp_channel.toml --only
+slack,clocks,electrical``: setup -1.50 ns slow func, 33 endpoints, 21.67 ns
+in all (u_finder.u_marker s2_triple[0] to s3_remainder[11]), hold met
+(+0.098 ns), the clock-pin slew met, and two electrical misses (slew
+0.603 ns against 0.595 at u_wave0's A_ADDR[0], 315.5 fF against 300 on
+u_smoother.word_pre[22]). Setup came out 1.1 ns worse than its global route
+had read.
 
 Across route8 to route12 the channel's worst setup path moved each time (the
 reader, the pedestal setting, the marker's slope, the pass's scaling) and
-stayed between -0.2 and -0.4 ns at sign-off or global route. None of these
+stayed between -0.33 and -1.50 ns at sign-off. None of these
 changes is in the committed RTL or flow; ccp_channel_route7 stays the
 channel that the top is built on.

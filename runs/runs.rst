@@ -258,16 +258,16 @@ ccp_channel runs
      - 
      - 
      - not run
-   * - ccp_channel_route12 (trial, cut off)
-     - detailed route (lost when the machine stopped)
+   * - ccp_channel_route12 (trial, not kept)
+     - GDS, sign-off slack, clocks, electrical
      - 1,110.72 x 1,519.56
      - 
      - 
      - 
-     - -0.38 / met, flow estimate at global route
-     - 
-     - 
-     - 
+     - -1.50 / met, sign-off
+     - -21.67
+     - +0.098
+     - not read
      - not run
 Timing is at the slow corner (1.08 V, 125 C) with 5% derates and the setup
 uncertainty in. Placement rows have ideal clocks, and the route1 rows give the

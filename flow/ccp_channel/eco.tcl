@@ -1,101 +1,189 @@
-# setup and hold repair on the routed channel, timed with its extracted
-# parasitics: the global route estimate missed the detours of nets that cross
-# the macro stack by up to 2.8 ns, so only the routed wires show the misses
+# Setup, hold and clock-slew repair on the routed channel, timed with its
+# extracted parasitics at each corner's sign-off capacitance: the global-route
+# estimates miss the detours of nets that cross the macro stack, so only the
+# routed wires show the last misses (u_settings.pedestal[1] into the smoother,
+# -0.40 ns at sign-off on ccp_channel_route7, read -0.60 ns at global route
+# as +0.2).
+#
+# Rerouting only the touched nets failed twice: the detailed router reads the
+# routed jogs onto SRAM, block and port pins back as non-orthogonal wires
+# (DRT-1010, ccp_channel_route3), and with those nets rerouted too it read
+# 394,588 violations after its first pass (ccp_channel_route4). This stage
+# therefore keeps the placement and the global-route guides, updates the
+# guides of the touched nets incrementally, destroys every signal wire and
+# routes the whole channel again along the guides.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set block [ord::get_db_block]
+set results $::env(RESULTS_DIR)
 
 set ::clock_tree_built 1
 source $::env(CHANNEL_FLOW)/flow.sdc
 set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
-read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
-report_tns
-report_wns
-report_worst_slack -min
 
-# cells as they stand, to find the nets that the repair touches
+source $::env(CHANNEL_FLOW)/../spef_corner.tcl
+proc ::eco_read_extraction {stem} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$stem.spef
+  foreach corner {slow fast} {
+    ::ccp_spef::write $::env(RESULTS_DIR)/$stem.spef $corner $::env(RESULTS_DIR)/$stem.$corner.spef
+    read_spef -corner $corner $::env(RESULTS_DIR)/$stem.$corner.spef
+  }
+}
+proc ::eco_report {label} {
+  puts "eco $label:"
+  report_wns
+  report_tns
+  report_worst_slack -min
+}
+::eco_read_extraction 5_4_eco_before
+::eco_report before
+
+# cells as they stand, to find what the repair changes
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
 remove_fillers
+source $::env(FASTROUTE_TCL)
 global_route -start_incremental
-repair_design -verbose
-repair_timing -setup -setup_margin $::env(CHANNEL_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# a clock net that reaches a register or SRAM clock pin with more than 0.2 ns
+# of slew at the slow corner gets a buf_8 at the centre of its loads that lie
+# more than 250 um from its driver: sign-off's limit is 150 ps at typical, and
+# the net that broke it on ccp_channel_route7 (330 ps typical) reads 0.42 ns
+# slow, with its driver 451 um from its loads
+set clock_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set worst 0.0
+  set far {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {[get_property $pin is_register_clock]} {
+      set slew [get_property $pin slew_max]
+      if {$slew > $worst} {
+        set worst $slew
+      }
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {[ord::dbu_to_microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]] > 250} {
+      lappend far $pin
+      incr sum_x $x
+      incr sum_y $y
+    }
+  }
+  if {$worst <= 0.2 || [llength $far] == 0} {
+    continue
+  }
+  incr clock_buffers
+  set x [ord::dbu_to_microns [expr {$sum_x / [llength $far]}]]
+  set y [ord::dbu_to_microns [expr {$sum_y / [llength $far]}]]
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] -load_pins $far \
+    -location [list $x $y] -buffer_name eco_clock_$clock_buffers -net_name eco_clock_${clock_buffers}_net
+  utl::info FLW 52 [format "eco: clock net %s (%.3f ns at the slow corner): %d loads behind eco_clock_%d at %.0f %.0f" \
+    [$net getName] $worst [llength $far] $clock_buffers $x $y]
+}
+utl::info FLW 53 "eco: $clock_buffers clock buffers"
+# the new clock nets carry the clock tree's signal type
+foreach net [$block getNets] {
+  if {[string match eco_clock_*_net [$net getName]]} {
+    $net setSigType CLOCK
+  }
+}
+
+# sizing and pin swaps only: a net that the repair creates has no extracted
+# parasitics and is timed on wire-load models (EST-0027), so the buffers that
+# repair_design put on the pedestal settings' fanout in the first trial of
+# this stage drove 351 fF from a buf_1 after routing (-0.06 ns); a resized
+# cell keeps its nets and their extraction
+repair_timing -setup -setup_margin $::env(CHANNEL_ECO_SETUP_MARGIN) -repair_tns 100 \
+  -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin $::env(CHANNEL_ECO_HOLD_MARGIN) -verbose
+
+# only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
-# every net on a new, resized or moved cell is routed again
-set touched {}
+set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    incr changed
+  }
+}
+utl::info FLW 54 "eco: $changed cells new, resized or moved"
+
+# the guides of the touched nets follow the new cells; every signal wire is
+# then destroyed and the channel routed again along the guides
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
     continue
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-# the router reads back the jogs onto the SRAM pins as non-orthogonal wires
-# (DRT-1010) and stops, so the nets of the SRAM pins are routed again too
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-# and so are the jogs onto the partition's own pins (DRT-1010 on cfg_rdata[13]
-# in the ECO on ccp_channel_route3)
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net ne "NULL" && ![$net isSpecial]} {
-    dict set touched [$net getName] $net
-  }
-}
-foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr destroyed
   }
 }
-utl::info FLW 50 "eco: [dict size $touched] nets to route again"
-# the routed wires that stay hold their tracks, so the guides of the nets
-# routed again overflowed in a few cells (GRT-0232 in the first ECO on
-# ccp_channel_route4); the detailed router resolves those
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+utl::info FLW 55 "eco: $destroyed nets to route again"
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
-if {[env_var_exists_and_non_empty OR_SEED]} {
-  lappend route_args -or_seed $::env(OR_SEED)
-}
 detailed_route {*}$route_args
-check_antennas
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+if {![design_is_routed]} {
+  error "eco: the channel has unrouted nets"
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco.spef
-read_spef $::env(RESULTS_DIR)/5_4_eco.spef
-report_tns
-report_wns
-report_worst_slack -min
-write_db $::env(RESULTS_DIR)/5_4_eco.odb
+# extract_parasitics drops the router's patches (minimum-area and notch
+# fills) from the wires, so the database is written before it: written after
+# it, sign-off read 25,227 Metal2 minimum-area markers (ccp_channel_eco2)
+write_db $results/5_4_eco.odb
+::eco_read_extraction 5_4_eco
+::eco_report after

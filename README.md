@@ -96,26 +96,30 @@ make, Python 3, and the IHP SG13G2 kit in $PDK_ROOT.
 coverage, mutants), the channel flow through placement, the floorplan and
 scan check (scripts/check_floorplan.py), `signoff run --early` on the placed
 channel and on the top's synthesized netlist, and prints `N passed, N
-failed`. `make signoff` builds the channel (synthesis to GDS and its three
-timing views), the top on those views (routed twice: `make
+failed`. `make signoff` builds the channel (synthesis to routing, the
+routed-database ECO stage `make channel-eco`, GDS and its three timing
+views), the top on those views (routed twice: `make
 top-shift-measure` reads the shift-mode alignment of the first route with
 extracted parasitics and swaps delay cells in the tree's database, from
 which global and detailed route run again), the hand-off set, then runs the
 sign-off command at both levels and the project's checks; make -k carries on
 past a failing level or check and ends with an error if any failed. On this
-machine the channel took about 50 minutes from placement to GDS
-(ccp_channel_route5) and the top 27 minutes from synthesis to fill
-(ccp_top_route5); the top's sign-off run is the longest step, most of it in
-DRC.
+machine the channel took 45 minutes from synthesis to its views
+(ccp_channel_route7, rebuilt) and its ECO stage 19 minutes
+(ccp_channel_eco2), the top 25 minutes from synthesis to its final stage
+(ccp_top_route8, rebuilt); each level's sign-off run took 15 to 25 minutes,
+most of it in DRC and LVS.
 
 Stages of a level can be rerun alone (`make channel-cts`, `make top-route`
 and so on); each writes the database of its stage under build/.
-`make channel-eco` repairs setup and hold on the routed channel with
-extracted parasitics; it is not part of `make signoff`: on ccp_channel_route3
-its incremental detailed route stopped on the routed jogs at block and SRAM
-pins (DRT-1010), and on ccp_channel_route4 its incremental global route
-overflowed and the detailed router read 394,588 violations after its first
-pass (runs/ccp_channel_route4.rst). `make channel-picture` and
+`make channel-eco` repairs the routed channel with its extraction at each
+corner's sign-off capacitance: a buffer beside the far loads of each clock
+net with more than 0.2 ns of slew at a clock pin, setup repair by sizing and
+pin swaps only (margin 0.2 ns), hold repair, then the whole channel routed
+again along its global-route guides (runs/ccp_channel_eco.rst). Rerouting
+only the touched nets had failed on ccp_channel_route3 (DRT-1010 on the
+routed jogs at pins) and ccp_channel_route4 (394,588 violations after the
+first pass). `make channel-picture` and
 `make top-picture` draw the routed layouts under runs/; `make channel-timing`
 and `make top-timing` report one stage's database at one corner in one mode.
 
@@ -220,10 +224,10 @@ scan_out[0] is inconsistent across levels: the channel's budget for its
 scan_out[0] (4.0 ns from its own mean adc_dclk arrival) leaves no allowance
 for the top's spine (1.35 ns) and buffers (0.3 ns), against the top's
 half-period budget measured from its own mean adc_dclk arrival (0.79 ns),
-which is why the top misses it by 0.072 ns. Neither routed-database ECO stage
-completes: the channel's (make channel-eco, not in make signoff) and a top
-trial (runs/ccp_top_route5.rst); the top's shift alignment therefore routes
-the top a second time. Mutants that survive, with the reason each is not
+which is why the top misses it by 0.072 ns. The top has no routed-database
+ECO stage: a trial that rerouted only the touched nets failed
+(runs/ccp_top_route5.rst), so the top's shift alignment routes the top a
+second time. Mutants that survive, with the reason each is not
 caught at the ports (equivalent under the reset synchronizers' latency,
 ranges the ring cannot reach, or timing only): channel ccp_reader.sv:109,
 u_reader.u_head_sync.stage2 reset, ccp_release.sv:29,
