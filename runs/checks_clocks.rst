@@ -119,3 +119,13 @@ ns (from 2.034), channel pins' register insertion 3.75 to 4.00 ns core_clk
 and 2.64 to 3.01 ns adc_dclk, skew across levels 1.012 ns (from 1.270;
 limit 0.8); the skew within the channel, 0.655 ns, does not move. The
 check's verdict and its handling of a bad input are unchanged.
+
+On ccp_channel_eco3 in ccp_top_route9
+-------------------------------------
+
+``make check-clocks`` on the databases of the signed-off channel and the top
+built on its views: slow corner, channel core_clk insertion 2.367 ns and
+skew 0.656 ns (miss, 0.391 ns typical), adc_dclk port skew 0.246 ns, top
+ctl_clk to core_clk at the bridge 0.403 ns, insertion through the hierarchy
+at most 4.123 ns (u_ch2 core_clk) and 3.085 ns (u_ch0 adc_dclk), core_clk
+skew across levels 1.077 ns slow (miss), 0.618 ns typical, 0.391 ns fast.

@@ -108,3 +108,17 @@ Bad input: the three channel SPEF files with one net's section (``*D_NET
    flat: FAIL flat func slow: 4 drivers with loads have no parasitics (.../flat_func_slow.log)
 
 exit 1, at the first session (one driver for each channel copy).
+
+On ccp_channel_eco3 in ccp_top_route9
+-------------------------------------
+
+``make check-flat-timing`` on the sign-off netlists and SPEF of both whole
+runs: 1,127 drivers without parasitics, none with loads. func setup -0.800
+ns slow (scan_in[0] into u_ch0/u_adc_cross_reset_sync.stage2/SCD), +0.981
+typical, +1.939 fast; func hold -0.015 ns slow and typical, -0.045 ns fast
+(u_ts_reset/ts_sync to scan_out[18], whose output budget the flat run takes
+against the latency of u_ch2/u_wave0's clock pin); shift setup met, shift
+hold -1.303 ns slow, -0.848 typical, -0.600 fast (u_ring_writer's
+u_release_request.u_sync.stage1 in u_ch0 and u_ch3). The channel alone
+holds +0.209 ns typical and the top alone +0.155 ns (func) and +0.053 ns
+(shift) typical.

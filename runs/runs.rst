@@ -269,6 +269,39 @@ ccp_channel runs
      - +0.098
      - not read
      - not run
+   * - ccp_channel_eco1 (route7 with the ECO stage, not kept)
+     - routed-database ECO, detailed route
+     - 1,110.72 x 1,519.56
+     - 
+     - 
+     - 
+     - -0.064 / met, flow extraction
+     - -0.15
+     - +0.12, flow extraction
+     - 0
+     - router 0; sign-off not run
+   * - ccp_channel_eco2 (not kept)
+     - GDS, sign-off with --record
+     - 1,110.72 x 1,519.56
+     - 34,067
+     - 528,273
+     - 54.7%
+     - +0.265 / met, sign-off
+     - 0
+     - +0.106 (fast, shift)
+     - 0
+     - router 0; sign-off 29,427 (minimum-area patches dropped)
+   * - ccp_channel_eco3
+     - GDS, sign-off with --record, SIGNOFF PASS
+     - 1,110.72 x 1,519.56
+     - 34,067
+     - 528,273
+     - 54.7%
+     - +0.265 / met, sign-off
+     - 0
+     - +0.106 (fast, shift)
+     - 0
+     - 0
 Timing is at the slow corner (1.08 V, 125 C) with 5% derates and the setup
 uncertainty in. Placement rows have ideal clocks, and the route1 rows give the
 timing after the clock tree with placement parasitics, since global route
@@ -437,7 +470,18 @@ ccp_top runs
      - -0.077
      - -0.017 (fast, shift)
      - 0
-     - router 0; sign-off DRC: main deck and four of six extra decks 0 while this table was written, extra0 and extra4 running
+     - router 0; sign-off DRC with the kit's main rules 0 (whole run of the rebuild; the first whole run was cut off by a machine stop)
+   * - ccp_top_route9 (on ccp_channel_eco3)
+     - GDS, whole sign-off with --record
+     - 6,151 x 1,780
+     - 10,290
+     - 191,074
+     - not measured
+     - +0.013 core_clk, -0.113 scan_out[0] output, sign-off
+     - -0.138
+     - +0.022 (slow, shift)
+     - 0
+     - router 0; sign-off DRC with the kit's main rules 0
 
 Timing of the top is at the slow corner with 5% derates. Up to ccp_top_cts1
 every path that starts or ends at a channel pin rests on a channel view

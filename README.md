@@ -13,21 +13,20 @@ the readout FIFO. There are 18 SRAM macros in all.
 
 ![ccp_channel routed, macros on the west edge](runs/ccp_channel_final.png)
 
-**Status: not signed off.** Both levels are routed to GDS and `signoff run`
-has been run to its end on the whole of each level, in both modes, with
---record. The channel (ccp_channel_route7) ends SIGNOFF OPEN: 27 checks pass,
-among them DRC (with the kit's extra rules), LVS, IR, electrical, gate-level
-simulation and equivalence, and hold is met at every corner; setup misses by
-0.40 ns on 6 endpoints (the pedestal setting into the smoother) and one clock
-net's pin slew (330 ps at typical against 150 ps) stays open. The top
-(ccp_top_route8, on the views of ccp_channel_route7) ends SIGNOFF OPEN: 27
-checks pass, among them DRC with the kit's main rules, LVS, IR, power,
-clocks and gate-level simulation; open are slack (scan_out[0]'s output
-budget in func, -0.072 ns, and one shift hold at a channel's scan input at
-the fast corner, -0.017 ns) and levels, which stays open while the channel's
-run is OPEN. The top's DRC leaves out the kit's extra rules, as a release of
-over 10,000 cells does: on the whole top two of them had run past the
-command's time-out (ccp_top_route6). The RTL is frozen (see the
+**Status: the channel is signed off; the top is not.** Both levels are
+routed to GDS and `signoff run` has been run to its end on the whole of each
+level, in both modes, with --record. The channel (ccp_channel_eco3: the
+routed ccp_channel_route7 with the routed-database ECO stage) ends
+**SIGNOFF PASS**: 29 checks pass, among them DRC with the kit's extra rules,
+LVS, IR, electrical, clocks, gate-level simulation and equivalence; setup
++0.265 ns and hold +0.106 ns. The top (ccp_top_route9, on the channel's
+views) ends SIGNOFF OPEN: 28 checks pass, among them levels, DRC with the
+kit's main rules, LVS, IR, power, clocks and gate-level simulation, with
+hold met at every corner and mode and core_clk setup met (+0.013 ns); open
+is slack on one output budget, scan_out[0] in func (-0.113 ns, 2 of 76
+output endpoints). The top's DRC leaves out the kit's extra rules, as a
+release of over 10,000 cells does: on the whole top two of them had run past
+the command's time-out (ccp_top_route6). The RTL is frozen (see the
 specification, section RTL freeze, for the changes made since and their
 reasons). signoff/pending lists each open item with its figure.
 
@@ -36,44 +35,45 @@ reasons). signoff/pending lists each open item with its figure.
 Figures come from the runs named in the last column; records are in runs/
 (runs.rst has the table of runs). Sign-off figures are those of `signoff run`
 on the databases that `make signoff` builds from the commit carrying this
-README (ccp_channel_route7, and ccp_top_route8 on its views); the project's
-checks ran on the same databases. Both levels were built again from a clean
-build folder on a replaced machine, with the pinned thread counts, and every
-figure that the two builds share came out the same (the channel's sign-off
-figures in runs/signoff.csv, its clock arrivals, utilization and check
-results; the top's slack). runs/signoff.csv holds both levels' figures of
-these whole runs.
+README (ccp_channel_eco3, and ccp_top_route9 on its views); the project's
+checks ran on the same databases. Before the ECO stage was added, both
+levels were built again from a clean build folder on a replaced machine,
+with the pinned thread counts, and every figure that the two builds of
+ccp_channel_route7 and ccp_top_route8 share came out the same (the
+channel's sign-off figures, clock arrivals and utilization; the top's
+slack). runs/signoff.csv holds both levels' figures of the whole runs of
+ccp_channel_eco3 and ccp_top_route9.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Subtract-retest loop | at most 8 cycles | 8 | channel sign-off, bench_max_loop_cycles (ccp_channel_route7) |
+| Subtract-retest loop | at most 8 cycles | 8 | channel sign-off, bench_max_loop_cycles (ccp_channel_eco3) |
 | Window with 16 subtractions | at most 192 cycles | 192 | same, bench_max_window_cycles |
-| Benches on RTL | pass | channel 15 of 15 items, top 16 of 16 | ccp_channel_route7, ccp_top_route8 |
-| Gate-level simulation | pass | channel 22 of 22 items, top 20 of 20 | ccp_channel_route7, ccp_top_route8 |
-| Mutants | 85% of 30, 70% of 20 | channel 27 of 30, 18 of 20; top 29 of 30, 18 of 20 | ccp_channel_route7, ccp_top_route8 |
-| Coverage | 90% lines and branches | channel 99.7% / 99.4%, top pass (3 of 3 items) | ccp_channel_route7, ccp_top_route8 |
-| Channel setup, slow corner | met | -0.40 ns (6 endpoints, 1.04 ns in all, u_settings.pedestal[1] to u_smoother.sample[86]); recovery and the idle output met | ccp_channel_route7 |
-| Channel hold, all corners | met | met (+0.105 ns, fast shift) | ccp_channel_route7 |
-| Channel clocks | pass | clock-pin slew 330 ps at typical on 8 pins of one adc_dclk net against 150 ps | ccp_channel_route7 |
-| Channel pin slew and capacitance | within Liberty | pass | ccp_channel_route7 |
-| Channel DRC, LVS | clean | DRC deck 0 violations, LVS clean | ccp_channel_route7 |
-| Channel static IR drop | 2.0% | 0.064% | ccp_channel_route7 |
-| Channel power, workload | | 34.9 mW | ccp_channel_route7 |
-| Channel utilization | 52% | 54.7% (527,967 um2 cells, 381,980 um2 macros) | ccp_channel_route7, check-utilization |
-| Top power, whole chip at the workload | | 145.5 mW (each channel counted with its own run's 34.91 mW) | ccp_top_route8 |
-| Top setup, slow corner | met | core_clk +0.077 ns (the channels' cfg_rdata into the bridge); scan_out[0] output -0.072 ns (2 of 76 output endpoints) | ccp_top_route8 |
-| Top hold | met | func met at every corner (+0.15 ns fast); shift -0.017 ns fast (scan_in[9] into u_ch2/scan_in[1], 1 endpoint), +0.038 ns typical, +0.12 ns slow | ccp_top_route8 |
-| Top clocks, pin slew, capacitance | pass | pass | ccp_top_route8 |
-| Top routing, LVS | clean | router 0 violations, routing and LVS pass | ccp_top_route8 |
-| Top DRC | clean | the kit's main rules: 0 violations (the channels as black boxes, passed in their own run); extra rules not run at the top | ccp_top_route8 |
-| Top static IR drop | 1.0% | 0.14% (VDD), 0.12% (VSS) | ccp_top_route8 |
-| Core and ADC clock insertion through the hierarchy | at most 5.1 ns | core_clk 4.25 ns, adc_dclk 3.38 ns at most, slow corner | check-clocks |
+| Benches on RTL | pass | channel 15 of 15 items, top 16 of 16 | ccp_channel_eco3, ccp_top_route9 |
+| Gate-level simulation | pass | channel 22 of 22 items, top 20 of 20 | ccp_channel_eco3, ccp_top_route9 |
+| Mutants | 85% of 30, 70% of 20 | channel 27 of 30, 18 of 20; top 29 of 30, 18 of 20 | ccp_channel_eco3, ccp_top_route9 |
+| Coverage | 90% lines and branches | channel 99.7% / 99.4%, top 99.7% / 99.0% | ccp_channel_eco3, ccp_top_route9 |
+| Channel setup, slow corner | met | +0.265 ns; recovery and the idle output met | ccp_channel_eco3 |
+| Channel hold, all corners | met | met (+0.106 ns, fast shift) | ccp_channel_eco3 |
+| Channel clocks | pass | pass | ccp_channel_eco3 |
+| Channel pin slew and capacitance | within Liberty | pass | ccp_channel_eco3 |
+| Channel DRC, LVS | clean | DRC deck with the extra rules 0 violations, LVS clean | ccp_channel_eco3 |
+| Channel static IR drop | 2.0% | 0.062% | ccp_channel_eco3 |
+| Channel power, workload | | 34.9 mW | ccp_channel_eco3 |
+| Channel utilization | 52% | 54.7% (528,273 um2 cells, 381,980 um2 macros) | ccp_channel_eco3, check-utilization |
+| Top power, whole chip at the workload | | 145.9 mW (each channel counted with its own run's 34.92 mW) | ccp_top_route9 |
+| Top setup, slow corner | met | core_clk +0.013 ns (u_ch2's cfg_rdata into the bridge); scan_out[0] output -0.113 ns (2 of 76 output endpoints, 0.138 ns in all) | ccp_top_route9 |
+| Top hold | met | met at every corner and mode (+0.022 ns slow shift, +0.058 ns fast shift, +0.143 ns fast func) | ccp_top_route9 |
+| Top clocks, pin slew, capacitance | pass | pass | ccp_top_route9 |
+| Top routing, LVS, levels | clean | router 0 violations, routing, LVS and levels pass | ccp_top_route9 |
+| Top DRC | clean | the kit's main rules: 0 violations (the channels as black boxes, passed in their own run); extra rules not run at the top | ccp_top_route9 |
+| Top static IR drop | 1.0% | 0.12% | ccp_top_route9 |
+| Core and ADC clock insertion through the hierarchy | at most 5.1 ns | core_clk 4.12 ns, adc_dclk 3.09 ns at most, slow corner | check-clocks |
 | Skew within a channel | 0.6 ns | 0.66 ns slow (miss), 0.39 ns typical | check-clocks |
-| Skew across levels | 0.8 ns | 1.01 ns slow (miss), 0.56 ns typical, 0.34 ns fast | check-clocks |
-| ADC port register skew | 0.5 ns | 0.27 ns slow | check-clocks |
-| ctl_clk to core_clk at the bridge | 0.8 ns | 0.28 ns slow, 0.12 ns fast | check-clocks |
-| Hold buffers | under 10% per level | channel 6.00%, top 3.65% | check-hold-area |
-| Flat timing, slow, typical and fast, both modes | met | func setup -1.00 ns slow (scan_in[0] through the top's hold buffers into a channel's reset synchronizer), func hold +0.039 ns slow, +0.017 ns typical, -0.027 ns fast (scan_out[18]); shift hold -1.30 ns slow, -0.85 ns typical, -0.60 ns fast (core_clk to adc_dclk inside the channels); every driver with loads annotated | check-flat-timing |
+| Skew across levels | 0.8 ns | 1.08 ns slow (miss), 0.62 ns typical, 0.39 ns fast | check-clocks |
+| ADC port register skew | 0.5 ns | 0.25 ns slow | check-clocks |
+| ctl_clk to core_clk at the bridge | 0.8 ns | 0.40 ns slow, 0.15 ns fast | check-clocks |
+| Hold buffers | under 10% per level | channel 6.00%, top 3.48% | check-hold-area |
+| Flat timing, slow, typical and fast, both modes | met | func setup -0.80 ns slow (scan_in[0] through the top's hold buffers into a channel's reset synchronizer); func hold -0.015 ns slow and typical, -0.045 ns fast (scan_out[18]); shift hold -1.30 ns slow, -0.85 ns typical, -0.60 ns fast (core_clk to adc_dclk inside the channels); every driver with loads annotated | check-flat-timing |
 | Scan shift | every chain | all 20 chains shift, 15,545 of 15,545 scan flops | check-scan |
 | Reset four-state simulation | no unknown control output | 0 of 5 (channel), 0 of 11 (top) | check-xprop |
 
@@ -163,39 +163,29 @@ full RTL of both levels, frozen; benches of both levels from the
 specification, with gate-level runs on the synthesized and final netlists;
 scan at both levels (20 chains); clock trees of both levels with their own
 balancing and alignment scripts, the top's shift-mode alignment measured on
-its first route; routed GDS of both levels; the channel's DRC, LVS, IR,
-power, electrical, crossings, equivalence and register checks, its recovery
-and output budgets and its hold at every corner; the top's setup on its
-core_clk paths, its func hold, routing, LVS, clocks, pin slew, capacitance
-and fanout; the timing views of the channel written one corner per session;
+its first route; routed GDS of both levels; the channel's sign-off
+(SIGNOFF PASS, ccp_channel_eco3), with its routed-database ECO stage in
+make signoff; the top's setup on its core_clk paths, its hold at every
+corner and mode, routing, LVS, levels, clocks, pin slew, capacitance and
+fanout; the timing views of the channel written one corner per session;
 the hold-cell budget of both levels; the ADC port and bridge skews; the
 channel's utilization.
 
 Open, each in signoff/pending with its figure:
 
-- Channel setup from the pedestal setting in the channel settings to the
-  smoother's eight subtractors (-0.40 ns, 6 endpoints): the setting's
-  register drives 222 fF with 1.40 ns of slew across the channel. Two
-  trials took this path and the clock-pin slew off the list, but opened
-  setup misses of -1.37 and -3.09 ns on the reader's time arithmetic, which
-  the area mapping of synthesis turns into a ripple whatever its RTL
-  structure; they are not in the committed flow (runs/ccp_channel_route8.rst).
-- Channel clock-pin slew on one adc_dclk tree net (330 ps at typical), whose
-  driver the tree builder put 400 um from its loads, one adc port register
-  among them.
-- Top: scan_out[0]'s output budget in func (-0.072 ns; the end of u_ch0's
-  adc_dclk chain) and hold at u_ch2's scan input from scan_in[9] in shift at
-  the fast corner (-0.017 ns).
+- Top: scan_out[0]'s output budget in func (-0.113 ns; the end of u_ch0's
+  adc_dclk chain, whose arc from the channel's adc_dclk pin is 3.00 ns).
 - Skew within a channel at the slow corner (0.66 ns against 0.6) and across
-  levels (1.01 ns against 0.8; check-clocks).
-- Flat timing: func setup -1.00 ns slow from scan_in[0] into u_ch0's reset
-  synchronizer through the top's hold buffers, and shift hold down to
-  -1.30 ns slow inside the channels, where the top's shift tree brings each
-  channel's adc_dclk pin about 2.4 ns after its core_clk pin, while the
-  channel's shift constraints take both pins at once; the top's shift
+  levels (1.08 ns against 0.8; check-clocks).
+- Flat timing: func setup -0.80 ns slow from scan_in[0] into u_ch0's reset
+  synchronizer through the top's hold buffers; func hold -0.045 ns fast
+  from u_ts_reset/ts_sync to scan_out[18], whose budget the flat run takes
+  against the clock latency of an SRAM inside u_ch2; and shift hold down
+  to -1.30 ns slow inside the channels, where the top's shift tree brings
+  each channel's adc_dclk pin about 2.4 ns after its core_clk pin, while
+  the channel's shift constraints take both pins at once; the top's shift
   alignment (shift_align.tcl) aligns the top's own registers, not the
   channel pins.
-- levels: the channel's own run is OPEN.
 
 The flow's estimates and extractions now carry sign-off's capacitance at
 each corner (flow/rc.tcl, flow/spef_corner.tcl): with the platform's
@@ -204,7 +194,14 @@ the same path (runs/ccp_channel_route7.rst). The top's tree is aligned on
 the channel's register arrivals, with clock wires estimated on the upper
 metals, which took the read-back path from -0.61 to +0.077 ns and the top's
 hold cells from 11.04% to 3.65% together with a hold margin of 0.2 ns at
-the channels' input pins alone (runs/ccp_top_route8.rst).
+the channels' input pins alone (runs/ccp_top_route8.rst). The channel's
+last misses (setup -0.40 ns on the pedestal setting's fanout, which the
+global-route estimate read 0.2 ns better, and one clock net's pin slew)
+were repaired on the routed database with its extraction: four clock
+buffers beside far loads and six cells resized, then the whole channel
+routed again along its guides, which took setup to +0.265 ns at sign-off
+(runs/ccp_channel_eco.rst). Five trials that changed the RTL or the flow
+before routing had each moved the worst path elsewhere (route8 to route12).
 
 Not run: the kit's extra DRC rules at the top (they run in the channel's
 whole run; at the top, extra0 and extra4 outran the command's 180-minute
@@ -224,7 +221,7 @@ scan_out[0] is inconsistent across levels: the channel's budget for its
 scan_out[0] (4.0 ns from its own mean adc_dclk arrival) leaves no allowance
 for the top's spine (1.35 ns) and buffers (0.3 ns), against the top's
 half-period budget measured from its own mean adc_dclk arrival (0.79 ns),
-which is why the top misses it by 0.072 ns. The top has no routed-database
+which is why the top misses it by 0.113 ns. The top has no routed-database
 ECO stage: a trial that rerouted only the touched nets failed
 (runs/ccp_top_route5.rst), so the top's shift alignment routes the top a
 second time. Mutants that survive, with the reason each is not
