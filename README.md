@@ -41,8 +41,11 @@ levels were built again from a clean build folder on a replaced machine,
 with the pinned thread counts, and every figure that the two builds of
 ccp_channel_route7 and ccp_top_route8 share came out the same (the
 channel's sign-off figures, clock arrivals and utilization; the top's
-slack). runs/signoff.csv holds both levels' figures of the whole runs of
-ccp_channel_eco3 and ccp_top_route9.
+slack). The ECO stage and the top on the new views were then run stage by
+stage with the make targets that `make signoff` runs, not as one `make
+signoff` from an empty build folder (runs/ccp_channel_eco.rst,
+runs/ccp_top_route9.rst). runs/signoff.csv holds both levels' figures of
+the whole runs of ccp_channel_eco3 and ccp_top_route9.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
