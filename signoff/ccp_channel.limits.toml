@@ -46,3 +46,8 @@ max = 192
 [[goal]]
 figure = "macro_area_um2"
 min = 381900
+
+# outline at 52% utilization, fixed at RTL freeze (1,110.72 x 1,519.56 um)
+[[goal]]
+figure = "die_area_um2"
+max = 1688000

@@ -80,3 +80,9 @@ load_ff = 20
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal2"
+
+# L-shaped die around four channel outlines at 52% utilization, fixed at RTL
+# freeze (bounding box 6,151 x 1,780 um)
+[[goal]]
+figure = "die_area_um2"
+max = 10949000
