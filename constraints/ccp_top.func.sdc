@@ -77,9 +77,10 @@ set_output_delay {*}$link_side -min 0.00 [get_ports {rdo_data[*] rdo_valid}]
 set_output_delay {*}$link_side -max 5.00 [get_ports {rdo_data[*] rdo_valid}]
 
 # scan ports
-# in func each scan port is timed on the clock of its chain: the first chain
-# of every channel and chain 18 hold adc_dclk registers, chain 17 ctl_clk
-# and chain 19 link_clk registers, the rest core_clk registers
+# test_mode gates every scan data port, so in func these budgets reach no
+# register; each port keeps the budget of its chain's clock all the same:
+# the first chain of every channel and chain 18 hold adc_dclk registers,
+# chain 17 ctl_clk and chain 19 link_clk registers, the rest core_clk
 set adc_side [at_mean_arrival adc_dclk]
 set ctl_side [at_mean_arrival ctl_clk]
 set adc_chains {0 4 8 12 18}

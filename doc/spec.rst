@@ -111,6 +111,14 @@ in its own domain at each level. A reset of either side of a crossing also
 resets the other side through a reset synchronizer there, so Gray pointers
 and toggles restart together and no edge detector sees a false toggle.
 
+The reset synchronizer has two registers, so its output is released by the
+second rising clock edge after the reset input rises, and the first update
+of the logic behind it follows on the third. A reset input that rises within
+the setup or hold window of an edge may be taken one edge later. adc_rst_n is
+driven on the falling adc_dclk edge, so the ring's write side leaves reset on
+exactly the second rising adc_dclk edge, and the channel testbench accepts
+only that latency.
+
 No port accepts a transfer while the logic behind it is in reset: rec_ready,
 the AXI ready outputs and rdo_valid are held low.
 
@@ -658,3 +666,12 @@ Changes after the freeze:
   setup -0.60 ns slow from u_reader.current_q to u_reader.current_time. The
   result is the same for every input; the channel bench and the equivalence
   check of the next sign-off run cover it.
+* ccp_top: scan_in and scan_out of the channels' chains pass an AND gate
+  with test_mode, and the flow gives the top's own chains the same gates.
+  Reason: in func the scan data ports carried paths that the levels budget
+  apart. The ccp_top_route9 sign-off report gave scan_out[0] an output
+  setup slack of -0.113 ns (slow), the flat run missed func setup by
+  -0.80 ns from scan_in[0] into u_ch0's reset synchronizer and func hold by
+  -0.045 ns at scan_out[18]. With the gates, case analysis on test_mode
+  leaves these ports without a path in func. Nothing changes in shift and
+  capture, where test_mode is high.

@@ -115,6 +115,8 @@ module ccp_top (
   logic [1:0]       counter_kind;
   logic [1:0]       counter_channel;
   logic [31:0]      counter_data;
+  logic [15:0]      channel_scan_in;
+  logic [15:0]      channel_scan_out;
 
   // clock roots
   ccp_clock_mux u_core_clk_mux (
@@ -227,6 +229,12 @@ module ccp_top (
     .ts_sync      (ts_sync)
   );
 
+  // scan data gates
+  // the scan data ports carry nothing in func, so test_mode gates them and
+  // case analysis leaves them without a path in that mode
+  assign channel_scan_in = scan_in[15:0] & {16{test_mode}};
+  assign scan_out[15:0] = channel_scan_out & {16{test_mode}};
+
   // channels
   ccp_channel u_ch0 (
     .adc_dclk    (adc_clock),
@@ -250,8 +258,8 @@ module ccp_top (
     .evt_cluster (evt_cluster[0]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
-    .scan_in     (scan_in[3:0]),
-    .scan_out    (scan_out[3:0])
+    .scan_in     (channel_scan_in[3:0]),
+    .scan_out    (channel_scan_out[3:0])
   );
 
   ccp_channel u_ch1 (
@@ -276,8 +284,8 @@ module ccp_top (
     .evt_cluster (evt_cluster[1]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
-    .scan_in     (scan_in[7:4]),
-    .scan_out    (scan_out[7:4])
+    .scan_in     (channel_scan_in[7:4]),
+    .scan_out    (channel_scan_out[7:4])
   );
 
   ccp_channel u_ch2 (
@@ -302,8 +310,8 @@ module ccp_top (
     .evt_cluster (evt_cluster[2]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
-    .scan_in     (scan_in[11:8]),
-    .scan_out    (scan_out[11:8])
+    .scan_in     (channel_scan_in[11:8]),
+    .scan_out    (channel_scan_out[11:8])
   );
 
   ccp_channel u_ch3 (
@@ -328,11 +336,11 @@ module ccp_top (
     .evt_cluster (evt_cluster[3]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
-    .scan_in     (scan_in[15:12]),
-    .scan_out    (scan_out[15:12])
+    .scan_in     (channel_scan_in[15:12]),
+    .scan_out    (channel_scan_out[15:12])
   );
 
-  // the top's own chains are inserted by the flow
+  // the top's own chains are inserted by the flow, behind the same gates
   assign scan_out[19:16] = 4'd0;
 
   // control path

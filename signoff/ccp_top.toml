@@ -60,7 +60,7 @@ sdc = ["constraints/ccp_top.shift.sdc"]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after global placement; the RTL declares the scan ports and ties scan_out low"
+reason = "the top's own chains are stitched after global placement; the RTL declares their scan ports and ties scan_out[19:16] low"
 
 # in func the scan ports are timed on the clock of their chain
 [[timing.port]]

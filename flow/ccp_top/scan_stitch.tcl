@@ -5,9 +5,11 @@ set row_pitch [ord::microns_to_dbu 40.0]
 set chain_of_mux {u_core_clk_mux 16 u_ctl_clk_mux 17 u_adc_clk_mux 18 u_link_clk_mux 19}
 set clock_of_chain {16 core_clk 17 ctl_clk 18 adc_dclk 19 link_clk}
 
-# every port meets a buffer, beside its pin, before any register
-proc port_buffer {block port input output name} {
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
+# every scan port meets a gate beside its pin, before any register: an AND
+# with test_mode, as the channels' scan ports have in the RTL, so that the
+# port carries nothing in func
+proc port_gate {block port input output name} {
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_2] $name]
   set box [$port getBBox]
   set core [$block getCoreArea]
   set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 5000)}]
@@ -15,6 +17,7 @@ proc port_buffer {block port input output name} {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
+  [$inst findITerm B] connect [[$block findBTerm test_mode] getNet]
   [$inst findITerm X] connect $output
 }
 
@@ -111,7 +114,7 @@ dict for {k members} $chains {
     $scan_in connect $port_net
   }
   set previous [odb::dbNet_create $block "scan_in_${k}_buffered"]
-  port_buffer $block $scan_in $port_net $previous scan_in_${k}_buffer
+  port_gate $block $scan_in $port_net $previous scan_in_${k}_gate
   foreach inst $chain {
     set scd [$inst findITerm SCD]
     $scd disconnect
@@ -139,6 +142,6 @@ dict for {k members} $chains {
   }
   set port_net [odb::dbNet_create $block "scan_out_${k}_net"]
   $scan_out connect $port_net
-  port_buffer $block $scan_out $previous $port_net scan_out_${k}_buffer
+  port_gate $block $scan_out $previous $port_net scan_out_${k}_gate
   puts "scan: chain $k on [dict get $clock_of_chain $k] has [llength $chain] flops, ends at [[lindex $chain end] getName]"
 }
