@@ -9,6 +9,14 @@ create_clock -name scan_clk -period $scan_period [get_ports {core_clk adc_dclk}]
 set_clock_uncertainty -setup 1.2000 [get_clocks scan_clk]
 set_clock_uncertainty -hold 0.050 [get_clocks scan_clk]
 
+# pin window
+# the top lands scan_clk on adc_dclk within 0.3 ns of core_clk in either
+# order, so adc_dclk takes that much source latency either way and every
+# path between the two trees is timed across the window
+set shift_pin_window 0.300
+set_clock_latency -source -early [expr {-$shift_pin_window}] [get_ports adc_dclk]
+set_clock_latency -source -late $shift_pin_window [get_ports adc_dclk]
+
 # shift mode
 # test_mode holds the reset synchronizers released while shifting
 set_case_analysis 1 [get_ports test_mode]

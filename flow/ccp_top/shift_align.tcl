@@ -1,7 +1,6 @@
-# in shift mode scan_clk reaches every tree through its mux, and the ctl_clk,
-# link_clk and adc_dclk trees are far shorter than the core_clk tree with its
-# delay cells, so their registers would clock up to 3 ns early. Delay cells on the
-# scan input of those muxes land them with core_clk; func is not affected.
+# in shift mode scan_clk reaches every tree through its mux, and the trees
+# differ by up to 3 ns. Delay cells on the scan inputs of the muxes line
+# them up, so func is not affected.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/4_1_cts.odb
@@ -29,57 +28,18 @@ foreach inst $kept {
 }
 estimate_parasitics -placement
 
-# register clock pins behind a mux, through buffers, delay cells and clock gates
-proc tree_registers {block mux} {
-  set pins {}
-  set frontier [list [[[$block findInst $mux] findITerm X] getNet]]
-  while {[llength $frontier] > 0} {
-    set next {}
-    foreach net $frontier {
-      if {$net eq "NULL"} {
-        continue
-      }
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
-          lappend next [[$inst findITerm X] getNet]
-        } elseif {$master eq "sg13g2_slgcp_1" && [[$iterm getMTerm] getName] eq "CLK"} {
-          lappend next [[$inst findITerm GCLK] getNet]
-        } elseif {[string match sg13g2_sdf* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
-          lappend pins [get_pins [$inst getName]/CLK]
-        }
-      }
-    }
-    set frontier $next
-  }
-  return $pins
-}
+source [file join [file dirname [info script]] shift_procs.tcl]
 
-proc mean_arrival {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
-
-set core_pins [tree_registers $block u_core_clk_mux/u_cell]
-# the divider's mux is kept from the repair as a clock cell; its scan input
-# takes delay cells here all the same
-unset_dont_touch [get_cells core_clk_divider_mux]
-set cells 0
-foreach mux {u_ctl_clk_mux/u_cell u_link_clk_mux/u_cell u_adc_clk_mux/u_cell core_clk_divider_mux} {
-  set pins [tree_registers $block $mux]
-  for {set step 0} {$step < 12} {incr step} {
-    set core [mean_arrival $core_pins]
+# one delay cell after another on a mux's scan input, until its pins land
+# within 0.1 ns of the target pins
+proc delay_leg {block mux pins target_pins} {
+  set cells 0
+  for {set step 0} {$step < 16} {incr step} {
+    set target [mean_arrival $target_pins]
     set mean [mean_arrival $pins]
-    set gap [expr {$core - $mean}]
-    utl::info FLW 40 [format "shift %s step %d: %d registers at %.3f ns, core_clk %d at %.3f ns" $mux $step \
-      [llength $pins] $mean [llength $core_pins] $core]
+    set gap [expr {$target - $mean}]
+    utl::info FLW 40 [format "shift %s step %d: %d pins at %.3f ns, target %d at %.3f ns" $mux $step \
+      [llength $pins] $mean [llength $target_pins] $target]
     if {$gap <= 0.1} {
       break
     }
@@ -94,15 +54,42 @@ foreach mux {u_ctl_clk_mux/u_cell u_link_clk_mux/u_cell u_adc_clk_mux/u_cell cor
     }
     set input [[$block findInst $mux] findITerm A1]
     lassign [[$input getInst] getLocation] x y
-    incr cells
+    set name shift_delay_[incr ::shift_delay_cells]
     insert_buffer -buffer_cell $cell -net [[$input getNet] getName] -load_pins [get_pins $mux/A1] \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name shift_delay_$cells -net_name shift_delay_${cells}_net
+      -buffer_name $name -net_name ${name}_net
     estimate_parasitics -placement
+    incr cells
   }
+  return $cells
+}
+
+# channel pins first
+# the channel's shift constraints take scan_clk at both of its clock pins
+# within a window, so the earlier of the two trees takes delay cells on its
+# scan input until the means of the four core_clk and four adc_dclk pins meet
+set ::shift_delay_cells 0
+set channel_core [get_pins u_ch*/core_clk]
+set channel_adc [get_pins u_ch*/adc_dclk]
+if {[mean_arrival $channel_core] > [mean_arrival $channel_adc]} {
+  delay_leg $block u_adc_clk_mux/u_cell $channel_adc $channel_core
+} else {
+  delay_leg $block u_core_clk_mux/u_cell $channel_core $channel_adc
+}
+foreach pin [concat $channel_core $channel_adc] {
+  utl::info FLW 42 [format "shift %s at %.3f ns" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+}
+
+# the top's other trees land on its core_clk registers; the divider's mux is
+# kept from the repair as a clock cell, and its scan input takes delay cells
+# here all the same
+set core_pins [tree_registers $block u_core_clk_mux/u_cell]
+unset_dont_touch [get_cells core_clk_divider_mux]
+foreach mux {u_ctl_clk_mux/u_cell u_link_clk_mux/u_cell core_clk_divider_mux} {
+  delay_leg $block $mux [tree_registers $block $mux] $core_pins
 }
 set_dont_touch [get_cells core_clk_divider_mux]
-utl::info FLW 41 "$cells delay cells on the scan inputs of the ctl_clk, link_clk, adc_dclk and divider muxes"
+utl::info FLW 41 "$::shift_delay_cells delay cells on the scan inputs of the clock muxes"
 
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \

@@ -1,8 +1,4 @@
-# the shift-mode alignment of the ctl_clk, link_clk, adc_dclk and divider
-# trees against the core_clk registers, shared by shift_align_grt.tcl and
-# eco.tcl: register clock pins behind a mux, the delay cells ahead of its scan
-# input, and the swap of each cell that leaves its tree late for a shorter one
-# of no greater width, so that nothing else moves
+# shift-mode alignment shared by shift_align.tcl and shift_measure.tcl
 proc tree_registers {block mux} {
   set pins {}
   set frontier [list [[[$block findInst $mux] findITerm X] getNet]]
@@ -62,52 +58,61 @@ proc delay_chain {block mux} {
   return $cells
 }
 
-proc shift_align_routed {block} {
-  # shorter cells of no greater width, longest first
+# each cell of a leg's delay chain that leaves its pins late for the target
+# is swapped for the shorter cell that lands them nearest the target
+proc shorten_leg {block mux pins target_pins} {
   set shorter [dict create \
     sg13g2_dlygate4sd3_1 {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1} \
     sg13g2_dlygate4sd2_1 {sg13g2_dlygate4sd1_1 sg13g2_buf_1} \
     sg13g2_dlygate4sd1_1 {sg13g2_buf_1}]
-
-  set core_pins [tree_registers $block u_core_clk_mux/u_cell]
+  set chain [delay_chain $block $mux]
+  utl::info FLW 60 [format "eco shift %s: %d pins at %.3f ns, target %d at %.3f ns, %d delay cells" \
+    $mux [llength $pins] [mean_arrival $pins] [llength $target_pins] [mean_arrival $target_pins] [llength $chain]]
   set swaps 0
-  foreach mux {u_ctl_clk_mux/u_cell u_link_clk_mux/u_cell u_adc_clk_mux/u_cell core_clk_divider_mux} {
-    set pins [tree_registers $block $mux]
-    set chain [delay_chain $block $mux]
-    set core [mean_arrival $core_pins]
-    set mean [mean_arrival $pins]
-    utl::info FLW 60 [format "eco shift %s: %d registers at %.3f ns, core_clk %d at %.3f ns, %d delay cells" \
-      $mux [llength $pins] $mean [llength $core_pins] $core [llength $chain]]
-    foreach inst $chain {
-      $inst setDoNotTouch 0
+  foreach inst $chain {
+    $inst setDoNotTouch 0
+  }
+  foreach inst $chain {
+    set late [expr {[mean_arrival $pins] - [mean_arrival $target_pins]}]
+    if {$late <= 0.1} {
+      break
     }
-    foreach inst $chain {
-      set late [expr {[mean_arrival $pins] - [mean_arrival $core_pins]}]
-      if {$late <= 0.1} {
-        break
-      }
-      set master [[$inst getMaster] getName]
-      if {![dict exists $shorter $master]} {
-        continue
-      }
-      # the swap whose result lands nearest the core_clk registers
-      set best $master
-      set best_late $late
-      foreach candidate [dict get $shorter $master] {
-        replace_cell [$inst getName] $candidate
-        set now [expr {[mean_arrival $pins] - [mean_arrival $core_pins]}]
-        if {abs($now) < abs($best_late)} {
-          set best $candidate
-          set best_late $now
-        }
-      }
-      replace_cell [$inst getName] $best
-      if {$best ne $master} {
-        incr swaps
-        utl::info FLW 61 [format "eco shift %s: %s from %s to %s, registers now %.3f ns from core_clk" \
-          $mux [$inst getName] $master $best $best_late]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $shorter $master]} {
+      continue
+    }
+    set best $master
+    set best_late $late
+    foreach candidate [dict get $shorter $master] {
+      replace_cell [$inst getName] $candidate
+      set now [expr {[mean_arrival $pins] - [mean_arrival $target_pins]}]
+      if {abs($now) < abs($best_late)} {
+        set best $candidate
+        set best_late $now
       }
     }
+    replace_cell [$inst getName] $best
+    if {$best ne $master} {
+      incr swaps
+      utl::info FLW 61 [format "eco shift %s: %s from %s to %s, pins now %.3f ns from target" \
+        $mux [$inst getName] $master $best $best_late]
+    }
+  }
+  return $swaps
+}
+
+# the channel pins first, then the top's other trees on its core_clk registers
+proc shift_align_routed {block} {
+  set channel_core [get_pins u_ch*/core_clk]
+  set channel_adc [get_pins u_ch*/adc_dclk]
+  set swaps [shorten_leg $block u_core_clk_mux/u_cell $channel_core $channel_adc]
+  incr swaps [shorten_leg $block u_adc_clk_mux/u_cell $channel_adc $channel_core]
+  foreach pin [concat $channel_core $channel_adc] {
+    utl::info FLW 63 [format "eco shift %s at %.3f ns" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+  }
+  set core_pins [tree_registers $block u_core_clk_mux/u_cell]
+  foreach mux {u_ctl_clk_mux/u_cell u_link_clk_mux/u_cell core_clk_divider_mux} {
+    incr swaps [shorten_leg $block $mux [tree_registers $block $mux] $core_pins]
   }
   utl::info FLW 62 "eco shift: $swaps delay cells swapped"
 }
