@@ -10,9 +10,7 @@ export TMPDIR ?= /tmp
 
 all: bench
 
-include $(wildcard flow/ccp_channel.mk)
-include $(wildcard flow/ccp_top.mk)
-include $(wildcard flow/checks.mk)
+include $(sort $(wildcard flow/*.mk))
 
 bench:
 	signoff run signoff/ccp_channel.toml --only lock,design,bench --out $(BUILD)/signoff_bench_channel

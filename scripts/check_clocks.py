@@ -72,6 +72,13 @@ def session(level, odb, corner):
         except subprocess.TimeoutExpired:
             fail(f"{level} {corner}: the timing session timed out after 1800 s ({log})")
     lines = [line.split() for line in open(log) if line.startswith("clocks ")]
+    # the earliest and latest registers of each set, with the cells on their clock paths
+    extremes = [line.split() for line in open(log) if line.startswith("extreme ")]
+    for words in extremes:
+        if len(words) != 12:
+            fail(f"cannot read '{' '.join(words)}' in {log}")
+        print(f"clocks: {level} {corner} {words[1]:12s} {float(words[2]):7.3f} ns {words[3]} "
+              f"({words[5]} buffers, {words[7]} delay cells, {words[9]} clock gates, {words[11]} other)")
     if result.returncode != 0 or ["clocks", "done"] not in lines:
         fail(f"{level} {corner}: the timing session stopped (exit {result.returncode}, {log})")
     figures = {}

@@ -40,9 +40,54 @@ proc arrivals {clock {prefix *} {exclude {}}} {
         || ($exclude ne "" && [string match $exclude [get_full_name $cell]])} {
       continue
     }
-    lappend values [get_property $pin arrival_max_rise]
+    lappend values [list [get_property $pin arrival_max_rise] [get_full_name $cell]]
   }
   return $values
+}
+
+# the cells between a register's clock pin and the clock port, as
+# buffers, delay cells and clock gates counted apart
+proc clock_path {name} {
+  set block [ord::get_db_block]
+  set iterm [[$block findInst $name] findITerm CLK]
+  set buffers 0
+  set delays 0
+  set gates 0
+  set other 0
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+    set driver "NULL"
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master]} {
+      incr buffers
+      set iterm [$inst findITerm A]
+    } elseif {[string match sg13g2_dlygate* $master]} {
+      incr delays
+      set iterm [$inst findITerm A]
+    } elseif {[string match sg13g2_*lgcp* $master]} {
+      incr gates
+      set iterm [$inst findITerm CLK]
+    } else {
+      incr other
+      set iterm [lindex [lmap term [$inst getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}] 0]
+      if {$iterm eq ""} {
+        break
+      }
+    }
+  }
+  return "buffers $buffers delays $delays gates $gates other $other"
 }
 
 proc report_set {name values} {
@@ -50,8 +95,17 @@ proc report_set {name values} {
     puts "clocks $name none"
     return
   }
-  set sorted [lsort -real $values]
-  puts [format "clocks %s %d %.4f %.4f" $name [llength $sorted] [lindex $sorted 0] [lindex $sorted end]]
+  set sorted [lsort -real -index 0 $values]
+  puts [format "clocks %s %d %.4f %.4f" $name [llength $sorted] [lindex $sorted 0 0] [lindex $sorted end 0]]
+  set count [llength $sorted]
+  foreach index [lsort -unique -integer [list 0 1 2 3 4 [expr {$count - 5}] [expr {$count - 4}] \
+                                          [expr {$count - 3}] [expr {$count - 2}] [expr {$count - 1}]]] {
+    if {$index < 0} {
+      continue
+    }
+    lassign [lindex $sorted $index] arrival cell
+    puts [format "extreme %s %.4f %s %s" $name $arrival $cell [clock_path $cell]]
+  }
 }
 
 if {$level eq "ccp_channel"} {
@@ -74,7 +128,11 @@ if {$level eq "ccp_channel"} {
     }
     set frontier $next
   }
-  report_set adc_port [dict values $port_clocks]
+  set port_values {}
+  dict for {pin arrival} $port_clocks {
+    lappend port_values [list $arrival [get_full_name [get_cells -of_objects [get_pins $pin]]]]
+  }
+  report_set adc_port $port_values
 } else {
   # the ctl_clk divider is clocked from an early tap so that ctl_clk lands with
   # core_clk at the bridge; its only data path is its own toggle, so it is
