@@ -3,19 +3,17 @@ source /opt/signoff/sdc.tcl
 set scan_period 40.000
 
 # scan clock
-# in shift the top drives scan_clk into both clock ports, so one clock
-# with two sources stands for it
-create_clock -name scan_clk -period $scan_period [get_ports {core_clk adc_dclk}]
-set_clock_uncertainty -setup 1.2000 [get_clocks scan_clk]
-set_clock_uncertainty -hold 0.050 [get_clocks scan_clk]
-
-# pin window
-# the top lands scan_clk on adc_dclk within 0.3 ns of core_clk in either
-# order, so adc_dclk takes that much source latency either way and every
-# path between the two trees is timed across the window
+# in shift the top drives scan_clk into both clock ports, and lands it on
+# adc_dclk within 0.3 ns of core_clk in either order. Each port has a clock
+# of its own, and the one on adc_dclk takes the window as source latency,
+# so that every path between the two trees is timed across it.
+create_clock -name scan_clk -period $scan_period [get_ports core_clk]
+create_clock -name scan_adc_clk -period $scan_period [get_ports adc_dclk]
+set_clock_uncertainty -setup 1.2000 [get_clocks {scan_clk scan_adc_clk}]
+set_clock_uncertainty -hold 0.050 [get_clocks {scan_clk scan_adc_clk}]
 set shift_pin_window 0.300
-set_clock_latency -source -early [expr {-$shift_pin_window}] [get_ports adc_dclk]
-set_clock_latency -source -late $shift_pin_window [get_ports adc_dclk]
+set_clock_latency -source -early [expr {-$shift_pin_window}] [get_clocks scan_adc_clk]
+set_clock_latency -source -late $shift_pin_window [get_clocks scan_adc_clk]
 
 # shift mode
 # test_mode holds the reset synchronizers released while shifting

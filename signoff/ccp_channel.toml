@@ -29,6 +29,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; the RTL declares the scan ports and ties scan_out low"
 
+# scan_clk as it reaches adc_dclk in shift: the shift constraints give that
+# pin a clock of its own, so that the pin window stands as its latency
+[[timing.clock]]
+name = "scan_adc_clk"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+
 # port budgets of the partition, derived from the top's in the integration notes
 [[timing.port]]
 name = "adc_data*"
