@@ -52,8 +52,10 @@ uses 5% early and late derates on cells and nets.
 Two modes are signed off. In func, test_mode and scan_en are 0. In shift,
 test_mode and scan_en are 1, and a ccp_clock_mux at each clock root of the top
 (core_clk, adc_dclk, link_clk, and ctl_clk after the divider) selects
-scan_clk, so all five domains shift on one tree. test_mode also holds every
-synchronized reset inactive. Every register of 8 bits or more with a load
+scan_clk, so all five domains shift on one tree. In shift the top lands
+scan_clk on each channel's adc_dclk pin within 0.3 ns of its core_clk pin,
+and each channel is signed off across that window. test_mode also holds
+every synchronized reset inactive. Every register of 8 bits or more with a load
 enable is clocked through a ccp_clock_gate, whose test enable is scan_en.
 
 Scan chains never mix clock domains, so no lockup latch is needed, and no
@@ -570,7 +572,20 @@ chosen WORKBUF_DEPTH (registers with scan, gates, clock tree, hold and tie
 cells) plus the macros (381,980 um2), at 52% utilization of the core and an
 aspect of 1 to 1.4. The planned outline was about 1,060 x 1,440 um. The
 placed area with scan, the clock tree and hold repair gave 1,110.72 x
-1,519.56 um. From south to north:
+1,519.56 um.
+
+Utilization is the area of the standard cells and macros over the core area
+(1,664,893 um2). The 52% belongs to the stage at which the outline was
+derived, after the clock tree and hold repair. The flow measures it at two
+other stages, on the placed database in CI and on the final database, and
+both accept 52% plus or minus 5 points. The tree and its hold cells add 3 to
+4 points after placement (50.4% placed, 53.8% after the tree in
+ccp_channel_route13), and routing repair and the ECO about one more (54.7%
+in ccp_channel_eco3). Five points are about 83,000 um2 of cells, so a figure
+outside the band means that the netlist has grown or shrunk beyond what the
+outline was derived for, and the outline must be derived again.
+
+From south to north:
 
 .. list-table::
    :header-rows: 1

@@ -9,6 +9,8 @@ import sys
 INSERTION_MAX = 5.1
 CHANNEL_SKEW_MAX = 0.6
 LEVELS_SKEW_MAX = 0.8
+# the channel's shift constraints take adc_dclk within this of core_clk
+SHIFT_PIN_WINDOW = 0.3
 ADC_PORT_SKEW_MAX = 0.5
 BRIDGE_SKEW_MAX = 0.8
 CORNERS = ["slow", "typ", "fast"]
@@ -53,17 +55,17 @@ def database(level, path):
     return None
 
 
-def session(level, odb, corner):
+def session(level, odb, corner, mode="func"):
     environment = dict(os.environ, CHECK_LEVEL=level, CHECK_CORNER=corner, CHECK_ODB=odb,
-                       CHECK_MACROS=MACROS[level], CHECK_SDC=f"constraints/{level}.func.sdc",
-                       CHECK_CHANNEL_VIEWS=args.views)
+                       CHECK_MACROS=MACROS[level], CHECK_SDC=f"constraints/{level}.{mode}.sdc",
+                       CHECK_CHANNEL_VIEWS=args.views, CHECK_MODE=mode)
     # the extraction with the corner's capacitance (flow/spef_corner.tcl) where the flow wrote one
     spef = f"{odb[:-4]}.{corner}.spef"
     if not os.path.isfile(spef):
         spef = odb[:-4] + ".spef"
     if os.path.isfile(spef):
         environment["CHECK_SPEF"] = spef
-    log = f"{args.out}/{level}_{corner}.log"
+    log = f"{args.out}/{level}_{mode}_{corner}.log"
     with open(log, "w") as handle:
         try:
             result = subprocess.run(["openroad", "-exit", "-no_init", "-no_splash", "-threads", "4",
@@ -159,6 +161,18 @@ for corner in CORNERS:
             earliest = min(earliest, core_pin + core[1])
             latest = max(latest, core_pin + core[2])
         judge(f"{corner} core_clk skew across levels", latest - earliest, LEVELS_SKEW_MAX)
+
+    # shift: each channel's adc_dclk pin against its core_clk pin
+    if top:
+        shift = session("ccp_top", top_odb, corner, "shift")
+        pins = sorted({key[0] for key in shift if isinstance(key, tuple)})
+        if len(pins) != 4:
+            fail(f"{corner} shift: {len(pins)} channel instances in the top, 4 expected")
+        for instance in pins:
+            window = shift[(instance, "adc_dclk")] - shift[(instance, "core_clk")]
+            print(f"clocks: {corner} shift {instance} core_clk pin {shift[(instance, 'core_clk')]:.3f} ns, "
+                  f"adc_dclk pin {shift[(instance, 'adc_dclk')]:.3f} ns")
+            judge(f"{corner} shift {instance} adc_dclk from core_clk pin", abs(window), SHIFT_PIN_WINDOW)
 
 if misses:
     print(f"clocks: FAIL {len(misses)} misses: {', '.join(misses)}")

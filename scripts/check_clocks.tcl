@@ -40,16 +40,15 @@ proc arrivals {clock {prefix *} {exclude {}}} {
         || ($exclude ne "" && [string match $exclude [get_full_name $cell]])} {
       continue
     }
-    lappend values [list [get_property $pin arrival_max_rise] [get_full_name $cell]]
+    lappend values [list [get_property $pin arrival_max_rise] [get_full_name $cell] $pin]
   }
   return $values
 }
 
 # the cells between a register's clock pin and the clock port, as
 # buffers, delay cells and clock gates counted apart
-proc clock_path {name} {
-  set block [ord::get_db_block]
-  set iterm [[$block findInst $name] findITerm CLK]
+proc clock_path {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
   set buffers 0
   set delays 0
   set gates 0
@@ -100,15 +99,24 @@ proc report_set {name values} {
   set count [llength $sorted]
   foreach index [lsort -unique -integer [list 0 1 2 3 4 [expr {$count - 5}] [expr {$count - 4}] \
                                           [expr {$count - 3}] [expr {$count - 2}] [expr {$count - 1}]]] {
-    if {$index < 0} {
+    if {$index < 0 || $index >= $count} {
       continue
     }
-    lassign [lindex $sorted $index] arrival cell
-    puts [format "extreme %s %.4f %s %s" $name $arrival $cell [clock_path $cell]]
+    lassign [lindex $sorted $index] arrival cell pin
+    puts [format "extreme %s %.4f %s %s" $name $arrival $cell [clock_path $pin]]
   }
 }
 
-if {$level eq "ccp_channel"} {
+# in shift only the channel pins of the top, whose window the channel's
+# shift constraints assume
+if {[info exists ::env(CHECK_MODE)] && $::env(CHECK_MODE) eq "shift"} {
+  foreach cell [get_cells -filter "ref_name==ccp_channel"] {
+    set instance [get_full_name $cell]
+    foreach port {core_clk adc_dclk} {
+      puts [format "clocks pin %s %s %.4f" $instance $port [get_property [get_pins $instance/$port] arrival_max_rise]]
+    }
+  }
+} elseif {$level eq "ccp_channel"} {
   report_set core_clk [arrivals core_clk]
   report_set adc_dclk [arrivals adc_dclk]
 
@@ -130,7 +138,7 @@ if {$level eq "ccp_channel"} {
   }
   set port_values {}
   dict for {pin arrival} $port_clocks {
-    lappend port_values [list $arrival [get_full_name [get_cells -of_objects [get_pins $pin]]]]
+    lappend port_values [list $arrival [get_full_name [get_cells -of_objects [get_pins $pin]]] [get_pins $pin]]
   }
   report_set adc_port $port_values
 } else {

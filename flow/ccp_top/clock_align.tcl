@@ -33,6 +33,9 @@ while {[llength $frontier] > 0} {
 }
 utl::info FLW 35 "core_clk: the top's tree starts at [llength $top_groups] nets"
 set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] .. clock_balance.tcl]
+# the ctl_clk divider is clocked from an early tap and balanced apart
+set ::clock_balance_skip u_ctl_div/*
 
 source [file join [file dirname [info script]] clock_fanout.tcl]
 # the wire from the core_clk mux to the root buffer of the top's tree runs
@@ -42,70 +45,7 @@ source [file join [file dirname [info script]] clock_fanout.tcl]
 repair_clock_nets
 estimate_parasitics -placement
 
-# channel insertion: midway between the earliest and the latest core_clk
-# register of the channel at the slow corner, as the channel's timing view
-# step measured it (ccp_channel_clock_slow.txt), or a figure given in
-# CHANNEL_CORE_INSERTION. The midpoint of the view's own min and max
-# clock-tree paths (1.21 and 2.07 ns) lay 0.56 ns before the registers' mean
-# (ccp_channel_route6), and the channel's registers landed that much after
-# the top's (ccp_top_route7)
-proc channel_insertion {} {
-  if {$::env(CHANNEL_CORE_INSERTION) ne "lib"} {
-    return $::env(CHANNEL_CORE_INSERTION)
-  }
-  set path $::env(CHANNEL_LIB_DIR)/ccp_channel_clock_slow.txt
-  if {![file exists $path]} {
-    utl::error FLW 31 "no $path: the channel's views are written by make channel-views"
-  }
-  set file [open $path]
-  set text [read $file]
-  close $file
-  if {![regexp -line {^core_clk ([0-9]+) ([0-9.]+) ([0-9.]+) ([0-9.]+)$} $text -> count earliest latest mean]} {
-    utl::error FLW 39 "no core_clk line in $path"
-  }
-  utl::info FLW 40 "channel core_clk registers: $count from $earliest to $latest ns, mean $mean"
-  return [expr {($earliest + $latest) / 2.0}]
-}
-
-proc mean_arrival {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
-
-proc register_clock_pins {clock pattern} {
-  set pins {}
-  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-    set cell [get_cells -of_objects $pin]
-    set name [get_full_name $cell]
-    if {[string match sg13g2_* [get_property $cell ref_name]] && [string match $pattern $name]
-        && ![string match u_ctl_div/* $name]} {
-      lappend pins $pin
-    }
-  }
-  return $pins
-}
-
-# one delay cell between a net's driver and the given loads, placed at the
-# loads' pins: the driver keeps the long wire, which a weak delay cell at the
-# driver's end drove with 1.8 ns of slew (ccp_top_route3)
-proc add_delay {net loads cell} {
-  set x 0
-  set y 0
-  foreach load $loads {
-    lassign [[sta::sta_to_db_pin $load] getAvgXY] found pin_x pin_y
-    set x [expr {$x + $pin_x}]
-    set y [expr {$y + $pin_y}]
-  }
-  set x [expr {$x / [llength $loads]}]
-  set y [expr {$y / [llength $loads]}]
-  incr ::clock_delay_cells
-  set name clock_delay_$::clock_delay_cells
-  insert_buffer -buffer_cell $cell -net $net -load_pins $loads \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name ${name}_net
-}
+source [file join [file dirname [info script]] channel_insertion.tcl]
 
 proc delay_cell {gap} {
   if {$gap > 0.6} {
@@ -126,72 +66,9 @@ proc report_arrivals {label} {
   return [list $top $channels $bridge_core $bridge_ctl]
 }
 
-# register clock pins of the top's tree, grouped by the net that reaches them
-proc leaf_groups {clock} {
-  set groups {}
-  foreach pin [register_clock_pins $clock *] {
-    dict lappend groups [get_name [get_nets -of_objects $pin]] $pin
-  }
-  return $groups
-}
-
-proc mean_of {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
-
-# the tree builder balances each net it is given but not the nets against
-# each other, so gated branches land up to 0.7 ns after direct ones and the
-# ends of the 5 mm strip apart. Registers of a net that land early get a
-# delay cell and a buffer of their own between the net and their clock pins,
-# so that nothing else below the net moves.
-proc balance_leaves {clock} {
-  set target ""
-  for {set pass 0} {$pass < 5} {incr pass} {
-    set groups [leaf_groups $clock]
-    set means {}
-    foreach {net pins} $groups {
-      dict set means $net [mean_arrival $pins]
-    }
-    if {$target eq ""} {
-      set target [tcl::mathfunc::max {*}[dict values $means]]
-    }
-    set early [dict filter $means script {net mean} { expr {$target - $mean > 0.1} }]
-    utl::info FLW 36 [format "%s leaves pass %d: %d nets from %.3f to %.3f ns against %.3f, %d early" $clock $pass \
-      [dict size $means] [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]] \
-      $target [dict size $early]]
-    if {[dict size $early] == 0} {
-      break
-    }
-    dict for {net mean} $early {
-      set gap [expr {$target - $mean}]
-      # at most eight pins behind each new buffer, the kit's fanout limit
-      set all [dict get $groups $net]
-      for {set first 0} {$first < [llength $all]} {incr first 8} {
-        set pins [get_pins [lrange $all $first [expr {$first + 7}]]]
-        set branch $net
-        if {$gap > 0.35} {
-          add_delay $branch $pins [leaf_delay_cell $gap]
-          set branch [get_name [get_nets -of_objects [lindex $pins 0]]]
-        }
-        add_delay $branch $pins sg13g2_buf_8
-      }
-    }
-    estimate_parasitics -placement
-  }
-}
-
-proc leaf_delay_cell {gap} {
-  if {$gap > 0.8} {
-    return sg13g2_dlygate4sd3_1
-  } elseif {$gap > 0.55} {
-    return sg13g2_dlygate4sd2_1
-  }
-  return sg13g2_dlygate4sd1_1
-}
-
 set ::clock_delay_cells 0
 foreach clock {core_clk ctl_clk link_clk} {
-  balance_leaves $clock
+  balance_leaves $clock sg13g2_buf_8
 }
 set insertion [channel_insertion]
 set tolerance 0.1
@@ -237,7 +114,9 @@ for {set step 0} {$step < 12} {incr step} {
   }
 }
 
-# each channel pin later, until it leads the top's registers by the insertion
+# each channel pin later, until it leads the top's registers by the
+# insertion; the delay goes on the func input of the pin's shift mux, so
+# that shift mode does not see it
 foreach k {0 1 2 3} {
   for {set step 0} {$step < 12} {incr step} {
     lassign [report_arrivals "u_ch$k step $step"] top channels
@@ -245,10 +124,8 @@ foreach k {0 1 2 3} {
     if {$gap <= $tolerance} {
       break
     }
-    # a buffer after the delay cell drives the channel's heavy clock pin
-    set pin [get_pins u_ch$k/core_clk]
-    add_delay [get_name [get_nets -of_objects $pin]] $pin [delay_cell $gap]
-    add_delay [get_name [get_nets -of_objects $pin]] $pin sg13g2_buf_16
+    set leg [get_pins clock_shift_mux_$k/A0]
+    add_delay [get_name [get_nets -of_objects $leg]] $leg [delay_cell $gap]
   }
 }
 

@@ -125,6 +125,37 @@ foreach iterm [$adc_net getITerms] {
     lappend local $iterm
   }
 }
+# each channel's core_clk pin meets a mux and a buffer of its own, both of
+# whose inputs hang on the pin's spine: clock_align.tcl sets the func input's
+# delay and shift_align.tcl the shift input's, so that each channel's two
+# pins land together in shift whatever their spines do in func. The adc_dclk
+# spines differ by up to 0.55 ns from channel to channel, more than the
+# 0.3 ns window that the channel's shift constraints allow between its pins,
+# and a root mux serves all four channels at once.
+set test_mode_net [[$block findBTerm test_mode] getNet]
+set mux_master [[ord::get_db] findMaster sg13g2_mux2_2]
+foreach k {0 1 2 3} {
+  set core_pin [[$block findInst u_ch$k] findITerm core_clk]
+  lassign [$core_pin getAvgXY] found x y
+  set mux [odb::dbInst_create $block $mux_master clock_shift_mux_$k]
+  $mux setLocation $x [expr {$y - 9000}]
+  $mux setPlacementStatus PLACED
+  set pin_buffer [odb::dbInst_create $block $buffer clock_shift_buffer_$k]
+  $pin_buffer setLocation [expr {$x + 8000}] [expr {$y - 9000}]
+  $pin_buffer setPlacementStatus PLACED
+  set spine_net [$core_pin getNet]
+  $core_pin disconnect
+  [$mux findITerm A0] connect $spine_net
+  [$mux findITerm A1] connect $spine_net
+  [$mux findITerm S] connect $test_mode_net
+  set mux_net [odb::dbNet_create $block clock_shift_mux_${k}_net]
+  [$mux findITerm X] connect $mux_net
+  [$pin_buffer findITerm A] connect $mux_net
+  set pin_net [odb::dbNet_create $block clock_shift_pin_${k}_net]
+  [$pin_buffer findITerm X] connect $pin_net
+  $core_pin connect $pin_net
+}
+
 set local_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clock_adc_local]
 lassign [[[lindex $local 0] getInst] getLocation] x y
 $local_buffer setLocation $x $y

@@ -31,16 +31,17 @@ estimate_parasitics -placement
 source [file join [file dirname [info script]] shift_procs.tcl]
 
 # one delay cell after another on a mux's scan input, until its pins land
-# within 0.1 ns of the target pins
-proc delay_leg {block mux pins target_pins} {
+# within 0.05 ns of the target pins less the offset
+set ::shift_tolerance 0.05
+proc delay_leg {block mux pins target_pins {offset 0.0}} {
   set cells 0
   for {set step 0} {$step < 16} {incr step} {
-    set target [mean_arrival $target_pins]
+    set target [expr {[mean_arrival $target_pins] - $offset}]
     set mean [mean_arrival $pins]
     set gap [expr {$target - $mean}]
     utl::info FLW 40 [format "shift %s step %d: %d pins at %.3f ns, target %d at %.3f ns" $mux $step \
       [llength $pins] $mean [llength $target_pins] $target]
-    if {$gap <= 0.1} {
+    if {$gap <= $::shift_tolerance} {
       break
     }
     if {$gap > 0.8} {
@@ -65,20 +66,30 @@ proc delay_leg {block mux pins target_pins} {
 }
 
 # channel pins first
-# the channel's shift constraints take scan_clk at both of its clock pins
-# within a window, so the earlier of the two trees takes delay cells on its
-# scan input until the means of the four core_clk and four adc_dclk pins meet
+# the channels' adc_dclk pins land the channel's own insertion ahead of the
+# top's core_clk registers, as the core_clk pins do in func: the adc_dclk
+# tree takes delay cells on its scan input when the pins are early, and the
+# top's core_clk tree when they are late. Each core_clk pin then lands on its
+# channel's adc_dclk pin by delay cells on the shift input of its own mux
+# (clock_split.tcl), since the channel's shift constraints allow 0.3 ns
+# between the two.
+source [file join [file dirname [info script]] channel_insertion.tcl]
+set insertion [channel_insertion]
 set ::shift_delay_cells 0
-set channel_core [get_pins u_ch*/core_clk]
 set channel_adc [get_pins u_ch*/adc_dclk]
-if {[mean_arrival $channel_core] > [mean_arrival $channel_adc]} {
-  delay_leg $block u_adc_clk_mux/u_cell $channel_adc $channel_core
+set top_core [tree_registers $block u_core_clk_mux/u_cell]
+if {[mean_arrival $channel_adc] + $insertion < [mean_arrival $top_core]} {
+  delay_leg $block u_adc_clk_mux/u_cell $channel_adc $top_core $insertion
 } else {
-  delay_leg $block u_core_clk_mux/u_cell $channel_core $channel_adc
+  delay_leg $block u_core_clk_mux/u_cell $top_core $channel_adc [expr {-$insertion}]
 }
-foreach pin [concat $channel_core $channel_adc] {
-  utl::info FLW 42 [format "shift %s at %.3f ns" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+unset_dont_touch [get_cells clock_shift_mux_*]
+foreach k {0 1 2 3} {
+  delay_leg $block clock_shift_mux_$k [get_pins u_ch$k/core_clk] [get_pins u_ch$k/adc_dclk]
+  utl::info FLW 42 [format "shift u_ch%d: core_clk pin at %.3f ns, adc_dclk pin at %.3f ns" $k \
+    [get_property [get_pins u_ch$k/core_clk] arrival_max_rise] [get_property [get_pins u_ch$k/adc_dclk] arrival_max_rise]]
 }
+set_dont_touch [get_cells clock_shift_mux_*]
 
 # the top's other trees land on its core_clk registers; the divider's mux is
 # kept from the repair as a clock cell, and its scan input takes delay cells

@@ -60,7 +60,7 @@ proc delay_chain {block mux} {
 
 # each cell of a leg's delay chain that leaves its pins late for the target
 # is swapped for the shorter cell that lands them nearest the target
-proc shorten_leg {block mux pins target_pins} {
+proc shorten_leg {block mux pins target_pins {offset 0.0}} {
   set shorter [dict create \
     sg13g2_dlygate4sd3_1 {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1} \
     sg13g2_dlygate4sd2_1 {sg13g2_dlygate4sd1_1 sg13g2_buf_1} \
@@ -73,7 +73,7 @@ proc shorten_leg {block mux pins target_pins} {
     $inst setDoNotTouch 0
   }
   foreach inst $chain {
-    set late [expr {[mean_arrival $pins] - [mean_arrival $target_pins]}]
+    set late [expr {[mean_arrival $pins] - [mean_arrival $target_pins] + $offset}]
     if {$late <= 0.1} {
       break
     }
@@ -103,16 +103,20 @@ proc shorten_leg {block mux pins target_pins} {
 
 # the channel pins first, then the top's other trees on its core_clk registers
 proc shift_align_routed {block} {
-  set channel_core [get_pins u_ch*/core_clk]
+  source [file join [file dirname [info script]] channel_insertion.tcl]
+  set insertion [channel_insertion]
   set channel_adc [get_pins u_ch*/adc_dclk]
-  set swaps [shorten_leg $block u_core_clk_mux/u_cell $channel_core $channel_adc]
-  incr swaps [shorten_leg $block u_adc_clk_mux/u_cell $channel_adc $channel_core]
-  foreach pin [concat $channel_core $channel_adc] {
-    utl::info FLW 63 [format "eco shift %s at %.3f ns" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+  set top_core [tree_registers $block u_core_clk_mux/u_cell]
+  set swaps [shorten_leg $block u_adc_clk_mux/u_cell $channel_adc $top_core $insertion]
+  incr swaps [shorten_leg $block u_core_clk_mux/u_cell $top_core $channel_adc [expr {-$insertion}]]
+  foreach k {0 1 2 3} {
+    incr swaps [shorten_leg $block clock_shift_mux_$k [get_pins u_ch$k/core_clk] [get_pins u_ch$k/adc_dclk]]
+    utl::info FLW 63 [format "eco shift u_ch%d: core_clk pin at %.3f ns, adc_dclk pin at %.3f ns" $k \
+      [get_property [get_pins u_ch$k/core_clk] arrival_max_rise] [get_property [get_pins u_ch$k/adc_dclk] arrival_max_rise]]
   }
-  set core_pins [tree_registers $block u_core_clk_mux/u_cell]
+  set top_core [tree_registers $block u_core_clk_mux/u_cell]
   foreach mux {u_ctl_clk_mux/u_cell u_link_clk_mux/u_cell core_clk_divider_mux} {
-    incr swaps [shorten_leg $block $mux [tree_registers $block $mux] $core_pins]
+    incr swaps [shorten_leg $block $mux [tree_registers $block $mux] $top_core]
   }
   utl::info FLW 62 "eco shift: $swaps delay cells swapped"
 }
