@@ -156,11 +156,22 @@ foreach k {0 1 2 3} {
   $core_pin connect $pin_net
 }
 
+# the local buffer takes a shift mux of its own as well, so that
+# shift_align.tcl can land the top's adc_dclk registers with its core_clk
+# registers while the channel pins follow the adc_dclk root
 set local_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clock_adc_local]
 lassign [[[lindex $local 0] getInst] getLocation] x y
 $local_buffer setLocation $x $y
 $local_buffer setPlacementStatus PLACED
-[$local_buffer findITerm A] connect $adc_net
+set local_mux [odb::dbInst_create $block $mux_master clock_shift_mux_adc]
+$local_mux setLocation $x $y
+$local_mux setPlacementStatus PLACED
+[$local_mux findITerm A0] connect $adc_net
+[$local_mux findITerm A1] connect $adc_net
+[$local_mux findITerm S] connect $test_mode_net
+set local_mux_net [odb::dbNet_create $block clock_shift_mux_adc_net]
+[$local_mux findITerm X] connect $local_mux_net
+[$local_buffer findITerm A] connect $local_mux_net
 set local_net [odb::dbNet_create $block clock_adc_local_net]
 [$local_buffer findITerm X] connect $local_net
 foreach iterm $local {

@@ -5,20 +5,33 @@ set row_pitch [ord::microns_to_dbu 40.0]
 set chain_of_mux {u_core_clk_mux 16 u_ctl_clk_mux 17 u_adc_clk_mux 18 u_link_clk_mux 19}
 set clock_of_chain {16 core_clk 17 ctl_clk 18 adc_dclk 19 link_clk}
 
-# every scan port meets a gate beside its pin, before any register: an AND
-# with test_mode, as the channels' scan ports have in the RTL, so that the
-# port carries nothing in func
+# every scan port meets a buffer beside its pin, and then an AND with
+# test_mode, as the channels' scan ports have in the RTL, so that the port
+# carries nothing in func
 proc port_gate {block port input output name} {
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_2] $name]
   set box [$port getBBox]
   set core [$block getCoreArea]
   set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 5000)}]
   set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 3780)}]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $input
-  [$inst findITerm B] connect [[$block findBTerm test_mode] getNet]
-  [$inst findITerm X] connect $output
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] ${name}_buffer]
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_2] ${name}_gate]
+  set middle [odb::dbNet_create $block ${name}_gated]
+  foreach inst [list $buffer $gate] {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  [$gate findITerm B] connect [[$block findBTerm test_mode] getNet]
+  if {[$port getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm X] connect $middle
+    [$gate findITerm A] connect $middle
+    [$gate findITerm X] connect $output
+  } else {
+    [$gate findITerm A] connect $input
+    [$gate findITerm X] connect $middle
+    [$buffer findITerm A] connect $middle
+    [$buffer findITerm X] connect $output
+  }
 }
 
 proc driver_of {net} {
@@ -114,7 +127,7 @@ dict for {k members} $chains {
     $scan_in connect $port_net
   }
   set previous [odb::dbNet_create $block "scan_in_${k}_buffered"]
-  port_gate $block $scan_in $port_net $previous scan_in_${k}_gate
+  port_gate $block $scan_in $port_net $previous scan_in_${k}
   foreach inst $chain {
     set scd [$inst findITerm SCD]
     $scd disconnect
@@ -142,6 +155,6 @@ dict for {k members} $chains {
   }
   set port_net [odb::dbNet_create $block "scan_out_${k}_net"]
   $scan_out connect $port_net
-  port_gate $block $scan_out $previous $port_net scan_out_${k}_gate
+  port_gate $block $scan_out $previous $port_net scan_out_${k}
   puts "scan: chain $k on [dict get $clock_of_chain $k] has [llength $chain] flops, ends at [[lindex $chain end] getName]"
 }

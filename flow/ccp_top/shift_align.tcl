@@ -96,10 +96,11 @@ set_dont_touch [get_cells clock_shift_mux_*]
 # here all the same
 set core_pins [tree_registers $block u_core_clk_mux/u_cell]
 unset_dont_touch [get_cells core_clk_divider_mux]
-foreach mux {u_ctl_clk_mux/u_cell u_link_clk_mux/u_cell core_clk_divider_mux} {
+unset_dont_touch [get_cells clock_shift_mux_adc]
+foreach mux {u_ctl_clk_mux/u_cell u_link_clk_mux/u_cell core_clk_divider_mux clock_shift_mux_adc} {
   delay_leg $block $mux [tree_registers $block $mux] $core_pins
 }
-set_dont_touch [get_cells core_clk_divider_mux]
+set_dont_touch [get_cells {core_clk_divider_mux clock_shift_mux_adc}]
 utl::info FLW 41 "$::shift_delay_cells delay cells on the scan inputs of the clock muxes"
 
 set_placement_padding -global \

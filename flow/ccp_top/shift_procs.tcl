@@ -115,7 +115,7 @@ proc shift_align_routed {block} {
       [get_property [get_pins u_ch$k/core_clk] arrival_max_rise] [get_property [get_pins u_ch$k/adc_dclk] arrival_max_rise]]
   }
   set top_core [tree_registers $block u_core_clk_mux/u_cell]
-  foreach mux {u_ctl_clk_mux/u_cell u_link_clk_mux/u_cell core_clk_divider_mux} {
+  foreach mux {u_ctl_clk_mux/u_cell u_link_clk_mux/u_cell core_clk_divider_mux clock_shift_mux_adc} {
     incr swaps [shorten_leg $block $mux [tree_registers $block $mux] $top_core]
   }
   utl::info FLW 62 "eco shift: $swaps delay cells swapped"
