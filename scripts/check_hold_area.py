@@ -1,8 +1,6 @@
 import os
 import sys
 
-import odb
-
 HOLD_LIMIT_PCT = 10.0
 # latest first; hold repair runs with the clock tree, so nothing before 4_cts counts
 STAGES = ["6_final", "6_1_fill", "5_3_fillcell", "5_2_route", "5_1_grt", "4_cts"]
@@ -23,28 +21,13 @@ def database(path):
     return None
 
 
-if len(sys.argv) < 2:
-    fail("usage: check_hold_area.py LEVEL=RESULTS_DIR_OR_ODB ...")
+def is_hold_cell(inst):
+    return inst.getName().startswith("hold") or inst.getMaster().getName().startswith("sg13g2_dlygate")
 
-misses = 0
-for argument in sys.argv[1:]:
-    level, _, given = argument.partition("=")
-    path = database(given)
-    if path is None:
-        misses += 1
-        print(f"hold_area: {level} MISS no database after hold repair in {given} ({', '.join(STAGES)})")
-        continue
-    db = odb.dbDatabase.create()
-    odb.read_db(db, path)
-    chip = db.getChip()
-    if chip is None or chip.getBlock() is None:
-        fail(f"{level}: {path} holds no block")
-    block = chip.getBlock()
-    if block.getName() != level:
-        fail(f"{path} holds {block.getName()}, not {level}")
+
+# cell classes by master; hold cells are also standard cells
+def classify(block):
     micron = block.getDbUnitsPerMicron()
-
-    # cell classes by master
     area = {"hold": 0.0, "cells": 0.0, "taps": 0.0, "fill": 0.0, "macros": 0.0}
     count = {key: 0 for key in area}
     for inst in block.getInsts():
@@ -61,29 +44,60 @@ for argument in sys.argv[1:]:
         elif kind.startswith("CORE"):
             key = "cells"
         else:
-            fail(f"{level}: {inst.getName()} has master {name} of type {kind}, which no class takes")
+            raise ValueError(f"{inst.getName()} has master {name} of type {kind}, which no class takes")
         area[key] += size
         count[key] += 1
-        if key == "cells" and (inst.getName().startswith("hold") or name.startswith("sg13g2_dlygate")):
+        if key == "cells" and is_hold_cell(inst):
             area["hold"] += size
             count["hold"] += 1
+    return area, count
 
-    if count["cells"] == 0:
-        fail(f"{level}: {path} holds no standard cells")
-    share = 100.0 * area["hold"] / area["cells"]
-    verdict = "ok" if share < HOLD_LIMIT_PCT else "MISS"
-    misses += verdict != "ok"
-    print(f"hold_area: {level} database {path}")
-    print(f"hold_area: {level} hold cells {count['hold']}, {area['hold']:.0f} um2 of {area['cells']:.0f} um2 "
-          f"standard-cell area ({count['cells']} cells): {share:.2f}% (limit under {HOLD_LIMIT_PCT}%)  {verdict}")
 
-    if level == "ccp_channel":
-        core = block.getCoreArea()
-        core_area = core.dx() * core.dy() / micron / micron
-        used = area["cells"] + area["taps"] + area["macros"]
-        print(f"hold_area: {level} utilization {100.0 * used / core_area:.1f}% (cells {area['cells']:.0f}, "
-              f"taps {area['taps']:.0f}, macros {area['macros']:.0f} um2 over a core of {core_area:.0f} um2)")
+if __name__ == "__main__":
+    import odb
 
-if misses:
-    fail(f"{misses} levels missing or over the hold-buffer limit")
-print("hold_area: PASS")
+    if len(sys.argv) < 2:
+        fail("usage: check_hold_area.py LEVEL=RESULTS_DIR_OR_ODB ...")
+
+    misses = 0
+    for argument in sys.argv[1:]:
+        level, _, given = argument.partition("=")
+        path = database(given)
+        if path is None:
+            misses += 1
+            print(f"hold_area: {level} MISS no database after hold repair in {given} ({', '.join(STAGES)})")
+            continue
+        db = odb.dbDatabase.create()
+        odb.read_db(db, path)
+        chip = db.getChip()
+        if chip is None or chip.getBlock() is None:
+            fail(f"{level}: {path} holds no block")
+        block = chip.getBlock()
+        if block.getName() != level:
+            fail(f"{path} holds {block.getName()}, not {level}")
+        micron = block.getDbUnitsPerMicron()
+
+        try:
+            area, count = classify(block)
+        except ValueError as error:
+            fail(f"{level}: {error}")
+
+        if count["cells"] == 0:
+            fail(f"{level}: {path} holds no standard cells")
+        share = 100.0 * area["hold"] / area["cells"]
+        verdict = "ok" if share < HOLD_LIMIT_PCT else "MISS"
+        misses += verdict != "ok"
+        print(f"hold_area: {level} database {path}")
+        print(f"hold_area: {level} hold cells {count['hold']}, {area['hold']:.0f} um2 of {area['cells']:.0f} um2 "
+              f"standard-cell area ({count['cells']} cells): {share:.2f}% (limit under {HOLD_LIMIT_PCT}%)  {verdict}")
+
+        if level == "ccp_channel":
+            core = block.getCoreArea()
+            core_area = core.dx() * core.dy() / micron / micron
+            used = area["cells"] + area["taps"] + area["macros"]
+            print(f"hold_area: {level} utilization {100.0 * used / core_area:.1f}% (cells {area['cells']:.0f}, "
+                  f"taps {area['taps']:.0f}, macros {area['macros']:.0f} um2 over a core of {core_area:.0f} um2)")
+
+    if misses:
+        fail(f"{misses} levels missing or over the hold-buffer limit")
+    print("hold_area: PASS")
