@@ -24,8 +24,7 @@ CHANNEL_KIT_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20
   $(CHANNEL_SRAM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
 
 .PHONY: channel-files channel-synth channel-floorplan channel-place channel-cts channel-grt channel-route \
-  channel-eco channel-final channel-abstract channel-views channel-timing channel-check-floorplan \
-  channel-handoff
+  channel-eco channel-final channel-abstract channel-views channel-timing channel-check-floorplan
 
 # the channel's file list follows its hierarchy, so the top's files never enter it
 channel-files:
@@ -62,9 +61,11 @@ channel-route:
 # from the filled route so that the stage can run again
 CHANNEL_ECO_SETUP_MARGIN ?= 0.2
 CHANNEL_ECO_HOLD_MARGIN ?= 0.0
+CHANNEL_ECO_GATE_BALANCE ?= 0
 channel-eco:
 	$(CHANNEL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ccp_channel/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  CHANNEL_ECO_SETUP_MARGIN=$(CHANNEL_ECO_SETUP_MARGIN) CHANNEL_ECO_HOLD_MARGIN=$(CHANNEL_ECO_HOLD_MARGIN)
+	  CHANNEL_ECO_SETUP_MARGIN=$(CHANNEL_ECO_SETUP_MARGIN) CHANNEL_ECO_HOLD_MARGIN=$(CHANNEL_ECO_HOLD_MARGIN) \
+	  CHANNEL_ECO_GATE_BALANCE=$(CHANNEL_ECO_GATE_BALANCE)
 	cp $(CHANNEL_RESULTS)/5_4_eco.odb $(CHANNEL_RESULTS)/5_route.odb
 
 # the extraction again with each sign-off corner's capacitance (spef_corner.tcl)
@@ -108,17 +109,6 @@ channel-timing:
 CHANNEL_CHECK_STAGE ?= 3_place
 channel-check-floorplan:
 	openroad -exit -no_init -python scripts/check_floorplan.py $(CHANNEL_RESULTS)/$(CHANNEL_CHECK_STAGE).odb
-
-# hand-off set: layout, abstract, timing views, netlist, parasitics and constraints
-CHANNEL_HANDOFF = $(CURDIR)/build/handoff/ccp_channel
-channel-handoff:
-	mkdir -p $(CHANNEL_HANDOFF)
-	cp $(CHANNEL_RESULTS)/6_final.gds $(CHANNEL_HANDOFF)/ccp_channel.gds
-	cp $(CHANNEL_RESULTS)/6_final.v $(CHANNEL_HANDOFF)/ccp_channel.v
-	cp $(CHANNEL_VIEWS)/ccp_channel.lef $(CHANNEL_VIEWS)/ccp_channel_slow.lib $(CHANNEL_VIEWS)/ccp_channel_typ.lib \
-	  $(CHANNEL_VIEWS)/ccp_channel_fast.lib $(CHANNEL_HANDOFF)/
-	cp $(CHANNEL_RESULTS)/6_final.spef $(CHANNEL_HANDOFF)/ccp_channel.spef
-	cp constraints/ccp_channel.func.sdc constraints/ccp_channel.shift.sdc $(CHANNEL_HANDOFF)/
 
 # layout picture of the routed channel, drawn in klayout from its DEF
 PYTHON_EXE ?= python3

@@ -11,8 +11,7 @@ TOP_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/ccp_top/config.m
 TOP_EMPTY_GDS = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 TOP_GDS_ARGS = $(if $(wildcard $(TOP_CHANNEL_VIEWS)/ccp_channel.gds),,GDS_ALLOW_EMPTY='$(TOP_EMPTY_GDS)|ccp_channel')
 
-.PHONY: top-synth top-floorplan top-place top-groute top-pictures top-cts top-cts-tree top-cts-align top-grt top-route top-fill top-final \
-  top-handoff
+.PHONY: top-synth top-floorplan top-place top-groute top-pictures top-cts top-cts-tree top-cts-align top-grt top-route top-fill top-final
 
 top-synth:
 	mkdir -p $(TOP_WORK)
@@ -94,23 +93,6 @@ top-pictures:
 	  $(TOP_PICTURE_LEFS) --heat $(TOP_REPORTS)/5_1_grt_place_congestion.csv
 	$(PYTHON_EXE) flow/ccp_top/picture.py $(TOP_RESULTS)/5_1_grt_place.def runs/ccp_top_strip_congestion.png \
 	  $(TOP_PICTURE_LEFS) --heat $(TOP_REPORTS)/5_1_grt_place_congestion.csv --area 3300 1250 5880 1650
-
-# hand-off set: layout, abstract, timing views one corner a session, netlist,
-# parasitics and constraints
-TOP_HANDOFF = $(CURDIR)/build/handoff/ccp_top
-top-handoff:
-	mkdir -p $(TOP_HANDOFF)
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_HANDOFF)/ccp_top.gds
-	cp $(TOP_RESULTS)/6_final.v $(TOP_HANDOFF)/ccp_top.v
-	cp $(TOP_RESULTS)/6_final.spef $(TOP_HANDOFF)/ccp_top.spef
-	cp constraints/ccp_top.func.sdc constraints/ccp_top.shift.sdc $(TOP_HANDOFF)/
-	echo "read_db $(TOP_RESULTS)/6_final.odb; write_abstract_lef $(TOP_HANDOFF)/ccp_top.lef" > $(TOP_HANDOFF)/abstract.tcl
-	openroad -exit -no_init $(TOP_HANDOFF)/abstract.tcl > $(TOP_HANDOFF)/abstract.log 2>&1 || (cat $(TOP_HANDOFF)/abstract.log; exit 1)
-	for corner in slow typ fast; do \
-	  TOP_RESULTS=$(TOP_RESULTS) TOP_VIEWS=$(TOP_HANDOFF) TOP_VIEW_CORNER=$$corner CHANNEL_VIEWS=$(TOP_CHANNEL_VIEWS) \
-	    TOP_FUNC_SDC=$(TOP_SDC) openroad -exit -no_init flow/ccp_top/timing_view.tcl \
-	    > $(TOP_HANDOFF)/timing_view_$$corner.log 2>&1 || (cat $(TOP_HANDOFF)/timing_view_$$corner.log; exit 1) || exit 1; \
-	done
 
 # report of one stage's database at one corner in one mode
 TOP_STAGE ?= 6_final

@@ -111,6 +111,18 @@ foreach net [$block getNets] {
   }
 }
 
+# clock-gate balance, a trial that the sign-off build leaves out
+# (runs/ccp_channel_skew.rst)
+if {$::env(CHANNEL_ECO_GATE_BALANCE)} {
+  source $::env(CHANNEL_FLOW)/gate_balance.tcl
+  balance_gates $block core_clk
+  foreach net [$block getNets] {
+    if {[string match eco_gate_delay_*_net [$net getName]]} {
+      $net setSigType CLOCK
+    }
+  }
+}
+
 # sizing and pin swaps only: a net that the repair creates has no extracted
 # parasitics and is timed on wire-load models (EST-0027), so the buffers that
 # repair_design put on the pedestal settings' fanout in the first trial of
