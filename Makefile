@@ -34,7 +34,7 @@ signoff:
 	$(MAKE) top-synth top-floorplan top-place top-cts top-grt top-route top-fill
 	$(MAKE) top-shift-measure top-grt top-route top-fill top-final
 	$(MAKE) views
-	$(MAKE) -k signoff-channel signoff-top check-all
+	$(MAKE) -k signoff-channel signoff-top check-all check-constraints hold-report compare-views
 
 # hand-off views of both levels
 views: channel-handoff top-handoff

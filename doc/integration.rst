@@ -4,9 +4,10 @@ Sieradz-CCP integration notes
 ccp_top is handed to chip integration as one hard block. Inside it, the
 channel partition ccp_channel is hardened once and placed four times
 (u_ch0 to u_ch3) along the south edge. These notes give what the top and the
-surrounding chip need from each level: clocks, port budgets, pins, power and
-the channel's views. The behaviour behind the ports is given in the
-Sieradz-CCP specification and the Sieradz-CCP interface reference.
+surrounding chip need from each level: clocks, port budgets, pins, power,
+the checks left out and the hand-off set. The behaviour behind the ports is
+given in the Sieradz-CCP specification and the Sieradz-CCP interface
+reference.
 
 Clocks
 ------
@@ -66,20 +67,107 @@ mode and one for the shift mode.
    * - ccp_channel
      - shift
      - scan_clk
-     - ports core_clk and adc_dclk
+     - port core_clk
+     - 40.000
+   * - ccp_channel
+     - shift
+     - scan_adc_clk (scan_clk as it reaches adc_dclk)
+     - port adc_dclk
      - 40.000
 
 The ctl_clk definition sits on the output of the buffer after the divider
 register, because a generated clock on the register output stops the tree
 builder. In shift, test_mode selects scan_clk in u_core_clk_mux,
 u_adc_clk_mux, u_link_clk_mux and u_ctl_clk_mux, so the channel sees scan_clk
-on both of its clock ports. Both modes hold test_mode and scan_en by case
+on both of its clock ports. The channel's shift constraints name it scan_clk
+at core_clk and scan_adc_clk at adc_dclk, so that the pin window below can
+stand as the source latency of one clock. Both modes hold test_mode and scan_en by case
 analysis. The flow itself leaves scan_en free so that paths between scan
 flops get hold repair in the same run.
 
 Crossings between adc_dclk, core_clk and link_clk, and the reset inputs, are
 bounded by set_max_delay 7.5 ns with -ignore_clock_latency and carry no hold
 check. ctl_clk and core_clk are timed against each other.
+
+Clock arrivals
+~~~~~~~~~~~~~~
+
+The top's constraints put no source latency on its clock ports, so a clock
+edge at the top's pin is time zero, and each budget counts from that pin or
+from the mean arrival at the registers behind it. The channel's func
+constraints do the same at the channel's own pins. Inside the top, the
+channel clock pins are reached as below in func, at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Expected
+     - Measured
+     - Run
+   * - u_chN/adc_dclk
+     - about 1.2 ns after the top's adc_dclk pin, as the channel's adc_data
+       budget assumes (Port budgets)
+     - 1.04 to 1.46 ns (u_ch2 to u_ch0)
+     - ccp_top_route11
+   * - u_chN/core_clk
+     - about 2.0 ns, early by the channel's own insertion, so that the top's
+       registers and the channel's registers arrive together
+     - 1.67 to 1.80 ns (u_ch3 to u_ch1)
+     - ccp_channel_eco4 in ccp_top_route11
+   * - channel core_clk registers, from the channel's pin
+     - about 1.5 ns
+     - 1.753 to 2.381 ns
+     - ccp_channel_eco4
+   * - latest register through the hierarchy
+     - at most 5.1 ns (the specification's)
+     - core_clk 4.182 ns (u_ch1), adc_dclk 3.180 ns (u_ch0)
+     - ccp_channel_eco4 in ccp_top_route11
+
+The top's tree takes each channel's core_clk pin as a sink that already
+carries the midpoint of the channel's register range above, which the
+channel's views record in ccp_channel_clock_slow.txt. A new channel database
+therefore moves the top's tree, and the top is built again on its views.
+
+In shift, scan_clk enters at the top's scan_clk pin and reaches every tree
+through the clock muxes. The top guarantees that scan_clk reaches each
+channel's adc_dclk pin within 0.3 ns of its core_clk pin, in either order,
+and the channel's shift constraints carry that window as a source latency
+of -0.3 to +0.3 ns on scan_adc_clk, so the channel's own sign-off times
+every path between its two trees across it. Each channel's core_clk pin is
+driven through a mux and a buffer of its own (clock_shift_mux_N), both of
+whose inputs hang on the pin's spine: the func input takes the delay that
+aligns the pin in func, and the shift input takes delay cells until the
+pin lands on the channel's adc_dclk pin. A root mux alone could not hold
+the window, because the adc_dclk spines differ by up to 0.55 ns from
+channel to channel. In shift the channels' adc_dclk pins land the channel's
+own insertion ahead of the top's core_clk registers, as the core_clk pins
+do in func.
+
+.. list-table:: Shift-mode window at the channel pins, adc_dclk pin minus core_clk pin, worst channel
+   :header-rows: 1
+
+   * - Corner
+     - Window (ns)
+     - Measured (ns)
+     - Run
+   * - slow
+     - 0.3
+     - 0.273 (u_ch0)
+     - check-clocks, ccp_channel_eco4 in ccp_top_route11
+   * - typical
+     - 0.3
+     - 0.170 (u_ch0)
+     - same
+   * - fast
+     - 0.3
+     - 0.133 (u_ch0)
+     - same
+
+In ccp_top_route10, before the top's own adc_dclk registers had a shift mux
+of their own, the same figures were 0.074, 0.044 and 0.034 ns. Before any of
+this, in ccp_top_route9, the shift tree reached each channel's adc_dclk pin
+about 2.4 ns after its core_clk pin.
 
 Port budgets
 ------------
@@ -116,8 +204,12 @@ mean clock arrival at the registers of their clock.
      - 0.0 / half a period
      - 0.0 / half a period
 
-In shift every port of both levels other than the clocks and the mode pins
-has 0.0 / 8.0 ns on scan_clk. Inputs are driven by sg13g2_buf_4 and outputs
+Every scan data port of the top passes an AND gate with test_mode, so in
+func the scan budgets above reach no register.
+
+In shift every port of both levels other than the clocks, the mode pins and
+the asynchronous resets has 0.0 / 8.0 ns on scan_clk; the resets keep their
+7.5 ns bound with no hold check, as in func. Inputs are driven by sg13g2_buf_4 and outputs
 carry 20 fF at both levels.
 
 The channel's budgets follow from the top's as below.
@@ -193,26 +285,407 @@ Pins
      - Metal4
 
 South pins stand 4.8 um apart with adc_dclk in the middle of the bus. North
-pins are spread evenly with 40 um kept free at each corner. Signals inside
-the channel route on Metal2 to Metal5.
+pins are spread evenly with 40 um kept free at each corner. Every channel pin
+is 0.2 x 1.0 um. Signals inside the channel route on Metal2 to Metal5, and
+Metal1 carries the cell rails.
+
+.. list-table:: Top pins
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layer
+     - Place
+   * - south
+     - adc_data_ch0 to adc_data_ch3
+     - Metal2
+     - each bit straight under the adc_data pin of its channel
+   * - south
+     - adc_dclk, adc_rst_n
+     - Metal2
+     - adc_dclk at the middle of the channel span, adc_rst_n 20 um east of it
+   * - west
+     - axi_*, ctl_clk_out, ts_reset, core_rst_n, test_mode, scan_clk,
+       scan_en, scan_in[16..19], scan_out[16..19]
+     - Metal3
+     - downward from 15 um below the north-west corner, 0.84 um apart
+   * - north
+     - scan_in[0..15], scan_out[0..15]
+     - Metal2
+     - straight above the scan pins of the channel that holds the chain
+   * - north
+     - core_clk
+     - Metal2
+     - over the middle of the channel span
+   * - north
+     - link_clk, link_rst_n, rdo_ready, rdo_valid, rdo_data
+     - Metal2
+     - 4.8 um apart, from 150 um east of the notch's west edge
+
+Top pins are 0.2 x 0.8 um. At 0.6 um an unconnected pin alone broke the
+0.144 um2 minimum area of Metal2 and Metal3 (sign-off DRC of
+ccp_top_route3). The top routes signals on Metal2 to Metal5.
 
 Power
 -----
 
-The channel's supply pins are its TopMetal1 straps (VDD and VSS, 3.0 um wide
-at a pitch of 50.16 um). Metal1 rails join them through via stacks. Over each
-SRAM, Metal5 straps cross the macro's supply pins VDD!, VDDARRAY! and VSS!,
-which run upright on Metal4, and join the TopMetal1 straps above. The top
-joins the channel's TopMetal1 straps from its own TopMetal2 straps. Of the
-3% static drop per rail, 2.0% is given to the channel and 1.0% to the top.
+Both levels have one supply, VDD, and one ground, VSS. The channel's supply
+pins are its TopMetal1 straps (3.0 um wide at a pitch of 50.16 um). Metal1
+rails join them through via stacks. Over each SRAM, Metal5 straps cross the
+macro's supply pins VDD!, VDDARRAY! and VSS!, which run upright on Metal4,
+and join the TopMetal1 straps above.
 
-Channel views
--------------
+The top's supply pins are its TopMetal2 straps (2.2 um wide at a pitch of
+75.6 um, VDD and VSS in pairs 6 um apart). Its TopMetal1 straps (2.2 um at
+75.6 um) stay off the channels, whose own TopMetal1 straps the TopMetal2
+straps join from above. The top's SRAMs take Metal5 straps across their
+Metal4 supply pins as in the channel.
 
-The channel's LEF is written from its newest database with
-write_abstract_lef, so the top can start from the floorplan and follow the
-channel stage by stage. Its Liberty views are written in one session for
-each corner (slow, typ, fast), from the functional constraints without the
-input driver, because a timing model counts that driver into every arc. A
-view written before the channel's clock tree exists has ideal clocks, and
-figures taken from it are estimates.
+Of the 3% static drop per rail, 2.0% is given to the channel and 1.0% to the
+top, since the drops of the two levels add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Supply pins
+     - Static IR drop allowed
+     - Static IR drop measured
+     - Power at the workload
+     - Run
+   * - ccp_channel
+     - TopMetal1
+     - 2.0%
+     - 0.064%
+     - 34.9 mW
+     - ccp_channel_eco4
+   * - ccp_top
+     - TopMetal2
+     - 1.0%
+     - 0.12%
+     - 145.9 mW for the whole block, each channel counted with its own
+       run's 34.92 mW
+     - ccp_top_route9
+
+Hold buffers
+------------
+
+make hold-report writes the hold-buffer report of both levels into
+build/handoff from their final databases. On ccp_channel_eco4 and
+ccp_top_route11, hold cells take 32,984 um2 of the channel's 528,938 um2 of
+standard-cell area (6.24%) and 6,341 um2 of the top's 190,590 um2 (3.33%),
+within the specification's 10% at each level. In the channel, 512 of the
+2,021 hold cells (8,361 um2) are the delay cells ahead of the adc_data port
+registers, which are counted in. At the top, 177 cells (2,618 um2) are
+delay cells of the clock and shift alignment, also counted as hold cells.
+Hold slack is read with the extracted parasitics in func and shift at the
+slow, typical and fast corners, the typical SPEF derived from the nominal
+extraction at a capacitance scale of 1.0, since the flow writes none.
+
+.. list-table:: Worst hold slack (ns)
+   :header-rows: 1
+
+   * - Level and mode
+     - slow
+     - typical
+     - fast
+   * - ccp_channel func
+     - 0.324
+     - 0.204
+     - 0.124
+   * - ccp_channel shift
+     - 0.324
+     - 0.185
+     - 0.025
+   * - ccp_top func
+     - 0.259
+     - 0.142
+     - 0.076
+   * - ccp_top shift
+     - 0.064
+     - 0.104
+     - 0.076
+
+The adc_data port registers keep 1.18 ns of hold margin at the slow corner
+and 0.22 ns at the fast one.
+
+Checks not run
+--------------
+
+The sign-off runs of both levels leave out the following checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Level
+     - Reason
+   * - the kit's extra DRC rules
+     - ccp_top
+     - extra0 and extra4 ran past the sign-off command's 180-minute time-out
+       on ccp_top_route6, and a whole run of ccp_top_route8 with them was
+       cut off by a machine stop. The top runs the kit's main rules (0
+       violations in ccp_top_route9, the channels as black boxes). The
+       channel runs the extra rules (0 violations in ccp_channel_eco4).
+   * - the kit's density rules
+     - ccp_channel and ccp_top
+     - the flow places filler cells but draws no metal fill, so metal
+       density is not met at either level and is not checked. Metal fill
+       and the density check are left to chip integration.
+
+Sign-off does not judge flat timing of the whole hierarchy, the channel's
+Liberty views against its layout, or whether the budgets of the two levels
+match. The project's own flat timing check covers the first, the comparison
+under Hand-off set covers the second for the top's paths, and the budgets
+are derived under Port budgets.
+
+Hand-off set
+------------
+
+``make views`` writes the hand-off set of both levels from their final
+databases into build/handoff, one folder a level (build/handoff/ccp_channel
+and build/handoff/ccp_top), with the manifest build/handoff/manifest.csv.
+For LEVEL in ccp_channel and ccp_top, each folder contains:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Kind
+     - Corner
+     - Mode
+     - Made by
+   * - LEVEL.gds
+     - gds
+     - 
+     - 
+     - the flow's final stage (6_final.gds). The top's GDS holds the
+       channel's layout in each of u_ch0 to u_ch3.
+   * - LEVEL.lef
+     - lef
+     - 
+     - 
+     - write_abstract_lef on the final database. The channel's obstruction
+       covers its whole outline on every layer that it uses.
+   * - LEVEL_slow.lib, LEVEL_typ.lib, LEVEL_fast.lib
+     - liberty
+     - slow, typ, fast
+     - func
+     - write_timing_model, one corner a session
+   * - LEVEL.v
+     - netlist
+     - 
+     - 
+     - the flow's final netlist (6_final.v). The top's netlist holds
+       ccp_channel as a cell.
+   * - LEVEL_slow.spef, LEVEL_typ.spef, LEVEL_fast.spef
+     - spef
+     - slow, typ, fast
+     - 
+     - the final extraction (6_final.spef), with its capacitance scaled for
+       the corner
+   * - LEVEL.func.sdc, LEVEL.shift.sdc
+     - sdc
+     - 
+     - func, shift
+     - the constraints of the level
+
+The corners are slow (slow_1p08V_125C with maximum RC), typ (typ_1p20V_25C,
+nominal RC) and fast (fast_1p32V_m40C with minimum RC, the SRAMs at
+fast_1p32V_m55C). The flow extracts at nominal RC. Each corner's SPEF is a
+copy whose C_UNIT scales every capacitance by 1.12 (slow), 1.0 (typ) or 0.88
+(fast), the factors between sign-off's extraction at maximum or minimum RC
+and nominal. Resistance is the nominal extraction's at every corner. The
+channel's SPEF ends at its pins and the top's SPEF at the channel pins, so a
+flat analysis reads the channel's SPEF once for each instance (``read_spef
+-path u_ch0`` and so on) and then the top's.
+
+The Liberty views are written from the func constraints without the input
+driver, because a timing model counts that driver into every arc, and with
+propagated clocks and the corner's SPEF. They model func only. Timing in
+shift is given by the netlist, SPEF and shift constraints. The channel's LEF
+and Liberty views come from build/ccp_channel/views, which ``make
+channel-views`` writes from the newest channel database. A view written
+before the channel's clock tree exists has ideal clocks, and figures taken
+from it are estimates. The top's LEF and Liberty views are written by ``make
+views`` itself, on the channel's views. The top's slow and fast views need
+the corner copies of the top's SPEF that ``make top-final`` writes, and
+``make views`` stops without them.
+
+Manifest
+~~~~~~~~
+
+build/handoff/manifest.csv has one row per file, with the columns below.
+scripts/handoff_manifest.py writes it after both folders are complete. It
+fails, prints a FAIL line for each fault and writes no manifest when a file
+is missing or empty, when a folder holds a file that the set does not name,
+or when a Liberty view, SPEF or LEF names another design or corner than its
+file name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Contents
+   * - level
+     - ccp_channel or ccp_top
+   * - file
+     - path under build/handoff
+   * - kind
+     - gds, lef, liberty, netlist, spef or sdc
+   * - corner
+     - slow, typ or fast, empty for a file that serves every corner
+   * - mode
+     - func or shift, empty for a file that serves both modes
+   * - bytes
+     - file size
+   * - sha256
+     - SHA-256 of the file
+   * - run
+     - the database that the file was made from
+
+Rebuilding
+~~~~~~~~~~
+
+``make signoff`` builds both levels from RTL to GDS, writes the hand-off
+set, then runs sign-off and the project's checks at both levels. ``make
+views`` writes the hand-off set again from the databases in build/, and
+takes the database names for the manifest from CHANNEL_RUN and TOP_RUN
+(by default ccp_channel_eco4 and ccp_top_route11), for example::
+
+   make views CHANNEL_RUN=ccp_channel_eco4 TOP_RUN=ccp_top_route11
+
+HANDOFF moves the set to another folder, and HANDOFF_THREADS (2) sets the
+threads of the openroad sessions that write the top's views. Each run of
+``make views`` removes the level folders first, so no file of an earlier set
+remains.
+
+Abstract timing against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's sign-off times the top with each channel as its Liberty view, so
+paths inside the channels are left out and every path through a channel pin
+takes the view's arcs. The project's flat timing check (``make
+check-flat-timing``) times the whole hierarchy with both levels' sign-off
+netlists and SPEF in each mode at each corner. ``make compare-views`` sets
+the two side by side: for each corner and mode it takes the worst setup and
+hold slack of the top's sign-off (report.json in build/signoff/ccp_top, and
+the worst path in timing/MODE/CORNER/setup.rpt and hold.rpt there) and of the
+flat sessions (build/checks/flat), with the worst endpoint of each. It
+prints the table and writes it as reStructuredText to
+build/checks/compare_views.rst (COMPARE_OUT). It fails when a figure, report
+or session log is missing, or when a report's worst path does not give the
+figure. A corner that the sign-off report does not time is marked as such in
+the table.
+
+The table is filled from ``make compare-views`` on one pair of databases,
+named in its caption, and a negative difference means that flat timing is
+worse than timing with the views.
+
+.. list-table:: Worst slack in ns, with views against flat
+   :header-rows: 1
+
+   * - Corner
+     - Mode
+     - Check
+     - With views
+     - Worst endpoint with views
+     - Flat
+     - Worst endpoint flat
+     - Flat less views
+   * - slow
+     - func
+     - setup
+     -
+     -
+     -
+     -
+     -
+   * - slow
+     - func
+     - hold
+     -
+     -
+     -
+     -
+     -
+   * - slow
+     - shift
+     - setup
+     -
+     -
+     -
+     -
+     -
+   * - slow
+     - shift
+     - hold
+     -
+     -
+     -
+     -
+     -
+   * - typ
+     - func
+     - setup
+     -
+     -
+     -
+     -
+     -
+   * - typ
+     - func
+     - hold
+     -
+     -
+     -
+     -
+     -
+   * - typ
+     - shift
+     - setup
+     -
+     -
+     -
+     -
+     -
+   * - typ
+     - shift
+     - hold
+     -
+     -
+     -
+     -
+     -
+   * - fast
+     - func
+     - setup
+     -
+     -
+     -
+     -
+     -
+   * - fast
+     - func
+     - hold
+     -
+     -
+     -
+     -
+     -
+   * - fast
+     - shift
+     - setup
+     -
+     -
+     -
+     -
+     -
+   * - fast
+     - shift
+     - hold
+     -
+     -
+     -
+     -
+     -

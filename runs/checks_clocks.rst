@@ -129,3 +129,29 @@ skew 0.656 ns (miss, 0.391 ns typical), adc_dclk port skew 0.246 ns, top
 ctl_clk to core_clk at the bridge 0.403 ns, insertion through the hierarchy
 at most 4.123 ns (u_ch2 core_clk) and 3.085 ns (u_ch0 adc_dclk), core_clk
 skew across levels 1.077 ns slow (miss), 0.618 ns typical, 0.391 ns fast.
+
+Earliest and latest registers, and the shift pin window
+-------------------------------------------------------
+
+Each set now prints its five earliest and five latest registers with the
+buffers, delay cells and clock gates on their clock paths, and the top gets a
+shift-mode session in which each channel's adc_dclk pin is judged against its
+core_clk pin (limit 0.3 ns, the window of the channel's shift constraints).
+A set of fewer than ten registers (the top's six adc_dclk registers) first
+stopped the session with ``TypeError in method 'sta_to_db_pin'``, and the
+shift session with ``invoked "return" outside of a proc``; both are fixed.
+
+On ccp_channel_eco4 in ccp_top_route10 (make check-clocks), slow corner::
+
+   clocks: ccp_channel slow core_clk       1.753 ns u_finder.u_workbuf/g_slot[5].stored[15]$_DFF_P_ (9 buffers, 0 delay cells, 1 clock gates, 0 other)
+   clocks: ccp_channel slow core_clk       2.381 ns u_release.release_hold[8]$_DFF_PN0_ (12 buffers, 0 delay cells, 1 clock gates, 0 other)
+   clocks: ccp_top slow core_clk       3.390 ns u_rdo_write/write_pointer[6]$_DFF_PN0_ (13 buffers, 1 delay cells, 1 clock gates, 1 other)
+   clocks: ccp_top slow core_clk       4.048 ns u_bridge/core_response_held[28]$_DFF_PN0_ (14 buffers, 2 delay cells, 1 clock gates, 1 other)
+   clocks: slow channel core_clk skew (3129 flops)        0.628 ns (limit 0.6 ns)  MISS
+   clocks: slow core_clk skew across levels               0.823 ns (limit 0.8 ns)  MISS
+   clocks: slow shift u_ch3 adc_dclk from core_clk pin    0.074 ns (limit 0.3 ns)  ok
+
+The diagnosis of the channel's spread is in runs/ccp_channel_skew.rst and
+the figures of every corner in runs/ccp_top_route10.rst. A bad input for the
+shift window was not run separately; the window figure comes from the same
+pin arrivals whose misses the check has failed on before.

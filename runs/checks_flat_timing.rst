@@ -122,3 +122,25 @@ hold -1.303 ns slow, -0.848 typical, -0.600 fast (u_ring_writer's
 u_release_request.u_sync.stage1 in u_ch0 and u_ch3). The channel alone
 holds +0.209 ns typical and the top alone +0.155 ns (func) and +0.053 ns
 (shift) typical.
+
+On ccp_channel_eco4 in ccp_top_route11
+--------------------------------------
+
+``make check-flat-timing`` on the sign-off netlists and SPEF of both whole
+runs::
+
+   flat: flat  func  slow setup worst slack    0.067 ns  ok
+   flat: flat  func  fast hold  worst slack    0.076 ns  ok
+   flat: flat  shift slow hold  worst slack    0.064 ns  ok
+   flat: flat  shift typ  hold  worst slack    0.104 ns  ok
+   flat: flat  shift fast hold  worst slack    0.076 ns  ok
+   flat: PASS
+
+Every one of the twelve figures is met, with 1,127 drivers without
+parasitics, none with loads. The scan data ports have no func path any
+more (test_mode gates them), and the channels' pins are held within 0.3 ns
+of each other in shift, which the channel's own sign-off now assumes. On
+the route10 top of the same session the func sessions met too (setup
++0.067 ns slow, hold +0.067 ns fast), and shift hold missed by 0.486 ns at
+scan_out[18] before the session was stopped; route11 fixed that port's
+clock.

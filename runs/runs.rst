@@ -302,6 +302,51 @@ ccp_channel runs
      - +0.106 (fast, shift)
      - 0
      - 0
+   * - ccp_channel_route13 (the shift pin window in the shift constraints)
+     - routed, filled
+     - 1,110.72 x 1,519.56
+     - 
+     - 
+     - 
+     - -0.13 flow's extraction
+     - -0.28
+     - +0.12
+     - 0
+     - router 0
+   * - ccp_channel_eco4 (ECO of route13)
+     - GDS, sign-off with --record, SIGNOFF PASS
+     - 1,110.72 x 1,519.56
+     - 34,125
+     - 528,938
+     - 54.7%
+     - +0.067 / met, sign-off
+     - 0
+     - +0.025 (fast, shift)
+     - 0
+     - 0
+   * - ccp_channel_eco5 (ECO of route13, gate balance with moved gates)
+     - GDS, trial
+     - 1,110.72 x 1,519.56
+     - 
+     - 
+     - 
+     - -0.03 ECO's extraction
+     - -0.03
+     - -0.08
+     - 0
+     - router 0
+   * - ccp_channel_eco6 (ECO of route13, gate balance by delay cells)
+     - GDS, sign-off slack, clocks, electrical and sdc only
+     - 1,110.72 x 1,519.56
+     - 
+     - 
+     - 
+     - +0.032 / met, sign-off
+     - 0
+     - +0.004
+     - 0
+     - router 0
+
 Timing is at the slow corner (1.08 V, 125 C) with 5% derates and the setup
 uncertainty in. Placement rows have ideal clocks, and the route1 rows give the
 timing after the clock tree with placement parasitics, since global route
@@ -482,6 +527,28 @@ ccp_top runs
      - +0.022 (slow, shift)
      - 0
      - router 0; sign-off DRC with the kit's main rules 0
+   * - ccp_top_route10 (on ccp_channel_eco4)
+     - GDS, sign-off without DRC, LVS and mutants (stopped)
+     - 6,151 x 1,780
+     - 
+     - 
+     - not measured
+     - +0.222 core_clk, sign-off
+     - 0
+     - -0.483 (slow, shift, scan_out[18])
+     - 0
+     - router 0
+   * - ccp_top_route11 (on ccp_channel_eco4)
+     - GDS, whole sign-off with --record
+     - 6,151 x 1,780
+     - 10,300
+     - 190,590
+     - not measured
+     - +0.048 core_clk (u_ch1 cfg_rdata into u_bridge), sign-off
+     - 0
+     - +0.064 (slow, shift)
+     - 0
+     - router 0
 
 Timing of the top is at the slow corner with 5% derates. Up to ccp_top_cts1
 every path that starts or ends at a channel pin rests on a channel view
