@@ -362,10 +362,10 @@ top, since the drops of the two levels add.
    * - ccp_top
      - TopMetal2
      - 1.0%
-     - 0.12%
-     - 145.9 mW for the whole block, each channel counted with its own
-       run's 34.92 mW
-     - ccp_top_route9
+     - 0.091%
+     - 146.1 mW for the whole block, each channel counted with its own
+       run's 34.95 mW
+     - ccp_top_route11
 
 Hold buffers
 ------------
@@ -425,7 +425,7 @@ The sign-off runs of both levels leave out the following checks.
      - extra0 and extra4 ran past the sign-off command's 180-minute time-out
        on ccp_top_route6, and a whole run of ccp_top_route8 with them was
        cut off by a machine stop. The top runs the kit's main rules (0
-       violations in ccp_top_route9, the channels as black boxes). The
+       violations in ccp_top_route11, the channels as black boxes). The
        channel runs the extra rules (0 violations in ccp_channel_eco4).
    * - the kit's density rules
      - ccp_channel and ccp_top
@@ -582,7 +582,7 @@ The table is filled from ``make compare-views`` on one pair of databases,
 named in its caption, and a negative difference means that flat timing is
 worse than timing with the views.
 
-.. list-table:: Worst slack in ns, with views against flat
+.. list-table:: Worst slack in ns, with views against flat (make compare-views, ccp_channel_eco4 in ccp_top_route11)
    :header-rows: 1
 
    * - Corner
@@ -596,96 +596,105 @@ worse than timing with the views.
    * - slow
      - func
      - setup
-     -
-     -
-     -
-     -
-     -
+     - 0.048
+     - u_bridge core_response_held[10]/D from u_ch1
+     - 0.067
+     - u_ch0 u_smoother.smooth[35]/D
+     - +0.019
    * - slow
      - func
      - hold
-     -
-     -
-     -
-     -
-     -
+     - 0.259
+     - u_bridge core_response_held[29]/SCD
+     - 0.259
+     - the same
+     - 0.000
    * - slow
      - shift
      - setup
-     -
-     -
-     -
-     -
-     -
+     - 3.977
+     - u_ts_adc_reset_sync/stage2/RESET_B from adc_rst_n
+     - 4.256
+     - the same
+     - +0.279
    * - slow
      - shift
      - hold
-     -
-     -
-     -
-     -
-     -
-   * - typ
+     - 0.064
+     - u_rdo_read u_published_sync/stage1[6]/D
+     - 0.064
+     - the same
+     - 0.000
+   * - typical
      - func
      - setup
-     -
-     -
-     -
-     -
-     -
-   * - typ
+     - 2.270
+     - u_ch2/adc_data[8] from adc_data_ch2[8]
+     - 1.976
+     - u_ch2 u_adc_port.port_data[8]/D
+     - -0.294
+   * - typical
      - func
      - hold
-     -
-     -
-     -
-     -
-     -
-   * - typ
+     - 0.142
+     - u_bridge core_response_held[29]/SCD
+     - 0.142
+     - the same
+     - 0.000
+   * - typical
      - shift
      - setup
-     -
-     -
-     -
-     -
-     -
-   * - typ
+     - 5.333
+     - u_ts_adc_reset_sync/stage2/RESET_B
+     - 5.495
+     - the same
+     - +0.162
+   * - typical
      - shift
      - hold
-     -
-     -
-     -
-     -
-     -
+     - 0.104
+     - u_rdo_read u_published_sync/stage1[6]/D
+     - 0.104
+     - the same
+     - 0.000
    * - fast
      - func
      - setup
-     -
-     -
-     -
-     -
-     -
+     - 2.917
+     - u_ch2/adc_data[8]
+     - 2.709
+     - u_ch2 u_adc_port.port_data[8]/D
+     - -0.208
    * - fast
      - func
      - hold
-     -
-     -
-     -
-     -
-     -
+     - 0.076
+     - u_bridge core_response_held[29]/SCD
+     - 0.076
+     - the same
+     - 0.000
    * - fast
      - shift
      - setup
-     -
-     -
-     -
-     -
-     -
+     - 6.066
+     - u_ts_adc_reset_sync/stage2/RESET_B
+     - 6.171
+     - the same
+     - +0.105
    * - fast
      - shift
      - hold
-     -
-     -
-     -
-     -
-     -
+     - 0.076
+     - u_bridge core_response_held[29]/SCD
+     - 0.076
+     - the same
+     - 0.000
+
+Hold agrees to the last digit (1 ps) at every corner and mode, and the
+worst hold endpoints are the same. Setup agrees within 0.02 ns at the slow corner in
+func, where the worst path with views ends at the top's bridge and the flat
+one inside a channel. At the typical and fast corners in func the views read
+the adc_data inputs 0.21 to 0.29 ns better than flat timing: with the views
+the path ends at the channel's adc_data pin, against the setup arc of the
+view, while flat timing ends it at the port register inside the channel. In shift both read the same
+reset path, and the views are 0.1 to 0.28 ns worse.

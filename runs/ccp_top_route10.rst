@@ -182,3 +182,13 @@ more than 0.1 ns late, and each swap moves it by 0.15 to 0.2 ns. Across
 levels the top's earliest registers (u_rdo_write/write_pointer) landed 0.16
 ns earlier than in route10 (3.227 against 3.390 ns), so the figure grew
 from 0.823 to 0.955 ns; the channel's spread is unchanged.
+
+The whole run of ccp_top_route11 ended::
+
+   PASS  drc          3 of 3 items passed, 3116 s
+   figures: ... die_area_um2=1.0949e+07 ... power_mw=146.1 period_ns=7.519 setup_slack_ns=0.048138 hold_slack_ns=0.06384 ...
+   SIGNOFF PASS ccp_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+with mutants 29 of 30 and 17 of 20, coverage 99.7% of lines and 99.0% of
+branches, IR drop 0.091%, and the kit's main DRC rules clean (52 minutes at
+-j 8, most of it in the wells deck).

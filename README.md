@@ -13,72 +13,76 @@ the readout FIFO. There are 18 SRAM macros in all.
 
 ![ccp_channel routed, macros on the west edge](runs/ccp_channel_final.png)
 
-**Status: the channel is signed off; the top is not.** Both levels are
-routed to GDS and `signoff run` has been run to its end on the whole of each
-level, in both modes, with --record. The channel (ccp_channel_eco3: the
-routed ccp_channel_route7 with the routed-database ECO stage) ends
-**SIGNOFF PASS**: 29 checks pass, among them DRC with the kit's extra rules,
+**Status: both levels end SIGNOFF PASS; the core_clk skew targets of the
+project's own checks are not met yet, so the design is not signed off as a
+whole.** Both levels
+are routed to GDS and `signoff run` was run to its end on the whole of each
+level, in both modes, with --record. The channel (ccp_channel_eco4: the
+routed ccp_channel_route13 with the routed-database ECO stage) ends
+**SIGNOFF PASS** with 29 checks, among them DRC with the kit's extra rules,
 LVS, IR, electrical, clocks, gate-level simulation and equivalence; setup
-+0.265 ns and hold +0.106 ns. The top (ccp_top_route9, on the channel's
-views) ends SIGNOFF OPEN: 28 checks pass, among them levels, DRC with the
-kit's main rules, LVS, IR, power, clocks and gate-level simulation, with
-hold met at every corner and mode and core_clk setup met (+0.013 ns); open
-is slack on one output budget, scan_out[0] in func (-0.113 ns, 2 of 76
-output endpoints). The top's DRC leaves out the kit's extra rules, as a
-release of over 10,000 cells does: on the whole top two of them had run past
-the command's time-out (ccp_top_route6). The RTL is frozen (see the
-specification, section RTL freeze, for the changes made since and their
-reasons). signoff/pending lists each open item with its figure.
++0.067 ns, hold +0.025 ns (fast, shift, across the 0.3 ns shift pin window).
+The top (ccp_top_route11, on the channel's views) ends **SIGNOFF PASS** with 30 checks, among them levels, DRC with the kit's main rules, LVS, IR, power, clocks, electrical, gate-level simulation, equivalence and the die-area goal; core_clk setup +0.048 ns, hold met at every corner and mode (+0.064 ns, slow shift). The
+project's checks on the same databases pass for flat timing (every corner
+and mode), hold cells, the hold-buffer report, scan, four-state reset,
+utilization, the constraints table and the shift pin window; check-clocks
+misses the core_clk skew within a channel (0.628 ns slow against 0.6) and
+across levels (0.955 ns slow against 0.8). The top's DRC leaves out the
+kit's extra rules, as a release of over 10,000 cells does: on the whole top
+two of them had run past the command's time-out (ccp_top_route6). The RTL
+is frozen (see the specification, section RTL freeze, for the changes made
+since and their reasons). signoff/pending lists the open item with its
+figure.
 
 ## Targets and results
 
 Figures come from the runs named in the last column; records are in runs/
-(runs.rst has the table of runs). Sign-off figures are those of `signoff run`
-on the databases that `make signoff` builds from the commit carrying this
-README (ccp_channel_eco3, and ccp_top_route9 on its views); the project's
-checks ran on the same databases. Before the ECO stage was added, both
-levels were built again from a clean build folder on a replaced machine,
-with the pinned thread counts, and every figure that the two builds of
-ccp_channel_route7 and ccp_top_route8 share came out the same (the
-channel's sign-off figures, clock arrivals and utilization; the top's
-slack). The ECO stage and the top on the new views were then run stage by
-stage with the make targets that `make signoff` runs, not as one `make
-signoff` from an empty build folder (runs/ccp_channel_eco.rst,
-runs/ccp_top_route9.rst). runs/signoff.csv holds both levels' figures of
-the whole runs of ccp_channel_eco3 and ccp_top_route9.
+(runs.rst has the table of runs). Sign-off figures are those of `signoff
+run` on ccp_channel_eco4 and ccp_top_route11; the project's checks ran on
+the same databases. The databases were built stage by stage with the make
+targets that `make signoff` runs, not as one `make signoff` from an empty
+build folder: the channel from an empty build folder at commit 2cc8ebb with
+the shift constraints of 30dd901, and the top from its placement at commit
+6210a27. The channel's shift constraints were later rewritten with the
+window as a clock's latency (37a3fda), which the command requires; the
+window and every timing figure are the same, and the channel's whole run
+was made with the new file. runs/signoff.csv holds both levels' figures of
+the whole runs.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Subtract-retest loop | at most 8 cycles | 8 | channel sign-off, bench_max_loop_cycles (ccp_channel_eco3) |
+| Subtract-retest loop | at most 8 cycles | 8 | channel sign-off, bench_max_loop_cycles (ccp_channel_eco4) |
 | Window with 16 subtractions | at most 192 cycles | 192 | same, bench_max_window_cycles |
-| Benches on RTL | pass | channel 15 of 15 items, top 16 of 16 | ccp_channel_eco3, ccp_top_route9 |
-| Gate-level simulation | pass | channel 22 of 22 items, top 20 of 20 | ccp_channel_eco3, ccp_top_route9 |
-| Mutants | 85% of 30, 70% of 20 | channel 27 of 30, 18 of 20; top 29 of 30, 18 of 20 | ccp_channel_eco3, ccp_top_route9 |
-| Coverage | 90% lines and branches | channel 99.7% / 99.4%, top 99.7% / 99.0% | ccp_channel_eco3, ccp_top_route9 |
-| Channel setup, slow corner | met | +0.265 ns; recovery and the idle output met | ccp_channel_eco3 |
-| Channel hold, all corners | met | met (+0.106 ns, fast shift) | ccp_channel_eco3 |
-| Channel clocks | pass | pass | ccp_channel_eco3 |
-| Channel pin slew and capacitance | within Liberty | pass | ccp_channel_eco3 |
-| Channel DRC, LVS | clean | DRC deck with the extra rules 0 violations, LVS clean | ccp_channel_eco3 |
-| Channel static IR drop | 2.0% | 0.062% | ccp_channel_eco3 |
-| Channel power, workload | | 34.9 mW | ccp_channel_eco3 |
-| Channel utilization | 52% | 54.7% (528,273 um2 cells, 381,980 um2 macros) | ccp_channel_eco3, check-utilization |
-| Top power, whole chip at the workload | | 145.9 mW (each channel counted with its own run's 34.92 mW) | ccp_top_route9 |
-| Top setup, slow corner | met | core_clk +0.013 ns (u_ch2's cfg_rdata into the bridge); scan_out[0] output -0.113 ns (2 of 76 output endpoints, 0.138 ns in all) | ccp_top_route9 |
-| Top hold | met | met at every corner and mode (+0.022 ns slow shift, +0.058 ns fast shift, +0.143 ns fast func) | ccp_top_route9 |
-| Top clocks, pin slew, capacitance | pass | pass | ccp_top_route9 |
-| Top routing, LVS, levels | clean | router 0 violations, routing, LVS and levels pass | ccp_top_route9 |
-| Top DRC | clean | the kit's main rules: 0 violations (the channels as black boxes, passed in their own run); extra rules not run at the top | ccp_top_route9 |
-| Top static IR drop | 1.0% | 0.12% | ccp_top_route9 |
-| Core and ADC clock insertion through the hierarchy | at most 5.1 ns | core_clk 4.12 ns, adc_dclk 3.09 ns at most, slow corner | check-clocks |
-| Skew within a channel | 0.6 ns | 0.66 ns slow (miss), 0.39 ns typical | check-clocks |
-| Skew across levels | 0.8 ns | 1.08 ns slow (miss), 0.62 ns typical, 0.39 ns fast | check-clocks |
-| ADC port register skew | 0.5 ns | 0.25 ns slow | check-clocks |
-| ctl_clk to core_clk at the bridge | 0.8 ns | 0.40 ns slow, 0.15 ns fast | check-clocks |
-| Hold buffers | under 10% per level | channel 6.00%, top 3.48% | check-hold-area |
-| Flat timing, slow, typical and fast, both modes | met | func setup -0.80 ns slow (scan_in[0] through the top's hold buffers into a channel's reset synchronizer); func hold -0.015 ns slow and typical, -0.045 ns fast (scan_out[18]); shift hold -1.30 ns slow, -0.85 ns typical, -0.60 ns fast (core_clk to adc_dclk inside the channels); every driver with loads annotated | check-flat-timing |
+| Benches on RTL | pass | channel 15 of 15 items, top 16 of 16 | ccp_channel_eco4, ccp_top_route11 |
+| Gate-level simulation | pass | channel 22 of 22 items, top 20 of 20 | ccp_channel_eco4, ccp_top_route11 |
+| Mutants | 85% of 30, 70% of 20 | channel 27 of 30, 18 of 20; top 29 of 30, 17 of 20 | ccp_channel_eco4, ccp_top_route11 |
+| Coverage | 90% lines and branches | channel 99.7% / 99.4%, top 99.7% / 99.0% | ccp_channel_eco4, ccp_top_route11 |
+| Channel setup, slow corner | met | +0.067 ns | ccp_channel_eco4 |
+| Channel hold, all corners | met | met (+0.025 ns, fast shift) | ccp_channel_eco4 |
+| Channel clocks, pin slew, capacitance | pass | pass | ccp_channel_eco4 |
+| Channel DRC, LVS | clean | DRC deck with the extra rules 0 violations, LVS clean | ccp_channel_eco4 |
+| Channel static IR drop | 2.0% | 0.064% | ccp_channel_eco4 |
+| Channel power, workload | | 34.9 mW | ccp_channel_eco4 |
+| Channel die area | at most 1,688,000 um2 | 1,687,806 um2 | ccp_channel_eco4 |
+| Channel utilization | 52% | 54.7% (528,938 um2 cells, 381,980 um2 macros) | ccp_channel_eco4, check-utilization |
+| Top setup, slow corner | met | +0.048 ns (u_ch1's cfg_rdata into the bridge) | ccp_top_route11 |
+| Top hold | met | met at every corner and mode (+0.064 ns slow shift, +0.076 ns fast) | ccp_top_route11 |
+| Top clocks, pin slew, capacitance, port buffers | pass | pass | ccp_top_route11 |
+| Top routing, LVS, levels | clean | router 0 violations, routing, LVS and levels pass | ccp_top_route11 |
+| Top DRC | clean | the kit's main rules: 0 violations (the channels as black boxes, passed in their own run); extra rules not run at the top | ccp_top_route11 |
+| Top static IR drop | 1.0% | 0.091% | ccp_top_route11 |
+| Top power, whole chip at the workload | | 146.1 mW (each channel counted with its own run's 34.95 mW) | ccp_top_route11 |
+| Core and ADC clock insertion through the hierarchy | at most 5.1 ns | core_clk 4.18 ns, adc_dclk 3.18 ns at most, slow corner | check-clocks |
+| Skew within a channel | 0.6 ns | 0.628 ns slow (miss), 0.371 ns typical, 0.223 ns fast | check-clocks |
+| Skew across levels | 0.8 ns | 0.955 ns slow (miss), 0.517 ns typical, 0.290 ns fast | check-clocks |
+| Shift pin window, adc_dclk against core_clk at each channel | 0.3 ns | 0.273 ns slow, 0.170 ns typical, 0.133 ns fast | check-clocks |
+| ADC port register skew | 0.5 ns | 0.31 ns slow | check-clocks |
+| ctl_clk to core_clk at the bridge | 0.8 ns | 0.23 ns slow | check-clocks |
+| Hold buffers | under 10% per level | channel 6.24% (512 ADC port delay cells counted in), top 3.33% | check-hold-area, hold-report |
+| Flat timing, slow, typical and fast, both modes | met | met: func setup +0.067 ns slow, hold +0.064 ns slow shift and +0.076 ns fast; every driver with loads annotated | check-flat-timing |
 | Scan shift | every chain | all 20 chains shift, 15,545 of 15,545 scan flops | check-scan |
 | Reset four-state simulation | no unknown control output | 0 of 5 (channel), 0 of 11 (top) | check-xprop |
+| Constraints table against the SDC | every command with a row and a reason | pass | check-constraints |
 
 ## Tools
 
@@ -92,7 +96,8 @@ make, Python 3, and the IHP SG13G2 kit in $PDK_ROOT.
     make ci                       # the test command that .ci/run calls
     make bench                    # benches of both levels through signoff
     make signoff                  # both levels from RTL to GDS, signoff run, project checks (hours)
-    make views                    # hand-off set of both levels in build/handoff
+    make views                    # hand-off set of both levels in build/handoff, with a manifest
+    make hold-report              # hold-buffer report of both levels in build/handoff
     make -k check-all             # the project's own checks (flow/checks.mk)
 
 `make ci` runs the function checks of both levels (lock, design, bench,
@@ -105,13 +110,15 @@ views), the top on those views (routed twice: `make
 top-shift-measure` reads the shift-mode alignment of the first route with
 extracted parasitics and swaps delay cells in the tree's database, from
 which global and detailed route run again), the hand-off set, then runs the
-sign-off command at both levels and the project's checks; make -k carries on
-past a failing level or check and ends with an error if any failed. On this
-machine the channel took 45 minutes from synthesis to its views
-(ccp_channel_route7, rebuilt) and its ECO stage 19 minutes
-(ccp_channel_eco2), the top 25 minutes from synthesis to its final stage
-(ccp_top_route8, rebuilt); each level's sign-off run took 15 to 25 minutes,
-most of it in DRC and LVS.
+sign-off command at both levels, the project's checks, the constraints
+table check, the hold-buffer report and the comparison of abstract and
+flat timing; make -k carries on past a failing level or check and ends
+with an error if any failed. On this machine, shared with other runs, the
+channel took 63 minutes from synthesis to its routed database
+(ccp_channel_route13) and its ECO stage 50 minutes with three rounds of
+antenna repair (ccp_channel_eco4), the top 59 minutes from placement to its
+views (ccp_top_route11); the channel's whole sign-off run took 37 minutes
+at -j 3 and the top's 52 minutes at -j 8.
 
 Stages of a level can be rerun alone (`make channel-cts`, `make top-route`
 and so on); each writes the database of its stage under build/.
@@ -134,12 +141,15 @@ was written (runs/checks_*.rst):
 
 | Make target | Script | Measures |
 |---|---|---|
-| check-clocks | scripts/check_clocks.py | insertion and skew through the hierarchy, ADC port skew, ctl_clk to core_clk at the bridge, at three corners |
+| check-clocks | scripts/check_clocks.py | insertion and skew through the hierarchy, ADC port skew, ctl_clk to core_clk at the bridge, the shift pin window at each channel, at three corners, with the earliest and latest registers of each set |
 | check-hold-area | scripts/check_hold_area.py | hold-buffer area of each level against its standard-cell area |
 | check-flat-timing | scripts/check_flat_timing.py | timing of the top with every channel's netlist and SPEF, three corners, both modes |
 | check-scan | scripts/check_scan.py | a shift simulation through every chain |
 | check-xprop | scripts/check_xprop.py | four-state reset simulation of both levels in Icarus |
 | check-utilization | scripts/check_floorplan.py | the channel's utilization and floorplan targets on its final database |
+| check-constraints | scripts/check_constraints.py | every clock, case, exception, latency and budget of the SDC files against the constraints reference, each with a reason (also in CI) |
+| hold-report | scripts/hold_report.py | hold cells per level with the ADC port delay cells apart, and hold slack in both modes at three corners |
+| compare-views | scripts/compare_views.py | the top's timing on the channel's views against flat timing, per corner and mode |
 
 The ctl_clk divider (u_ctl_div) is clocked from an early tap of core_clk by
 design, so check-clocks reports it apart from the core_clk skew.
@@ -148,7 +158,7 @@ design, so check-clocks reports it apart from the core_clk skew.
 
 | Folder | Contents |
 |---|---|
-| doc/ | specification, interface reference, integration notes, design review |
+| doc/ | specification, interface reference, integration notes, constraints reference, design review |
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | benches of both levels, four-state and scan benches |
 | model/ | reference model and case generators |
@@ -161,85 +171,76 @@ design, so check-clocks reports it apart from the core_clk skew.
 
 ## What is closed and open
 
-Closed: specification, interface reference and design review (C1 to C7);
-full RTL of both levels, frozen; benches of both levels from the
-specification, with gate-level runs on the synthesized and final netlists;
-scan at both levels (20 chains); clock trees of both levels with their own
-balancing and alignment scripts, the top's shift-mode alignment measured on
-its first route; routed GDS of both levels; the channel's sign-off
-(SIGNOFF PASS, ccp_channel_eco3), with its routed-database ECO stage in
-make signoff; the top's setup on its core_clk paths, its hold at every
-corner and mode, routing, LVS, levels, clocks, pin slew, capacitance and
-fanout; the timing views of the channel written one corner per session;
-the hold-cell budget of both levels; the ADC port and bridge skews; the
-channel's utilization.
+Closed: specification, interface reference, constraints reference and
+design review (C1 to C7); full RTL of both levels, frozen; benches of both
+levels from the specification, with gate-level runs on the synthesized and
+final netlists; scan at both levels (20 chains); clock trees of both levels
+with their own balancing and alignment scripts; routed GDS of both levels;
+the channel's sign-off (SIGNOFF PASS, ccp_channel_eco4), with its
+routed-database ECO stage in make signoff; the top's whole sign-off run
+(ccp_top_route11); flat timing at every corner and mode; the hold-cell
+budget and the hold-buffer report of both levels; the ADC port and bridge
+skews; the channel's utilization; the hand-off set (make views, with a
+manifest).
 
-Open, each in signoff/pending with its figure:
+Closed in this build, each from a cause found in the reports:
 
-- Top: scan_out[0]'s output budget in func (-0.113 ns; the end of u_ch0's
-  adc_dclk chain, whose arc from the channel's adc_dclk pin is 3.00 ns).
-- Skew within a channel at the slow corner (0.66 ns against 0.6) and across
-  levels (1.08 ns against 0.8; check-clocks).
-- Flat timing: func setup -0.80 ns slow from scan_in[0] into u_ch0's reset
-  synchronizer through the top's hold buffers; func hold -0.045 ns fast
-  from u_ts_reset/ts_sync to scan_out[18], whose budget the flat run takes
-  against the clock latency of an SRAM inside u_ch2; and shift hold down
-  to -1.30 ns slow inside the channels, where the top's shift tree brings
-  each channel's adc_dclk pin about 2.4 ns after its core_clk pin, while
-  the channel's shift constraints take both pins at once; the top's shift
-  alignment (shift_align.tcl) aligns the top's own registers, not the
-  channel pins.
+- The scan data ports carried func paths that the two levels and the flat
+  run budgeted apart (scan_out[0] output -0.113 ns at the top, flat func
+  setup -0.80 ns from scan_in[0], flat func hold -0.045 ns at
+  scan_out[18]). Every scan data port now passes an AND gate with
+  test_mode at the top, so case analysis leaves it without a path in func
+  (the specification, section RTL freeze, gives the RTL change).
+- In shift the top reached each channel's adc_dclk pin about 2.4 ns after
+  its core_clk pin, while the channel signed off both pins at once, so flat
+  shift hold missed by 1.30 ns. The channel's shift constraints now carry a
+  0.3 ns window between its pins, and the top holds each channel's pins
+  within it by a shift mux at each core_clk pin whose shift input takes its
+  own delay cells (0.273 ns worst at the slow corner,
+  runs/ccp_top_route10.rst). Flat shift hold is met (+0.064 ns slow).
 
-The flow's estimates and extractions now carry sign-off's capacitance at
-each corner (flow/rc.tcl, flow/spef_corner.tcl): with the platform's
-nominal figures the channel's flow ended 0.49 ns better than sign-off read
-the same path (runs/ccp_channel_route7.rst). The top's tree is aligned on
-the channel's register arrivals, with clock wires estimated on the upper
-metals, which took the read-back path from -0.61 to +0.077 ns and the top's
-hold cells from 11.04% to 3.65% together with a hold margin of 0.2 ns at
-the channels' input pins alone (runs/ccp_top_route8.rst). The channel's
-last misses (setup -0.40 ns on the pedestal setting's fanout, which the
-global-route estimate read 0.2 ns better, and one clock net's pin slew)
-were repaired on the routed database with its extraction: four clock
-buffers beside far loads and six cells resized, then the whole channel
-routed again along its guides, which took setup to +0.265 ns at sign-off
-(runs/ccp_channel_eco.rst). Five trials that changed the RTL or the flow
-before routing had each moved the worst path elsewhere (route8 to route12).
+Open, in signoff/pending with its figure:
+
+- core_clk skew within a channel (0.628 ns slow against 0.6) and across
+  levels (0.955 ns slow against 0.8; typical and fast pass). The channel's
+  spread is the spread between its 52 clock-gate groups, each tight within
+  itself, because the tree builder misjudges the delay below each gate by
+  up to 0.35 ns (runs/ccp_channel_skew.rst). Three attempts: buffers on
+  every early leaf net at the tree stage (hold buffers 681 to 1,154, setup
+  -0.31 ns, not kept); delay cells on early gates and late gates moved to
+  earlier nets in the ECO stage (ccp_channel_eco5, 0.600 ns, moved gates
+  loaded their new nets, not kept); delay cells on early gates only in the
+  ECO stage (ccp_channel_eco6, 0.474 ns slow, 0.276 typical, 0.183 fast,
+  sign-off slack met). eco6 is in the flow as make channel-eco
+  CHANNEL_ECO_GATE_BALANCE=1, but the top has not been built and signed off
+  on its views, so make signoff still builds eco4. Across levels, the
+  channel's spread and the routed spread of the four core_clk pins (1.67
+  to 1.80 ns) make up the figure.
 
 Not run: the kit's extra DRC rules at the top (they run in the channel's
 whole run; at the top, extra0 and extra4 outran the command's 180-minute
-time-out on ccp_top_route6, and a run with them was cut off by a machine
-stop), and the kit's density rules at either level (decks.density is not
-set; the flow places filler cells but draws no metal fill).
+time-out on ccp_top_route6), and the kit's density rules at either level
+(decks.density is not set; the flow places filler cells but draws no metal
+fill). Release 1.0 has not been built: the skew targets are still open.
 
 Weaknesses found and listed: the RTL benches start from zeros, so only the
-gate-level runs, which start from random states, see power-on effects (one
-such effect was found and the top bench now asserts its resets after
-power-on); the channel-level bench covers no withdrawn readout word, which
-the top bench covers (C7). Flat timing carries the channel's four clock-to-clock
-exceptions of func mode into the flat run; its 1,133 drivers without
+gate-level runs, which start from random states, see power-on effects; the
+channel-level bench covers no withdrawn readout word, which the top bench
+covers (C7). Flat timing carries the channel's four clock-to-clock
+exceptions of func mode into the flat run; its 1,127 drivers without
 parasitics drive no pin, and 883 nets are partly annotated (the boundary
-nets, whose two halves come from the two levels' SPEF). The budget of
-scan_out[0] is inconsistent across levels: the channel's budget for its
-scan_out[0] (4.0 ns from its own mean adc_dclk arrival) leaves no allowance
-for the top's spine (1.35 ns) and buffers (0.3 ns), against the top's
-half-period budget measured from its own mean adc_dclk arrival (0.79 ns),
-which is why the top misses it by 0.113 ns. The top has no routed-database
-ECO stage: a trial that rerouted only the touched nets failed
-(runs/ccp_top_route5.rst), so the top's shift alignment routes the top a
-second time. Mutants that survive, with the reason each is not
-caught at the ports (equivalent under the reset synchronizers' latency,
-ranges the ring cannot reach, or timing only): channel ccp_reader.sv:109,
-u_reader.u_head_sync.stage2 reset, ccp_release.sv:29,
-ccp_cluster_finder.sv:257 and ccp_marker.sv:386; top ccp_counters.sv:17, ccp_pass.sv:288 inside u_ch3 (caught at
-the channel level, where the loop and window bounds are measured) and
-ccp_sync.sv:13 (u_ch1.u_run_sync.stage2 never reset). The top bench's
-workload run at an adc_dclk of 24 ns (outside the specification's 125 MHz)
-catches u_ch2.u_reader.head_binary[2] inverted, which survived in the first
-whole run of ccp_top_route8. The
-specification states no reset latency in adc_dclk edges, which the channel
-bench now fixes at two; its slow_adc run drives adc_dclk at 24 ns, outside
-the 125 MHz that the specification names, to make the passes wait for their
-words. A session of this flow once stopped with the machine (the top's whole
-run of ccp_top_route4 did not finish), so ccp_top_route4's DRC and record
-are not known.
+nets, whose two halves come from the two levels' SPEF). The channel's
+shift hold is thin at the fast corner (+0.025 ns in eco4, +0.004 ns in
+eco6), and the ECO stage repairs func hold only. The shift window's worst
+channel (u_ch0, 0.273 ns slow) is close to the 0.3 ns bound after the
+routed measurement swapped delay cells. The top has no routed-database ECO
+stage, so its shift alignment routes the top a second time. Mutants that
+survive, with the reason each is not caught at the ports (equivalent under
+the reset synchronizers' latency, ranges the ring cannot reach, or timing
+only): channel ccp_reader.sv:109, u_reader.u_head_sync.stage2 reset,
+ccp_release.sv:29, ccp_cluster_finder.sv:257 and ccp_marker.sv:386; top
+ccp_counters.sv:17, ccp_pass.sv:288 inside u_ch3 (caught at the channel
+level) and ccp_sync.sv:13 (u_ch1.u_run_sync.stage2 never reset). The top
+bench's workload run at an adc_dclk of 24 ns and the channel bench's
+slow_adc run drive adc_dclk outside the specification's 125 MHz, to make
+the passes wait for their words.
