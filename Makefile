@@ -20,21 +20,51 @@ ci:
 	bash scripts/ci.sh
 
 # every level from RTL to GDS, then the sign-off command and the project's
-# own checks; make -k keeps going past a failing level or check
+# own checks. The channel's sign-off run goes beside the top's flow, and the
+# top's beside the checks that need no sign-off output; a failed sign-off
+# run or check leaves a mark, the rest goes on, and the target fails at the
+# end if any mark stands. SIGNOFF_FLAGS passes --release or --record to both
+# sign-off runs.
 SIGNOFF_OUT = $(BUILD)/signoff
+SIGNOFF_FLAGS ?=
+SIGNOFF_CHANNEL_CORES ?= 4
+SIGNOFF_TOP_CORES ?= 8
+SIGNOFF_MARKS = $(BUILD)/signoff_marks
 
 signoff-channel:
-	signoff run signoff/ccp_channel.toml --out $(SIGNOFF_OUT)/ccp_channel
+	signoff run signoff/ccp_channel.toml -j $(SIGNOFF_CHANNEL_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ccp_channel
 
 signoff-top:
-	signoff run signoff/ccp_top.toml --out $(SIGNOFF_OUT)/ccp_top
+	signoff run signoff/ccp_top.toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ccp_top
+
+# a target run for its mark: the make of NAME, and a file in SIGNOFF_MARKS if it fails
+marked-%:
+	mkdir -p $(SIGNOFF_MARKS)
+	$(MAKE) -j1 $* || touch $(SIGNOFF_MARKS)/$*
+
+.PHONY: channel-build top-build signoff-checks
+# the stages of a level run one after another (-j1), also under the
+# parallel make of signoff
+channel-build:
+	$(MAKE) -j1 channel-synth channel-floorplan channel-place channel-cts channel-grt channel-route channel-eco channel-final channel-views
+
+top-build:
+	$(MAKE) -j1 top-synth top-floorplan top-place top-cts top-grt top-route top-fill
+	$(MAKE) -j1 top-shift-measure top-grt top-route top-fill top-final
+
+signoff-checks: marked-check-xprop marked-check-hold-area marked-check-clocks marked-check-scan \
+  marked-check-utilization marked-check-constraints marked-hold-report
 
 signoff:
-	$(MAKE) channel-synth channel-floorplan channel-place channel-cts channel-grt channel-route channel-eco channel-final channel-views
-	$(MAKE) top-synth top-floorplan top-place top-cts top-grt top-route top-fill
-	$(MAKE) top-shift-measure top-grt top-route top-fill top-final
+	rm -rf $(SIGNOFF_MARKS)
+	$(MAKE) channel-build
+	$(MAKE) -j 2 marked-signoff-channel top-build
 	$(MAKE) views
-	$(MAKE) -k signoff-channel signoff-top check-all check-constraints hold-report compare-views
+	$(MAKE) -j 3 marked-signoff-top signoff-checks
+	$(MAKE) marked-check-flat-timing
+	$(MAKE) marked-compare-views
+	@if [ -n "$$(ls $(SIGNOFF_MARKS))" ]; then echo "make signoff: failed: $$(ls $(SIGNOFF_MARKS) | tr '\n' ' ')"; exit 1; fi
+	@echo "make signoff: every sign-off run and check passed"
 
 # hand-off views of both levels
 views: channel-handoff top-handoff

@@ -106,11 +106,16 @@ top-timing:
 	  openroad -exit -no_init flow/ccp_top/timing_report.tcl \
 	  > $(CURDIR)/build/ccp_top/reports/$(TOP_STAGE)_$(TOP_MODE)_$(TOP_CORNER).rpt
 
-# the shift-mode alignment measured on the first route with extracted
-# parasitics (shift_measure.tcl); its delay-cell swaps go into the tree's
-# database (shift_swaps.tcl), and global and detailed route run again
+# the shift-mode alignment (shift_measure.tcl) and the func arrivals of the
+# top's core_clk leaf groups against the channels' registers
+# (clock_measure.tcl) measured on the first route with extracted parasitics;
+# the delay-cell swaps and the lifts go into the tree's database
+# (shift_swaps.tcl), and global and detailed route run again
 .PHONY: top-shift-measure
 top-shift-measure:
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ccp_top/shift_measure.tcl RUN_LOG_NAME_STEM=5_4_shift_measure \
 	  CORNERS=slow TOP_SHIFT_SDC=$(CURDIR)/constraints/ccp_top.shift.sdc
-	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ccp_top/shift_swaps.tcl RUN_LOG_NAME_STEM=5_4_shift_swaps
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ccp_top/clock_measure.tcl RUN_LOG_NAME_STEM=5_4_clock_measure \
+	  CORNERS=slow
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ccp_top/shift_swaps.tcl RUN_LOG_NAME_STEM=5_4_shift_swaps \
+	  CORNERS=slow

@@ -1,19 +1,19 @@
 name,figure,value
 ccp_channel,bench_loop_cycles,8
 ccp_channel,bench_window_cycles,192
-ccp_channel,cell_area_um2,528938
+ccp_channel,cell_area_um2,529110
 ccp_channel,core_area_um2,1.66489e+06
 ccp_channel,die_area_um2,1.68781e+06
 ccp_channel,excepted_endpoints,516
 ccp_channel,exceptions,12
-ccp_channel,hold_slack_ns,0.024524
+ccp_channel,hold_slack_ns,0.004262
 ccp_channel,max_delays_ns,7.5
 ccp_channel,period_ns,7.519
-ccp_channel,power_mw,34.9469
-ccp_channel,setup_slack_ns,0.06706
+ccp_channel,power_mw,35.0016
+ccp_channel,setup_slack_ns,0.03168
 ccp_channel,synth_cells,23787
 ccp_channel,timed_endpoints,16749
-ccp_channel,wire_length_um,2.16132e+06
+ccp_channel,wire_length_um,2.1615e+06
 ccp_top,bench_cycles,4706
 ccp_top,bench_link_words_per_cycle,1
 ccp_top,cell_area_um2,190590

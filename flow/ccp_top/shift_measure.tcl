@@ -38,6 +38,7 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
   }
 }
+set ::shift_removals {}
 shift_align_routed $block
 report_worst_slack -min
 report_tns -min
@@ -49,5 +50,8 @@ dict for {name master} $before {
   if {$now ne $master} {
     puts $file [list swap $name $master $now]
   }
+}
+foreach removal $::shift_removals {
+  puts $file [list remove {*}$removal]
 }
 close $file

@@ -60,7 +60,7 @@ proc delay_chain {block mux} {
 
 # each cell of a leg's delay chain that leaves its pins late for the target
 # is swapped for the shorter cell that lands them nearest the target
-proc shorten_leg {block mux pins target_pins {offset 0.0}} {
+proc shorten_leg {block mux pins target_pins {offset 0.0} {remove 0}} {
   set shorter [dict create \
     sg13g2_dlygate4sd3_1 {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1} \
     sg13g2_dlygate4sd2_1 {sg13g2_dlygate4sd1_1 sg13g2_buf_1} \
@@ -98,6 +98,32 @@ proc shorten_leg {block mux pins target_pins {offset 0.0}} {
         $mux [$inst getName] $master $best $best_late]
     }
   }
+  # with remove set, a leg whose chain holds only the shortest cells and
+  # still lands late loses cells of the chain: the delay of each, from its
+  # input to its output, comes off the lateness, and the cell goes on
+  # ::shift_removals, which shift_swaps.tcl takes out of the tree's
+  # database; the routed session keeps the cell, so the figure is an
+  # estimate that the second route confirms. On ccp_top_route12's first
+  # route u_ch0's core_clk pin stayed 0.349 ns after its adc_dclk pin in
+  # shift with four sg13g2_buf_1 left on its leg, against the 0.3 ns window
+  if {$remove} {
+    set late [expr {[mean_arrival $pins] - [mean_arrival $target_pins] + $offset}]
+    foreach inst $chain {
+      if {$late <= 0.1} {
+        break
+      }
+      set name [$inst getName]
+      set delay [expr {[get_property [get_pins $name/X] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+      if {$late - $delay < -0.05} {
+        continue
+      }
+      set late [expr {$late - $delay}]
+      lappend ::shift_removals [list $name [[$inst getMaster] getName]]
+      incr swaps
+      utl::info FLW 64 [format "eco shift %s: %s (%s, %.3f ns) removed, pins about %.3f ns from target" \
+        $mux $name [[$inst getMaster] getName] $delay $late]
+    }
+  }
   return $swaps
 }
 
@@ -110,7 +136,7 @@ proc shift_align_routed {block} {
   set swaps [shorten_leg $block u_adc_clk_mux/u_cell $channel_adc $top_core $insertion]
   incr swaps [shorten_leg $block u_core_clk_mux/u_cell $top_core $channel_adc [expr {-$insertion}]]
   foreach k {0 1 2 3} {
-    incr swaps [shorten_leg $block clock_shift_mux_$k [get_pins u_ch$k/core_clk] [get_pins u_ch$k/adc_dclk]]
+    incr swaps [shorten_leg $block clock_shift_mux_$k [get_pins u_ch$k/core_clk] [get_pins u_ch$k/adc_dclk] 0.0 1]
     utl::info FLW 63 [format "eco shift u_ch%d: core_clk pin at %.3f ns, adc_dclk pin at %.3f ns" $k \
       [get_property [get_pins u_ch$k/core_clk] arrival_max_rise] [get_property [get_pins u_ch$k/adc_dclk] arrival_max_rise]]
   }

@@ -1,6 +1,9 @@
 # applies the delay-cell swaps that shift_measure.tcl read on the routed top
-# to the tree's database, from which global and detailed route run again
+# and the leaf-group lifts that clock_measure.tcl read there to the tree's
+# database, from which global and detailed route run again
 source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname [info script]] shift_procs.tcl]
 read_db $::env(RESULTS_DIR)/4_cts.odb
 set block [ord::get_db_block]
 set swaps 0
@@ -17,6 +20,152 @@ proc swap {name from to} {
   incr ::swaps
   utl::info FLW 72 "shift swap: $name from $from to $to"
 }
+# a removed cell's loads move to its input net, and the cell and its output
+# net go
+set removals 0
+proc remove {name master} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 79 "shift remove: no cell $name in 4_cts.odb"
+  }
+  if {[[$inst getMaster] getName] ne $master} {
+    utl::error FLW 71 "shift remove: $name is [[$inst getMaster] getName], not $master"
+  }
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  # the clock cells are dont_touch since the tree step, which a reconnection
+  # refuses (ODB-0370), so each is released around it
+  foreach iterm [$output getITerms] {
+    set load [$iterm getInst]
+    if {$load ne $inst} {
+      set kept [$load isDoNotTouch]
+      $load setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $input
+      $load setDoNotTouch $kept
+    }
+  }
+  $inst setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    $iterm disconnect
+  }
+  odb::dbInst_destroy $inst
+  if {[llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {
+    odb::dbNet_destroy $output
+  }
+  incr ::removals
+  utl::info FLW 69 "shift remove: $name ($master)"
+}
 source $::env(RESULTS_DIR)/5_4_shift_swaps.tcl
-utl::info FLW 73 "shift swap: $swaps delay cells swapped in 4_cts.odb"
+utl::info FLW 73 "shift swap: $swaps delay cells swapped and $removals removed in 4_cts.odb"
+
+# each lift puts a delay cell ahead of the input of the group's buffer, so
+# that only the group's registers move, and the cell is chosen from the
+# placement estimate of what it adds, which holds no wire longer than the
+# few microns to the buffer
+set ::lifts {}
+proc lift {driver registers mean gap} {
+  set inst [[ord::get_db_block] findInst $driver]
+  if {$inst eq "NULL"} {
+    utl::error FLW 74 "clock lift: no cell $driver in 4_cts.odb"
+  }
+  lappend ::lifts [list $inst $registers $gap]
+}
+source $::env(RESULTS_DIR)/5_4_clock_lifts.tcl
+
+if {[llength $::lifts] > 0} {
+  set ::clock_tree_built 1
+  read_sdc $::env(TOP_FUNC_SDC)
+  set_propagated_clock [all_clocks]
+  source [file join [file dirname [info script]] .. rc.tcl]
+  estimate_parasitics -placement
+
+  set longer [dict create sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 \
+    sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 ""]
+  set shorter [dict create sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 \
+    sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_2 ""]
+  set edits {}
+  set count 0
+  foreach entry $::lifts {
+    lassign $entry inst registers gap
+    set output [[$inst findITerm X] getNet]
+    set loads {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    if {[llength $loads] != $registers} {
+      utl::error FLW 75 "clock lift: [$inst getName] drives [llength $loads] pins in 4_cts.odb, $registers measured"
+    }
+    set before [mean_arrival $loads]
+    if {$gap > 0.45} {
+      set cell sg13g2_dlygate4sd2_1
+    } elseif {$gap > 0.2} {
+      set cell sg13g2_dlygate4sd1_1
+    } else {
+      set cell sg13g2_buf_2
+    }
+    set input [$inst findITerm A]
+    lassign [$inst getLocation] x y
+    set name clock_lift_[incr count]
+    $inst setDoNotTouch 0
+    insert_buffer -buffer_cell $cell -net [[$input getNet] getName] -load_pins [get_pins [$inst getName]/A] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name ${name}_net
+    $inst setDoNotTouch 1
+    # the new cell's and net's names take a number, so both are found from
+    # the buffer's input
+    set net [$input getNet]
+    $net setSigType CLOCK
+    set name ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set name [[$iterm getInst] getName]
+      }
+    }
+    lappend edits [list $name $loads $before $gap]
+  }
+  # each cell that lands its group more than 0.06 ns off its gap is swapped
+  # for the next longer or shorter one while that lands nearer
+  estimate_parasitics -placement
+  set changed 0
+  foreach edit $edits {
+    lassign $edit name loads before gap
+    for {set step 0} {$step < 3} {incr step} {
+      set master [[[$block findInst $name] getMaster] getName]
+      set off [expr {[mean_arrival $loads] - $before - $gap}]
+      if {abs($off) <= 0.06} {
+        break
+      }
+      if {$off > 0} {
+        set next [dict get $shorter $master]
+      } else {
+        set next [dict get $longer $master]
+      }
+      if {$next eq ""} {
+        break
+      }
+      replace_cell $name $next
+      if {abs([mean_arrival $loads] - $before - $gap) >= abs($off)} {
+        replace_cell $name $master
+        break
+      }
+      incr changed
+    }
+  }
+  utl::info FLW 76 "clock lift: $changed cells changed after the first estimate"
+  estimate_parasitics -placement
+  foreach edit $edits {
+    lassign $edit name loads before gap
+    utl::info FLW 77 [format "clock lift: %s %s, %d registers, %.3f ns added for %.3f" $name \
+      [[[$block findInst $name] getMaster] getName] [llength $loads] [expr {[mean_arrival $loads] - $before}] $gap]
+  }
+  set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  detailed_placement
+  check_placement -verbose
+}
+utl::info FLW 78 "clock lift: [llength $::lifts] leaf groups lifted in 4_cts.odb"
 write_db $::env(RESULTS_DIR)/4_cts.odb
