@@ -108,21 +108,21 @@ channel clock pins are reached as below in func, at the slow corner.
    * - u_chN/adc_dclk
      - about 1.2 ns after the top's adc_dclk pin, as the channel's adc_data
        budget assumes (Port budgets)
-     - 1.04 to 1.46 ns (u_ch2 to u_ch0)
-     - ccp_top_route11
+     - 0.97 to 1.34 ns (u_ch2 to u_ch3)
+     - ccp_top_route12
    * - u_chN/core_clk
      - about 2.0 ns, early by the channel's own insertion, so that the top's
        registers and the channel's registers arrive together
-     - 1.67 to 1.80 ns (u_ch3 to u_ch1)
-     - ccp_channel_eco4 in ccp_top_route11
+     - 1.64 to 1.76 ns (u_ch1 to u_ch2)
+     - ccp_channel_eco6 in ccp_top_route12
    * - channel core_clk registers, from the channel's pin
      - about 1.5 ns
-     - 1.753 to 2.381 ns
-     - ccp_channel_eco4
+     - 1.904 to 2.378 ns
+     - ccp_channel_eco6
    * - latest register through the hierarchy
      - at most 5.1 ns (the specification's)
-     - core_clk 4.182 ns (u_ch1), adc_dclk 3.180 ns (u_ch0)
-     - ccp_channel_eco4 in ccp_top_route11
+     - core_clk 4.136 ns (u_ch2), adc_dclk 3.075 ns (u_ch3)
+     - ccp_channel_eco6 in ccp_top_route12
 
 The top's tree takes each channel's core_clk pin as a sink that already
 carries the midpoint of the channel's register range above, which the
@@ -153,15 +153,15 @@ do in func.
      - Run
    * - slow
      - 0.3
-     - 0.273 (u_ch0)
-     - check-clocks, ccp_channel_eco4 in ccp_top_route11
+     - 0.122 (u_ch3)
+     - check-clocks, ccp_channel_eco6 in ccp_top_route12
    * - typical
      - 0.3
-     - 0.170 (u_ch0)
+     - 0.074 (u_ch3)
      - same
    * - fast
      - 0.3
-     - 0.133 (u_ch0)
+     - 0.063 (u_ch3)
      - same
 
 In ccp_top_route10, before the top's own adc_dclk registers had a shift mux
@@ -357,27 +357,30 @@ top, since the drops of the two levels add.
      - TopMetal1
      - 2.0%
      - 0.064%
-     - 34.9 mW
-     - ccp_channel_eco4
+     - 35.0 mW
+     - ccp_channel_eco6
    * - ccp_top
      - TopMetal2
      - 1.0%
-     - 0.091%
-     - 146.1 mW for the whole block, each channel counted with its own
-       run's 34.95 mW
-     - ccp_top_route11
+     - 0.088%
+     - 146.2 mW for the whole block, each channel counted with its own
+       run's 35.0 mW
+     - ccp_top_route12
 
 Hold buffers
 ------------
 
 make hold-report writes the hold-buffer report of both levels into
-build/handoff from their final databases. On ccp_channel_eco4 and
-ccp_top_route11, hold cells take 32,984 um2 of the channel's 528,938 um2 of
-standard-cell area (6.24%) and 6,341 um2 of the top's 190,590 um2 (3.33%),
+build/handoff from their final databases. On ccp_channel_eco6 and
+ccp_top_route12, hold cells take 33,158 um2 of the channel's 529,110 um2 of
+standard-cell area (6.27%) and 6,720 um2 of the top's 191,111 um2 (3.52%),
 within the specification's 10% at each level. In the channel, 512 of the
-2,021 hold cells (8,361 um2) are the delay cells ahead of the adc_data port
-registers, which are counted in. At the top, 177 cells (2,618 um2) are
-delay cells of the clock and shift alignment, also counted as hold cells.
+2,033 hold cells (8,361 um2) are the delay cells ahead of the adc_data port
+registers, which are counted in, and 12 (174 um2) are the clock-gate
+balance's delay cells. At the top, 193 cells (2,850 um2) are delay cells of
+the clock and shift alignment and the leaf-group lifts, also counted as
+hold cells.
+
 Hold slack is read with the extracted parasitics in func and shift at the
 slow, typical and fast corners, the typical SPEF derived from the nominal
 extraction at a capacitance scale of 1.0, since the flow writes none.
@@ -390,24 +393,26 @@ extraction at a capacitance scale of 1.0, since the flow writes none.
      - typical
      - fast
    * - ccp_channel func
-     - 0.324
-     - 0.204
-     - 0.124
+     - 0.342
+     - 0.193
+     - 0.099
    * - ccp_channel shift
-     - 0.324
-     - 0.185
-     - 0.025
+     - 0.342
+     - 0.155
+     - 0.004
    * - ccp_top func
-     - 0.259
-     - 0.142
-     - 0.076
+     - 0.233
+     - 0.138
+     - 0.079
    * - ccp_top shift
-     - 0.064
-     - 0.104
-     - 0.076
+     - 0.233
+     - 0.130
+     - 0.048
 
-The adc_data port registers keep 1.18 ns of hold margin at the slow corner
-and 0.22 ns at the fast one.
+The adc_data port registers keep 1.20 ns of hold margin at the slow corner
+and 0.23 ns at the fast one. The channel's 0.004 ns in shift at the fast
+corner is the output budget of scan_out[0]; between registers the
+channel's worst shift hold is 0.099 ns (ccp_channel_eco6 sign-off).
 
 Checks not run
 --------------
@@ -425,8 +430,8 @@ The sign-off runs of both levels leave out the following checks.
      - extra0 and extra4 ran past the sign-off command's 180-minute time-out
        on ccp_top_route6, and a whole run of ccp_top_route8 with them was
        cut off by a machine stop. The top runs the kit's main rules (0
-       violations in ccp_top_route11, the channels as black boxes). The
-       channel runs the extra rules (0 violations in ccp_channel_eco4).
+       violations in ccp_top_route12, the channels as black boxes). The
+       channel runs the extra rules (0 violations in ccp_channel_eco6).
    * - the kit's density rules
      - ccp_channel and ccp_top
      - the flow places filler cells but draws no metal fill, so metal
@@ -551,9 +556,9 @@ Rebuilding
 set, then runs sign-off and the project's checks at both levels. ``make
 views`` writes the hand-off set again from the databases in build/, and
 takes the database names for the manifest from CHANNEL_RUN and TOP_RUN
-(by default ccp_channel_eco4 and ccp_top_route11), for example::
+(by default ccp_channel_eco6 and ccp_top_route12), for example::
 
-   make views CHANNEL_RUN=ccp_channel_eco4 TOP_RUN=ccp_top_route11
+   make views CHANNEL_RUN=ccp_channel_eco6 TOP_RUN=ccp_top_route12
 
 HANDOFF moves the set to another folder, and HANDOFF_THREADS (2) sets the
 threads of the openroad sessions that write the top's views. Each run of
@@ -582,7 +587,7 @@ The table is filled from ``make compare-views`` on one pair of databases,
 named in its caption, and a negative difference means that flat timing is
 worse than timing with the views.
 
-.. list-table:: Worst slack in ns, with views against flat (make compare-views, ccp_channel_eco4 in ccp_top_route11)
+.. list-table:: Worst slack in ns, with views against flat (make compare-views, ccp_channel_eco6 in ccp_top_route12)
    :header-rows: 1
 
    * - Corner
@@ -596,105 +601,106 @@ worse than timing with the views.
    * - slow
      - func
      - setup
-     - 0.048
-     - u_bridge core_response_held[10]/D from u_ch1
-     - 0.067
-     - u_ch0 u_smoother.smooth[35]/D
-     - +0.019
+     - 0.027
+     - u_bridge/core_response_held[22]/D from u_regfile/counter_channel[1]
+     - 0.027
+     - the same
+     - +0.000
    * - slow
      - func
      - hold
-     - 0.259
-     - u_bridge core_response_held[29]/SCD
-     - 0.259
+     - 0.233
+     - u_regfile/config_write_data[12]/D from u_bridge/core_request_write_data[12]
+     - 0.233
      - the same
-     - 0.000
+     - +0.000
    * - slow
      - shift
      - setup
-     - 3.977
+     - 4.058
      - u_ts_adc_reset_sync/stage2/RESET_B from adc_rst_n
-     - 4.256
+     - 4.378
      - the same
-     - +0.279
+     - +0.320
    * - slow
      - shift
      - hold
-     - 0.064
-     - u_rdo_read u_published_sync/stage1[6]/D
-     - 0.064
+     - 0.233
+     - u_regfile/config_write_data[12]/D from u_bridge/core_request_write_data[12]
+     - 0.233
      - the same
-     - 0.000
-   * - typical
+     - +0.000
+   * - typ
      - func
      - setup
-     - 2.270
+     - 2.256
      - u_ch2/adc_data[8] from adc_data_ch2[8]
-     - 1.976
-     - u_ch2 u_adc_port.port_data[8]/D
-     - -0.294
-   * - typical
+     - 1.964
+     - u_ch2/u_adc_port.port_data[8]/D from adc_data_ch2[8]
+     - -0.292
+   * - typ
      - func
      - hold
-     - 0.142
-     - u_bridge core_response_held[29]/SCD
-     - 0.142
+     - 0.138
+     - u_regfile/config_write_data[12]/D from u_bridge/core_request_write_data[12]
+     - 0.138
      - the same
-     - 0.000
-   * - typical
+     - +0.000
+   * - typ
      - shift
      - setup
-     - 5.333
-     - u_ts_adc_reset_sync/stage2/RESET_B
-     - 5.495
+     - 5.421
+     - u_ts_adc_reset_sync/stage2/RESET_B from adc_rst_n
+     - 5.603
      - the same
-     - +0.162
-   * - typical
+     - +0.182
+   * - typ
      - shift
      - hold
-     - 0.104
-     - u_rdo_read u_published_sync/stage1[6]/D
-     - 0.104
-     - the same
-     - 0.000
+     - 0.130
+     - u_bridge/core_request_seen/D from u_bridge/ctl_request_toggle
+     - 0.126
+     - u_counters/event_held[9]/D from u_ch1/u_finder.u_record.evt_cluster
+     - -0.004
    * - fast
      - func
      - setup
-     - 2.917
-     - u_ch2/adc_data[8]
-     - 2.709
-     - u_ch2 u_adc_port.port_data[8]/D
-     - -0.208
+     - 2.916
+     - u_ch2/adc_data[8] from adc_data_ch2[8]
+     - 2.710
+     - u_ch2/u_adc_port.port_data[8]/D from adc_data_ch2[8]
+     - -0.206
    * - fast
      - func
      - hold
-     - 0.076
-     - u_bridge core_response_held[29]/SCD
-     - 0.076
+     - 0.079
+     - u_bridge/core_request_last/SCD from u_bridge/core_request_write_data[2]
+     - 0.079
      - the same
-     - 0.000
+     - +0.000
    * - fast
      - shift
      - setup
-     - 6.066
-     - u_ts_adc_reset_sync/stage2/RESET_B
-     - 6.171
+     - 6.167
+     - u_ts_adc_reset_sync/stage2/RESET_B from adc_rst_n
+     - 6.276
      - the same
-     - +0.105
+     - +0.109
    * - fast
      - shift
      - hold
-     - 0.076
-     - u_bridge core_response_held[29]/SCD
-     - 0.076
+     - 0.048
+     - u_bridge/core_request_seen/D from u_bridge/ctl_request_toggle
+     - 0.048
      - the same
-     - 0.000
+     - +0.000
 
-Hold agrees to the last digit (1 ps) at every corner and mode, and the
-worst hold endpoints are the same. Setup agrees within 0.02 ns at the slow corner in
-func, where the worst path with views ends at the top's bridge and the flat
-one inside a channel. At the typical and fast corners in func the views read
-the adc_data inputs 0.21 to 0.29 ns better than flat timing: with the views
-the path ends at the channel's adc_data pin, against the setup arc of the
-view, while flat timing ends it at the port register inside the channel. In shift both read the same
-reset path, and the views are 0.1 to 0.28 ns worse.
+Hold agrees to the last digit (1 ps) at every corner and mode but typical
+shift, where flat timing reads 0.004 ns less at another endpoint (a channel's
+evt_cluster into the top's event counter). Setup agrees to the last digit at
+the slow corner in func, where both end at the top's bridge. At the typical
+and fast corners in func the views read the adc_data inputs 0.21 to 0.29 ns
+better than flat timing: with the views the path ends at the channel's
+adc_data pin, against the setup arc of the view, while flat timing ends it
+at the port register inside the channel. In shift both read the same reset
+path, and the views are 0.11 to 0.32 ns worse.

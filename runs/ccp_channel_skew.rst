@@ -97,8 +97,8 @@ Trials
        hold gate (2.378 ns), as planned. The ECO's own report: setup met
        against its 0.2 ns margin, hold +0.10 ns. signoff --only
        slack,clocks,electrical,sdc passed: setup +0.032 ns, hold
-       +0.004 ns (eco4: +0.067 and +0.025). Not yet in the build: the top
-       must be built again on its views (see below).
+       +0.004 ns (eco4: +0.067 and +0.025). In the build since the
+       next commit (see below).
 
 A dry run of the eco5 balance on the eco4 database, without rerouting, read
 1.908 to 2.268 ns at the slow corner and shift hold -0.01 ns at the fast
@@ -106,9 +106,12 @@ corner, which the ECO stage does not repair (it holds the func constraints
 only).
 
 ccp_channel_eco6 meets the 0.6 ns target at every corner with 0.13 ns to
-spare at the slow one. It was built after the top of this session had been
-started on the views of ccp_channel_eco4, and a top on eco6's views could
-not be built and signed off within the session, so make signoff still
-builds eco4 (CHANNEL_ECO_GATE_BALANCE defaults to 0) and the skew stays in
-signoff/pending with eco4's figure. Across levels, the channel's spread is
-most of the 0.823 ns that check-clocks reads (runs/ccp_top_route10.rst).
+spare at the slow one. It was built after the top of that session had been
+started on the views of ccp_channel_eco4, so the skew first stayed in
+signoff/pending with eco4's figure. make channel-eco now balances the gates
+by default (CHANNEL_ECO_GATE_BALANCE=1, 0 leaves it out). eco6's whole
+sign-off run (signoff run --record, -j 4) ended SIGNOFF PASS with 29
+checks: setup +0.032 ns, hold +0.004 ns at the fast corner in shift, power
+35.0 mW. The thin shift hold is listed as a weakness: the ECO stage repairs
+func hold only. The top on eco6's views and the skew across levels are in
+runs/ccp_top_route12.rst.

@@ -336,16 +336,16 @@ ccp_channel runs
      - 0
      - router 0
    * - ccp_channel_eco6 (ECO of route13, gate balance by delay cells)
-     - GDS, sign-off slack, clocks, electrical and sdc only
+     - GDS, whole sign-off with --record, SIGNOFF PASS
      - 1,110.72 x 1,519.56
-     - 
-     - 
-     - 
+     - 34,135
+     - 529,110
+     - 54.7%
      - +0.032 / met, sign-off
      - 0
-     - +0.004
+     - +0.004 (fast, shift)
      - 0
-     - router 0
+     - 0
 
 Timing is at the slow corner (1.08 V, 125 C) with 5% derates and the setup
 uncertainty in. Placement rows have ideal clocks, and the route1 rows give the
@@ -549,11 +549,24 @@ ccp_top runs
      - +0.064 (slow, shift)
      - 0
      - router 0
+   * - ccp_top_route12 (on ccp_channel_eco6, leaf groups lifted on the first route)
+     - GDS, whole sign-off with --record, SIGNOFF PASS
+     - 6,151 x 1,780
+     - 10,362
+     - 191,111
+     - not measured
+     - +0.027 core_clk (u_regfile counter_channel into u_bridge), sign-off
+     - 0
+     - +0.048 (fast, shift)
+     - 0
+     - router 0
 
 Timing of the top is at the slow corner with 5% derates. Up to ccp_top_cts1
 every path that starts or ends at a channel pin rests on a channel view
 without a clock tree; the route rows use the views of the routed channel
 (ccp_channel_route2 for route1, ccp_channel_route3 up to route3 and the trial,
 ccp_channel_route4 for route4 and route5, ccp_channel_route5 for route6,
-ccp_channel_route6 for route7, ccp_channel_route7 for route8). Hold in the route
+ccp_channel_route6 for route7, ccp_channel_route7 for route8, ccp_channel_eco3
+for route9, ccp_channel_eco4 for route10 and route11, ccp_channel_eco6 for
+route12). Hold in the route
 rows is the worst of all corners and modes.

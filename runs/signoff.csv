@@ -16,16 +16,16 @@ ccp_channel,timed_endpoints,16749
 ccp_channel,wire_length_um,2.1615e+06
 ccp_top,bench_cycles,4706
 ccp_top,bench_link_words_per_cycle,1
-ccp_top,cell_area_um2,190590
+ccp_top,cell_area_um2,191111
 ccp_top,core_area_um2,1.07757e+07
 ccp_top,die_area_um2,1.09488e+07
 ccp_top,excepted_endpoints,162
 ccp_top,exceptions,14
-ccp_top,hold_slack_ns,0.06384
+ccp_top,hold_slack_ns,0.047973
 ccp_top,max_delays_ns,7.5
 ccp_top,period_ns,7.519
-ccp_top,power_mw,146.097
-ccp_top,setup_slack_ns,0.048138
+ccp_top,power_mw,146.205
+ccp_top,setup_slack_ns,0.026794
 ccp_top,synth_cells,5260
 ccp_top,timed_endpoints,7186
-ccp_top,wire_length_um,1.7896e+06
+ccp_top,wire_length_um,1.79075e+06

@@ -13,73 +13,73 @@ the readout FIFO. There are 18 SRAM macros in all.
 
 ![ccp_channel routed, macros on the west edge](runs/ccp_channel_final.png)
 
-**Status: both levels end SIGNOFF PASS; the core_clk skew targets of the
-project's own checks are not met yet, so the design is not signed off as a
-whole.** Both levels
-are routed to GDS and `signoff run` was run to its end on the whole of each
-level, in both modes, with --record. The channel (ccp_channel_eco4: the
-routed ccp_channel_route13 with the routed-database ECO stage) ends
-**SIGNOFF PASS** with 29 checks, among them DRC with the kit's extra rules,
-LVS, IR, electrical, clocks, gate-level simulation and equivalence; setup
-+0.067 ns, hold +0.025 ns (fast, shift, across the 0.3 ns shift pin window).
-The top (ccp_top_route11, on the channel's views) ends **SIGNOFF PASS** with 30 checks, among them levels, DRC with the kit's main rules, LVS, IR, power, clocks, electrical, gate-level simulation, equivalence and the die-area goal; core_clk setup +0.048 ns, hold met at every corner and mode (+0.064 ns, slow shift). The
-project's checks on the same databases pass for flat timing (every corner
-and mode), hold cells, the hold-buffer report, scan, four-state reset,
-utilization, the constraints table and the shift pin window; check-clocks
-misses the core_clk skew within a channel (0.628 ns slow against 0.6) and
-across levels (0.955 ns slow against 0.8). The top's DRC leaves out the
-kit's extra rules, as a release of over 10,000 cells does: on the whole top
-two of them had run past the command's time-out (ccp_top_route6). The RTL
-is frozen (see the specification, section RTL freeze, for the changes made
-since and their reasons). signoff/pending lists the open item with its
-figure.
+**Status: both levels end SIGNOFF PASS and every project check passes on
+the same databases (ccp_channel_eco6 in ccp_top_route12), so signoff/pending
+is empty. Release 1.0, one make signoff from a clean checkout with
+release sign-off runs, has not been built yet.** Both levels are routed to GDS and `signoff run` was run to its
+end on the whole of each level, in both modes, with --record. The channel
+(ccp_channel_eco6: the routed ccp_channel_route13 with the routed-database
+ECO stage and its clock-gate balance) ends **SIGNOFF PASS** with 29 checks,
+among them DRC with the kit's extra rules, LVS, IR, electrical, clocks,
+gate-level simulation and equivalence; setup +0.032 ns, hold +0.004 ns
+(fast, shift, at the scan_out[0] output budget). The top (ccp_top_route12,
+on the channel's views) ends **SIGNOFF PASS** with 30 checks, among them
+levels, DRC with the kit's main rules, LVS, IR, power, clocks, electrical,
+gate-level simulation, equivalence and the die-area goal; core_clk setup
++0.027 ns, hold met at every corner and mode (+0.048 ns, fast shift). The
+project's checks on the same databases pass: clock insertion and skew
+through the hierarchy (core_clk skew within a channel 0.474 ns and across
+levels 0.683 ns at the slow corner), the shift pin window, flat timing at
+every corner and mode, hold cells, the hold-buffer report, scan,
+four-state reset, utilization and the constraints table. The top's DRC
+leaves out the kit's extra rules, as a release of over 10,000 cells does:
+on the whole top two of them had run past the command's time-out
+(ccp_top_route6). The RTL is frozen (see the specification, section RTL
+freeze, for the changes made since and their reasons).
 
 ## Targets and results
 
 Figures come from the runs named in the last column; records are in runs/
 (runs.rst has the table of runs). Sign-off figures are those of `signoff
-run` on ccp_channel_eco4 and ccp_top_route11; the project's checks ran on
+run` on ccp_channel_eco6 and ccp_top_route12; the project's checks ran on
 the same databases. The databases were built stage by stage with the make
-targets that `make signoff` runs, not as one `make signoff` from an empty
-build folder: the channel from an empty build folder at commit 2cc8ebb with
-the shift constraints of 30dd901, and the top from its placement at commit
-6210a27. The channel's shift constraints were later rewritten with the
-window as a clock's latency (37a3fda), which the command requires; the
-window and every timing figure are the same, and the channel's whole run
-was made with the new file. runs/signoff.csv holds both levels' figures of
-the whole runs.
+targets that `make signoff` runs, at commit 15c9e0f for the top (from
+synthesis, on eco6's views); eco6 is the ECO stage with the clock-gate
+balance on ccp_channel_route13, built at commit e8e0728 with
+CHANNEL_ECO_GATE_BALANCE=1, which is the default since 15c9e0f. runs/signoff.csv
+holds both levels' figures of the whole runs.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Subtract-retest loop | at most 8 cycles | 8 | channel sign-off, bench_max_loop_cycles (ccp_channel_eco4) |
+| Subtract-retest loop | at most 8 cycles | 8 | channel sign-off, bench_max_loop_cycles (ccp_channel_eco6) |
 | Window with 16 subtractions | at most 192 cycles | 192 | same, bench_max_window_cycles |
-| Benches on RTL | pass | channel 15 of 15 items, top 16 of 16 | ccp_channel_eco4, ccp_top_route11 |
-| Gate-level simulation | pass | channel 22 of 22 items, top 20 of 20 | ccp_channel_eco4, ccp_top_route11 |
-| Mutants | 85% of 30, 70% of 20 | channel 27 of 30, 18 of 20; top 29 of 30, 17 of 20 | ccp_channel_eco4, ccp_top_route11 |
-| Coverage | 90% lines and branches | channel 99.7% / 99.4%, top 99.7% / 99.0% | ccp_channel_eco4, ccp_top_route11 |
-| Channel setup, slow corner | met | +0.067 ns | ccp_channel_eco4 |
-| Channel hold, all corners | met | met (+0.025 ns, fast shift) | ccp_channel_eco4 |
-| Channel clocks, pin slew, capacitance | pass | pass | ccp_channel_eco4 |
-| Channel DRC, LVS | clean | DRC deck with the extra rules 0 violations, LVS clean | ccp_channel_eco4 |
-| Channel static IR drop | 2.0% | 0.064% | ccp_channel_eco4 |
-| Channel power, workload | | 34.9 mW | ccp_channel_eco4 |
-| Channel die area | at most 1,688,000 um2 | 1,687,806 um2 | ccp_channel_eco4 |
-| Channel utilization | 52% | 54.7% (528,938 um2 cells, 381,980 um2 macros) | ccp_channel_eco4, check-utilization |
-| Top setup, slow corner | met | +0.048 ns (u_ch1's cfg_rdata into the bridge) | ccp_top_route11 |
-| Top hold | met | met at every corner and mode (+0.064 ns slow shift, +0.076 ns fast) | ccp_top_route11 |
-| Top clocks, pin slew, capacitance, port buffers | pass | pass | ccp_top_route11 |
-| Top routing, LVS, levels | clean | router 0 violations, routing, LVS and levels pass | ccp_top_route11 |
-| Top DRC | clean | the kit's main rules: 0 violations (the channels as black boxes, passed in their own run); extra rules not run at the top | ccp_top_route11 |
-| Top static IR drop | 1.0% | 0.091% | ccp_top_route11 |
-| Top power, whole chip at the workload | | 146.1 mW (each channel counted with its own run's 34.95 mW) | ccp_top_route11 |
-| Core and ADC clock insertion through the hierarchy | at most 5.1 ns | core_clk 4.18 ns, adc_dclk 3.18 ns at most, slow corner | check-clocks |
-| Skew within a channel | 0.6 ns | 0.628 ns slow (miss), 0.371 ns typical, 0.223 ns fast | check-clocks |
-| Skew across levels | 0.8 ns | 0.955 ns slow (miss), 0.517 ns typical, 0.290 ns fast | check-clocks |
-| Shift pin window, adc_dclk against core_clk at each channel | 0.3 ns | 0.273 ns slow, 0.170 ns typical, 0.133 ns fast | check-clocks |
-| ADC port register skew | 0.5 ns | 0.31 ns slow | check-clocks |
-| ctl_clk to core_clk at the bridge | 0.8 ns | 0.23 ns slow | check-clocks |
-| Hold buffers | under 10% per level | channel 6.24% (512 ADC port delay cells counted in), top 3.33% | check-hold-area, hold-report |
-| Flat timing, slow, typical and fast, both modes | met | met: func setup +0.067 ns slow, hold +0.064 ns slow shift and +0.076 ns fast; every driver with loads annotated | check-flat-timing |
+| Benches on RTL | pass | channel 15 of 15 items, top 16 of 16 | ccp_channel_eco6, ccp_top_route12 |
+| Gate-level simulation | pass | channel 22 of 22 items, top 20 of 20 | ccp_channel_eco6, ccp_top_route12 |
+| Mutants | 85% of 30, 70% of 20 | channel 27 of 30, 18 of 20; top 29 of 30, 17 of 20 | ccp_channel_eco6, ccp_top_route12 |
+| Coverage | 90% lines and branches | channel 99.7% / 99.4%, top 99.7% / 99.0% | ccp_channel_eco6, ccp_top_route12 |
+| Channel setup, slow corner | met | +0.032 ns (u_smoother) | ccp_channel_eco6 |
+| Channel hold, all corners | met | met (+0.004 ns, fast shift, scan_out[0] output; +0.099 ns between registers) | ccp_channel_eco6 |
+| Channel clocks, pin slew, capacitance | pass | pass | ccp_channel_eco6 |
+| Channel DRC, LVS | clean | DRC deck with the extra rules 0 violations, LVS clean | ccp_channel_eco6 |
+| Channel static IR drop | 2.0% | 0.064% | ccp_channel_eco6 |
+| Channel power, workload | | 35.0 mW | ccp_channel_eco6 |
+| Channel die area | at most 1,688,000 um2 | 1,687,806 um2 | ccp_channel_eco6 |
+| Channel utilization | 52% | 54.7% (529,110 um2 cells, 381,980 um2 macros) | ccp_channel_eco6, check-utilization |
+| Top setup, slow corner | met | +0.027 ns (u_regfile counter_channel into the bridge) | ccp_top_route12 |
+| Top hold | met | met at every corner and mode (+0.048 ns fast shift, +0.079 ns fast func) | ccp_top_route12 |
+| Top clocks, pin slew, capacitance, port buffers | pass | pass | ccp_top_route12 |
+| Top routing, LVS, levels | clean | router 0 violations, routing, LVS and levels pass | ccp_top_route12 |
+| Top DRC | clean | the kit's main rules: 0 violations (the channels as black boxes, passed in their own run); extra rules not run at the top | ccp_top_route12 |
+| Top static IR drop | 1.0% | 0.088% | ccp_top_route12 |
+| Top power, whole chip at the workload | | 146.2 mW (each channel counted with its own run's 35.0 mW) | ccp_top_route12 |
+| Core and ADC clock insertion through the hierarchy | at most 5.1 ns | core_clk 4.17 ns (the top's own registers), adc_dclk 3.08 ns at most, slow corner | check-clocks |
+| Skew within a channel | 0.6 ns | 0.474 ns slow, 0.276 ns typical, 0.183 ns fast | check-clocks |
+| Skew across levels | 0.8 ns | 0.683 ns slow, 0.409 ns typical, 0.268 ns fast | check-clocks |
+| Shift pin window, adc_dclk against core_clk at each channel | 0.3 ns | 0.122 ns slow, 0.074 ns typical, 0.063 ns fast (u_ch3) | check-clocks |
+| ADC port register skew | 0.5 ns | 0.335 ns slow | check-clocks |
+| ctl_clk to core_clk at the bridge | 0.8 ns | 0.466 ns slow | check-clocks |
+| Hold buffers | under 10% per level | channel 6.27% (512 ADC port delay cells counted in), top 3.52% | check-hold-area, hold-report |
+| Flat timing, slow, typical and fast, both modes | met | met: func setup +0.027 ns slow, hold +0.233 ns slow, +0.048 ns fast shift; every driver with loads annotated | check-flat-timing |
 | Scan shift | every chain | all 20 chains shift, 15,545 of 15,545 scan flops | check-scan |
 | Reset four-state simulation | no unknown control output | 0 of 5 (channel), 0 of 11 (top) | check-xprop |
 | Constraints table against the SDC | every command with a row and a reason | pass | check-constraints |
@@ -105,20 +105,26 @@ coverage, mutants), the channel flow through placement, the floorplan and
 scan check (scripts/check_floorplan.py), `signoff run --early` on the placed
 channel and on the top's synthesized netlist, and prints `N passed, N
 failed`. `make signoff` builds the channel (synthesis to routing, the
-routed-database ECO stage `make channel-eco`, GDS and its three timing
-views), the top on those views (routed twice: `make
-top-shift-measure` reads the shift-mode alignment of the first route with
-extracted parasitics and swaps delay cells in the tree's database, from
-which global and detailed route run again), the hand-off set, then runs the
-sign-off command at both levels, the project's checks, the constraints
-table check, the hold-buffer report and the comparison of abstract and
-flat timing; make -k carries on past a failing level or check and ends
-with an error if any failed. On this machine, shared with other runs, the
-channel took 63 minutes from synthesis to its routed database
-(ccp_channel_route13) and its ECO stage 50 minutes with three rounds of
-antenna repair (ccp_channel_eco4), the top 59 minutes from placement to its
-views (ccp_top_route11); the channel's whole sign-off run took 37 minutes
-at -j 3 and the top's 52 minutes at -j 8.
+routed-database ECO stage `make channel-eco` with its clock-gate balance,
+GDS and its three timing views), then the top on those views beside the
+channel's sign-off run. The top is routed twice: `make top-shift-measure`
+reads the first route with extracted parasitics, for the shift-mode
+alignment (delay cells swapped, or taken off a channel pin's shift leg)
+and for the func arrival of the top's core_clk leaf groups against the
+channels' registers (a delay cell ahead of each group that lands early),
+puts both into the tree's database, and global and detailed route run
+again. Then come the hand-off set, the top's sign-off run beside the
+project's checks, the constraints table check and the hold-buffer report,
+and last flat timing and the comparison of abstract and flat timing. A
+failing sign-off run or check leaves a mark in build/signoff_marks and the
+rest goes on; make signoff ends with an error if any mark stands.
+`make signoff SIGNOFF_FLAGS="--release --record"` makes the sign-off runs
+release runs. On this machine, shared with other runs, the channel took 63
+minutes from synthesis to its routed database (ccp_channel_route13) and its
+ECO stage about 40 minutes with three rounds of antenna repair
+(ccp_channel_eco6), the top about 55 minutes from synthesis to its views
+(ccp_top_route12); the channel's whole sign-off run took 34 minutes at -j 4
+and the top's 54 minutes at -j 6.
 
 Stages of a level can be rerun alone (`make channel-cts`, `make top-route`
 and so on); each writes the database of its stage under build/.
@@ -176,12 +182,14 @@ design review (C1 to C7); full RTL of both levels, frozen; benches of both
 levels from the specification, with gate-level runs on the synthesized and
 final netlists; scan at both levels (20 chains); clock trees of both levels
 with their own balancing and alignment scripts; routed GDS of both levels;
-the channel's sign-off (SIGNOFF PASS, ccp_channel_eco4), with its
-routed-database ECO stage in make signoff; the top's whole sign-off run
-(ccp_top_route11); flat timing at every corner and mode; the hold-cell
-budget and the hold-buffer report of both levels; the ADC port and bridge
-skews; the channel's utilization; the hand-off set (make views, with a
-manifest).
+the channel's sign-off (SIGNOFF PASS, ccp_channel_eco6), with its
+routed-database ECO stage and clock-gate balance in make signoff; the top's
+sign-off (SIGNOFF PASS, ccp_top_route12); every project check on the same
+databases, among them core_clk skew within a channel and across levels,
+the shift pin window and flat timing at every corner and mode; the
+hold-cell budget and the hold-buffer report of both levels; the ADC port
+and bridge skews; the channel's utilization; the hand-off set (make views,
+with a manifest). signoff/pending is empty.
 
 Closed in this build, each from a cause found in the reports:
 
@@ -196,32 +204,28 @@ Closed in this build, each from a cause found in the reports:
   shift hold missed by 1.30 ns. The channel's shift constraints now carry a
   0.3 ns window between its pins, and the top holds each channel's pins
   within it by a shift mux at each core_clk pin whose shift input takes its
-  own delay cells (0.273 ns worst at the slow corner,
-  runs/ccp_top_route10.rst). Flat shift hold is met (+0.064 ns slow).
-
-Open, in signoff/pending with its figure:
-
-- core_clk skew within a channel (0.628 ns slow against 0.6) and across
-  levels (0.955 ns slow against 0.8; typical and fast pass). The channel's
-  spread is the spread between its 52 clock-gate groups, each tight within
-  itself, because the tree builder misjudges the delay below each gate by
-  up to 0.35 ns (runs/ccp_channel_skew.rst). Three attempts: buffers on
-  every early leaf net at the tree stage (hold buffers 681 to 1,154, setup
-  -0.31 ns, not kept); delay cells on early gates and late gates moved to
-  earlier nets in the ECO stage (ccp_channel_eco5, 0.600 ns, moved gates
-  loaded their new nets, not kept); delay cells on early gates only in the
-  ECO stage (ccp_channel_eco6, 0.474 ns slow, 0.276 typical, 0.183 fast,
-  sign-off slack met). eco6 is in the flow as make channel-eco
-  CHANNEL_ECO_GATE_BALANCE=1, but the top has not been built and signed off
-  on its views, so make signoff still builds eco4. Across levels, the
-  channel's spread and the routed spread of the four core_clk pins (1.67
-  to 1.80 ns) make up the figure.
+  own delay cells, measured again on the first route (0.122 ns worst at
+  the slow corner, runs/ccp_top_route10.rst, runs/ccp_top_route12.rst).
+- core_clk skew within a channel (0.628 ns against 0.6 at the slow corner
+  in ccp_channel_eco4): the spread lay between the channel's 52 clock-gate
+  groups, since the tree builder misjudges the delay below each gate by up
+  to 0.35 ns. Of three attempts, delay cells ahead of the early gates in
+  the ECO stage (ccp_channel_eco6) met it: 0.474 ns
+  (runs/ccp_channel_skew.rst).
+- core_clk skew across levels (0.955 ns against 0.8 at the slow corner in
+  ccp_top_route11): the placement estimate that balances the top's leaf
+  groups after the tree reads the top's tree 0.4 to 1.05 ns late, by
+  branch, so that the groups landed 0.715 ns apart once routed. The top's
+  leaf groups are now measured on the first route with extraction, and
+  each that lands more than 0.65 ns before the latest channel register
+  gets a delay cell in the tree's database before the second route:
+  0.683 ns slow, 0.409 typical, 0.268 fast (runs/ccp_top_route12.rst).
 
 Not run: the kit's extra DRC rules at the top (they run in the channel's
 whole run; at the top, extra0 and extra4 outran the command's 180-minute
 time-out on ccp_top_route6), and the kit's density rules at either level
 (decks.density is not set; the flow places filler cells but draws no metal
-fill). Release 1.0 has not been built: the skew targets are still open.
+fill).
 
 Weaknesses found and listed: the RTL benches start from zeros, so only the
 gate-level runs, which start from random states, see power-on effects; the
@@ -230,17 +234,21 @@ covers (C7). Flat timing carries the channel's four clock-to-clock
 exceptions of func mode into the flat run; its 1,127 drivers without
 parasitics drive no pin, and 883 nets are partly annotated (the boundary
 nets, whose two halves come from the two levels' SPEF). The channel's
-shift hold is thin at the fast corner (+0.025 ns in eco4, +0.004 ns in
-eco6), and the ECO stage repairs func hold only. The shift window's worst
-channel (u_ch0, 0.273 ns slow) is close to the 0.3 ns bound after the
-routed measurement swapped delay cells. The top has no routed-database ECO
+shift hold is thin at the fast corner (+0.004 ns in eco6, at the scan_out[0]
+output budget; +0.099 ns between registers), and the ECO stage repairs func
+hold only. The lifts of the top's leaf groups are placed after the top's
+hold repair, which ran on placement estimates; sign-off and flat hold are
+met on the routed result (+0.048 ns fast shift). The top has no routed-database ECO
 stage, so its shift alignment routes the top a second time. Mutants that
 survive, with the reason each is not caught at the ports (equivalent under
 the reset synchronizers' latency, ranges the ring cannot reach, or timing
 only): channel ccp_reader.sv:109, u_reader.u_head_sync.stage2 reset,
 ccp_release.sv:29, ccp_cluster_finder.sv:257 and ccp_marker.sv:386; top
 ccp_counters.sv:17, ccp_pass.sv:288 inside u_ch3 (caught at the channel
-level) and ccp_sync.sv:13 (u_ch1.u_run_sync.stage2 never reset). The top
+level), ccp_sync.sv:13 (u_ch1.u_run_sync.stage2 never reset) and, new in
+ccp_top_route12's draw, ccp_marker.sv:434 inside u_ch2 (decision_load
+stuck at 1 on flagged and flag_word, argued equivalent, not proved: their
+next state is idempotent while stage 3 holds a word). The top
 bench's workload run at an adc_dclk of 24 ns and the channel bench's
 slow_adc run drive adc_dclk outside the specification's 125 MHz, to make
 the passes wait for their words.
