@@ -23,8 +23,9 @@ ci:
 # own checks. The channel's sign-off run goes beside the top's flow, and the
 # top's beside the checks that need no sign-off output; a failed sign-off
 # run or check leaves a mark, the rest goes on, and the target fails at the
-# end if any mark stands. SIGNOFF_FLAGS passes --release or --record to both
-# sign-off runs.
+# end if any mark stands. SIGNOFF_FLAGS passes --record to both sign-off
+# runs; the command refuses --release together with --record, since a
+# release run compares its figures with the record (make release-runs).
 SIGNOFF_OUT = $(BUILD)/signoff
 SIGNOFF_FLAGS ?=
 SIGNOFF_CHANNEL_CORES ?= 4
@@ -48,8 +49,13 @@ marked-%:
 channel-build:
 	$(MAKE) -j1 channel-synth channel-floorplan channel-place channel-cts channel-grt channel-route channel-eco channel-final channel-views
 
+# the top is measured on its first route and again on its second, and
+# routed a third time: on the clean build of 15c9e0f the second route moved
+# the link_clk registers' shift arrival by 0.17 ns from what the first
+# route read, and shift hold missed by 0.155 ns (runs/release_build1.rst)
 top-build:
 	$(MAKE) -j1 top-synth top-floorplan top-place top-cts top-grt top-route top-fill
+	$(MAKE) -j1 top-shift-measure top-grt top-route top-fill
 	$(MAKE) -j1 top-shift-measure top-grt top-route top-fill top-final
 
 signoff-checks: marked-check-xprop marked-check-hold-area marked-check-clocks marked-check-scan \
@@ -65,6 +71,21 @@ signoff:
 	$(MAKE) marked-compare-views
 	@if [ -n "$$(ls $(SIGNOFF_MARKS))" ]; then echo "make signoff: failed: $$(ls $(SIGNOFF_MARKS) | tr '\n' ' ')"; exit 1; fi
 	@echo "make signoff: every sign-off run and check passed"
+
+# release runs of both levels on the databases in build/, each in a folder of
+# its own, after make signoff SIGNOFF_FLAGS=--record has written the record
+# that they compare with
+.PHONY: release-runs release-channel release-top
+release-channel:
+	signoff run signoff/ccp_channel.toml -j $(SIGNOFF_CHANNEL_CORES) --release --out $(BUILD)/signoff_release/ccp_channel
+
+release-top:
+	signoff run signoff/ccp_top.toml -j $(SIGNOFF_TOP_CORES) --release --out $(BUILD)/signoff_release/ccp_top
+
+release-runs:
+	rm -rf $(SIGNOFF_MARKS)
+	$(MAKE) -j 2 marked-release-channel marked-release-top
+	@if [ -n "$$(ls $(SIGNOFF_MARKS))" ]; then echo "make release-runs: failed: $$(ls $(SIGNOFF_MARKS) | tr '\n' ' ')"; exit 1; fi
 
 # hand-off views of both levels
 views: channel-handoff top-handoff

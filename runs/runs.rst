@@ -570,3 +570,14 @@ ccp_channel_route6 for route7, ccp_channel_route7 for route8, ccp_channel_eco3
 for route9, ccp_channel_eco4 for route10 and route11, ccp_channel_eco6 for
 route12). Hold in the route
 rows is the worst of all corners and modes.
+
+Clean build of commit 15c9e0f
+=============================
+
+One make signoff from a clean checkout with an empty build folder
+(runs/release_build1.rst): the channel built there (its tree step reads
+the rewritten shift constraints, so it is not ccp_channel_route13) ended
+SIGNOFF FAIL on clock-pin slew and one SRAM input slew (setup +0.011 ns,
+hold +0.013 ns, 34,176 cells), and the top on its views failed shift hold
+(-0.155 ns slow, 10,360 cells). check-clocks passed on that build (0.463 ns
+within the channel, 0.661 ns across levels, slow corner).

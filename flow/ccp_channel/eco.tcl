@@ -95,13 +95,43 @@ foreach net [$block getNets] {
   if {$worst <= 0.2 || [llength $far] == 0} {
     continue
   }
-  incr clock_buffers
-  set x [ord::dbu_to_microns [expr {$sum_x / [llength $far]}]]
-  set y [ord::dbu_to_microns [expr {$sum_y / [llength $far]}]]
-  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] -load_pins $far \
-    -location [list $x $y] -buffer_name eco_clock_$clock_buffers -net_name eco_clock_${clock_buffers}_net
-  utl::info FLW 52 [format "eco: clock net %s (%.3f ns at the slow corner): %d loads behind eco_clock_%d at %.0f %.0f" \
-    [$net getName] $worst [llength $far] $clock_buffers $x $y]
+  # far loads within 150 um of a group's first load share a buffer at the
+  # group's centre: one buffer at the centre of all of them left a 188 ps
+  # slew at typical on u_reader.adjust, 300 um from the u_finder loads that
+  # shared its buffer (release-1.0 build of the channel)
+  set groups {}
+  foreach pin $far {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    set placed 0
+    for {set k 0} {$k < [llength $groups]} {incr k} {
+      lassign [lindex $groups $k] seed_x seed_y pins
+      if {[ord::dbu_to_microns [expr {abs($x - $seed_x) + abs($y - $seed_y)}]] <= 150} {
+        lset groups $k [list $seed_x $seed_y [concat $pins [list $pin]]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list $x $y [list $pin]]
+    }
+  }
+  foreach group $groups {
+    set pins [lindex $group 2]
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    incr clock_buffers
+    set x [ord::dbu_to_microns [expr {$sum_x / [llength $pins]}]]
+    set y [ord::dbu_to_microns [expr {$sum_y / [llength $pins]}]]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] -load_pins $pins \
+      -location [list $x $y] -buffer_name eco_clock_$clock_buffers -net_name eco_clock_${clock_buffers}_net
+    utl::info FLW 52 [format "eco: clock net %s (%.3f ns at the slow corner): %d loads behind eco_clock_%d at %.0f %.0f" \
+      [$net getName] $worst [llength $pins] $clock_buffers $x $y]
+  }
 }
 utl::info FLW 53 "eco: $clock_buffers clock buffers"
 # the new clock nets carry the clock tree's signal type
@@ -133,6 +163,37 @@ if {$::env(CHANNEL_ECO_GATE_BALANCE)} {
 repair_timing -setup -setup_margin $::env(CHANNEL_ECO_SETUP_MARGIN) -repair_tns 100 \
   -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(CHANNEL_ECO_HOLD_MARGIN) -verbose
+
+# an SRAM input whose slew at the slow corner is over 0.5 ns (sign-off's
+# limit there is 0.595 ns) gets a stronger buffer as its driver: a buf_4
+# repeater drove u_wave1's A_DIN[20] with 0.605 ns (release-1.0 build of the
+# channel); a resized cell keeps its net and its extraction
+set upsized 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    for {set step 0} {$step < 3 && [get_property $pin slew_max] > 0.5} {incr step} {
+      set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
+      set master [get_property $driver ref_name]
+      if {![regexp {^sg13g2_buf_(\d+)$} $master -> size] || $size >= 16} {
+        utl::warn FLW 56 [format "eco: %s at %.3f ns, driven by %s, not resized" [get_full_name $pin] \
+          [get_property $pin slew_max] $master]
+        break
+      }
+      replace_cell [get_full_name $driver] sg13g2_buf_[expr {$size * 2}]
+      incr upsized
+      utl::info FLW 57 [format "eco: %s driven by %s, %s to sg13g2_buf_%d, slew now %.3f ns" [get_full_name $pin] \
+        [get_full_name $driver] $master [expr {$size * 2}] [get_property $pin slew_max]]
+    }
+  }
+}
+utl::info FLW 58 "eco: $upsized SRAM input drivers resized"
 
 # only new and resized cells move
 set locked {}

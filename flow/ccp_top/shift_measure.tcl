@@ -54,4 +54,34 @@ dict for {name master} $before {
 foreach removal $::shift_removals {
   puts $file [list remove {*}$removal]
 }
+
+# hold in shift at the slow corner on the routed top. The top's hold repair
+# runs on placement estimates after the tree, which read the top's core_clk
+# groups within 0.1 ns of each other, while routed they spread by up to
+# 0.7 ns; in shift every tree hangs on scan_clk, so a crossing from an early
+# core_clk group into the link_clk or ctl_clk registers, which the shift
+# alignment lands on the mean of the core_clk registers, loses that much
+# hold. The clean build of 15c9e0f missed by 0.155 ns at the slow corner
+# from u_rdo_write's published_gray into u_rdo_read's synchronizer, and this
+# session had read -0.10 ns. Each register data pin within 0.1 ns of a hold
+# miss gets a delay cell ahead of it in the tree's database (hold_pin,
+# applied by shift_swaps.tcl), sized for what it lacks.
+set hold_margin 0.1
+set hold_pins 0
+foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 500 -endpoint_path_count 1] {
+  set pin [get_property $path endpoint]
+  set slack [get_property $path slack]
+  if {[get_property $pin is_port] || ![string match */D [get_full_name $pin]]} {
+    utl::warn FLW 65 [format "shift hold: %s at %.3f ns is no register data pin, not repaired" [get_full_name $pin] $slack]
+    continue
+  }
+  set cell [get_cells -of_objects $pin]
+  if {![string match sg13g2_* [get_property $cell ref_name]]} {
+    continue
+  }
+  puts $file [list hold_pin [get_full_name $pin] [format %.4f [expr {$hold_margin - $slack}]]]
+  incr hold_pins
+  utl::info FLW 66 [format "shift hold: %s at %.3f ns" [get_full_name $pin] $slack]
+}
+utl::info FLW 67 "shift hold: $hold_pins data pins to delay"
 close $file

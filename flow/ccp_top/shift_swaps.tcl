@@ -57,6 +57,11 @@ proc remove {name master} {
   incr ::removals
   utl::info FLW 69 "shift remove: $name ($master)"
 }
+# data pins that miss shift hold on the first route, applied below
+set ::hold_pins {}
+proc hold_pin {pin need} {
+  lappend ::hold_pins [list $pin $need]
+}
 source $::env(RESULTS_DIR)/5_4_shift_swaps.tcl
 utl::info FLW 73 "shift swap: $swaps delay cells swapped and $removals removed in 4_cts.odb"
 
@@ -74,12 +79,36 @@ proc lift {driver registers mean gap} {
 }
 source $::env(RESULTS_DIR)/5_4_clock_lifts.tcl
 
-if {[llength $::lifts] > 0} {
+if {[llength $::lifts] > 0 || [llength $::hold_pins] > 0} {
   set ::clock_tree_built 1
   read_sdc $::env(TOP_FUNC_SDC)
   set_propagated_clock [all_clocks]
   source [file join [file dirname [info script]] .. rc.tcl]
   estimate_parasitics -placement
+
+  # a delay cell ahead of each data pin that missed shift hold on the first
+  # route (shift_measure.tcl), placed at the pin
+  set count 0
+  foreach entry $::hold_pins {
+    lassign $entry pin_name need
+    set pin [get_pins $pin_name]
+    if {[llength $pin] != 1} {
+      utl::error FLW 90 "shift hold: no pin $pin_name in 4_cts.odb"
+    }
+    if {$need > 0.3} {
+      set cell sg13g2_dlygate4sd2_1
+    } elseif {$need > 0.12} {
+      set cell sg13g2_dlygate4sd1_1
+    } else {
+      set cell sg13g2_buf_2
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell $cell -net [get_name [get_nets -of_objects $pin]] -load_pins $pin \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name shift_hold_[incr count] \
+      -net_name shift_hold_${count}_net
+    utl::info FLW 91 [format "shift hold: %s, %s for %.3f ns" $pin_name $cell $need]
+  }
 
   set longer [dict create sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 \
     sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 ""]
@@ -167,5 +196,5 @@ if {[llength $::lifts] > 0} {
   detailed_placement
   check_placement -verbose
 }
-utl::info FLW 78 "clock lift: [llength $::lifts] leaf groups lifted in 4_cts.odb"
+utl::info FLW 78 "clock lift: [llength $::lifts] leaf groups lifted and [llength $::hold_pins] data pins delayed in 4_cts.odb"
 write_db $::env(RESULTS_DIR)/4_cts.odb

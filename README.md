@@ -13,10 +13,20 @@ the readout FIFO. There are 18 SRAM macros in all.
 
 ![ccp_channel routed, macros on the west edge](runs/ccp_channel_final.png)
 
-**Status: both levels end SIGNOFF PASS and every project check passes on
-the same databases (ccp_channel_eco6 in ccp_top_route12), so signoff/pending
-is empty. Release 1.0, one make signoff from a clean checkout with
-release sign-off runs, has not been built yet.** Both levels are routed to GDS and `signoff run` was run to its
+**Status: not signed off as built from a clean checkout.** The
+databases ccp_channel_eco6 and ccp_top_route12 end SIGNOFF PASS at both
+levels and pass every project check. A release build of commit 15c9e0f
+from a clean checkout with an empty build folder, one make signoff, built
+a different channel (its tree step now reads the rewritten shift
+constraints) and missed three items: the channel's clock-pin slew (188 ps
+against 150 at typical) and one SRAM input slew (0.605 ns against 0.595 at
+slow), both from the channel's ECO stage, and the top's shift hold
+(-0.155 ns slow, -0.005 ns typical) on the readout pointer's crossing into
+link_clk (runs/release_build1.rst). The flow now carries a fix for each,
+and each fix passed the failing checks in a trial on a copy of the clean
+build's databases (partial sign-off runs); a clean build with the fixes has
+not been run. Release 1.0 is not released, and signoff/pending lists the
+misses of the clean build. Both levels are routed to GDS and `signoff run` was run to its
 end on the whole of each level, in both modes, with --record. The channel
 (ccp_channel_eco6: the routed ccp_channel_route13 with the routed-database
 ECO stage and its clock-gate balance) ends **SIGNOFF PASS** with 29 checks,
@@ -44,10 +54,14 @@ Figures come from the runs named in the last column; records are in runs/
 run` on ccp_channel_eco6 and ccp_top_route12; the project's checks ran on
 the same databases. The databases were built stage by stage with the make
 targets that `make signoff` runs, at commit 15c9e0f for the top (from
-synthesis, on eco6's views); eco6 is the ECO stage with the clock-gate
-balance on ccp_channel_route13, built at commit e8e0728 with
-CHANNEL_ECO_GATE_BALANCE=1, which is the default since 15c9e0f. runs/signoff.csv
-holds both levels' figures of the whole runs.
+synthesis, on eco6's views). eco6 is the ECO stage with the clock-gate
+balance (CHANNEL_ECO_GATE_BALANCE=1, the default since 15c9e0f), run at
+commit e8e0728 on ccp_channel_route13, which was built from an empty build
+folder at commit 2cc8ebb with the shift constraints of 30dd901. The shift
+constraints were rewritten since (37a3fda), and the channel's tree step
+reads them, so a clean build of the current commit builds another channel
+(runs/release_build1.rst). runs/signoff.csv holds both levels' figures of
+the whole runs of eco6 and route12.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -96,6 +110,7 @@ make, Python 3, and the IHP SG13G2 kit in $PDK_ROOT.
     make ci                       # the test command that .ci/run calls
     make bench                    # benches of both levels through signoff
     make signoff                  # both levels from RTL to GDS, signoff run, project checks (hours)
+    make release-runs             # signoff run --release at both levels on the databases in build/
     make views                    # hand-off set of both levels in build/handoff, with a manifest
     make hold-report              # hold-buffer report of both levels in build/handoff
     make -k check-all             # the project's own checks (flow/checks.mk)
@@ -107,19 +122,23 @@ channel and on the top's synthesized netlist, and prints `N passed, N
 failed`. `make signoff` builds the channel (synthesis to routing, the
 routed-database ECO stage `make channel-eco` with its clock-gate balance,
 GDS and its three timing views), then the top on those views beside the
-channel's sign-off run. The top is routed twice: `make top-shift-measure`
-reads the first route with extracted parasitics, for the shift-mode
-alignment (delay cells swapped, or taken off a channel pin's shift leg)
-and for the func arrival of the top's core_clk leaf groups against the
-channels' registers (a delay cell ahead of each group that lands early),
-puts both into the tree's database, and global and detailed route run
-again. Then come the hand-off set, the top's sign-off run beside the
+channel's sign-off run. The top is routed three times: `make
+top-shift-measure` reads a route with extracted parasitics, for the
+shift-mode alignment (delay cells swapped, or taken off a channel pin's
+shift leg), for shift hold at the slow corner (a delay cell ahead of each
+data pin within 0.1 ns of a miss) and for the func arrival of the top's
+core_clk leaf groups against the channels' registers (a delay cell ahead of
+each group that lands early), puts them into the tree's database, and
+global and detailed route run again; this is done on the first route and
+again on the second. Then come the hand-off set, the top's sign-off run beside the
 project's checks, the constraints table check and the hold-buffer report,
 and last flat timing and the comparison of abstract and flat timing. A
 failing sign-off run or check leaves a mark in build/signoff_marks and the
 rest goes on; make signoff ends with an error if any mark stands.
-`make signoff SIGNOFF_FLAGS="--release --record"` makes the sign-off runs
-release runs. On this machine, shared with other runs, the channel took 63
+`make signoff SIGNOFF_FLAGS=--record` writes both sign-off runs' figures to
+runs/signoff.csv, and `make release-runs` then runs `signoff run --release`
+at both levels, which compares its figures with that record (the command
+refuses --release and --record in one run). On this machine, shared with other runs, the channel took 63
 minutes from synthesis to its routed database (ccp_channel_route13) and its
 ECO stage about 40 minutes with three rounds of antenna repair
 (ccp_channel_eco6), the top about 55 minutes from synthesis to its views
@@ -189,9 +208,12 @@ databases, among them core_clk skew within a channel and across levels,
 the shift pin window and flat timing at every corner and mode; the
 hold-cell budget and the hold-buffer report of both levels; the ADC port
 and bridge skews; the channel's utilization; the hand-off set (make views,
-with a manifest). signoff/pending is empty.
+with a manifest). These hold for eco6 and route12; the clean build of
+15c9e0f misses three items (below).
 
-Closed in this build, each from a cause found in the reports:
+Closed on ccp_channel_eco6 and ccp_top_route12, each from a cause found in
+the reports (the skew figures held in the clean build too: 0.463 ns within
+the channel and 0.661 ns across levels at the slow corner):
 
 - The scan data ports carried func paths that the two levels and the flat
   run budgeted apart (scan_out[0] output -0.113 ns at the top, flat func
@@ -220,6 +242,38 @@ Closed in this build, each from a cause found in the reports:
   each that lands more than 0.65 ns before the latest channel register
   gets a delay cell in the tree's database before the second route:
   0.683 ns slow, 0.409 typical, 0.268 fast (runs/ccp_top_route12.rst).
+
+Open, in signoff/pending with its figure (the clean build of 15c9e0f,
+runs/release_build1.rst):
+
+- Channel clock-pin slew, 188 ps at typical against 150 ps at
+  u_reader.adjust: the ECO stage put one clock buffer at the centre of all
+  far loads of a tree net, and u_reader.adjust lies far from the others.
+  The ECO stage now puts one buffer at each group of far loads within
+  150 um.
+- Channel SRAM input slew, 0.605 ns at the slow corner against 0.595 ns at
+  u_wave1's A_DIN[20], driven by a sg13g2_buf_4 repeater. The ECO stage now
+  resizes a buffer that drives an SRAM input with more than 0.5 ns. Trial
+  of both channel fixes on a copy of the clean build's routed channel:
+  clocks, electrical and slack pass (worst clock-pin slew 141 ps typical,
+  SRAM input slew 0.435 ns slow, setup +0.098 ns, hold +0.015 ns).
+- Top shift hold, -0.155 ns slow and -0.005 ns typical, from
+  u_rdo_write's published_gray into u_rdo_read's synchronizer: in shift
+  the link_clk registers are aligned on the mean of the top's core_clk
+  registers, u_rdo_write's group lands among the earliest of them, and the
+  top's hold repair runs on placement estimates before the shift
+  alignment is measured on the first route (whose session read -0.10 ns
+  already), and the second route moved the link_clk registers 0.17 ns
+  later than the first route read. make signoff now measures the top on
+  its second route too and routes it a third time, and each measurement
+  puts a delay cell ahead of every data pin within 0.1 ns of a shift hold
+  miss. Trial on a copy of the clean build: the second measurement swapped
+  one delay cell on the link_clk leg, and after the third route shift hold
+  read +0.217 ns slow on that path (sign-off slack, clocks, electrical
+  pass).
+
+Release 1.0 waits on these: the next release build is one make signoff
+SIGNOFF_FLAGS=--record from a clean checkout, then make release-runs.
 
 Not run: the kit's extra DRC rules at the top (they run in the channel's
 whole run; at the top, extra0 and extra4 outran the command's 180-minute
