@@ -108,21 +108,21 @@ channel clock pins are reached as below in func, at the slow corner.
    * - u_chN/adc_dclk
      - about 1.2 ns after the top's adc_dclk pin, as the channel's adc_data
        budget assumes (Port budgets)
-     - 0.97 to 1.34 ns (u_ch2 to u_ch3)
-     - ccp_top_route12
+     - 1.05 to 1.48 ns (u_ch2 to u_ch0)
+     - release 1.0, check-clocks
    * - u_chN/core_clk
      - about 2.0 ns, early by the channel's own insertion, so that the top's
        registers and the channel's registers arrive together
-     - 1.64 to 1.76 ns (u_ch1 to u_ch2)
-     - ccp_channel_eco6 in ccp_top_route12
+     - 1.70 to 1.80 ns (u_ch3 to u_ch1)
+     - release 1.0, check-clocks
    * - channel core_clk registers, from the channel's pin
      - about 1.5 ns
-     - 1.904 to 2.378 ns
-     - ccp_channel_eco6
+     - 1.906 to 2.366 ns
+     - release 1.0 (ccp_channel_clock_slow.txt of its views)
    * - latest register through the hierarchy
      - at most 5.1 ns (the specification's)
-     - core_clk 4.136 ns (u_ch2), adc_dclk 3.075 ns (u_ch3)
-     - ccp_channel_eco6 in ccp_top_route12
+     - core_clk 4.162 ns (u_ch1), adc_dclk 3.178 ns (u_ch0)
+     - release 1.0, check-clocks
 
 The top's tree takes each channel's core_clk pin as a sink that already
 carries the midpoint of the channel's register range above, which the
@@ -153,17 +153,18 @@ do in func.
      - Run
    * - slow
      - 0.3
-     - 0.122 (u_ch3)
-     - check-clocks, ccp_channel_eco6 in ccp_top_route12
+     - 0.091 (u_ch1)
+     - check-clocks, release 1.0
    * - typical
      - 0.3
-     - 0.074 (u_ch3)
+     - 0.059 (u_ch1)
      - same
    * - fast
      - 0.3
-     - 0.063 (u_ch3)
+     - 0.060 (u_ch1)
      - same
 
+In ccp_top_route12 the same figures were 0.122, 0.074 and 0.063 ns (u_ch3).
 In ccp_top_route10, before the top's own adc_dclk registers had a shift mux
 of their own, the same figures were 0.074, 0.044 and 0.034 ns. Before any of
 this, in ccp_top_route9, the shift tree reached each channel's adc_dclk pin
@@ -358,26 +359,26 @@ top, since the drops of the two levels add.
      - 2.0%
      - 0.064%
      - 35.0 mW
-     - ccp_channel_eco6
+     - release 1.0 (ccp_channel)
    * - ccp_top
      - TopMetal2
      - 1.0%
-     - 0.088%
-     - 146.2 mW for the whole block, each channel counted with its own
+     - 0.080%
+     - 146.3 mW for the whole block, each channel counted with its own
        run's 35.0 mW
-     - ccp_top_route12
+     - release 1.0 (ccp_top)
 
 Hold buffers
 ------------
 
 make hold-report writes the hold-buffer report of both levels into
-build/handoff from their final databases. On ccp_channel_eco6 and
-ccp_top_route12, hold cells take 33,158 um2 of the channel's 529,110 um2 of
-standard-cell area (6.27%) and 6,720 um2 of the top's 191,111 um2 (3.52%),
-within the specification's 10% at each level. In the channel, 512 of the
-2,033 hold cells (8,361 um2) are the delay cells ahead of the adc_data port
-registers, which are counted in, and 12 (174 um2) are the clock-gate
-balance's delay cells. At the top, 193 cells (2,850 um2) are delay cells of
+build/handoff from their final databases. In release 1.0, hold cells take
+33,229 um2 of the channel's 529,545 um2 of standard-cell area (6.27%) and
+7,261 um2 of the top's 193,299 um2 (3.76%), within the specification's 10%
+at each level. In the channel, 511 of the 2,038 hold cells (8,344 um2) are
+the delay cells ahead of the adc_data port registers, which are counted in,
+and 12 (174 um2) are the clock-gate balance's delay cells. At the top, 191
+of the 463 hold cells (2,820 um2) are delay cells of
 the clock and shift alignment and the leaf-group lifts, also counted as
 hold cells.
 
@@ -385,7 +386,7 @@ Hold slack is read with the extracted parasitics in func and shift at the
 slow, typical and fast corners, the typical SPEF derived from the nominal
 extraction at a capacitance scale of 1.0, since the flow writes none.
 
-.. list-table:: Worst hold slack (ns)
+.. list-table:: Worst hold slack (ns), release 1.0 (make hold-report in make signoff)
    :header-rows: 1
 
    * - Level and mode
@@ -393,26 +394,29 @@ extraction at a capacitance scale of 1.0, since the flow writes none.
      - typical
      - fast
    * - ccp_channel func
-     - 0.342
-     - 0.193
-     - 0.099
+     - 0.331
+     - 0.179
+     - 0.091
    * - ccp_channel shift
-     - 0.342
-     - 0.155
-     - 0.004
+     - 0.331
+     - 0.167
+     - 0.015
    * - ccp_top func
-     - 0.233
-     - 0.138
-     - 0.079
+     - 0.231
+     - 0.134
+     - 0.074
    * - ccp_top shift
-     - 0.233
-     - 0.130
-     - 0.048
+     - 0.231
+     - 0.128
+     - 0.007
 
-The adc_data port registers keep 1.20 ns of hold margin at the slow corner
-and 0.23 ns at the fast one. The channel's 0.004 ns in shift at the fast
+The adc_data port registers keep 1.12 ns of hold margin at the slow corner
+and 0.20 ns at the fast one. The channel's 0.015 ns in shift at the fast
 corner is the output budget of scan_out[0]; between registers the
-channel's worst shift hold is 0.099 ns (ccp_channel_eco6 sign-off).
+channel's worst shift hold is 0.075 ns (release 1.0 channel sign-off). The
+top's 0.007 ns in shift at the fast corner is the output budget of
+rdo_data[8]; between registers the top's worst hold is 0.074 ns in both
+modes (release 1.0 top sign-off).
 
 Checks not run
 --------------
@@ -430,8 +434,8 @@ The sign-off runs of both levels leave out the following checks.
      - extra0 and extra4 ran past the sign-off command's 180-minute time-out
        on ccp_top_route6, and a whole run of ccp_top_route8 with them was
        cut off by a machine stop. The top runs the kit's main rules (0
-       violations in ccp_top_route12, the channels as black boxes). The
-       channel runs the extra rules (0 violations in ccp_channel_eco6).
+       violations in release 1.0, the channels as black boxes). The
+       channel runs the extra rules (0 violations in release 1.0).
    * - the kit's density rules
      - ccp_channel and ccp_top
      - the flow places filler cells but draws no metal fill, so metal
@@ -556,9 +560,9 @@ Rebuilding
 set, then runs sign-off and the project's checks at both levels. ``make
 views`` writes the hand-off set again from the databases in build/, and
 takes the database names for the manifest from CHANNEL_RUN and TOP_RUN
-(by default ccp_channel_eco6 and ccp_top_route12), for example::
+(by default release-1.0 at both levels), for example::
 
-   make views CHANNEL_RUN=ccp_channel_eco6 TOP_RUN=ccp_top_route12
+   make views CHANNEL_RUN=release-1.0 TOP_RUN=release-1.0
 
 HANDOFF moves the set to another folder, and HANDOFF_THREADS (2) sets the
 threads of the openroad sessions that write the top's views. Each run of
@@ -587,120 +591,128 @@ The table is filled from ``make compare-views`` on one pair of databases,
 named in its caption, and a negative difference means that flat timing is
 worse than timing with the views.
 
-.. list-table:: Worst slack in ns, with views against flat (make compare-views, ccp_channel_eco6 in ccp_top_route12)
+.. list-table:: Worst slack in ns, with views against flat (make compare-views, release 1.0)
    :header-rows: 1
 
    * - Corner
      - Mode
      - Check
-     - With views
+     - With views (ns)
      - Worst endpoint with views
-     - Flat
+     - Flat (ns)
      - Worst endpoint flat
-     - Flat less views
+     - Flat less views (ns)
    * - slow
      - func
      - setup
-     - 0.027
-     - u_bridge/core_response_held[22]/D from u_regfile/counter_channel[1]
-     - 0.027
-     - the same
-     - +0.000
+     - 0.202
+     - ``u_bridge/core_response_held[13]$_DFF_PN0_/D`` from ``u_ch1``
+     - 0.096
+     - ``u_ch3/u_finder.u_marker/s1_edge[2]$_DFF_P_/D`` from ``u_ch3/u_finder.u_marker/test_pointer[0]$_DFFE_PN0P_``
+     - -0.106
    * - slow
      - func
      - hold
-     - 0.233
-     - u_regfile/config_write_data[12]/D from u_bridge/core_request_write_data[12]
-     - 0.233
-     - the same
+     - 0.231
+     - ``u_bridge/core_request_write_data[4]$_DFF_PN0_/SCD`` from ``u_bridge/core_request_write_data[19]$_DFF_PN0_``
+     - 0.231
+     - ``u_bridge/core_request_write_data[4]$_DFF_PN0_/SCD`` from ``u_bridge/core_request_write_data[19]$_DFF_PN0_``
      - +0.000
    * - slow
      - shift
      - setup
-     - 4.058
-     - u_ts_adc_reset_sync/stage2/RESET_B from adc_rst_n
-     - 4.378
-     - the same
-     - +0.320
+     - 4.064
+     - ``u_ts_adc_reset_sync/stage2$_DFF_PN0_/RESET_B`` from ``adc_rst_n``
+     - 4.329
+     - ``u_ts_adc_reset_sync/stage2$_DFF_PN0_/RESET_B`` from ``adc_rst_n``
+     - +0.265
    * - slow
      - shift
      - hold
-     - 0.233
-     - u_regfile/config_write_data[12]/D from u_bridge/core_request_write_data[12]
-     - 0.233
-     - the same
+     - 0.231
+     - ``u_bridge/core_request_write_data[4]$_DFF_PN0_/SCD`` from ``u_bridge/core_request_write_data[19]$_DFF_PN0_``
+     - 0.231
+     - ``u_bridge/core_request_write_data[4]$_DFF_PN0_/SCD`` from ``u_bridge/core_request_write_data[19]$_DFF_PN0_``
      - +0.000
    * - typ
      - func
      - setup
-     - 2.256
-     - u_ch2/adc_data[8] from adc_data_ch2[8]
-     - 1.964
-     - u_ch2/u_adc_port.port_data[8]/D from adc_data_ch2[8]
-     - -0.292
+     - 2.205
+     - ``u_ch2/adc_data[21]`` from ``adc_data_ch2[21]``
+     - 1.921
+     - ``u_ch2/u_adc_port.port_data[21]$_DFF_PN0_/D`` from ``adc_data_ch2[21]``
+     - -0.284
    * - typ
      - func
      - hold
-     - 0.138
-     - u_regfile/config_write_data[12]/D from u_bridge/core_request_write_data[12]
-     - 0.138
-     - the same
+     - 0.134
+     - ``u_bridge/core_request_write_data[4]$_DFF_PN0_/SCD`` from ``u_bridge/core_request_write_data[19]$_DFF_PN0_``
+     - 0.134
+     - ``u_bridge/core_request_write_data[4]$_DFF_PN0_/SCD`` from ``u_bridge/core_request_write_data[19]$_DFF_PN0_``
      - +0.000
    * - typ
      - shift
      - setup
-     - 5.421
-     - u_ts_adc_reset_sync/stage2/RESET_B from adc_rst_n
-     - 5.603
-     - the same
-     - +0.182
+     - 5.396
+     - ``u_ts_adc_reset_sync/stage2$_DFF_PN0_/RESET_B`` from ``adc_rst_n``
+     - 5.545
+     - ``u_ts_adc_reset_sync/stage2$_DFF_PN0_/RESET_B`` from ``adc_rst_n``
+     - +0.149
    * - typ
      - shift
      - hold
-     - 0.130
-     - u_bridge/core_request_seen/D from u_bridge/ctl_request_toggle
-     - 0.126
-     - u_counters/event_held[9]/D from u_ch1/u_finder.u_record.evt_cluster
-     - -0.004
+     - 0.128
+     - ``rdo_data[8]`` from ``u_rdo_read/rdo_data[8]$_DFF_PN0_``
+     - 0.134
+     - ``u_bridge/core_request_write_data[4]$_DFF_PN0_/SCD`` from ``u_bridge/core_request_write_data[19]$_DFF_PN0_``
+     - +0.006
    * - fast
      - func
      - setup
-     - 2.916
-     - u_ch2/adc_data[8] from adc_data_ch2[8]
-     - 2.710
-     - u_ch2/u_adc_port.port_data[8]/D from adc_data_ch2[8]
-     - -0.206
+     - 2.909
+     - ``u_ch2/adc_data[21]`` from ``adc_data_ch2[21]``
+     - 2.707
+     - ``u_ch2/u_adc_port.port_data[21]$_DFF_PN0_/D`` from ``adc_data_ch2[21]``
+     - -0.202
    * - fast
      - func
      - hold
-     - 0.079
-     - u_bridge/core_request_last/SCD from u_bridge/core_request_write_data[2]
-     - 0.079
-     - the same
+     - 0.074
+     - ``u_bridge/core_request_write_data[4]$_DFF_PN0_/SCD`` from ``u_bridge/core_request_write_data[19]$_DFF_PN0_``
+     - 0.074
+     - ``u_bridge/core_request_write_data[4]$_DFF_PN0_/SCD`` from ``u_bridge/core_request_write_data[19]$_DFF_PN0_``
      - +0.000
    * - fast
      - shift
      - setup
-     - 6.167
-     - u_ts_adc_reset_sync/stage2/RESET_B from adc_rst_n
-     - 6.276
-     - the same
-     - +0.109
+     - 6.118
+     - ``u_ts_adc_reset_sync/stage2$_DFF_PN0_/RESET_B`` from ``adc_rst_n``
+     - 6.214
+     - ``u_ts_adc_reset_sync/stage2$_DFF_PN0_/RESET_B`` from ``adc_rst_n``
+     - +0.096
    * - fast
      - shift
      - hold
-     - 0.048
-     - u_bridge/core_request_seen/D from u_bridge/ctl_request_toggle
-     - 0.048
-     - the same
-     - +0.000
+     - 0.007
+     - ``rdo_data[8]`` from ``u_rdo_read/rdo_data[8]$_DFF_PN0_``
+     - 0.072
+     - ``rdo_data[8]`` from ``u_rdo_read/rdo_data[8]$_DFF_PN0_``
+     - +0.065
 
-Hold agrees to the last digit (1 ps) at every corner and mode but typical
-shift, where flat timing reads 0.004 ns less at another endpoint (a channel's
-evt_cluster into the top's event counter). Setup agrees to the last digit at
-the slow corner in func, where both end at the top's bridge. At the typical
-and fast corners in func the views read the adc_data inputs 0.21 to 0.29 ns
-better than flat timing: with the views the path ends at the channel's
-adc_data pin, against the setup arc of the view, while flat timing ends it
-at the port register inside the channel. In shift both read the same reset
-path, and the views are 0.11 to 0.32 ns worse.
+Hold agrees to the last digit (1 ps) at every corner in func and at the
+slow corner in shift, where both end at the top's bridge. In shift at the
+typical and fast corners the views end at the rdo_data[8] output budget
+(0.128 and 0.007 ns) and flat timing reads 0.006 and 0.065 ns more: the
+top's shift constraints take the output budget from the scan_clk register
+pin nearest the mean arrival (at_mean_arrival), and in the flat run that
+mean includes the channels' 14,000 or so internal registers, so flat
+timing chooses another reference pin than the top's sign-off, which sees
+each channel as its view. The top's sign-off figure is the one that
+counts for this port. Setup at the slow corner in func ends at the top's
+bridge with the views (+0.202 ns) and inside u_ch3 flat (+0.096 ns, the
+channel's own worst path, which its sign-off reads at +0.098 ns). At the
+typical and fast corners in func the views read the adc_data inputs 0.20
+to 0.28 ns better than flat timing: with the views the path ends at the
+channel's adc_data pin, against the setup arc of the view, while flat
+timing ends it at the port register inside the channel. In shift both read
+the same reset path, and flat timing is 0.10 to 0.27 ns better.

@@ -690,3 +690,26 @@ Changes after the freeze:
   -0.045 ns at scan_out[18]. With the gates, case analysis on test_mode
   leaves these ports without a path in func. Nothing changes in shift and
   capture, where test_mode is high.
+
+Release 1.0
+-----------
+
+Release 1.0 is built from commit f56690a: one ``make signoff
+SIGNOFF_FLAGS=--record`` from a clean checkout with an empty build folder,
+with no hand step between stages, then ``signoff run --release`` at both
+levels on the same build (``make release-runs``; the record of the build,
+its times and its figures are in runs/release_1.0.rst). Both levels end
+SIGNOFF PASS in both modes with every check, and the project's checks pass
+on the same databases. The three exit criteria hold on this build:
+
+* sign-off passes at both levels in func and shift mode;
+* the hold-buffer report shows each level within the 10% budget (channel
+  6.27%, top 3.76%) with hold met in both modes at the slow, typical and
+  fast corners;
+* the channel bench measures the subtract-retest loop at 8 cycles and the
+  window with 16 subtractions at 192 cycles, within the bounds of section
+  Channel: core side.
+
+The hand-off set of this build (make views) names its databases
+release-1.0 in its manifest. The RTL of the release is the frozen RTL with
+the changes listed under RTL freeze.

@@ -4,8 +4,8 @@ HANDOFF_CORNERS = slow typ fast
 HANDOFF_THREADS ?= 2
 
 # databases named in the manifest
-CHANNEL_RUN ?= ccp_channel_eco6
-TOP_RUN ?= ccp_top_route12
+CHANNEL_RUN ?= release-1.0
+TOP_RUN ?= release-1.0
 
 .PHONY: channel-handoff top-handoff handoff-manifest compare-views
 

@@ -180,3 +180,77 @@ of the route11 build), excerpt::
 
 The route10 top of the same session missed shift hold at scan_out[18]
 (-0.483 / -0.329 / -0.267 ns), which route11 fixed.
+
+Release 1.0
+-----------
+
+``make hold-report`` inside the release build's make signoff (commit
+f56690a, runs/release_1.0.rst), excerpt of build/handoff/hold_report.rst:
+
+.. list-table:: Hold cells
+   :header-rows: 1
+
+   * - Level
+     - Standard cells, um2 (cells)
+     - Hold cells, um2 (cells)
+     - of which ADC port delay
+     - of which on clock paths
+     - Hold share (%)
+     - Budget
+   * - ccp_channel
+     - 529,545 (34,183)
+     - 33,229 (2,038)
+     - 8,344 (511)
+     - 174 (12)
+     - 6.27
+     - PASS
+   * - ccp_top
+     - 193,299 (10,471)
+     - 7,261 (463)
+     - 0 (0)
+     - 2,820 (191)
+     - 3.76
+     - PASS
+
+.. list-table:: Worst hold slack (ns); adc_data is the channel's adc_data pins to its port registers, slow / typical / fast
+   :header-rows: 1
+
+   * - Level
+     - Mode
+     - Slow
+     - Typical
+     - Fast
+     - adc_data
+     - Hold
+   * - ccp_channel
+     - func
+     - 0.331
+     - 0.179
+     - 0.091
+     - 1.122 / 0.514 / 0.198
+     - PASS
+   * - ccp_channel
+     - shift
+     - 0.331
+     - 0.167
+     - 0.015
+     - 3.337 / 1.915 / 1.146
+     - PASS
+   * - ccp_top
+     - func
+     - 0.231
+     - 0.134
+     - 0.074
+     -
+     - PASS
+   * - ccp_top
+     - shift
+     - 0.231
+     - 0.128
+     - 0.007
+     -
+     - PASS
+
+The figures at the typical and fast corners in shift end at the output
+budgets of scan_out[0] (channel) and rdo_data[8] (top); the others end
+between registers. Result: PASS.

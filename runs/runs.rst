@@ -581,3 +581,47 @@ SIGNOFF FAIL on clock-pin slew and one SRAM input slew (setup +0.011 ns,
 hold +0.013 ns, 34,176 cells), and the top on its views failed shift hold
 (-0.155 ns slow, 10,360 cells). check-clocks passed on that build (0.463 ns
 within the channel, 0.661 ns across levels, slow corner).
+
+Release 1.0: clean build of commit f56690a
+==========================================
+
+One make signoff SIGNOFF_FLAGS=--record from a clean checkout with an empty
+build folder, then signoff run --release at both levels
+(runs/release_1.0.rst). The channel's databases up to the tree equal those
+of the clean build of 15c9e0f; its ECO stage now buffers far clock loads by
+group and resized one SRAM input driver. The top was measured on its first
+and second routes and routed three times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Cells
+     - Std-cell area (um2)
+     - Setup (ns)
+     - Hold (ns)
+     - IR drop
+     - Power
+   * - ccp_channel (release-1.0)
+     - SIGNOFF PASS, recorded (29 checks) and release (30)
+     - 34,183
+     - 529,545
+     - +0.098
+     - +0.015 (fast, shift, scan_out[0] output)
+     - 0.064%
+     - 35.0 mW
+   * - ccp_top (release-1.0)
+     - SIGNOFF PASS, recorded (30 checks) and release
+     - 10,471
+     - 193,299
+     - +0.202
+     - +0.007 (fast, shift, rdo_data[8] output)
+     - 0.080%
+     - 146.3 mW
+
+Project checks on the same build: check-clocks PASS (core_clk skew 0.460 ns
+within the channel and 0.760 ns across levels at the slow corner, shift pin
+window 0.091 ns), check-flat-timing PASS at all 12 points, check-hold-area
+PASS (6.27%, 3.76%), hold-report, check-scan, check-xprop,
+check-utilization (54.7%), check-constraints and compare-views PASS.

@@ -9,94 +9,78 @@ clusters by template subtraction. The top (ccp_top) holds the AXI4-Lite
 registers, the 4:1 arbiter, drift-distance conversion, the record packer and
 the readout FIFO. There are 18 SRAM macros in all.
 
-![ccp_top routed on the L-shaped die, the four channels along the south edge](runs/ccp_top_final.png)
+<img src="runs/ccp_top_final.png" width="640" alt="ccp_top of release 1.0, routed on the L-shaped die, the four channels along the south edge">
 
-![ccp_channel routed, macros on the west edge](runs/ccp_channel_final.png)
-
-**Status: not signed off as built from a clean checkout.** The
-databases ccp_channel_eco6 and ccp_top_route12 end SIGNOFF PASS at both
-levels and pass every project check. A release build of commit 15c9e0f
-from a clean checkout with an empty build folder, one make signoff, built
-a different channel (its tree step now reads the rewritten shift
-constraints) and missed three items: the channel's clock-pin slew (188 ps
-against 150 at typical) and one SRAM input slew (0.605 ns against 0.595 at
-slow), both from the channel's ECO stage, and the top's shift hold
-(-0.155 ns slow, -0.005 ns typical) on the readout pointer's crossing into
-link_clk (runs/release_build1.rst). The flow now carries a fix for each,
-and each fix passed the failing checks in a trial on a copy of the clean
-build's databases (partial sign-off runs); a clean build with the fixes has
-not been run. Release 1.0 is not released, and signoff/pending lists the
-misses of the clean build. Both levels are routed to GDS and `signoff run` was run to its
-end on the whole of each level, in both modes, with --record. The channel
-(ccp_channel_eco6: the routed ccp_channel_route13 with the routed-database
-ECO stage and its clock-gate balance) ends **SIGNOFF PASS** with 29 checks,
-among them DRC with the kit's extra rules, LVS, IR, electrical, clocks,
-gate-level simulation and equivalence; setup +0.032 ns, hold +0.004 ns
-(fast, shift, at the scan_out[0] output budget). The top (ccp_top_route12,
-on the channel's views) ends **SIGNOFF PASS** with 30 checks, among them
-levels, DRC with the kit's main rules, LVS, IR, power, clocks, electrical,
-gate-level simulation, equivalence and the die-area goal; core_clk setup
-+0.027 ns, hold met at every corner and mode (+0.048 ns, fast shift). The
-project's checks on the same databases pass: clock insertion and skew
-through the hierarchy (core_clk skew within a channel 0.474 ns and across
-levels 0.683 ns at the slow corner), the shift pin window, flat timing at
-every corner and mode, hold cells, the hold-buffer report, scan,
-four-state reset, utilization and the constraints table. The top's DRC
-leaves out the kit's extra rules, as a release of over 10,000 cells does:
-on the whole top two of them had run past the command's time-out
-(ccp_top_route6). The RTL is frozen (see the specification, section RTL
-freeze, for the changes made since and their reasons).
+**Release 1.0, signed off: commit f56690a.** One `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout with an empty build folder,
+with no hand step between stages, built both levels from RTL to GDS; then
+`signoff run --release` ran on the same build at each level
+(runs/release_1.0.rst, 2026-12-24). Both levels end **SIGNOFF PASS**, in
+the recorded runs and in the release runs, in both modes with every check:
+the channel (ccp_channel) with 29 checks, among them DRC with the kit's
+extra rules, LVS, IR, electrical, clocks, gate-level simulation and
+equivalence (30 in the release run, with the record), setup +0.098 ns and
+hold +0.015 ns; the top (ccp_top, on the channel's views) with 30 checks,
+among them levels, DRC with the kit's main rules, LVS, IR, power, clocks
+and the die-area goal, setup +0.202 ns and hold met at every corner and
+mode (+0.007 ns, fast shift, at the rdo_data[8] output budget). The
+project's checks on the same build pass: clock insertion and skew through
+the hierarchy, the shift pin window, flat timing at every corner and mode,
+hold cells and the hold-buffer report, scan, four-state reset, utilization,
+the constraints table and the comparison of abstract and flat timing. The
+three exit criteria hold on this build: sign-off passes at both levels in
+both modes, each level's hold cells are within budget with hold met at
+every corner (channel 6.27%, top 3.76%), and the channel bench measures the
+loop (8 cycles) and window (192 cycles) bounds. Not run: the kit's extra
+DRC rules at the top and the density rules at either level (What is closed
+and open). The RTL is frozen (see the specification, section RTL freeze,
+for the changes made since and their reasons).
 
 ## Targets and results
 
-Figures come from the runs named in the last column; records are in runs/
-(runs.rst has the table of runs). Sign-off figures are those of `signoff
-run` on ccp_channel_eco6 and ccp_top_route12; the project's checks ran on
-the same databases. The databases were built stage by stage with the make
-targets that `make signoff` runs, at commit 15c9e0f for the top (from
-synthesis, on eco6's views). eco6 is the ECO stage with the clock-gate
-balance (CHANNEL_ECO_GATE_BALANCE=1, the default since 15c9e0f), run at
-commit e8e0728 on ccp_channel_route13, which was built from an empty build
-folder at commit 2cc8ebb with the shift constraints of 30dd901. The shift
-constraints were rewritten since (37a3fda), and the channel's tree step
-reads them, so a clean build of the current commit builds another channel
-(runs/release_build1.rst). runs/signoff.csv holds both levels' figures of
-the whole runs of eco6 and route12.
+Figures come from release 1.0, the clean build of commit f56690a
+(runs/release_1.0.rst): "release-1.0 channel" and "release-1.0 top" are the
+recorded `signoff run` of each level on it (runs/signoff.csv), and the
+project's checks ran in the same make signoff on the same databases. runs/
+holds the records of earlier runs (runs.rst has the table of runs).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Subtract-retest loop | at most 8 cycles | 8 | channel sign-off, bench_max_loop_cycles (ccp_channel_eco6) |
+| Subtract-retest loop | at most 8 cycles | 8 | release-1.0 channel, bench_max_loop_cycles |
 | Window with 16 subtractions | at most 192 cycles | 192 | same, bench_max_window_cycles |
-| Benches on RTL | pass | channel 15 of 15 items, top 16 of 16 | ccp_channel_eco6, ccp_top_route12 |
-| Gate-level simulation | pass | channel 22 of 22 items, top 20 of 20 | ccp_channel_eco6, ccp_top_route12 |
-| Mutants | 85% of 30, 70% of 20 | channel 27 of 30, 18 of 20; top 29 of 30, 17 of 20 | ccp_channel_eco6, ccp_top_route12 |
-| Coverage | 90% lines and branches | channel 99.7% / 99.4%, top 99.7% / 99.0% | ccp_channel_eco6, ccp_top_route12 |
-| Channel setup, slow corner | met | +0.032 ns (u_smoother) | ccp_channel_eco6 |
-| Channel hold, all corners | met | met (+0.004 ns, fast shift, scan_out[0] output; +0.099 ns between registers) | ccp_channel_eco6 |
-| Channel clocks, pin slew, capacitance | pass | pass | ccp_channel_eco6 |
-| Channel DRC, LVS | clean | DRC deck with the extra rules 0 violations, LVS clean | ccp_channel_eco6 |
-| Channel static IR drop | 2.0% | 0.064% | ccp_channel_eco6 |
-| Channel power, workload | | 35.0 mW | ccp_channel_eco6 |
-| Channel die area | at most 1,688,000 um2 | 1,687,806 um2 | ccp_channel_eco6 |
-| Channel utilization | 52% | 54.7% (529,110 um2 cells, 381,980 um2 macros) | ccp_channel_eco6, check-utilization |
-| Top setup, slow corner | met | +0.027 ns (u_regfile counter_channel into the bridge) | ccp_top_route12 |
-| Top hold | met | met at every corner and mode (+0.048 ns fast shift, +0.079 ns fast func) | ccp_top_route12 |
-| Top clocks, pin slew, capacitance, port buffers | pass | pass | ccp_top_route12 |
-| Top routing, LVS, levels | clean | router 0 violations, routing, LVS and levels pass | ccp_top_route12 |
-| Top DRC | clean | the kit's main rules: 0 violations (the channels as black boxes, passed in their own run); extra rules not run at the top | ccp_top_route12 |
-| Top static IR drop | 1.0% | 0.088% | ccp_top_route12 |
-| Top power, whole chip at the workload | | 146.2 mW (each channel counted with its own run's 35.0 mW) | ccp_top_route12 |
-| Core and ADC clock insertion through the hierarchy | at most 5.1 ns | core_clk 4.17 ns (the top's own registers), adc_dclk 3.08 ns at most, slow corner | check-clocks |
-| Skew within a channel | 0.6 ns | 0.474 ns slow, 0.276 ns typical, 0.183 ns fast | check-clocks |
-| Skew across levels | 0.8 ns | 0.683 ns slow, 0.409 ns typical, 0.268 ns fast | check-clocks |
-| Shift pin window, adc_dclk against core_clk at each channel | 0.3 ns | 0.122 ns slow, 0.074 ns typical, 0.063 ns fast (u_ch3) | check-clocks |
-| ADC port register skew | 0.5 ns | 0.335 ns slow | check-clocks |
-| ctl_clk to core_clk at the bridge | 0.8 ns | 0.466 ns slow | check-clocks |
-| Hold buffers | under 10% per level | channel 6.27% (512 ADC port delay cells counted in), top 3.52% | check-hold-area, hold-report |
-| Flat timing, slow, typical and fast, both modes | met | met: func setup +0.027 ns slow, hold +0.233 ns slow, +0.048 ns fast shift; every driver with loads annotated | check-flat-timing |
-| Scan shift | every chain | all 20 chains shift, 15,545 of 15,545 scan flops | check-scan |
-| Reset four-state simulation | no unknown control output | 0 of 5 (channel), 0 of 11 (top) | check-xprop |
-| Constraints table against the SDC | every command with a row and a reason | pass | check-constraints |
+| Benches on RTL | pass | channel 15 of 15 items, top 16 of 16 | release-1.0 channel, top |
+| Gate-level simulation | pass | channel 22 of 22 items, top 20 of 20 | release-1.0 channel, top |
+| Mutants | 85% of 30, 70% of 20 | channel 27 of 30, 18 of 20; top 29 of 30, 17 of 20 | release-1.0 channel, top |
+| Coverage | 90% lines and branches | channel 99.7% / 99.4%, top 99.7% / 99.0% | release-1.0 channel, top |
+| Channel setup, slow corner | met | +0.098 ns (u_finder.u_marker) | release-1.0 channel |
+| Channel hold, all corners | met | met (+0.015 ns, fast shift, scan_out[0] output; +0.075 ns fast shift and +0.091 ns fast func between registers) | release-1.0 channel |
+| Channel clocks, pin slew, capacitance | pass | pass (worst clock-pin slew 141 ps) | release-1.0 channel |
+| Channel DRC, LVS | clean | DRC deck with the extra rules 0 violations, LVS clean | release-1.0 channel |
+| Channel static IR drop | 2.0% | 0.064% | release-1.0 channel |
+| Channel power, workload | | 35.0 mW | release-1.0 channel |
+| Channel die area | at most 1,688,000 um2 | 1,687,806 um2 | release-1.0 channel |
+| Channel utilization | 52% | 54.7% (529,545 um2 cells, 381,980 um2 macros) | release-1.0, check-utilization |
+| Top setup, slow corner | met | +0.202 ns (u_ch1 cfg_rdata into the bridge) | release-1.0 top |
+| Top hold | met | met at every corner and mode (+0.007 ns fast shift at the rdo_data[8] output; +0.074 ns fast between registers) | release-1.0 top |
+| Top clocks, pin slew, capacitance, port buffers | pass | pass (worst clock-pin slew 117 ps) | release-1.0 top |
+| Top routing, LVS, levels | clean | router 0 violations, routing, LVS and levels pass | release-1.0 top |
+| Top DRC | clean | the kit's main rules: 0 violations (the channels as black boxes, passed in their own run); extra rules not run at the top | release-1.0 top |
+| Top static IR drop | 1.0% | 0.080% | release-1.0 top |
+| Top power, whole chip at the workload | | 146.3 mW (each channel counted with its own run's 35.0 mW) | release-1.0 top |
+| Top die area | at most 10,949,000 um2 | 10,948,780 um2 | release-1.0 top |
+| Core and ADC clock insertion through the hierarchy | at most 5.1 ns | core_clk 4.162 ns (u_ch1), adc_dclk 3.178 ns (u_ch0), slow corner | release-1.0, check-clocks |
+| Skew within a channel | 0.6 ns | 0.460 ns slow, 0.273 ns typical, 0.216 ns fast | release-1.0, check-clocks |
+| Skew across levels | 0.8 ns | 0.760 ns slow, 0.424 ns typical, 0.286 ns fast | release-1.0, check-clocks |
+| Shift pin window, adc_dclk against core_clk at each channel | 0.3 ns | 0.091 ns slow, 0.059 ns typical, 0.060 ns fast (u_ch1) | release-1.0, check-clocks |
+| ADC port register skew | 0.5 ns | 0.255 ns slow | release-1.0, check-clocks |
+| ctl_clk to core_clk at the bridge | 0.8 ns | 0.348 ns slow | release-1.0, check-clocks |
+| Hold buffers | under 10% per level | channel 6.27% (511 ADC port delay cells counted in), top 3.76% | release-1.0, check-hold-area, hold-report |
+| Flat timing, slow, typical and fast, both modes | met | met: func setup +0.096 ns slow (inside u_ch3), hold +0.231 ns slow, +0.072 ns fast shift | release-1.0, check-flat-timing |
+| Scan shift | every chain | all 20 chains shift, 15,545 of 15,545 scan flops | release-1.0, check-scan |
+| Reset four-state simulation | no unknown control output | 0 of 5 (channel), 0 of 11 (top) | release-1.0, check-xprop |
+| Constraints table against the SDC | every command with a row and a reason | pass | release-1.0, check-constraints |
+
+<img src="runs/ccp_channel_final.png" width="320" alt="ccp_channel of release 1.0, routed, SRAM macros on the west edge">
 
 ## Tools
 
@@ -138,12 +122,12 @@ rest goes on; make signoff ends with an error if any mark stands.
 `make signoff SIGNOFF_FLAGS=--record` writes both sign-off runs' figures to
 runs/signoff.csv, and `make release-runs` then runs `signoff run --release`
 at both levels, which compares its figures with that record (the command
-refuses --release and --record in one run). On this machine, shared with other runs, the channel took 63
-minutes from synthesis to its routed database (ccp_channel_route13) and its
-ECO stage about 40 minutes with three rounds of antenna repair
-(ccp_channel_eco6), the top about 55 minutes from synthesis to its views
-(ccp_top_route12); the channel's whole sign-off run took 34 minutes at -j 4
-and the top's 54 minutes at -j 6.
+refuses --release and --record in one run). In the release 1.0 build (runs/release_1.0.rst)
+the channel took 1 h 58 min from synthesis to its routed database after
+the ECO stage and 2 h 02 min to its views, the top 61 minutes from
+synthesis to its routed database with three routes, the channel's
+recorded sign-off run 24 minutes at -j 4 and the top's 42 minutes at -j 8;
+make signoff took 4 h 08 min in all.
 
 Stages of a level can be rerun alone (`make channel-cts`, `make top-route`
 and so on); each writes the database of its stage under build/.
@@ -201,19 +185,13 @@ design review (C1 to C7); full RTL of both levels, frozen; benches of both
 levels from the specification, with gate-level runs on the synthesized and
 final netlists; scan at both levels (20 chains); clock trees of both levels
 with their own balancing and alignment scripts; routed GDS of both levels;
-the channel's sign-off (SIGNOFF PASS, ccp_channel_eco6), with its
-routed-database ECO stage and clock-gate balance in make signoff; the top's
-sign-off (SIGNOFF PASS, ccp_top_route12); every project check on the same
-databases, among them core_clk skew within a channel and across levels,
-the shift pin window and flat timing at every corner and mode; the
-hold-cell budget and the hold-buffer report of both levels; the ADC port
-and bridge skews; the channel's utilization; the hand-off set (make views,
-with a manifest). These hold for eco6 and route12; the clean build of
-15c9e0f misses three items (below).
+release 1.0: both levels SIGNOFF PASS in recorded and release runs on one
+clean build of f56690a, with every project check passing on it
+(runs/release_1.0.rst); the hold-cell budget and the hold-buffer report of
+both levels; the hand-off set (make views, with a manifest), the
+constraints tables and the integration notes. signoff/pending is empty.
 
-Closed on ccp_channel_eco6 and ccp_top_route12, each from a cause found in
-the reports (the skew figures held in the clean build too: 0.463 ns within
-the channel and 0.661 ns across levels at the slow corner):
+Closed on the way there, each from a cause found in the reports:
 
 - The scan data ports carried func paths that the two levels and the flat
   run budgeted apart (scan_out[0] output -0.113 ns at the top, flat func
@@ -226,54 +204,39 @@ the channel and 0.661 ns across levels at the slow corner):
   shift hold missed by 1.30 ns. The channel's shift constraints now carry a
   0.3 ns window between its pins, and the top holds each channel's pins
   within it by a shift mux at each core_clk pin whose shift input takes its
-  own delay cells, measured again on the first route (0.122 ns worst at
-  the slow corner, runs/ccp_top_route10.rst, runs/ccp_top_route12.rst).
+  own delay cells, measured on the routed top (0.091 ns worst at the slow
+  corner in release 1.0).
 - core_clk skew within a channel (0.628 ns against 0.6 at the slow corner
   in ccp_channel_eco4): the spread lay between the channel's 52 clock-gate
   groups, since the tree builder misjudges the delay below each gate by up
   to 0.35 ns. Of three attempts, delay cells ahead of the early gates in
-  the ECO stage (ccp_channel_eco6) met it: 0.474 ns
-  (runs/ccp_channel_skew.rst).
+  the ECO stage met it (ccp_channel_eco6 0.474 ns, release 1.0 0.460 ns;
+  runs/ccp_channel_skew.rst).
 - core_clk skew across levels (0.955 ns against 0.8 at the slow corner in
   ccp_top_route11): the placement estimate that balances the top's leaf
   groups after the tree reads the top's tree 0.4 to 1.05 ns late, by
-  branch, so that the groups landed 0.715 ns apart once routed. The top's
-  leaf groups are now measured on the first route with extraction, and
-  each that lands more than 0.65 ns before the latest channel register
-  gets a delay cell in the tree's database before the second route:
-  0.683 ns slow, 0.409 typical, 0.268 fast (runs/ccp_top_route12.rst).
+  branch. The top's leaf groups are now measured on the routed top with
+  extraction, and each that lands more than 0.65 ns before the latest
+  channel register gets a delay cell in the tree's database before the
+  next route (ccp_top_route12 0.683 ns, release 1.0 0.760 ns;
+  runs/ccp_top_route12.rst).
+- The first clean build, of 15c9e0f (runs/release_build1.rst), missed three
+  items that the databases signed off before it had passed: the channel's
+  clock-pin slew (188 ps against 150 at typical) and one SRAM input slew
+  (0.605 ns against 0.595), both from the ECO stage, and the top's shift
+  hold (-0.155 ns slow) on the readout pointer's crossing into link_clk.
+  The ECO stage now buffers far clock loads in groups within 150 um and
+  resizes weak SRAM input drivers (release 1.0: 141 ps, 0.399 ns before the
+  reroute), and the top is measured on its first and second routes, with a
+  delay cell ahead of each data pin within 0.1 ns of a shift hold miss, and
+  routed a third time (release 1.0: two such cells, shift hold met).
 
-Open, in signoff/pending with its figure (the clean build of 15c9e0f,
-runs/release_build1.rst):
-
-- Channel clock-pin slew, 188 ps at typical against 150 ps at
-  u_reader.adjust: the ECO stage put one clock buffer at the centre of all
-  far loads of a tree net, and u_reader.adjust lies far from the others.
-  The ECO stage now puts one buffer at each group of far loads within
-  150 um.
-- Channel SRAM input slew, 0.605 ns at the slow corner against 0.595 ns at
-  u_wave1's A_DIN[20], driven by a sg13g2_buf_4 repeater. The ECO stage now
-  resizes a buffer that drives an SRAM input with more than 0.5 ns. Trial
-  of both channel fixes on a copy of the clean build's routed channel:
-  clocks, electrical and slack pass (worst clock-pin slew 141 ps typical,
-  SRAM input slew 0.435 ns slow, setup +0.098 ns, hold +0.015 ns).
-- Top shift hold, -0.155 ns slow and -0.005 ns typical, from
-  u_rdo_write's published_gray into u_rdo_read's synchronizer: in shift
-  the link_clk registers are aligned on the mean of the top's core_clk
-  registers, u_rdo_write's group lands among the earliest of them, and the
-  top's hold repair runs on placement estimates before the shift
-  alignment is measured on the first route (whose session read -0.10 ns
-  already), and the second route moved the link_clk registers 0.17 ns
-  later than the first route read. make signoff now measures the top on
-  its second route too and routes it a third time, and each measurement
-  puts a delay cell ahead of every data pin within 0.1 ns of a shift hold
-  miss. Trial on a copy of the clean build: the second measurement swapped
-  one delay cell on the link_clk leg, and after the third route shift hold
-  read +0.217 ns slow on that path (sign-off slack, clocks, electrical
-  pass).
-
-Release 1.0 waits on these: the next release build is one make signoff
-SIGNOFF_FLAGS=--record from a clean checkout, then make release-runs.
+Thin margins in release 1.0, all met: the top's hold at the rdo_data[8]
+output in shift at the fast corner (+0.007 ns, an output budget; +0.074 ns
+between registers); the channel's shift hold at the scan_out[0] output at
+the fast corner (+0.015 ns; +0.075 ns between registers); core_clk skew
+across levels at the slow corner (0.760 ns against 0.8), since the third
+route of the top is not measured before sign-off.
 
 Not run: the kit's extra DRC rules at the top (they run in the channel's
 whole run; at the top, extra0 and extra4 outran the command's 180-minute
@@ -287,22 +250,28 @@ channel-level bench covers no withdrawn readout word, which the top bench
 covers (C7). Flat timing carries the channel's four clock-to-clock
 exceptions of func mode into the flat run; its 1,127 drivers without
 parasitics drive no pin, and 883 nets are partly annotated (the boundary
-nets, whose two halves come from the two levels' SPEF). The channel's
-shift hold is thin at the fast corner (+0.004 ns in eco6, at the scan_out[0]
-output budget; +0.099 ns between registers), and the ECO stage repairs func
-hold only. The lifts of the top's leaf groups are placed after the top's
-hold repair, which ran on placement estimates; sign-off and flat hold are
-met on the routed result (+0.048 ns fast shift). The top has no routed-database ECO
-stage, so its shift alignment routes the top a second time. Mutants that
+nets, whose two halves come from the two levels' SPEF). Flat timing reads the
+top's shift constraints in the flat design, where at_mean_arrival picks its
+scan_clk reference pin among the channels' registers too, so the output
+budgets in shift take another reference than in the top's sign-off: at
+rdo_data[8] flat timing reads 0.065 ns more hold at the fast corner (the
+top's sign-off figure, +0.007 ns, is the one that counts). The ECO stage
+repairs func hold only; shift hold rests on the channel's flow before it
+(+0.015 ns fast at the scan_out[0] output budget in release 1.0). The
+lifts of the top's leaf groups are placed after the top's hold repair,
+which ran on placement estimates; sign-off and flat hold are met on the
+routed result. The top has no routed-database ECO stage, so its
+measurements route the top again (three routes in make signoff). Mutants that
 survive, with the reason each is not caught at the ports (equivalent under
 the reset synchronizers' latency, ranges the ring cannot reach, or timing
 only): channel ccp_reader.sv:109, u_reader.u_head_sync.stage2 reset,
 ccp_release.sv:29, ccp_cluster_finder.sv:257 and ccp_marker.sv:386; top
 ccp_counters.sv:17, ccp_pass.sv:288 inside u_ch3 (caught at the channel
-level), ccp_sync.sv:13 (u_ch1.u_run_sync.stage2 never reset) and, new in
-ccp_top_route12's draw, ccp_marker.sv:434 inside u_ch2 (decision_load
+level), ccp_sync.sv:13 (u_ch1.u_run_sync.stage2 never reset) and, first seen in
+ccp_top_route12's draw and again in release 1.0, ccp_marker.sv:434 inside u_ch2 (decision_load
 stuck at 1 on flagged and flag_word, argued equivalent, not proved: their
 next state is idempotent while stage 3 holds a word). The top
 bench's workload run at an adc_dclk of 24 ns and the channel bench's
 slow_adc run drive adc_dclk outside the specification's 125 MHz, to make
-the passes wait for their words.
+the passes wait for their words. The survivors of release 1.0 are the
+same mutants as those of ccp_channel_eco6 and ccp_top_route12.
