@@ -55,10 +55,10 @@ Times
    * - flat timing and compare-views
      - 14:59 to 15:12
    * - top ``signoff run --release`` (-j 8)
-     - 15:00 to RELEASE_TOP_END
+     - 15:00 to 15:55
 
 From an empty folder to both levels routed: 3 h 03 min; to the end of make
-signoff: 4 h 08 min.
+signoff: 4 h 08 min; to the end of the last release run: 4 h 51 min.
 
 Channel
 -------
@@ -120,7 +120,12 @@ lifted 8 leaf groups by 0.10 to 0.12 ns; the top was routed a third time::
 
 ``signoff run --release``::
 
-RELEASE_TOP_LINES
+   PASS  drc          3 of 3 items passed, 3277 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        1 of 1 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_link_words_per_cycle=1 bench_cycles=4706 synth_cells=5260 die_area_um2=1.0949e+07 core_area_um2=1.0776e+07 cell_area_um2=1.933e+05 wire_length_um=1.8015e+06 power_mw=146.31 period_ns=7.519 setup_slack_ns=0.20191 hold_slack_ns=0.00702 timed_endpoints=7186 exceptions=14 excepted_endpoints=162 max_delays_ns=7.5
+   SIGNOFF PASS ccp_top: 31 passed; not applicable: frozen, rebuilt, faults
 
 Figures (report.json of the recorded run): setup +0.202 ns slow func
 (u_ch1's cfg_rdata[13] into u_bridge/core_response_held[13]); hold at every

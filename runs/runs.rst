@@ -612,7 +612,7 @@ and second routes and routed three times.
      - 0.064%
      - 35.0 mW
    * - ccp_top (release-1.0)
-     - SIGNOFF PASS, recorded (30 checks) and release
+     - SIGNOFF PASS, recorded (30 checks) and release (31)
      - 10,471
      - 193,299
      - +0.202

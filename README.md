@@ -22,7 +22,8 @@ extra rules, LVS, IR, electrical, clocks, gate-level simulation and
 equivalence (30 in the release run, with the record), setup +0.098 ns and
 hold +0.015 ns; the top (ccp_top, on the channel's views) with 30 checks,
 among them levels, DRC with the kit's main rules, LVS, IR, power, clocks
-and the die-area goal, setup +0.202 ns and hold met at every corner and
+and the die-area goal (31 in the release run), setup +0.202 ns and hold
+met at every corner and
 mode (+0.007 ns, fast shift, at the rdo_data[8] output budget). The
 project's checks on the same build pass: clock insertion and skew through
 the hierarchy, the shift pin window, flat timing at every corner and mode,
