@@ -6,7 +6,7 @@ BUILD := $(ROOT)/build
 
 export TMPDIR ?= /tmp
 
-.PHONY: all bench ci signoff signoff-channel signoff-top views clean
+.PHONY: all bench ci signoff signoff-channel signoff-top signoff-top-eco1 views clean
 
 all: bench
 
@@ -65,26 +65,36 @@ signoff:
 	rm -rf $(SIGNOFF_MARKS)
 	$(MAKE) channel-build
 	$(MAKE) -j 2 marked-signoff-channel top-build
-	$(MAKE) views
-	$(MAKE) -j 3 marked-signoff-top signoff-checks
+	$(MAKE) -j 3 marked-signoff-top signoff-checks marked-top-eco1
 	$(MAKE) marked-check-flat-timing
 	$(MAKE) marked-compare-views
+	$(MAKE) marked-signoff-top-eco1
+	$(MAKE) marked-eco1-checks
+	$(MAKE) marked-views
 	@if [ -n "$$(ls $(SIGNOFF_MARKS))" ]; then echo "make signoff: failed: $$(ls $(SIGNOFF_MARKS) | tr '\n' ' ')"; exit 1; fi
 	@echo "make signoff: every sign-off run and check passed"
 
-# release runs of both levels on the databases in build/, each in a folder of
-# its own, after make signoff SIGNOFF_FLAGS=--record has written the record
-# that they compare with
-.PHONY: release-runs release-channel release-top
+# revision 1.1: the ECO configuration on the ECO database
+signoff-top-eco1:
+	signoff run signoff/ccp_top_eco1.toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ccp_top_eco1
+
+# release runs on the databases in build/, each in a folder of its own,
+# after make signoff SIGNOFF_FLAGS=--record has written the record that they
+# compare with. Release 1.1 is the channel of 1.0 and the ECO top; release-top
+# repeats release 1.0's top.
+.PHONY: release-runs release-channel release-top release-top-eco1
 release-channel:
 	signoff run signoff/ccp_channel.toml -j $(SIGNOFF_CHANNEL_CORES) --release --out $(BUILD)/signoff_release/ccp_channel
 
 release-top:
 	signoff run signoff/ccp_top.toml -j $(SIGNOFF_TOP_CORES) --release --out $(BUILD)/signoff_release/ccp_top
 
+release-top-eco1:
+	signoff run signoff/ccp_top_eco1.toml -j $(SIGNOFF_TOP_CORES) --release --out $(BUILD)/signoff_release/ccp_top_eco1
+
 release-runs:
 	rm -rf $(SIGNOFF_MARKS)
-	$(MAKE) -j 2 marked-release-channel marked-release-top
+	$(MAKE) -j 2 marked-release-channel marked-release-top-eco1
 	@if [ -n "$$(ls $(SIGNOFF_MARKS))" ]; then echo "make release-runs: failed: $$(ls $(SIGNOFF_MARKS) | tr '\n' ' ')"; exit 1; fi
 
 # hand-off views of both levels

@@ -3,9 +3,11 @@ HANDOFF_LOGS = $(HANDOFF)/logs
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_THREADS ?= 2
 
-# databases named in the manifest
+# databases named in the manifest: release 1.1 is release 1.0's channel and
+# the top of ECO 1 (flow/eco1.mk)
 CHANNEL_RUN ?= release-1.0
-TOP_RUN ?= release-1.0
+TOP_RUN ?= release-1.1
+HANDOFF_TOP_RESULTS ?= $(ECO1_RESULTS)
 
 .PHONY: channel-handoff top-handoff handoff-manifest compare-views
 
@@ -33,33 +35,41 @@ channel-handoff:
 TOP_HANDOFF = $(HANDOFF)/ccp_top
 top-handoff:
 	for corner in slow fast; do \
-	  test -s $(TOP_RESULTS)/6_final.$$corner.spef || { echo "top-handoff: no $(TOP_RESULTS)/6_final.$$corner.spef (make top-final)"; exit 1; }; \
+	  test -s $(HANDOFF_TOP_RESULTS)/6_final.$$corner.spef || { echo "top-handoff: no $(HANDOFF_TOP_RESULTS)/6_final.$$corner.spef (make top-final)"; exit 1; }; \
 	done
 	rm -rf $(TOP_HANDOFF)
 	mkdir -p $(TOP_HANDOFF) $(HANDOFF_LOGS)
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_HANDOFF)/ccp_top.gds
-	cp $(TOP_RESULTS)/6_final.v $(TOP_HANDOFF)/ccp_top.v
+	cp $(HANDOFF_TOP_RESULTS)/6_final.gds $(TOP_HANDOFF)/ccp_top.gds
+	cp $(HANDOFF_TOP_RESULTS)/6_final.v $(TOP_HANDOFF)/ccp_top.v
 	for corner in $(HANDOFF_CORNERS); do \
-	  tclsh flow/spef_corner.tcl $(TOP_RESULTS)/6_final.spef $$corner $(TOP_HANDOFF)/ccp_top_$$corner.spef || exit 1; \
+	  tclsh flow/spef_corner.tcl $(HANDOFF_TOP_RESULTS)/6_final.spef $$corner $(TOP_HANDOFF)/ccp_top_$$corner.spef || exit 1; \
 	done
 	cp constraints/ccp_top.func.sdc constraints/ccp_top.shift.sdc $(TOP_HANDOFF)/
-	echo "read_db $(TOP_RESULTS)/6_final.odb; write_abstract_lef $(TOP_HANDOFF)/ccp_top.lef" > $(HANDOFF_LOGS)/ccp_top_abstract.tcl
+	echo "read_db $(HANDOFF_TOP_RESULTS)/6_final.odb; write_abstract_lef $(TOP_HANDOFF)/ccp_top.lef" > $(HANDOFF_LOGS)/ccp_top_abstract.tcl
 	openroad -exit -no_init -threads $(HANDOFF_THREADS) $(HANDOFF_LOGS)/ccp_top_abstract.tcl \
 	  > $(HANDOFF_LOGS)/ccp_top_abstract.log 2>&1 || (cat $(HANDOFF_LOGS)/ccp_top_abstract.log; exit 1)
 	for corner in $(HANDOFF_CORNERS); do \
-	  TOP_RESULTS=$(TOP_RESULTS) TOP_VIEWS=$(TOP_HANDOFF) TOP_VIEW_CORNER=$$corner CHANNEL_VIEWS=$(TOP_CHANNEL_VIEWS) \
+	  TOP_RESULTS=$(HANDOFF_TOP_RESULTS) TOP_VIEWS=$(TOP_HANDOFF) TOP_VIEW_CORNER=$$corner CHANNEL_VIEWS=$(TOP_CHANNEL_VIEWS) \
 	    TOP_FUNC_SDC=$(TOP_SDC) openroad -exit -no_init -threads $(HANDOFF_THREADS) flow/ccp_top/timing_view.tcl \
 	    > $(HANDOFF_LOGS)/ccp_top_timing_view_$$corner.log 2>&1 || (cat $(HANDOFF_LOGS)/ccp_top_timing_view_$$corner.log; exit 1) || exit 1; \
 	done
 
+# the hold report beside the views is the one of the same two databases
 handoff-manifest: channel-handoff top-handoff
 	python3 scripts/handoff_manifest.py $(HANDOFF) --run ccp_channel=$(CHANNEL_RUN) --run ccp_top=$(TOP_RUN) \
 	  --out $(HANDOFF)/manifest.csv
+	rm -f $(HANDOFF)/hold_report.csv $(HANDOFF)/hold_report.rst
+	if [ -s $(ECO1_CHECK_OUT)/hold_report/hold_report.rst ]; then \
+	  cp $(ECO1_CHECK_OUT)/hold_report/hold_report.csv $(ECO1_CHECK_OUT)/hold_report/hold_report.rst $(HANDOFF)/; \
+	else \
+	  echo "views: no hold report of $(TOP_RUN) yet (make eco1-hold-report)"; \
+	fi
 
 # the top's sign-off timing on the channel views against the flat run of check-flat-timing
 COMPARE_SIGNOFF ?= $(CURDIR)/build/signoff/ccp_top
 COMPARE_FLAT ?= $(CURDIR)/build/checks/flat
 COMPARE_OUT ?= $(CURDIR)/build/checks/compare_views.rst
+COMPARE_RUN ?= release-1.0 in release-1.0
 compare-views:
 	python3 scripts/compare_views.py --signoff $(COMPARE_SIGNOFF) --flat $(COMPARE_FLAT) \
-	  --run "$(CHANNEL_RUN) in $(TOP_RUN)" --out $(COMPARE_OUT)
+	  --run "$(COMPARE_RUN)" --out $(COMPARE_OUT)

@@ -1,4 +1,4 @@
-HOLD_REPORT_OUT ?= $(CURDIR)/build/handoff
+HOLD_REPORT_OUT ?= $(CURDIR)/build/checks/hold_report
 
 .PHONY: hold-report
 
