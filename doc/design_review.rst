@@ -5,11 +5,12 @@ The plan was reviewed against the requirements before design work began, by
 working concrete cases through it: area and pin counts against the
 floorplan, timing budgets across boundaries and corners, the clock and power
 plans, and the design's own hazards. A second pass over the plan and the
-specification added the cases C1 to C6, and work on the readout reset added
-C7. Each fault below was fixed in the specification before the RTL was
-written, except where the table says otherwise. The covering test is a run of
-a testbench (channel: ccp_channel_tb, top: ccp_top_tb, named by its +test
-value) or a flow run recorded in runs/.
+specification added the cases C1 to C6, work on the readout reset added
+C7, and revision 1.1 added E1. Each fault below was fixed in the
+specification before the RTL was written, except where the table says
+otherwise. The covering test is a run of a testbench (channel:
+ccp_channel_tb, top: ccp_top_tb, named by its +test value) or a flow run
+recorded in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -176,3 +177,16 @@ value) or a flow run recorded in runs/.
        the C3 flush still holds.
      - top core_reset, with a first word offered and rdo_ready low across
        its fourth reset
+   * - E1
+     - With rdo_ready low the readout FIFO fills and records wait in the
+       arbiter and the channels, then windows are refused, but no register
+       shows that the link holds the readout back. A revision with that
+       register but the ID 0x4343_5001 cannot be told from release 1.0 by
+       software.
+     - medium
+     - Fixed in revision 1.1 by an ECO on release 1.0's routed top. STATUS
+       bit 2 (rdo_full) reads 1 while the FIFO holds 64 records, and ID
+       reads 0x4343_5002.
+     - top rdo_full, core_reset and relay_hold, with STATUS read in the
+       first access after each reset ends, and equivalence in the ECO's
+       sign-off (ccp_top_eco1, release 1.1)

@@ -9,6 +9,21 @@ the checks left out and the hand-off set. The behaviour behind the ports is
 given in the Sieradz-CCP specification and the Sieradz-CCP interface
 reference.
 
+Revision 1.1
+------------
+
+Revision 1.1 is handed over with the same ports, pins, outline, clock tree
+and channel as release 1.0. It differs in the ID value (0x4343_5002) and
+STATUS bit 2 (rdo_full), given in the interface reference, section
+Registers. Its top is release 1.0's routed top with 43 cells added and 35
+removed, none moved (ccp_top_eco1). The figures below are release 1.0's
+unless a table names release 1.1. For the top in release 1.1: setup
++0.141 ns at the slow corner, hold +0.006 ns (fast, shift, rdo_data[8]
+output budget) and +0.074 ns between registers, static IR drop 0.081%,
+power 146.3 mW, hold cells 3.75% of 193,437 um2, core_clk skew across levels
+0.758 / 0.424 / 0.286 ns at slow / typical / fast and a shift pin window of
+0.090 ns (ccp_top_eco1 sign-off and eco1-checks).
+
 Clocks
 ------
 
@@ -556,13 +571,20 @@ file name.
 Rebuilding
 ~~~~~~~~~~
 
-``make signoff`` builds both levels from RTL to GDS, writes the hand-off
-set, then runs sign-off and the project's checks at both levels. ``make
-views`` writes the hand-off set again from the databases in build/, and
-takes the database names for the manifest from CHANNEL_RUN and TOP_RUN
-(by default release-1.0 at both levels), for example::
+``make signoff`` builds both levels of release 1.0 from RTL to GDS, runs
+sign-off and the project's checks at both levels, builds revision 1.1's top
+by the ECO on release 1.0's routed top, signs it off with its own
+configuration and runs the project's checks on it, and writes the hand-off
+set of release 1.1 last. ``make views`` writes the hand-off set again from
+the databases in build/: the channel's final database and the ECO top's
+(HANDOFF_TOP_RESULTS, by default the top's eco1 results folder), with the
+database names for the manifest from CHANNEL_RUN and TOP_RUN (by default
+release-1.0 and release-1.1). The set of release 1.0 is written with::
 
-   make views CHANNEL_RUN=release-1.0 TOP_RUN=release-1.0
+   make views TOP_RUN=release-1.0 HANDOFF_TOP_RESULTS=build/ccp_top/flow/results/ihp-sg13g2/ccp_top/base
+
+The hold-buffer report of the same two databases (make eco1-hold-report)
+is copied beside the level folders when it exists.
 
 HANDOFF moves the set to another folder, and HANDOFF_THREADS (2) sets the
 threads of the openroad sessions that write the top's views. Each run of

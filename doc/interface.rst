@@ -5,6 +5,10 @@ The block has two levels. ccp_top is the block handed to chip integration and
 ccp_channel is the hardened channel partition, placed four times in it. The
 behaviour behind the ports is given in the Sieradz-CCP specification.
 
+Release 1.0 and revision 1.1 have the same ports and channel. Revision 1.1
+differs only in the value of the ID register and in STATUS bit 2 (rdo_full),
+which is reserved in release 1.0.
+
 Top ports
 ---------
 
@@ -357,7 +361,7 @@ register is 32 bits wide and reset by core_rst_n.
    * - 0x000
      - ID
      - RO
-     - 0x4343_5001
+     - 0x4343_5001 in release 1.0, 0x4343_5002 in revision 1.1
    * - 0x004
      - CONTROL
      - RW
@@ -365,7 +369,8 @@ register is 32 bits wide and reset by core_rst_n.
    * - 0x008
      - STATUS
      - RO
-     - bit 0 idle, bit 1 run, bits 11:8 channel idle (channel 0 in bit 8)
+     - bit 0 idle, bit 1 run, bit 2 rdo_full (revision 1.1), bits 11:8
+       channel idle (channel 0 in bit 8); see STATUS below
    * - 0x00C
      - T2D_SHIFT
      - RW, run setting
@@ -404,6 +409,88 @@ A run setting write, or any access to a table (T2D or TEMPLATE), while
 CONTROL.run is 1 or STATUS.idle is 0 gets SLVERR, changes nothing and reads 0.
 Run settings can be read at any time. Any other address, and a write to an RO
 register, gets SLVERR.
+
+STATUS
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Name
+     - Release 1.0
+     - Revision 1.1
+   * - 0
+     - idle
+     - every channel idle and no record held in the top, as in the
+       specification's register access rules
+     - as in release 1.0
+   * - 1
+     - run
+     - CONTROL.run
+     - as in release 1.0
+   * - 2
+     - rdo_full
+     - reserved, reads 0
+     - 1 while the readout FIFO holds 64 records
+   * - 7:3
+     -
+     - reads 0
+     - reads 0
+   * - 11:8
+     - channel idle
+     - idle output of channel c in bit 8 + c
+     - as in release 1.0
+   * - 31:12
+     -
+     - reads 0
+     - reads 0
+
+idle and the channel idle bits are registered, so a read shows them as they
+were one core_clk cycle before the access cycle. rdo_full has no register in
+the register file and is taken with the rest of the read data in the access
+cycle.
+
+rdo_full is 1 while the readout FIFO holds its full 64 records. The packer
+then waits, and records back up into the arbiter and the channels until
+rdo_ready lets words leave again. A record counts from the core_clk edge that
+writes its fourth word. It stops counting once its fourth word has moved at
+the readout port and the link side's count of sent records has crossed to
+core_clk, through a two-register synchronizer and one more register. rdo_full
+therefore falls on the third core_clk edge after the link_clk edge that
+follows the move, or one edge later when the count changes inside the setup
+or hold window of a core_clk edge. With records waiting, the packer writes
+the next record at one word a cycle, so the bit rises again four core_clk
+cycles later at the earliest.
+
+Each reset acts on rdo_full as follows (revision 1.1; in release 1.0 bit 2
+reads 0 in every case).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - While it is asserted
+     - First access after it ends
+   * - core_rst_n
+     - No access is accepted. The write side is cleared at the assertion, so
+       the bit is 0.
+     - 0. The write side stays cleared until the link side releases it, and
+       the bit stays 0 until the FIFO holds 64 records again.
+   * - link_rst_n
+     - Accesses are accepted. link_ready falls at the assertion and reaches
+       core_clk through two registers, so the write side is cleared and the
+       bit reads 0 from the third core_clk edge after the assertion (the
+       fourth when the assertion falls inside the setup or hold window of the
+       first edge). An access taken before that edge may read either value.
+       The bit then stays 0 while link_rst_n is asserted.
+     - 0. The FIFO was emptied, and the write side is released only after
+       the read side has left reset and has seen the write side cleared.
+       From that release, 64 records take at least 256 core_clk cycles.
+   * - adc_rst_n
+     - Accesses are accepted. The readout FIFO is not reset, and the bit
+       shows it as in normal operation.
+     - The FIFO as it stands: 1 if it stayed full with rdo_ready low.
 
 Record formats
 --------------
@@ -497,6 +584,11 @@ Where requests meet
      - ignored, not counted
    * - crossing just after a span
      - opens a window with a shortened pre-trigger
+   * - STATUS read while the readout FIFO fills or a record leaves
+       (revision 1.1)
+     - rdo_full shows the FIFO as it stands before the core_clk edge that
+       ends the access cycle; a fourth word written on that edge is not yet
+       counted
    * - readout reset while a record is half sent
      - link_rst_n: the word in flight is lost and the first word after reset
        carries the marker; core_rst_n: the read side completes the record

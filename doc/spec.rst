@@ -575,15 +575,55 @@ placed area with scan, the clock tree and hold repair gave 1,110.72 x
 1,519.56 um.
 
 Utilization is the area of the standard cells and macros over the core area
-(1,664,893 um2). The 52% belongs to the stage at which the outline was
-derived, after the clock tree and hold repair. The flow measures it at two
+(1,664,893 um2). Fill cells are not counted, so the figure has the same
+definition at every stage. The 52% belongs to the stage at which the outline
+was derived, after the clock tree and hold repair. The flow measures it at two
 other stages, on the placed database in CI and on the final database, and
 both accept 52% plus or minus 5 points. The tree and its hold cells add 3 to
-4 points after placement (50.4% placed, 53.8% after the tree in
-ccp_channel_route13), and routing repair and the ECO about one more (54.7%
-in ccp_channel_eco3). Five points are about 83,000 um2 of cells, so a figure
-outside the band means that the netlist has grown or shrunk beyond what the
-outline was derived for, and the outline must be derived again.
+4 points after placement, and routing repair and the ECO about one more.
+The floorplan check read these figures on each stage's database of release
+1.0 (release-1.0, the channel databases of the clean build of commit
+f56690a), with the macros at 381,980 um2. The added cells are counted by
+instance between the same databases.
+
+.. list-table:: Channel utilization in release-1.0
+   :header-rows: 1
+
+   * - Stage
+     - Standard cells
+     - Utilization
+     - Added since the stage before
+   * - placed (3_place)
+     - 30,199 cells, 456,605 um2
+     - 50.4%
+     -
+   * - after the tree and hold repair (4_cts)
+     - 33,279 cells, 514,584 um2
+     - 53.9%
+     - 57,979 um2: clock tree 1,305 cells (28,297 um2), hold cells 1,747
+       (28,528 um2, 231 of them in the shift-mode pass), setup repair 29
+       buffers and 150 resized cells (1,161 um2), one cell removed
+       (7 um2)
+   * - final (6_final)
+     - 34,183 cells, 529,545 um2
+     - 54.7%
+     - 14,962 um2: repair after global routing 422 buffers, 280 hold cells
+       and 781 resized cells (13,592 um2), antenna diodes 178 cells
+       (969 um2), ECO stage 7 clock buffers, 17 gate-balance cells and 9
+       resized drivers (401 um2)
+
+The stage after the tree reads above 52% because the outline was frozen from
+an estimate and every later cell is placed inside it. The estimate was about
+495,000 um2 of standard cells at this stage, the placed area of the depth-8
+netlist in the trial outline (449,209 um2) plus about 46,000 um2 of tree and
+hold cells from an earlier trial tree, taken at 52% of the outline (about
+1,686,000 um2). Over the core area the same estimate reads 52.7%. Release
+1.0 places about 7,400 um2 more, and its tree and hold repair add about
+12,000 um2 more than estimated, which gives 53.9%. The clock buffers of the
+ECO stage come after this stage and count only in the final figure. Five
+points are about 83,000 um2 of cells, so a figure outside the band means that
+the netlist has grown or shrunk beyond what the outline was derived for, and
+the outline must be derived again.
 
 From south to north:
 
@@ -713,3 +753,98 @@ on the same databases. The three exit criteria hold on this build:
 The hand-off set of this build (make views) names its databases
 release-1.0 in its manifest. The RTL of the release is the frozen RTL with
 the changes listed under RTL freeze.
+
+Revision 1.1
+------------
+
+Revision 1.1 lets software see that the readout link holds records back, and
+tells the two revisions apart. It differs from release 1.0 only in what two
+registers read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0
+     - Revision 1.1
+   * - ID
+     - 0x4343_5001
+     - 0x4343_5002
+   * - STATUS bit 2
+     - reserved, reads 0
+     - rdo_full, 1 while the readout FIFO holds 64 records
+
+rdo_full is the readout FIFO write side's room flag, the one the packer waits
+on, inverted and read without a register. What it reads during and after each
+reset is given in the interface reference, section Registers (STATUS). The
+ports, the channel, the constraints and every other register are those of
+release 1.0.
+
+Revision 1.1 is built as a functional ECO on release 1.0's routed top, with
+release 1.0's channel. Release 1.0's RTL and flow scripts are not changed, so
+make still rebuilds the release databases. The RTL change is a patch in
+eco/eco1, and the bench change a second patch there, both applied by make to
+a copy in build/. The ECO then works on release 1.0's final top database:
+
+1. The patched RTL is synthesized with the top's own synthesis settings.
+2. The fan-in cones of the registers whose next state changed are copied from
+   that netlist into the routed database. A net of a new cone that equals a
+   net of the release netlist is taken from the database, so only the gates
+   that the change needs are added.
+3. Gates left without a load are swept.
+4. The new cells are placed with every unchanged cell locked.
+5. The design is routed incrementally, antennas are repaired, and fill, GDS
+   and extraction follow.
+
+Revision 1.1 has its own sign-off configuration, with the top's limits
+unchanged and a [frozen] table against release 1.0's routed top that keeps
+ports, pins, pin order, outline, clock tree and placement. Its equivalence
+check compares the final netlist with the synthesized patched RTL. The top
+testbench's test rdo_full covers the new bit. It reads STATUS with the FIFO
+full and in the first access after each of core_rst_n, link_rst_n and
+adc_rst_n ends.
+
+ECO targets
+~~~~~~~~~~~
+
+The goals of the ECO's sign-off configuration bound the figures of its
+[frozen] check. They follow from the netlist patch, which the ECO stage
+computes on release 1.0's synthesized and routed netlists before anything is
+placed. Resynthesis of the patched register file restructures the cones of
+47 register inputs, but simulation on random register and port values shows
+that only three change their function: the bridge's core_response_held[2:0],
+which hold the read data of ID bits 1 and 0 and of STATUS bit 2. Their new
+cones need 39 gates of the new netlist, and every other net of the cones is
+found in the routed database. 33 gates and 2 repeaters of the old cones then
+drive nothing and are removed. The new cones read fifo_room 4.9 mm from the
+readout FIFO's write side, so the wire gets one repeater a millimetre.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Derivation
+   * - cells_added
+     - at most 45
+     - 39 patch gates, 4 repeaters on fifo_room, 2 cells of setup repair
+   * - cells_removed
+     - at most 35
+     - 33 gates and 2 repeaters of the old cones
+   * - cells_moved
+     - 0
+     - every unchanged cell is locked while the new cells are placed
+   * - nets_rerouted
+     - at most 350
+     - 110 nets whose pins change, and at most twice as many neighbours
+       that the detailed router rips up and routes again
+
+On release 1.0's databases the ECO added 43 cells, removed 35, moved none
+and rerouted 277 nets, and its sign-off configuration ended SIGNOFF PASS in
+a recorded run with 31 checks (ccp_top_eco1, release 1.1): setup +0.141 ns
+and hold +0.006 ns, the latter at the rdo_data[8] output budget in shift at
+the fast corner.
+
+Fill cells around the new cells are removed before placement and placed again
+after routing. The [frozen] check does not count fill, and it lists the 35
+removed cells by name in the configuration's except table.

@@ -68,3 +68,12 @@ top-eco1-final:
 	for corner in slow fast; do \
 	  tclsh flow/spef_corner.tcl $(ECO1_RESULTS)/6_final.spef $$corner $(ECO1_RESULTS)/6_final.$$corner.spef || exit 1; \
 	done
+
+# layout pictures of the ECO top: the whole die, and the strip from the
+# register file to the readout FIFO's write side, with the ECO's cells marked
+.PHONY: top-eco1-pictures
+top-eco1-pictures:
+	$(PYTHON_EXE) flow/ccp_top/picture.py $(ECO1_RESULTS)/6_final.def runs/ccp_top_eco1.png $(TOP_PICTURE_LEFS) \
+	  --mark 'eco1_'
+	$(PYTHON_EXE) flow/ccp_top/picture.py $(ECO1_RESULTS)/6_final.def runs/ccp_top_eco1_strip.png $(TOP_PICTURE_LEFS) \
+	  --mark 'eco1_' --area 0 1250 5880 1900

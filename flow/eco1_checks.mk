@@ -129,4 +129,4 @@ eco1-compare-views:
 	@$(call eco1_need,$(eco1_signoff)/report.json \
 	  $(foreach mode,func shift,$(foreach corner,slow typ fast,$(eco1_out)/flat/flat_$(mode)_$(corner).log)))
 	set -o pipefail; python3 scripts/compare_views.py --signoff $(eco1_signoff) --flat $(eco1_out)/flat \
-	  --run "$(ECO1_COMPARE_RUN)" --out $(eco1_out)/compare_views.rst 2>&1 | tee $(eco1_out)/compare_views.log
+	  --run "$(ECO1_COMPARE_RUN)" --design ccp_top_eco1 --out $(eco1_out)/compare_views.rst 2>&1 | tee $(eco1_out)/compare_views.log

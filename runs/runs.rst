@@ -625,3 +625,39 @@ within the channel and 0.760 ns across levels at the slow corner, shift pin
 window 0.091 ns), check-flat-timing PASS at all 12 points, check-hold-area
 PASS (6.27%, 3.76%), hold-report, check-scan, check-xprop,
 check-utilization (54.7%), check-constraints and compare-views PASS.
+
+Revision 1.1: ECO 1 on release 1.0's routed top
+===============================================
+
+make top-eco1 on the databases of release 1.0's clean build, then signoff
+run signoff/ccp_top_eco1.toml --record (runs/ccp_top_eco1.rst). Three
+trials before it were checked by partial sign-off runs only: fifo_room
+unbuffered over 4.9 mm (setup -6.86 ns), then fanout 10 on register-file
+buffers with setup -0.12 ns, then every partial check passing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Cells
+     - Std-cell area (um2)
+     - Setup (ns)
+     - Hold (ns)
+     - IR drop
+     - Power
+     - ECO figures
+   * - ccp_top_eco1 (release-1.1)
+     - SIGNOFF PASS, recorded (31 checks, frozen and goals among them)
+     - 10,480
+     - 193,437
+     - +0.141
+     - +0.006 (fast, shift, rdo_data[8] output)
+     - 0.081%
+     - 146.3 mW
+     - 43 added, 35 removed, 0 moved, 0 resized, 277 nets rerouted
+
+Project checks on the same databases (eco1-checks pieces): clocks PASS
+(0.460 ns within the channel, 0.758 ns across levels, window 0.090 ns),
+flat timing PASS at all 12 points, hold area PASS (3.75%), hold report,
+scan, xprop (patched RTL), constraints and compare-views PASS.

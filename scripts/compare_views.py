@@ -15,6 +15,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--signoff", required=True, help="the top's sign-off folder (report.json, timing/MODE/CORNER)")
 parser.add_argument("--flat", required=True, help="folder of check_flat_timing.py's session logs")
 parser.add_argument("--run", required=True, help="the databases compared, as written in the table's caption")
+parser.add_argument("--design", default="ccp_top", help="name of the top's sign-off configuration")
 parser.add_argument("--out", required=True, help="reStructuredText file to write")
 args = parser.parse_args()
 problems = []
@@ -76,8 +77,8 @@ if text is not None:
         report = json.loads(text)
     except json.JSONDecodeError as error:
         problems.append(f"{report_path}: {error}")
-if report and report.get("name") != "ccp_top":
-    problems.append(f"{report_path} is the report of {report.get('name')}, not of ccp_top")
+if report and report.get("name") != args.design:
+    problems.append(f"{report_path} is the report of {report.get('name')}, not of {args.design}")
 figures = report.get("figures", {})
 for corner, name in CORNERS.items() if report else []:
     timed = any(f"{check}_slack_{mode}_{name}_ns" in figures or os.path.isdir(os.path.join(args.signoff, "timing", mode, name))
@@ -152,7 +153,7 @@ lines = [
     "=" * len(title),
     "",
     f"Written by scripts/compare_views.py (make compare-views) from {report_path}",
-    f"(sign-off of ccp_top, verdict {report.get('verdict', 'not given')}) and the flat sessions in {args.flat}.",
+    f"(sign-off of {args.design}, verdict {report.get('verdict', 'not given')}) and the flat sessions in {args.flat}.",
     "Slack is the worst of the mode and corner, and a negative difference means that flat timing is worse.",
     "",
     ".. list-table:: " + args.run,

@@ -1,4 +1,4 @@
-# usage: picture.py DEF PNG LEF... [--area X0 Y0 X1 Y1] [--heat CSV]
+# usage: picture.py DEF PNG LEF... [--area X0 Y0 X1 Y1] [--heat CSV] [--mark REGEX]
 import re
 import sys
 
@@ -11,6 +11,11 @@ heat = None
 if "--heat" in args:
     index = args.index("--heat")
     heat = args[index + 1]
+    del args[index:index + 2]
+mark = None
+if "--mark" in args:
+    index = args.index("--mark")
+    mark = re.compile(args[index + 1])
     del args[index:index + 2]
 if "--area" in args:
     index = args.index("--area")
@@ -33,7 +38,7 @@ else:
     die = db.DPolygon(die_points)
 
 components = re.search(r"\nCOMPONENTS \d+ ;(.*?)\nEND COMPONENTS", text, re.S).group(1)
-placements = re.findall(r"-\s+\S+\s+(\S+)[^;]*?\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", components)
+placements = re.findall(r"-\s+(\S+)\s+(\S+)[^;]*?\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", components)
 pins = re.search(r"\nPINS \d+ ;(.*?)\nEND PINS", text, re.S).group(1)
 pin_points = re.findall(r"\+\s+LAYER\s+Metal\d[^;]*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", pins)
 
@@ -51,11 +56,12 @@ style = {
     "sram": (3, 0x5070d0, 0x203080, 2),
     "cell": (4, 0x207040, 0x207040, 0),
     "pin": (5, 0xd02020, 0xd02020, 0),
+    "marked": (6, 0xe02020, 0xe02020, 0),
 }
 layers = {name: layout.layer(number, 0) for name, (number, _, _, _) in style.items()}
 top.shapes(layers["die"]).insert(die)
 
-for master, x, y, orientation in placements:
+for name, master, x, y, orientation in placements:
     if master not in sizes or master.startswith(("sg13g2_fill", "sg13g2_decap")):
         continue
     width, height = sizes[master]
@@ -66,6 +72,8 @@ for master, x, y, orientation in placements:
         top.shapes(layers["channel"]).insert(box)
     elif master.startswith("RM_IHPSG13"):
         top.shapes(layers["sram"]).insert(box)
+    elif mark and mark.search(name):
+        top.shapes(layers["marked"]).insert(box.enlarged(4.0, 4.0))
     else:
         top.shapes(layers["cell"]).insert(box)
 

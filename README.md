@@ -9,7 +9,27 @@ clusters by template subtraction. The top (ccp_top) holds the AXI4-Lite
 registers, the 4:1 arbiter, drift-distance conversion, the record packer and
 the readout FIFO. There are 18 SRAM macros in all.
 
-<img src="runs/ccp_top_final.png" width="640" alt="ccp_top of release 1.0, routed on the L-shaped die, the four channels along the south edge">
+<img src="runs/ccp_top_eco1.png" width="640" alt="ccp_top of revision 1.1, routed on the L-shaped die, the four channels along the south edge, the ECO's cells in red">
+
+**Revision 1.1 (ECO 1), signed off on release 1.0's build: flow of commit
+468d04a.** Revision 1.1 reads ID 0x4343_5002 and shows in STATUS bit 2
+(rdo_full) that the readout FIFO is full, so software can see rdo_ready
+holding the link back (the interface reference, section Registers). It is
+a functional ECO on release 1.0's routed top, with release 1.0's channel:
+the RTL and bench changes are patches in eco/eco1, and `make top-eco1`
+synthesizes the patched RTL, copies the cones of the three registers whose
+next state changed into the routed database (39 gates), sweeps 35 dead
+gates, adds 4 repeaters on the 4.9 mm fifo_room wire, places the new cells
+with every other cell locked and routes 110 nets incrementally
+(runs/ccp_top_eco1.rst). Its own configuration (signoff/ccp_top_eco1.toml,
+the top's limits, a [frozen] table against release 1.0's routed top and
+goals on the ECO's figures) ends **SIGNOFF PASS** with 31 checks in the
+recorded run on the databases of release 1.0's clean build: setup +0.141
+ns, hold +0.006 ns (fast shift, at the rdo_data[8] output budget), 43 cells
+added, 35 removed, none moved, 277 nets rerouted, ports, pins, outline,
+clock tree and placement frozen. Every project check passes on the ECO
+database. Not yet run: one `make signoff` from a clean checkout that builds
+release 1.0 and the ECO in one go (What is closed and open).
 
 **Release 1.0, signed off: commit f56690a.** One `make signoff
 SIGNOFF_FLAGS=--record` from a clean checkout with an empty build folder,
@@ -39,20 +59,23 @@ for the changes made since and their reasons).
 
 ## Targets and results
 
-Figures come from release 1.0, the clean build of commit f56690a
-(runs/release_1.0.rst): "release-1.0 channel" and "release-1.0 top" are the
-recorded `signoff run` of each level on it (runs/signoff.csv), and the
-project's checks ran in the same make signoff on the same databases. runs/
-holds the records of earlier runs (runs.rst has the table of runs).
+Channel figures come from release 1.0, the clean build of commit f56690a
+(runs/release_1.0.rst): "release-1.0 channel" is the recorded `signoff run`
+of the channel on it (runs/signoff.csv). Top figures come from revision
+1.1: "release-1.1 top" is the recorded run of signoff/ccp_top_eco1.toml on
+the ECO database built from that build's routed top (runs/ccp_top_eco1.rst),
+and "eco1-checks" the project's checks on the same databases. Release 1.0's
+top figures are in runs/release_1.0.rst. runs/ holds the records of earlier
+runs (runs.rst has the table of runs).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Subtract-retest loop | at most 8 cycles | 8 | release-1.0 channel, bench_max_loop_cycles |
 | Window with 16 subtractions | at most 192 cycles | 192 | same, bench_max_window_cycles |
-| Benches on RTL | pass | channel 15 of 15 items, top 16 of 16 | release-1.0 channel, top |
-| Gate-level simulation | pass | channel 22 of 22 items, top 20 of 20 | release-1.0 channel, top |
-| Mutants | 85% of 30, 70% of 20 | channel 27 of 30, 18 of 20; top 29 of 30, 17 of 20 | release-1.0 channel, top |
-| Coverage | 90% lines and branches | channel 99.7% / 99.4%, top 99.7% / 99.0% | release-1.0 channel, top |
+| Benches on RTL | pass | channel 15 of 15 items, top 17 of 17 (11 runs, rdo_full among them) | release-1.0 channel, release-1.1 top |
+| Gate-level simulation | pass | channel 22 of 22 items, top 22 of 22 (the ECO's final netlist) | release-1.0 channel, release-1.1 top |
+| Mutants | 85% of 30, 70% of 20 | channel 27 of 30, 18 of 20; top 29 of 30, 17 of 20 | release-1.0 channel, release-1.1 top |
+| Coverage | 90% lines and branches | channel 99.7% / 99.4%, top 99.7% / 99.0% | release-1.0 channel, release-1.1 top |
 | Channel setup, slow corner | met | +0.098 ns (u_finder.u_marker) | release-1.0 channel |
 | Channel hold, all corners | met | met (+0.015 ns, fast shift, scan_out[0] output; +0.075 ns fast shift and +0.091 ns fast func between registers) | release-1.0 channel |
 | Channel clocks, pin slew, capacitance | pass | pass (worst clock-pin slew 141 ps) | release-1.0 channel |
@@ -61,24 +84,27 @@ holds the records of earlier runs (runs.rst has the table of runs).
 | Channel power, workload | | 35.0 mW | release-1.0 channel |
 | Channel die area | at most 1,688,000 um2 | 1,687,806 um2 | release-1.0 channel |
 | Channel utilization | 52% | 54.7% (529,545 um2 cells, 381,980 um2 macros) | release-1.0, check-utilization |
-| Top setup, slow corner | met | +0.202 ns (u_ch1 cfg_rdata into the bridge) | release-1.0 top |
-| Top hold | met | met at every corner and mode (+0.007 ns fast shift at the rdo_data[8] output; +0.074 ns fast between registers) | release-1.0 top |
-| Top clocks, pin slew, capacitance, port buffers | pass | pass (worst clock-pin slew 117 ps) | release-1.0 top |
-| Top routing, LVS, levels | clean | router 0 violations, routing, LVS and levels pass | release-1.0 top |
-| Top DRC | clean | the kit's main rules: 0 violations (the channels as black boxes, passed in their own run); extra rules not run at the top | release-1.0 top |
-| Top static IR drop | 1.0% | 0.080% | release-1.0 top |
-| Top power, whole chip at the workload | | 146.3 mW (each channel counted with its own run's 35.0 mW) | release-1.0 top |
-| Top die area | at most 10,949,000 um2 | 10,948,780 um2 | release-1.0 top |
-| Core and ADC clock insertion through the hierarchy | at most 5.1 ns | core_clk 4.162 ns (u_ch1), adc_dclk 3.178 ns (u_ch0), slow corner | release-1.0, check-clocks |
+| Top setup, slow corner | met | +0.141 ns (u_ch1 cfg_rdata into the bridge; +0.202 ns in release 1.0) | release-1.1 top |
+| Top hold | met | met at every corner and mode (+0.006 ns fast shift at the rdo_data[8] output; +0.074 ns fast between registers) | release-1.1 top |
+| Top clocks, pin slew, capacitance, fanout, port buffers | pass | pass | release-1.1 top |
+| Top routing, LVS, levels | clean | router 0 violations, routing, LVS and levels pass | release-1.1 top |
+| Top DRC | clean | the kit's main rules: 0 violations (the channels as black boxes, passed in their own run); extra rules not run at the top | release-1.1 top |
+| Top static IR drop | 1.0% | 0.081% | release-1.1 top |
+| Top power, whole chip at the workload | | 146.3 mW (each channel counted with its own run's 35.0 mW) | release-1.1 top |
+| Top die area | at most 10,949,000 um2 | 10,948,780 um2 | release-1.1 top |
+| ECO cells added, removed, moved | at most 45, 35, 0 (the specification, Revision 1.1) | 43, 35, 0 | release-1.1 top, frozen |
+| ECO nets rerouted | at most 350 | 277 | release-1.1 top, frozen |
+| ECO frozen items | ports, pins, pin order, outline, clock tree, placement unchanged | unchanged (35 removed cells listed by name) | release-1.1 top, frozen |
+| Core and ADC clock insertion through the hierarchy | at most 5.1 ns | core_clk 4.162 ns (u_ch1), adc_dclk 3.178 ns (u_ch0), slow corner | eco1-checks (clocks) |
 | Skew within a channel | 0.6 ns | 0.460 ns slow, 0.273 ns typical, 0.216 ns fast | release-1.0, check-clocks |
-| Skew across levels | 0.8 ns | 0.760 ns slow, 0.424 ns typical, 0.286 ns fast | release-1.0, check-clocks |
-| Shift pin window, adc_dclk against core_clk at each channel | 0.3 ns | 0.091 ns slow, 0.059 ns typical, 0.060 ns fast (u_ch1) | release-1.0, check-clocks |
-| ADC port register skew | 0.5 ns | 0.255 ns slow | release-1.0, check-clocks |
-| ctl_clk to core_clk at the bridge | 0.8 ns | 0.348 ns slow | release-1.0, check-clocks |
-| Hold buffers | under 10% per level | channel 6.27% (511 ADC port delay cells counted in), top 3.76% | release-1.0, check-hold-area, hold-report |
+| Skew across levels | 0.8 ns | 0.758 ns slow, 0.424 ns typical, 0.286 ns fast | eco1-checks (clocks) |
+| Shift pin window, adc_dclk against core_clk at each channel | 0.3 ns | 0.090 ns slow, 0.059 ns typical, 0.060 ns fast (u_ch1) | eco1-checks (clocks) |
+| ADC port register skew | 0.5 ns | 0.255 ns slow | eco1-checks (clocks) |
+| ctl_clk to core_clk at the bridge | 0.8 ns | 0.367 ns slow (0.348 ns in release 1.0) | eco1-checks (clocks) |
+| Hold buffers | under 10% per level | channel 6.27% (511 ADC port delay cells counted in), top 3.75% | eco1-checks (hold-area, hold-report) |
 | Flat timing, slow, typical and fast, both modes | met | met: func setup +0.096 ns slow (inside u_ch3), hold +0.231 ns slow, +0.072 ns fast shift | release-1.0, check-flat-timing |
-| Scan shift | every chain | all 20 chains shift, 15,545 of 15,545 scan flops | release-1.0, check-scan |
-| Reset four-state simulation | no unknown control output | 0 of 5 (channel), 0 of 11 (top) | release-1.0, check-xprop |
+| Scan shift | every chain | all 20 chains shift, 15,545 of 15,545 scan flops | eco1-checks (scan) |
+| Reset four-state simulation | no unknown control output | 0 of 5 (channel, release-1.0), 0 of 11 (top, patched RTL) | check-xprop, eco1-checks (xprop) |
 | Constraints table against the SDC | every command with a row and a reason | pass | release-1.0, check-constraints |
 
 <img src="runs/ccp_channel_final.png" width="320" alt="ccp_channel of release 1.0, routed, SRAM macros on the west edge">
@@ -95,9 +121,12 @@ make, Python 3, and the IHP SG13G2 kit in $PDK_ROOT.
     make ci                       # the test command that .ci/run calls
     make bench                    # benches of both levels through signoff
     make signoff                  # both levels from RTL to GDS, signoff run, project checks (hours)
-    make release-runs             # signoff run --release at both levels on the databases in build/
-    make views                    # hand-off set of both levels in build/handoff, with a manifest
-    make hold-report              # hold-buffer report of both levels in build/handoff
+    make top-eco1                 # revision 1.1: ECO 1 on release 1.0's routed top, built first if absent
+    make signoff-top-eco1         # signoff run of the ECO configuration (signoff/ccp_top_eco1.toml)
+    make eco1-checks              # the project's checks on the ECO database (flow/eco1_checks.mk)
+    make release-runs             # signoff run --release of the channel and the ECO top on build/
+    make views                    # hand-off set of release 1.1 in build/handoff, with a manifest
+    make hold-report              # hold-buffer report of release 1.0's levels in build/checks/hold_report
     make -k check-all             # the project's own checks (flow/checks.mk)
 
 `make ci` runs the function checks of both levels (lock, design, bench,
@@ -115,9 +144,11 @@ data pin within 0.1 ns of a miss) and for the func arrival of the top's
 core_clk leaf groups against the channels' registers (a delay cell ahead of
 each group that lands early), puts them into the tree's database, and
 global and detailed route run again; this is done on the first route and
-again on the second. Then come the hand-off set, the top's sign-off run beside the
-project's checks, the constraints table check and the hold-buffer report,
-and last flat timing and the comparison of abstract and flat timing. A
+again on the second. Then come the top's sign-off run beside the project's checks, the
+constraints table check, the hold-buffer report and the ECO of revision 1.1
+(`make top-eco1`), then flat timing and the comparison of abstract and flat
+timing, the ECO configuration's sign-off run, the project's checks on the
+ECO database (`make eco1-checks`) and last the hand-off set of release 1.1. A
 failing sign-off run or check leaves a mark in build/signoff_marks and the
 rest goes on; make signoff ends with an error if any mark stands.
 `make signoff SIGNOFF_FLAGS=--record` writes both sign-off runs' figures to
@@ -191,6 +222,16 @@ clean build of f56690a, with every project check passing on it
 (runs/release_1.0.rst); the hold-cell budget and the hold-buffer report of
 both levels; the hand-off set (make views, with a manifest), the
 constraints tables and the integration notes. signoff/pending is empty.
+
+Revision 1.1: the ECO (`make top-eco1`, flow/ccp_top/eco_cones.py and
+eco.tcl) ran on the databases of release 1.0's clean build, and its
+configuration ended SIGNOFF PASS in a recorded run with 31 checks, [frozen]
+and the ECO goals among them (runs/ccp_top_eco1.rst); every project check
+passed on the ECO database. `signoff run --release` on the ECO
+configuration: started on the same databases after the recorded run (result below when it has ended). Open: one `make signoff` from a clean checkout
+with an empty build folder that builds release 1.0's levels and the ECO in
+one go has not been run with this flow; until it has, the figures above rest
+on the ECO applied to the release 1.0 build, not on a rebuild.
 
 Closed on the way there, each from a cause found in the reports:
 
@@ -275,4 +316,22 @@ next state is idempotent while stage 3 holds a word). The top
 bench's workload run at an adc_dclk of 24 ns and the channel bench's
 slow_adc run drive adc_dclk outside the specification's 125 MHz, to make
 the passes wait for their words. The survivors of release 1.0 are the
-same mutants as those of ccp_channel_eco6 and ccp_top_route12.
+same mutants as those of ccp_channel_eco6 and ccp_top_route12, and revision
+1.1's top has the same four.
+
+Weaknesses of revision 1.1: the mutant draw of its sign-off run places
+none of its 50 mutants in the changed logic; three mutants made by hand in
+scratch copies (rdo_full's inverter removed, the bit at position 3, used[5]
+for used[6]) fail the rdo_full run, but they are not sign-off results. The
+bench checks that rdo_full reads 0 after core_rst_n and during and after
+link_rst_n, which release 1.0 also passes, so those checks catch only a bit
+that fails to clear. The ECO's worst setup path is release 1.0's, u_ch1's
+cfg_rdata[13] into the bridge, and lost 0.061 ns (+0.202 to +0.141) to the
+capacitance of the new wires beside its nets, though none of its cells
+changed. The [frozen] except table names the 35 removed cells of release
+1.0's database, so a rebuild of release 1.0 that names its cells otherwise
+fails the frozen check until the table follows. eco_cones.py matches nets of
+the new cones to existing nets by structure and by 4,096 random patterns;
+the sign-off equivalence check proves the result, so a false match would
+fail there, not pass. It handles changed register and macro inputs only: a
+changed output port or a new register stops it with an error.
