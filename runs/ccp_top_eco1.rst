@@ -218,3 +218,19 @@ compare_views.py first refused the ECO's report (``compare: FAIL
 .../ccp_top_eco1/report.json is the report of ccp_top_eco1, not of
 ccp_top``). It now takes the configuration's name in --design, with ccp_top
 as the default.
+
+Release run
+-----------
+
+``make release-top-eco1`` (signoff run --release, -j 8) ran on the same
+databases from 23:03 to 23:57 UTC and ended SIGNOFF PASS with 32 checks,
+the record among them (17 of 17 figures within 2% of runs/signoff.csv);
+DRC took 3,252 s.
+
+Hand-off set
+------------
+
+``make views`` on the same build wrote the hand-off set of release 1.1:
+the channel's files from release 1.0's database and the top's 11 files
+from the ECO database, with the manifest naming release-1.0 and
+release-1.1, and the hold-buffer report of eco1-hold-report beside them.

@@ -648,7 +648,7 @@ buffers with setup -0.12 ns, then every partial check passing.
      - Power
      - ECO figures
    * - ccp_top_eco1 (release-1.1)
-     - SIGNOFF PASS, recorded (31 checks, frozen and goals among them)
+     - SIGNOFF PASS, recorded (31 checks, frozen and goals among them) and release (32)
      - 10,480
      - 193,437
      - +0.141

@@ -27,8 +27,9 @@ goals on the ECO's figures) ends **SIGNOFF PASS** with 31 checks in the
 recorded run on the databases of release 1.0's clean build: setup +0.141
 ns, hold +0.006 ns (fast shift, at the rdo_data[8] output budget), 43 cells
 added, 35 removed, none moved, 277 nets rerouted, ports, pins, outline,
-clock tree and placement frozen. Every project check passes on the ECO
-database. Not yet run: one `make signoff` from a clean checkout that builds
+clock tree and placement frozen; `signoff run --release` on the same
+databases then ended SIGNOFF PASS with 32 checks (record 17 of 17). Every
+project check passes on the ECO database. Not yet run: one `make signoff` from a clean checkout that builds
 release 1.0 and the ECO in one go (What is closed and open).
 
 **Release 1.0, signed off: commit f56690a.** One `make signoff
@@ -228,7 +229,7 @@ eco.tcl) ran on the databases of release 1.0's clean build, and its
 configuration ended SIGNOFF PASS in a recorded run with 31 checks, [frozen]
 and the ECO goals among them (runs/ccp_top_eco1.rst); every project check
 passed on the ECO database. `signoff run --release` on the ECO
-configuration: started on the same databases after the recorded run (result below when it has ended). Open: one `make signoff` from a clean checkout
+configuration on the same databases (`make release-top-eco1`, 23:03 to 23:57 UTC): SIGNOFF PASS with 32 checks, record 17 of 17. Open: one `make signoff` from a clean checkout
 with an empty build folder that builds release 1.0's levels and the ECO in
 one go has not been run with this flow; until it has, the figures above rest
 on the ECO applied to the release 1.0 build, not on a rebuild.
