@@ -130,3 +130,12 @@ eco1-compare-views:
 	  $(foreach mode,func shift,$(foreach corner,slow typ fast,$(eco1_out)/flat/flat_$(mode)_$(corner).log)))
 	set -o pipefail; python3 scripts/compare_views.py --signoff $(eco1_signoff) --flat $(eco1_out)/flat \
 	  --run "$(ECO1_COMPARE_RUN)" --design ccp_top_eco1 --out $(eco1_out)/compare_views.rst 2>&1 | tee $(eco1_out)/compare_views.log
+
+# the strict antenna check (flow/checks.mk) on the ECO's GDS; not part of
+# eco1-checks, which make signoff runs
+.PHONY: eco1-check-antenna
+eco1-check-antenna:
+	@$(eco1_guard)
+	@$(call eco1_need,$(eco1_top)/6_final.gds)
+	$(PYTHON_EXE) scripts/check_antenna.py --gds $(eco1_top)/6_final.gds --top ccp_top \
+	  --name ccp_top_eco1 --threads $(ANTENNA_THREADS) --out $(eco1_out)/antenna
