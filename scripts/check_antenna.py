@@ -166,6 +166,8 @@ parser.add_argument("--selftest", action="store_true")
 args = parser.parse_args()
 if shutil.which("klayout") is None:
     fail("klayout is not on PATH")
+# the deck writes its report relative to the layout's folder
+args.out = os.path.abspath(args.out)
 os.makedirs(args.out, exist_ok=True)
 if args.selftest:
     selftest(args.out, args.threads)
