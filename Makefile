@@ -61,15 +61,29 @@ top-build:
 signoff-checks: marked-check-xprop marked-check-hold-area marked-check-clocks marked-check-scan \
   marked-check-utilization marked-check-constraints marked-hold-report
 
+# after both levels are built, three lanes run side by side (-j 3): the
+# top's sign-off run, then flat timing and the comparison of views, which
+# read its netlist and extraction; release 1.0's database checks, then the
+# ECO's once its database exists; and the ECO, then its sign-off run. A
+# sign-off run keeps about five of its eight threads busy (its checks wait
+# on DRC), so two of them and a check fill the machine. The ECO's flat
+# timing, its comparison and the hand-off set come last.
+.PHONY: signoff-lane-top signoff-lane-checks signoff-lane-eco1
+signoff-lane-top:
+	$(MAKE) -j1 marked-signoff-top marked-check-flat-timing marked-compare-views
+
+signoff-lane-checks: signoff-checks marked-top-eco1
+	$(MAKE) -j1 marked-eco1-checks-database
+
+signoff-lane-eco1: marked-top-eco1
+	$(MAKE) -j1 marked-signoff-top-eco1
+
 signoff:
 	rm -rf $(SIGNOFF_MARKS)
 	$(MAKE) channel-build
 	$(MAKE) -j 2 marked-signoff-channel top-build
-	$(MAKE) -j 3 marked-signoff-top signoff-checks marked-top-eco1
-	$(MAKE) marked-check-flat-timing
-	$(MAKE) marked-compare-views
-	$(MAKE) marked-signoff-top-eco1
-	$(MAKE) marked-eco1-checks
+	$(MAKE) -j 3 signoff-lane-top signoff-lane-checks signoff-lane-eco1
+	$(MAKE) marked-eco1-checks-signoff
 	$(MAKE) marked-views
 	@if [ -n "$$(ls $(SIGNOFF_MARKS))" ]; then echo "make signoff: failed: $$(ls $(SIGNOFF_MARKS) | tr '\n' ' ')"; exit 1; fi
 	@echo "make signoff: every sign-off run and check passed"

@@ -793,7 +793,9 @@ a copy in build/. The ECO then works on release 1.0's final top database:
    that the change needs are added.
 3. Gates left without a load are swept.
 4. The new cells are placed with every unchanged cell locked.
-5. The design is routed incrementally, antennas are repaired, and fill, GDS
+5. An antenna diode goes beside each listed input pin whose net breaks the
+   kit's antenna rule in release 1.0's GDS (one: axi_araddr[3]).
+6. The design is routed incrementally, antennas are repaired, and fill, GDS
    and extraction follow.
 
 Revision 1.1 has its own sign-off configuration, with the top's limits
@@ -817,7 +819,15 @@ which hold the read data of ID bits 1 and 0 and of STATUS bit 2. Their new
 cones need 39 gates of the new netlist, and every other net of the cones is
 found in the routed database. 33 gates and 2 repeaters of the old cones then
 drive nothing and are removed. The new cones read fifo_room 4.9 mm from the
-readout FIFO's write side, so the wire gets one repeater a millimetre.
+readout FIFO's write side, so the wire gets one repeater a millimetre. The
+ECO also puts an antenna diode on the axi_araddr[3] input, whose net breaks
+the kit's antenna rule in release 1.0's GDS (a cumulative ratio of 201.9
+through Metal5 against 200; scripts/check_antenna.py), so revision 1.1 is
+handed over without that violation. The diode was added after the first
+sign-off runs of the ECO. Antenna diodes, this one and any that antenna
+repair adds, are physical cells that the [frozen] check's cell counts leave
+out, as they leave out fill (the ECO with the diode counted 43 cells
+added, as before it), so the goals stand as derived.
 
 .. list-table::
    :header-rows: 1
@@ -836,8 +846,9 @@ readout FIFO's write side, so the wire gets one repeater a millimetre.
      - every unchanged cell is locked while the new cells are placed
    * - nets_rerouted
      - at most 350
-     - 110 nets whose pins change, and at most twice as many neighbours
-       that the detailed router rips up and routes again
+     - 111 nets whose pins change (110 of the patch, the diode's), and at
+       most twice as many neighbours that the detailed router rips up and
+       routes again
 
 On release 1.0's databases the ECO added 43 cells, removed 35, moved none
 and rerouted 277 nets, and its sign-off configuration ended SIGNOFF PASS in

@@ -54,11 +54,15 @@ top-eco1-patch:
 # for what routing and extraction add (flow/ccp_top/config.mk)
 ECO1_SETUP_MARGIN ?= 0.4
 
+# input pins that get an antenna diode beside them (flow/ccp_top/eco.tcl)
+ECO1_DIODE_PINS ?= hold3728/A
+
 top-eco1-route:
 	cp $(ECO1_START) $(ECO1_RESULTS)/6_0_start.odb
 	cp $(TOP_RESULTS)/6_final.sdc $(ECO1_RESULTS)/6_0_start.sdc
 	$(ECO1_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ccp_top/eco.tcl RUN_LOG_NAME_STEM=6_0_eco1 \
-	  ECO_PATCH=$(ECO1_RESULTS)/eco1_patch.tcl ECO_SETUP_MARGIN=$(ECO1_SETUP_MARGIN)
+	  ECO_PATCH=$(ECO1_RESULTS)/eco1_patch.tcl ECO_SETUP_MARGIN=$(ECO1_SETUP_MARGIN) \
+	  ECO_DIODE_PINS='$(ECO1_DIODE_PINS)'
 	cp $(TOP_RESULTS)/6_final.sdc $(ECO1_RESULTS)/6_1_fill.sdc
 
 # the final report, GDS and each corner's extraction, as for release 1.0

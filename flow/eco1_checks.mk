@@ -42,19 +42,33 @@ eco1_tree = rm -rf $(1) && mkdir -p $(1)/designs $(1)/build/eco1 && \
 .PHONY: eco1-checks eco1-check-xprop eco1-check-hold-area eco1-check-clocks eco1-check-flat-timing \
   eco1-check-scan eco1-check-constraints eco1-hold-report eco1-compare-views
 
-ECO1_CHECKS = eco1-check-xprop eco1-check-constraints eco1-check-hold-area eco1-check-scan eco1-check-clocks \
-  eco1-hold-report eco1-check-flat-timing eco1-compare-views
+# the checks that read the ECO database alone, and those that read the
+# sign-off run's netlist and extraction (make signoff runs the first beside
+# that sign-off run, the second after it)
+ECO1_DATABASE_CHECKS = eco1-check-xprop eco1-check-constraints eco1-check-hold-area eco1-check-scan \
+  eco1-check-clocks eco1-hold-report
+ECO1_SIGNOFF_CHECKS = eco1-check-flat-timing eco1-compare-views
+ECO1_CHECKS = $(ECO1_DATABASE_CHECKS) $(ECO1_SIGNOFF_CHECKS)
 
 # one check at a time, so that one timing session (at most four threads)
 # runs at once and the comparison reads this run's flat sessions; a failed
 # check leaves a mark, the rest go on, and the target fails at the end
+eco1_run_checks = @$(eco1_guard); \
+  rm -rf $(ECO1_CHECK_MARKS)/$(1); \
+  $(MAKE) -j1 SIGNOFF_MARKS=$(abspath $(ECO1_CHECK_MARKS))/$(1) $(addprefix marked-,$(2)); \
+  test -d $(ECO1_CHECK_MARKS)/$(1) || { echo "make $@: no marks folder $(ECO1_CHECK_MARKS)/$(1)"; exit 1; }; \
+  if [ -n "$$(ls $(ECO1_CHECK_MARKS)/$(1))" ]; then echo "make $@: failed: $$(ls $(ECO1_CHECK_MARKS)/$(1) | tr '\n' ' ')"; exit 1; fi; \
+  echo "make $@: every check passed"
+
+.PHONY: eco1-checks-database eco1-checks-signoff
 eco1-checks:
-	@$(eco1_guard)
-	rm -rf $(ECO1_CHECK_MARKS)
-	$(MAKE) -j1 SIGNOFF_MARKS=$(abspath $(ECO1_CHECK_MARKS)) $(addprefix marked-,$(ECO1_CHECKS))
-	@test -d $(ECO1_CHECK_MARKS) || { echo "make eco1-checks: no marks folder $(ECO1_CHECK_MARKS)"; exit 1; }
-	@if [ -n "$$(ls $(ECO1_CHECK_MARKS))" ]; then echo "make eco1-checks: failed: $$(ls $(ECO1_CHECK_MARKS) | tr '\n' ' ')"; exit 1; fi
-	@echo "make eco1-checks: every check passed"
+	$(call eco1_run_checks,all,$(ECO1_CHECKS))
+
+eco1-checks-database:
+	$(call eco1_run_checks,database,$(ECO1_DATABASE_CHECKS))
+
+eco1-checks-signoff:
+	$(call eco1_run_checks,signoff,$(ECO1_SIGNOFF_CHECKS))
 
 eco1-check-xprop:
 	@$(eco1_guard)

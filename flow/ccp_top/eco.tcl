@@ -146,6 +146,37 @@ foreach name $eco_added_cells {
 }
 utl::info FLW 64 "eco: $repeaters repeaters"
 
+# a diode beside each listed input pin whose net breaks the kit's antenna
+# rule in release 1.0's GDS (scripts/check_antenna.py): the axi_araddr[3]
+# port net into hold3728/A reaches a cumulative ratio of 201.9 through
+# Metal5 against 200, with no diode on the net. signoff's antenna check,
+# on the router's view, passes it.
+set diodes 0
+set diode_master [$db findMaster sg13g2_antennanp]
+foreach pin_name [split [string trim $::env(ECO_DIODE_PINS)]] {
+  lassign [split $pin_name /] inst_name term_name
+  set sink [$block findInst $inst_name]
+  if {$sink eq "NULL" || [$sink findITerm $term_name] eq "NULL"} {
+    error "eco: no pin $pin_name for a diode"
+  }
+  set iterm [$sink findITerm $term_name]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    error "eco: $pin_name is on no net"
+  }
+  incr diodes
+  set diode [odb::dbInst_create $block $diode_master eco1_diode_$diodes]
+  lassign [$iterm getAvgXY] found x y
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+  lappend eco_added_cells [$diode getName]
+  lappend eco_nets [$net getName]
+  utl::info FLW 66 "eco: diode [$diode getName] on [$net getName] beside $pin_name"
+}
+utl::info FLW 67 "eco: $diodes antenna diodes"
+global_connect
+
 # fill cells give way around each new cell: two rows above and below, and
 # 12 um either side, are enough for the legaliser to find a site nearby
 set fill_rows [dict create]

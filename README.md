@@ -125,6 +125,7 @@ make, Python 3, and the IHP SG13G2 kit in $PDK_ROOT.
     make top-eco1                 # revision 1.1: ECO 1 on release 1.0's routed top, built first if absent
     make signoff-top-eco1         # signoff run of the ECO configuration (signoff/ccp_top_eco1.toml)
     make eco1-checks              # the project's checks on the ECO database (flow/eco1_checks.mk)
+    make check-antenna            # antenna ratios in both levels' GDS, no credit for diodes joined above
     make release-runs             # signoff run --release of the channel and the ECO top on build/
     make views                    # hand-off set of release 1.1 in build/handoff, with a manifest
     make hold-report              # hold-buffer report of release 1.0's levels in build/checks/hold_report
@@ -145,13 +146,19 @@ data pin within 0.1 ns of a miss) and for the func arrival of the top's
 core_clk leaf groups against the channels' registers (a delay cell ahead of
 each group that lands early), puts them into the tree's database, and
 global and detailed route run again; this is done on the first route and
-again on the second. Then come the top's sign-off run beside the project's checks, the
-constraints table check, the hold-buffer report and the ECO of revision 1.1
-(`make top-eco1`), then flat timing and the comparison of abstract and flat
-timing, the ECO configuration's sign-off run, the project's checks on the
-ECO database (`make eco1-checks`) and last the hand-off set of release 1.1. A
-failing sign-off run or check leaves a mark in build/signoff_marks and the
-rest goes on; make signoff ends with an error if any mark stands.
+again on the second. Then three lanes run side by side: the top's sign-off
+run, then flat timing and the comparison of abstract and flat timing; the
+project's checks on release 1.0's databases (with the constraints table and
+the hold-buffer report), then those on the ECO database that need no
+sign-off output (`make eco1-checks-database`); and the ECO of revision 1.1
+(`make top-eco1`), then the ECO configuration's sign-off run. Last come flat
+timing and the comparison on the ECO database (`make eco1-checks-signoff`)
+and the hand-off set of release 1.1. A failing sign-off run or check leaves
+a mark in build/signoff_marks and the rest goes on; make signoff ends with
+an error if any mark stands. Before this order, make signoff ran the ECO's
+sign-off run and its checks after the rest, one after another, and took
+about 6 h 10 min from an empty folder; `make release-top-eco1` can start as
+soon as the ECO's recorded sign-off run has ended.
 `make signoff SIGNOFF_FLAGS=--record` writes both sign-off runs' figures to
 runs/signoff.csv, and `make release-runs` then runs `signoff run --release`
 at both levels, which compares its figures with that record (the command
