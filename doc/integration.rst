@@ -24,6 +24,16 @@ power 146.3 mW, hold cells 3.75% of 193,437 um2, core_clk skew across levels
 0.758 / 0.424 / 0.286 ns at slow / typical / fast and a shift pin window of
 0.090 ns (ccp_top_eco1 sign-off and eco1-checks).
 
+The ECO of the current flow also puts an antenna diode (sg13g2_antennanp)
+on the axi_araddr[3] input net, beside the delay cell hold3728. Without it
+that net reaches a cumulative antenna ratio of 201.9 through Metal5 against
+the kit's 200 in the top's GDS, with no diode on the net (the project's
+antenna check, scripts/check_antenna.py; signoff's antenna check passes the
+net). Release 1.0's top has the violation; a chip that takes release 1.0
+needs a diode on that port's net on its side. With the diode, the ECO ended
+SIGNOFF PASS (setup +0.140 ns, hold +0.006 ns, run ccp_top_eco1_diode) and
+the antenna check finds no marker in its GDS.
+
 Clocks
 ------
 
@@ -456,6 +466,15 @@ The sign-off runs of both levels leave out the following checks.
      - the flow places filler cells but draws no metal fill, so metal
        density is not met at either level and is not checked. Metal fill
        and the density check are left to chip integration.
+   * - antenna ratios in the GDS
+     - ccp_channel and ccp_top
+     - signoff's antenna check reads the router's view, which has no
+       antenna figures for the channel's pins. The project's check
+       (scripts/check_antenna.py, `make check-antenna`, not part of make
+       signoff) runs the kit's deck on the whole GDS with no credit for a
+       diode that only a higher metal joins: channel 0 markers, release
+       1.0's top 6 markers on axi_araddr[3], revision 1.1's top with the
+       diode 0 markers (runs/release_build2.rst, runs/ccp_top_eco1.rst).
 
 Sign-off does not judge flat timing of the whole hierarchy, the channel's
 Liberty views against its layout, or whether the budgets of the two levels

@@ -219,6 +219,72 @@ compare_views.py first refused the ECO's report (``compare: FAIL
 ccp_top``). It now takes the configuration's name in --design, with ccp_top
 as the default.
 
+Antenna diode
+-------------
+
+scripts/check_antenna.py (the kit's antenna deck with no credit for a diode
+that only a higher metal joins, on the whole GDS) found six markers in
+release 1.0's top and in this ECO's GDS alike: Ant.b_Metal5, Ant.b_TopMetal1
+and Ant.b_TopMetal2 on the two gate fingers of hold3728, the delay cell
+behind the axi_araddr[3] input, at a cumulative ratio of 201.9 through
+Metal5 against 200, with no diode on the net (runs/release_build2.rst).
+signoff's antenna check, which reads the router's view, passes it.
+
+eco.tcl now puts an sg13g2_antennanp beside each pin in ECO1_DIODE_PINS
+(hold3728/A), legalized with the new cells, and routes the net again::
+
+   [INFO FLW-0066] eco: diode eco1_diode_1 on axi_araddr[3] beside hold3728/A
+   [INFO FLW-0067] eco: 1 antenna diodes
+   [INFO FLW-0062] eco: 111 nets to route again
+
+This ECO was built from a copy of release 1.0's build (the databases whose
+DEF the clean build of e9e5dbb reproduced byte for byte) by ``make
+top-eco1-route top-eco1-final`` on the synthesis and patch above, and
+signed off by ``signoff run signoff/ccp_top_eco1.toml -j 6`` (run
+ccp_top_eco1_diode, 04:18 to 05:10 UTC on 2026-12-25, not recorded):
+SIGNOFF PASS with 32 checks, the record among them (17 of 17 within 2% of
+the figures recorded above).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Without the diode (recorded run)
+     - With the diode (ccp_top_eco1_diode)
+   * - setup, slow func
+     - +0.141 ns
+     - +0.140 ns
+   * - hold, fast shift (rdo_data[8] output)
+     - +0.006 ns
+     - +0.006 ns
+   * - cells added, removed, resized, moved
+     - 43, 35, 0, 0
+     - 43, 35, 0, 0
+   * - nets rerouted
+     - 277
+     - 279
+   * - placed cells, standard-cell area
+     - 10,480, 193,437 um2
+     - 10,481, 193,442 um2
+   * - DRC (main rules), LVS
+     - 0, pass
+     - 0 (3,158 s), pass
+   * - IR drop, power
+     - 0.081%, 146.3 mW
+     - 0.081%, 146.3 mW
+   * - strict antenna check
+     - FAIL, 6 markers at hold3728 (3,019 s)
+     - PASS, 0 markers (3,169 s)
+
+The [frozen] cell counts leave antenna diodes out, as they leave out fill:
+cells_added stays 43 with the diode, and with the one that antenna repair
+adds in both builds.
+
+runs/ccp_top_eco1.png and runs/ccp_top_eco1_strip.png (``make
+top-eco1-pictures``) are drawn from this database, the ECO's cells (names
+starting eco1\_) in red; the diode stands at the west edge beside
+hold3728.
+
 Release run
 -----------
 

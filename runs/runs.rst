@@ -661,3 +661,37 @@ Project checks on the same databases (eco1-checks pieces): clocks PASS
 (0.460 ns within the channel, 0.758 ns across levels, window 0.090 ns),
 flat timing PASS at all 12 points, hold area PASS (3.75%), hold report,
 scan, xprop (patched RTL), constraints and compare-views PASS.
+
+Clean build of e9e5dbb and the ECO with an antenna diode
+========================================================
+
+make signoff SIGNOFF_FLAGS=--record from a clean clone of e9e5dbb
+(runs/release_build2.rst), stopped after flat timing and compare-views on
+release 1.0's databases. Both levels' final DEF and the ECO's equal those of
+release 1.0's build. ccp_top_eco1_diode is the ECO of the current flow,
+with a diode on axi_araddr[3], built on a copy of release 1.0's build
+(runs/ccp_top_eco1.rst, Antenna diode).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Setup (ns)
+     - Hold (ns)
+     - Strict antenna check
+   * - ccp_channel (release_build2)
+     - SIGNOFF PASS, recorded (29 checks) and release (30)
+     - +0.098
+     - +0.015
+     - PASS, 0 markers
+   * - ccp_top (release_build2)
+     - SIGNOFF PASS, recorded (30 checks)
+     - +0.202
+     - +0.007
+     - FAIL, 6 markers on axi_araddr[3] (201.9 against 200)
+   * - ccp_top_eco1_diode
+     - SIGNOFF PASS (32 checks, record among them), not recorded
+     - +0.140
+     - +0.006
+     - PASS, 0 markers

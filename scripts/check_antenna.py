@@ -11,8 +11,9 @@ of the kit's deck into the output folder at run time, with the diode credit
 taken away from each layer's ratio and from the diode-presence flag, and
 runs it on the whole GDS (the channels' layout included at the top).
 
-Any marker fails the check. --selftest draws a gate with a 2 mm Metal1 wire
-and no diode, which must fail, and a copy with a 1 um wire, which must pass.
+Any marker fails the check. --selftest draws a gate with a 2 mm Metal1 wire:
+with no diode, and with a diode that only Metal2 joins, it must fail; with a
+diode that the wire itself joins, and with a 1 um wire, it must pass.
 """
 import argparse
 import os
@@ -122,9 +123,11 @@ def check(gds, top, out, threads, name):
     return total
 
 
-def draw(path, wire_length):
+def draw(path, wire_length, diode=None):
     """A gate of 0.13 x 1.0 um on Activ, its poly taken to a contact, and a
-    Metal1 wire of wire_length um from there, with no diode on the net."""
+    Metal1 wire of wire_length um from there. diode: None for no diode,
+    "metal1" for a 0.36 um2 diode at the wire's far end joined by the wire
+    itself, "metal2" for the same diode joined only through Via1 and Metal2."""
     import klayout.db as db
     layout = db.Layout()
     layout.dbu = 0.001
@@ -133,27 +136,46 @@ def draw(path, wire_length):
     def box(layer, x1, y1, x2, y2):
         cell.shapes(layout.layer(layer, 0)).insert(db.DBox(x1, y1, x2, y2))
 
+    end = 0.7 + wire_length
     box(1, 0.0, 0.0, 1.0, 1.0)            # Activ
     box(5, 0.435, -0.5, 0.565, 2.0)       # GatPoly across it, out to the north
     box(5, 0.34, 1.5, 0.66, 2.0)          # poly landing
     box(6, 0.41, 1.66, 0.59, 1.84)        # Cont
     box(8, 0.3, 1.55, 0.7, 1.95)          # Metal1 landing
-    box(8, 0.7, 1.67, 0.7 + wire_length, 1.83)  # the wire
+    if diode is None:
+        box(8, 0.7, 1.67, end, 1.83)      # the wire
+        layout.write(path)
+        return
+    box(1, end + 0.8, 1.45, end + 1.4, 2.05)    # the diode's Activ, 0.36 um2
+    box(6, end + 1.02, 1.67, end + 1.18, 1.83)  # its Cont
+    box(8, end + 0.95, 1.6, end + 1.25, 1.9)    # its Metal1 pad
+    if diode == "metal1":
+        box(8, 0.7, 1.67, end + 1.0, 1.83)      # the wire runs onto the pad
+    else:
+        box(8, 0.7, 1.67, end + 0.7, 1.83)      # the wire stops short of it
+        box(19, end + 0.5, 1.655, end + 0.69, 1.845)    # Via1 on the wire
+        box(19, end + 1.005, 1.655, end + 1.195, 1.845)  # Via1 on the pad
+        box(10, end + 0.45, 1.6, end + 1.25, 1.9)        # Metal2 joins them
     layout.write(path)
 
 
 def selftest(out, threads):
-    bad = os.path.join(out, "probe_long.gds")
-    good = os.path.join(out, "probe_short.gds")
-    draw(bad, 2000.0)
-    draw(good, 1.0)
-    long_markers = check(bad, "antenna_probe", out, threads, "probe_long")
-    short_markers = check(good, "antenna_probe", out, threads, "probe_short")
-    if long_markers == 0:
-        fail("self-test: a 2 mm Metal1 wire on a 0.13 um2 gate gave no marker")
-    if short_markers != 0:
-        fail(f"self-test: a 1 um wire gave {short_markers} markers")
-    print("antenna: self-test PASS (the long wire fails, the short one passes)")
+    cases = [
+        ("probe_long", 2000.0, None, True, "a 2 mm Metal1 wire on a 0.13 um2 gate, no diode"),
+        ("probe_short", 1.0, None, False, "a 1 um wire, no diode"),
+        ("probe_diode_metal1", 2000.0, "metal1", False, "the 2 mm wire with a diode that Metal1 joins"),
+        ("probe_diode_metal2", 2000.0, "metal2", True, "the 2 mm wire with a diode that only Metal2 joins"),
+    ]
+    for name, length, diode, must_fail, text in cases:
+        gds = os.path.join(out, f"{name}.gds")
+        draw(gds, length, diode)
+        found = check(gds, "antenna_probe", out, threads, name)
+        if must_fail and found == 0:
+            fail(f"self-test: {text} gave no marker")
+        if not must_fail and found != 0:
+            fail(f"self-test: {text} gave {found} markers")
+    print("antenna: self-test PASS (no diode and a diode joined only above fail; "
+          "a short wire and a diode on Metal1 pass)")
 
 
 parser = argparse.ArgumentParser()

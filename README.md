@@ -11,26 +11,38 @@ the readout FIFO. There are 18 SRAM macros in all.
 
 <img src="runs/ccp_top_eco1.png" width="640" alt="ccp_top of revision 1.1, routed on the L-shaped die, the four channels along the south edge, the ECO's cells in red">
 
-**Revision 1.1 (ECO 1), signed off on release 1.0's build: flow of commit
-468d04a.** Revision 1.1 reads ID 0x4343_5002 and shows in STATUS bit 2
-(rdo_full) that the readout FIFO is full, so software can see rdo_ready
-holding the link back (the interface reference, section Registers). It is
-a functional ECO on release 1.0's routed top, with release 1.0's channel:
-the RTL and bench changes are patches in eco/eco1, and `make top-eco1`
-synthesizes the patched RTL, copies the cones of the three registers whose
-next state changed into the routed database (39 gates), sweeps 35 dead
-gates, adds 4 repeaters on the 4.9 mm fifo_room wire, places the new cells
-with every other cell locked and routes 110 nets incrementally
+**Revision 1.1 (ECO 1), signed off on release 1.0's databases; not yet
+built by one make signoff.** Revision 1.1 reads ID 0x4343_5002 and shows in
+STATUS bit 2 (rdo_full) that the readout FIFO is full, so software can see
+rdo_ready holding the link back (the interface reference, section
+Registers). It is a functional ECO on release 1.0's routed top, with
+release 1.0's channel: the RTL and bench changes are patches in eco/eco1,
+and `make top-eco1` synthesizes the patched RTL, copies the cones of the
+three registers whose next state changed into the routed database (39
+gates), sweeps 35 dead gates, adds 4 repeaters on the 4.9 mm fifo_room wire
+and an antenna diode on the axi_araddr[3] input, places the new cells with
+every other cell locked and routes 111 nets incrementally
 (runs/ccp_top_eco1.rst). Its own configuration (signoff/ccp_top_eco1.toml,
 the top's limits, a [frozen] table against release 1.0's routed top and
-goals on the ECO's figures) ends **SIGNOFF PASS** with 31 checks in the
-recorded run on the databases of release 1.0's clean build: setup +0.141
-ns, hold +0.006 ns (fast shift, at the rdo_data[8] output budget), 43 cells
-added, 35 removed, none moved, 277 nets rerouted, ports, pins, outline,
-clock tree and placement frozen; `signoff run --release` on the same
-databases then ended SIGNOFF PASS with 32 checks (record 17 of 17). Every
-project check passes on the ECO database. Not yet run: one `make signoff` from a clean checkout that builds
-release 1.0 and the ECO in one go (What is closed and open).
+goals on the ECO's figures) ends **SIGNOFF PASS**:
+
+- flow of commit 468d04a, without the diode: recorded run with 31 checks,
+  setup +0.141 ns, hold +0.006 ns (fast shift, at the rdo_data[8] output
+  budget), 43 cells added, 35 removed, none moved, 277 nets rerouted;
+  `signoff run --release` then SIGNOFF PASS with 32 checks (record 17 of
+  17); every project check passed on that database;
+- flow of commit f7e4f92, with the diode (run ccp_top_eco1_diode, on a copy
+  of the same databases): 32 checks with the record, setup +0.140 ns, hold
+  +0.006 ns, 43 cells added (the check leaves diodes out), 35 removed, none
+  moved, 279 nets rerouted, and the strict antenna check passes where
+  release 1.0's top has one net at a ratio of 201.9 against 200.
+
+A clean build of commit e9e5dbb (runs/release_build2.rst, 2026-12-25)
+rebuilt both of release 1.0's levels and the ECO's database byte for byte,
+with release 1.0's sign-off figures, but was stopped before the ECO's
+sign-off run. Open: one `make signoff` from a clean checkout through the
+ECO's sign-off run, its checks and the hand-off set, then the release run
+of the ECO configuration (What is closed and open).
 
 **Release 1.0, signed off: commit f56690a.** One `make signoff
 SIGNOFF_FLAGS=--record` from a clean checkout with an empty build folder,
@@ -65,7 +77,12 @@ Channel figures come from release 1.0, the clean build of commit f56690a
 of the channel on it (runs/signoff.csv). Top figures come from revision
 1.1: "release-1.1 top" is the recorded run of signoff/ccp_top_eco1.toml on
 the ECO database built from that build's routed top (runs/ccp_top_eco1.rst),
-and "eco1-checks" the project's checks on the same databases. Release 1.0's
+and "eco1-checks" the project's checks on the same databases.
+"ccp_top_eco1_diode" is the run of the same configuration on the ECO of the
+current flow, which adds an antenna diode on axi_araddr[3] (not recorded;
+runs/ccp_top_eco1.rst, Antenna diode); it differs only where a row says so.
+"release_build2" is the clean build of e9e5dbb (runs/release_build2.rst),
+whose databases equal release 1.0's. Release 1.0's
 top figures are in runs/release_1.0.rst. runs/ holds the records of earlier
 runs (runs.rst has the table of runs).
 
@@ -85,16 +102,17 @@ runs (runs.rst has the table of runs).
 | Channel power, workload | | 35.0 mW | release-1.0 channel |
 | Channel die area | at most 1,688,000 um2 | 1,687,806 um2 | release-1.0 channel |
 | Channel utilization | 52% | 54.7% (529,545 um2 cells, 381,980 um2 macros) | release-1.0, check-utilization |
-| Top setup, slow corner | met | +0.141 ns (u_ch1 cfg_rdata into the bridge; +0.202 ns in release 1.0) | release-1.1 top |
+| Top setup, slow corner | met | +0.141 ns (u_ch1 cfg_rdata into the bridge; +0.140 ns with the diode; +0.202 ns in release 1.0) | release-1.1 top, ccp_top_eco1_diode |
 | Top hold | met | met at every corner and mode (+0.006 ns fast shift at the rdo_data[8] output; +0.074 ns fast between registers) | release-1.1 top |
 | Top clocks, pin slew, capacitance, fanout, port buffers | pass | pass | release-1.1 top |
 | Top routing, LVS, levels | clean | router 0 violations, routing, LVS and levels pass | release-1.1 top |
+| Antenna ratios in the GDS, no credit for a diode joined only above (own check) | at most 200 | channel 0 markers; release 1.0 top 6 markers on one net (axi_araddr[3], 201.9); revision 1.1 top with the diode 0 markers | release_build2 (channel, top), ccp_top_eco1_diode |
 | Top DRC | clean | the kit's main rules: 0 violations (the channels as black boxes, passed in their own run); extra rules not run at the top | release-1.1 top |
 | Top static IR drop | 1.0% | 0.081% | release-1.1 top |
 | Top power, whole chip at the workload | | 146.3 mW (each channel counted with its own run's 35.0 mW) | release-1.1 top |
 | Top die area | at most 10,949,000 um2 | 10,948,780 um2 | release-1.1 top |
 | ECO cells added, removed, moved | at most 45, 35, 0 (the specification, Revision 1.1) | 43, 35, 0 | release-1.1 top, frozen |
-| ECO nets rerouted | at most 350 | 277 | release-1.1 top, frozen |
+| ECO nets rerouted | at most 350 | 277 (279 with the diode) | release-1.1 top, ccp_top_eco1_diode, frozen |
 | ECO frozen items | ports, pins, pin order, outline, clock tree, placement unchanged | unchanged (35 removed cells listed by name) | release-1.1 top, frozen |
 | Core and ADC clock insertion through the hierarchy | at most 5.1 ns | core_clk 4.162 ns (u_ch1), adc_dclk 3.178 ns (u_ch0), slow corner | eco1-checks (clocks) |
 | Skew within a channel | 0.6 ns | 0.460 ns slow, 0.273 ns typical, 0.216 ns fast | release-1.0, check-clocks |
@@ -156,9 +174,12 @@ timing and the comparison on the ECO database (`make eco1-checks-signoff`)
 and the hand-off set of release 1.1. A failing sign-off run or check leaves
 a mark in build/signoff_marks and the rest goes on; make signoff ends with
 an error if any mark stands. Before this order, make signoff ran the ECO's
-sign-off run and its checks after the rest, one after another, and took
-about 6 h 10 min from an empty folder; `make release-top-eco1` can start as
-soon as the ECO's recorded sign-off run has ended.
+sign-off run and its checks after the rest, one after another; in the clean
+build of e9e5dbb the top's sign-off run, flat timing and compare-views
+ended 4 h 48 min after the start, before the ECO's sign-off run began (runs/release_build2.rst).
+`make release-top-eco1` can start as soon as the ECO's recorded sign-off
+run has ended. How long make signoff takes in the new order has not been
+measured.
 `make signoff SIGNOFF_FLAGS=--record` writes both sign-off runs' figures to
 runs/signoff.csv, and `make release-runs` then runs `signoff run --release`
 at both levels, which compares its figures with that record (the command
@@ -199,6 +220,7 @@ was written (runs/checks_*.rst):
 | check-constraints | scripts/check_constraints.py | every clock, case, exception, latency and budget of the SDC files against the constraints reference, each with a reason (also in CI) |
 | hold-report | scripts/hold_report.py | hold cells per level with the ADC port delay cells apart, and hold slack in both modes at three corners |
 | compare-views | scripts/compare_views.py | the top's timing on the channel's views against flat timing, per corner and mode |
+| check-antenna | scripts/check_antenna.py | antenna ratios in each level's whole GDS by the kit's deck, with no credit for a diode that only a higher metal joins (not part of make signoff; self-test in CI) |
 
 The ctl_clk divider (u_ctl_div) is clocked from an early tap of core_clk by
 design, so check-clocks reports it apart from the core_clk skew.
@@ -236,10 +258,31 @@ eco.tcl) ran on the databases of release 1.0's clean build, and its
 configuration ended SIGNOFF PASS in a recorded run with 31 checks, [frozen]
 and the ECO goals among them (runs/ccp_top_eco1.rst); every project check
 passed on the ECO database. `signoff run --release` on the ECO
-configuration on the same databases (`make release-top-eco1`, 23:03 to 23:57 UTC): SIGNOFF PASS with 32 checks, record 17 of 17. Open: one `make signoff` from a clean checkout
-with an empty build folder that builds release 1.0's levels and the ECO in
-one go has not been run with this flow; until it has, the figures above rest
-on the ECO applied to the release 1.0 build, not on a rebuild.
+configuration on the same databases (`make release-top-eco1`, 23:03 to
+23:57 UTC on 2026-12-24): SIGNOFF PASS with 32 checks, record 17 of 17. The
+ECO of the current flow adds an antenna diode on axi_araddr[3]; on a copy
+of the same databases it ended SIGNOFF PASS with 32 checks
+(ccp_top_eco1_diode). A clean build of e9e5dbb (runs/release_build2.rst)
+reproduced release 1.0's two levels and the ECO's database byte for byte,
+with the channel's release run passing again, and was stopped before the
+ECO's sign-off run since the whole sequence would have outrun the time
+available. make signoff now runs the ECO and its sign-off run beside the
+top's sign-off run, so that the ECO's sign-off run (52 minutes in
+ccp_top_eco1_diode) no longer waits for the top's sign-off run and flat
+timing; how long make signoff takes in this order has not been measured. Open: one `make signoff` from a
+clean checkout of the current flow through the ECO's sign-off run, its
+checks and the hand-off set, then `signoff run --release` on the ECO
+configuration from that build; until then the revision's figures rest on
+the ECO applied to release 1.0's databases, which the clean build showed to
+be reproduced exactly.
+
+Open, found by the project's antenna check (scripts/check_antenna.py, not
+a sign-off check): release 1.0's top has one net over the kit's antenna
+ratio in its GDS, axi_araddr[3] into the delay cell hold3728, at a
+cumulative ratio of 201.9 through Metal5 against 200, with no diode on the
+net (runs/release_build2.rst). signoff's antenna check reads the router's
+view and passes it. Release 1.0 is left as released; revision 1.1 carries
+a diode on the net and its GDS passes the check. The channel's GDS passes.
 
 Closed on the way there, each from a cause found in the reports:
 
