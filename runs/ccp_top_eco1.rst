@@ -280,6 +280,20 @@ The [frozen] cell counts leave antenna diodes out, as they leave out fill:
 cells_added stays 43 with the diode, and with the one that antenna repair
 adds in both builds.
 
+The project's checks on this database (``make eco1-checks`` with
+ECO1_SIGNOFF on this run, 05:14 to 06:11 UTC) all pass: clocks (core_clk
+skew 0.460 ns within the channel, 0.758 / 0.424 / 0.286 ns across levels,
+shift pin window 0.090 ns, ctl_clk to core_clk at the bridge 0.362 ns),
+hold area (3.75%), hold report, scan, xprop, constraints, flat timing at
+all 12 points (func setup +0.096 ns slow, hold +0.071 ns fast shift) and
+compare-views (12 rows; views 0.006 ns against flat 0.071 ns at
+rdo_data[8] in shift, as before).
+
+``signoff run signoff/ccp_top_eco1.toml -j 8 --release`` on the same
+database (05:16 to 06:10 UTC, beside the checks): SIGNOFF PASS with 32
+checks, record 17 of 17 against the figures recorded without the diode,
+setup +0.140 ns, hold +0.006 ns, DRC 3,290 s.
+
 runs/ccp_top_eco1.png and runs/ccp_top_eco1_strip.png (``make
 top-eco1-pictures``) are drawn from this database, the ECO's cells (names
 starting eco1\_) in red; the diode stands at the west edge beside

@@ -691,7 +691,8 @@ with a diode on axi_araddr[3], built on a copy of release 1.0's build
      - +0.007
      - FAIL, 6 markers on axi_araddr[3] (201.9 against 200)
    * - ccp_top_eco1_diode
-     - SIGNOFF PASS (32 checks, record among them), not recorded
+     - SIGNOFF PASS (32 checks, record among them), not recorded; release
+       run SIGNOFF PASS (32 checks)
      - +0.140
      - +0.006
      - PASS, 0 markers

@@ -35,7 +35,9 @@ goals on the ECO's figures) ends **SIGNOFF PASS**:
   of the same databases): 32 checks with the record, setup +0.140 ns, hold
   +0.006 ns, 43 cells added (the check leaves diodes out), 35 removed, none
   moved, 279 nets rerouted, and the strict antenna check passes where
-  release 1.0's top has one net at a ratio of 201.9 against 200.
+  release 1.0's top has one net at a ratio of 201.9 against 200; every
+  project check passed on it, and `signoff run --release` ended SIGNOFF
+  PASS with 32 checks (record 17 of 17).
 
 A clean build of commit e9e5dbb (runs/release_build2.rst, 2026-12-25)
 rebuilt both of release 1.0's levels and the ECO's database byte for byte,
@@ -119,7 +121,7 @@ runs (runs.rst has the table of runs).
 | Skew across levels | 0.8 ns | 0.758 ns slow, 0.424 ns typical, 0.286 ns fast | eco1-checks (clocks) |
 | Shift pin window, adc_dclk against core_clk at each channel | 0.3 ns | 0.090 ns slow, 0.059 ns typical, 0.060 ns fast (u_ch1) | eco1-checks (clocks) |
 | ADC port register skew | 0.5 ns | 0.255 ns slow | eco1-checks (clocks) |
-| ctl_clk to core_clk at the bridge | 0.8 ns | 0.367 ns slow (0.348 ns in release 1.0) | eco1-checks (clocks) |
+| ctl_clk to core_clk at the bridge | 0.8 ns | 0.367 ns slow (0.362 ns with the diode, 0.348 ns in release 1.0) | eco1-checks (clocks), ccp_top_eco1_diode |
 | Hold buffers | under 10% per level | channel 6.27% (511 ADC port delay cells counted in), top 3.75% | eco1-checks (hold-area, hold-report) |
 | Flat timing, slow, typical and fast, both modes | met | met: func setup +0.096 ns slow (inside u_ch3), hold +0.231 ns slow, +0.072 ns fast shift | release-1.0, check-flat-timing |
 | Scan shift | every chain | all 20 chains shift, 15,545 of 15,545 scan flops | eco1-checks (scan) |
@@ -262,7 +264,8 @@ configuration on the same databases (`make release-top-eco1`, 23:03 to
 23:57 UTC on 2026-12-24): SIGNOFF PASS with 32 checks, record 17 of 17. The
 ECO of the current flow adds an antenna diode on axi_araddr[3]; on a copy
 of the same databases it ended SIGNOFF PASS with 32 checks
-(ccp_top_eco1_diode). A clean build of e9e5dbb (runs/release_build2.rst)
+(ccp_top_eco1_diode), passed every project check, and passed
+`signoff run --release` (32 checks, record 17 of 17). A clean build of e9e5dbb (runs/release_build2.rst)
 reproduced release 1.0's two levels and the ECO's database byte for byte,
 with the channel's release run passing again, and was stopped before the
 ECO's sign-off run since the whole sequence would have outrun the time
