@@ -388,4 +388,10 @@ fails the frozen check until the table follows. eco_cones.py matches nets of
 the new cones to existing nets by structure and by 4,096 random patterns;
 the sign-off equivalence check proves the result, so a false match would
 fail there, not pass. It handles changed register and macro inputs only: a
-changed output port or a new register stops it with an error.
+changed output port or a new register stops it with an error. ECO1_DIODE_PINS names release 1.0's cell hold3728, as the except
+table names its removed cells. The antenna check edits the kit's deck by
+text at run time and stops with an error if the deck's text changes; its
+report is only as good as the deck's own net tracing, and it has been run
+on the channel, on release 1.0's top and on the two ECO databases only. The
+reordered make signoff (the ECO beside the top's sign-off run) has not yet
+run from a clean checkout.
