@@ -101,21 +101,26 @@ recorded in runs/.
      - high
      - Channel clock pins are sinks that carry the channel's insertion; the
        divider is clocked from an early tap.
-     - clock reports after the tree (not yet run)
+     - check-clocks on the routed levels (release 1.1 build: ctl_clk to
+       core_clk at the bridge 0.362 ns, core_clk skew across levels
+       0.758 ns at the slow corner)
    * - R12
      - DIN and BM hold needs exceed the address pins' figures, and DOUT
        cannot reach registers in the east column without a buffer.
      - medium
      - Hold budgets per pin class; every DOUT register in the band its
        macro's pins face.
-     - channel placement, hold at both corners (not yet run)
+     - channel sign-off slack and electrical checks at every corner
+       (release 1.1 build: hold +0.015 ns, worst SRAM input slew within
+       its limit)
    * - R13
      - ADC port hold binds at the slow corner, where clock insertion is
        largest; delay sized at the fast corner fails there.
      - medium
      - About 1.45 ns of added delay a bit at the slow corner, checked at
        all three corners.
-     - flat timing (not yet run)
+     - check-flat-timing and hold-report at three corners (release 1.1
+       build: met at every corner and mode)
    * - C1
      - An edge whose amplitude is 0, an edge on the last sample, or an
        all-zero template leaves the retest finding the same edge forever;

@@ -12,27 +12,29 @@ reference.
 Revision 1.1
 ------------
 
-Revision 1.1 is handed over with the same ports, pins, outline, clock tree
-and channel as release 1.0. It differs in the ID value (0x4343_5002) and
-STATUS bit 2 (rdo_full), given in the interface reference, section
-Registers. Its top is release 1.0's routed top with 43 cells added and 35
-removed, none moved (ccp_top_eco1). The figures below are release 1.0's
-unless a table names release 1.1. For the top in release 1.1: setup
-+0.141 ns at the slow corner, hold +0.006 ns (fast, shift, rdo_data[8]
-output budget) and +0.074 ns between registers, static IR drop 0.081%,
-power 146.3 mW, hold cells 3.75% of 193,437 um2, core_clk skew across levels
-0.758 / 0.424 / 0.286 ns at slow / typical / fast and a shift pin window of
-0.090 ns (ccp_top_eco1 sign-off and eco1-checks).
+Revision 1.1 (release 1.1) is handed over with the same ports, pins,
+outline, clock tree and channel as release 1.0. It differs in the ID value
+(0x4343_5002) and STATUS bit 2 (rdo_full), given in the interface
+reference, section Registers. Its top is release 1.0's routed top with 43
+cells added and 35 removed, none moved, and one antenna diode
+(ccp_top_eco1). The figures below are release 1.0's unless a table names
+release 1.1. For the top in release 1.1 (the clean build of release 1.1,
+runs/release_1.1.rst): setup +0.140 ns at the slow corner, hold +0.006 ns
+(fast, shift, rdo_data[8] output budget) and +0.074 ns between registers,
+static IR drop 0.081%, power 146.3 mW, hold cells 3.75% of 193,442 um2,
+core_clk skew across levels 0.758 / 0.424 / 0.286 ns at slow / typical /
+fast and a shift pin window of 0.090 ns (the ECO configuration's sign-off
+run and the project's checks on the ECO database).
 
-The ECO of the current flow also puts an antenna diode (sg13g2_antennanp)
-on the axi_araddr[3] input net, beside the delay cell hold3728. Without it
-that net reaches a cumulative antenna ratio of 201.9 through Metal5 against
-the kit's 200 in the top's GDS, with no diode on the net (the project's
-antenna check, scripts/check_antenna.py; signoff's antenna check passes the
-net). Release 1.0's top has the violation; a chip that takes release 1.0
-needs a diode on that port's net on its side. With the diode, the ECO ended
-SIGNOFF PASS (setup +0.140 ns, hold +0.006 ns, run ccp_top_eco1_diode) and
-the antenna check finds no marker in its GDS.
+The antenna diode (sg13g2_antennanp) sits on the axi_araddr[3] input net,
+beside the delay cell hold3728. Without it that net reaches a cumulative
+antenna ratio of 201.9 through Metal5 against the kit's 200 in the top's
+GDS, with no diode on the net (the project's antenna check,
+scripts/check_antenna.py; signoff's antenna check passes the net). Release
+1.0's top has the violation; a chip that takes release 1.0 needs a diode
+on that port's net on its side. Release 1.1's GDS has no antenna marker
+(the check ran on the GDS of run ccp_top_eco1_diode, which equals release
+1.1's but for its date records).
 
 Clocks
 ------

@@ -850,11 +850,12 @@ added, as before it), so the goals stand as derived.
        most twice as many neighbours that the detailed router rips up and
        routes again
 
-On release 1.0's databases the ECO added 43 cells, removed 35, moved none
-and rerouted 277 nets, and its sign-off configuration ended SIGNOFF PASS in
-a recorded run with 31 checks (ccp_top_eco1, release 1.1): setup +0.141 ns
-and hold +0.006 ns, the latter at the rdo_data[8] output budget in shift at
-the fast corner.
+In the clean build of release 1.1 (runs/release_1.1.rst) the ECO, diode
+included, added 43 cells, removed 35, resized and moved none and rerouted
+279 nets, and its sign-off configuration ended SIGNOFF PASS in a recorded
+run with 31 checks: setup +0.140 ns and hold +0.006 ns, the latter at the
+rdo_data[8] output budget in shift at the fast corner. Before the diode, on
+release 1.0's own build, it had rerouted 277 nets with setup +0.141 ns.
 
 Fill cells around the new cells are removed before placement and placed again
 after routing. The [frozen] check does not count fill, and it lists the 35

@@ -314,3 +314,19 @@ Hand-off set
 the channel's files from release 1.0's database and the top's 11 files
 from the ECO database, with the manifest naming release-1.0 and
 release-1.1, and the hold-buffer report of eco1-hold-report beside them.
+
+Release 1.1 build
+-----------------
+
+The clean build of commit 49f1887 (runs/release_1.1.rst) ran the ECO
+inside make signoff, from an empty folder, and produced the database of
+ccp_top_eco1_diode again (MD5 of 6_final.def 177492bd7844; the GDS equals
+it but for its date records, by scripts/gds_digest.py). Its recorded run
+(10:11 to 11:07 UTC on 2026-12-25) ended SIGNOFF PASS with 31 checks,
+[frozen] and the goals among them: setup +0.140 ns, hold +0.006 ns, 43
+cells added, 35 removed, 0 resized, 0 moved, 279 nets rerouted, DRC (main
+rules) 0 in 3,302 s, LVS clean in 2,190 s, IR 0.081%, 146.3 mW. The
+record replaced the ECO's rows in runs/signoff.csv that the run without
+the diode had written (setup 0.141298 to 0.139905 ns, hold 0.005771 to
+0.005789 ns, cell area 193,437 to 193,442 um2, wire length). eco1-checks
+in the same make signoff passed with no mark. ``make release-top-eco1`` on the same build (11:07 to 12:01 UTC) ended SIGNOFF PASS with 32 checks, record 17 of 17, DRC 3,178 s.

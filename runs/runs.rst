@@ -696,3 +696,56 @@ with a diode on axi_araddr[3], built on a copy of release 1.0's build
      - +0.140
      - +0.006
      - PASS, 0 markers
+
+Release 1.1: clean build of 49f1887
+===================================
+
+make signoff SIGNOFF_FLAGS=--record from a clean clone of 49f1887
+(runs/release_1.1.rst), through the ECO's sign-off run, its checks and the
+hand-off set, with no mark; then signoff run --release of the channel and
+of the ECO configuration on the same build. The final DEF of each database
+equals that of its earlier build (channel and top: release 1.0's build;
+ECO: ccp_top_eco1_diode).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Cells
+     - Std-cell area (um2)
+     - Setup (ns)
+     - Hold (ns)
+     - IR drop
+     - Power
+   * - ccp_channel (release-1.1)
+     - SIGNOFF PASS, recorded (29 checks) and release (30, record 17 of 17)
+     - 34,183
+     - 529,545
+     - +0.098
+     - +0.015 (fast, shift, scan_out[0] output)
+     - 0.064%
+     - 35.0 mW
+   * - ccp_top (release 1.0's top, this build)
+     - SIGNOFF PASS, recorded (30 checks)
+     - 10,471
+     - 193,299
+     - +0.202
+     - +0.007 (fast, shift, rdo_data[8] output)
+     - 0.080%
+     - 146.3 mW
+   * - ccp_top_eco1 (release-1.1)
+     - SIGNOFF PASS, recorded (31 checks, frozen and goals among them) and
+       release (32 checks, record 17 of 17)
+     - 10,481
+     - 193,442
+     - +0.140
+     - +0.006 (fast, shift, rdo_data[8] output)
+     - 0.081%
+     - 146.3 mW
+
+ECO figures: 43 cells added, 35 removed, 0 resized, 0 moved, 279 nets
+rerouted. Project checks on both top databases pass (release 1.0's: clocks
+0.760 ns across levels, hold cells 3.76%, flat timing, compare-views; the
+ECO's: clocks 0.758 ns across levels, window 0.090 ns, bridge 0.362 ns,
+hold cells 3.75%, flat timing, compare-views).

@@ -11,8 +11,39 @@ the readout FIFO. There are 18 SRAM macros in all.
 
 <img src="runs/ccp_top_eco1.png" width="640" alt="ccp_top of revision 1.1, routed on the L-shaped die, the four channels along the south edge, the ECO's cells in red">
 
-**Revision 1.1 (ECO 1), signed off on release 1.0's databases; not yet
-built by one make signoff.** Revision 1.1 reads ID 0x4343_5002 and shows in
+**Release 1.1 (revision 1.1, ECO 1), signed off: commit 49f1887.** One
+`make signoff SIGNOFF_FLAGS=--record` from a clean checkout with an empty
+build folder, with no hand step between stages, built release 1.0's two
+levels from RTL to GDS, the ECO of revision 1.1 on release 1.0's routed
+top, the sign-off run of each, the project's checks on both top databases
+and the hand-off set of release 1.1; `signoff run --release` then ran on
+the same build for the channel and for the ECO configuration
+(runs/release_1.1.rst, 2026-12-25). make signoff ended with "every
+sign-off run and check passed". Each level ends **SIGNOFF PASS**:
+
+- ccp_channel: 29 checks recorded, 30 in the release run (record 17 of
+  17), setup +0.098 ns, hold +0.015 ns, DRC with the kit's extra rules and
+  LVS clean;
+- ccp_top of release 1.0: 30 checks, setup +0.202 ns, hold +0.007 ns, the
+  figures of release 1.0 unchanged;
+- ccp_top_eco1, revision 1.1's top: 31 checks recorded, [frozen] and the
+  ECO goals among them, 32 in the release run (record 17 of 17); setup
+  +0.140 ns, hold +0.006 ns (fast shift, at the rdo_data[8] output
+  budget), 43 cells added, 35
+  removed, 0 resized, 0 moved, 279 nets rerouted, DRC (the kit's main
+  rules), LVS and levels pass.
+
+Every project check passed on both top databases. signoff/pending is
+empty. The final DEF of the channel, of release 1.0's top and of the ECO
+equal, byte for byte, those of earlier builds of the same flow (release
+1.0's build and run ccp_top_eco1_diode), and their GDS files equal those
+builds' but for their date records (scripts/gds_digest.py), so the strict
+antenna check's results on those GDS (0 markers for the channel and for
+revision 1.1's top) hold for this build; that check is not part of make
+signoff and was not run again. Not run: the kit's extra DRC rules at the
+top and the density rules at either level (What is closed and open).
+
+What the ECO changed: revision 1.1 reads ID 0x4343_5002 and shows in
 STATUS bit 2 (rdo_full) that the readout FIFO is full, so software can see
 rdo_ready holding the link back (the interface reference, section
 Registers). It is a functional ECO on release 1.0's routed top, with
@@ -22,29 +53,10 @@ three registers whose next state changed into the routed database (39
 gates), sweeps 35 dead gates, adds 4 repeaters on the 4.9 mm fifo_room wire
 and an antenna diode on the axi_araddr[3] input, places the new cells with
 every other cell locked and routes 111 nets incrementally
-(runs/ccp_top_eco1.rst). Its own configuration (signoff/ccp_top_eco1.toml,
-the top's limits, a [frozen] table against release 1.0's routed top and
-goals on the ECO's figures) ends **SIGNOFF PASS**:
-
-- flow of commit 468d04a, without the diode: recorded run with 31 checks,
-  setup +0.141 ns, hold +0.006 ns (fast shift, at the rdo_data[8] output
-  budget), 43 cells added, 35 removed, none moved, 277 nets rerouted;
-  `signoff run --release` then SIGNOFF PASS with 32 checks (record 17 of
-  17); every project check passed on that database;
-- flow of commit f7e4f92, with the diode (run ccp_top_eco1_diode, on a copy
-  of the same databases): 32 checks with the record, setup +0.140 ns, hold
-  +0.006 ns, 43 cells added (the check leaves diodes out), 35 removed, none
-  moved, 279 nets rerouted, and the strict antenna check passes where
-  release 1.0's top has one net at a ratio of 201.9 against 200; every
-  project check passed on it, and `signoff run --release` ended SIGNOFF
-  PASS with 32 checks (record 17 of 17).
-
-A clean build of commit e9e5dbb (runs/release_build2.rst, 2026-12-25)
-rebuilt both of release 1.0's levels and the ECO's database byte for byte,
-with release 1.0's sign-off figures, but was stopped before the ECO's
-sign-off run. Open: one `make signoff` from a clean checkout through the
-ECO's sign-off run, its checks and the hand-off set, then the release run
-of the ECO configuration (What is closed and open).
+(runs/ccp_top_eco1.rst). Its own configuration (signoff/ccp_top_eco1.toml)
+includes the top's locked limits, freezes ports, pins, pin order,
+outline, clock tree and placement against release 1.0's routed top, and
+sets goals on the ECO's figures.
 
 **Release 1.0, signed off: commit f56690a.** One `make signoff
 SIGNOFF_FLAGS=--record` from a clean checkout with an empty build folder,
@@ -74,59 +86,56 @@ for the changes made since and their reasons).
 
 ## Targets and results
 
-Channel figures come from release 1.0, the clean build of commit f56690a
-(runs/release_1.0.rst): "release-1.0 channel" is the recorded `signoff run`
-of the channel on it (runs/signoff.csv). Top figures come from revision
-1.1: "release-1.1 top" is the recorded run of signoff/ccp_top_eco1.toml on
-the ECO database built from that build's routed top (runs/ccp_top_eco1.rst),
-and "eco1-checks" the project's checks on the same databases.
-"ccp_top_eco1_diode" is the run of the same configuration on the ECO of the
-current flow, which adds an antenna diode on axi_araddr[3] (not recorded;
-runs/ccp_top_eco1.rst, Antenna diode); it differs only where a row says so.
-"release_build2" is the clean build of e9e5dbb (runs/release_build2.rst),
-whose databases equal release 1.0's. Release 1.0's
-top figures are in runs/release_1.0.rst. runs/ holds the records of earlier
-runs (runs.rst has the table of runs).
+Figures come from release 1.1, the clean build of commit 49f1887
+(runs/release_1.1.rst): "release-1.1 channel" is the recorded `signoff
+run` of the channel on it, "release-1.1 top" the recorded run of
+signoff/ccp_top_eco1.toml on the ECO database of the same build (both in
+runs/signoff.csv), "release-1.1 checks" the project's checks of make
+signoff on the same build (release 1.0's databases where a row says
+channel, the ECO database where it says top). The channel is release 1.0's,
+with the same figures. Release 1.0's top figures are in runs/release_1.0.rst
+and, from this build, runs/release_1.1.rst. runs/ holds the records of
+earlier runs (runs.rst has the table of runs).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Subtract-retest loop | at most 8 cycles | 8 | release-1.0 channel, bench_max_loop_cycles |
+| Subtract-retest loop | at most 8 cycles | 8 | release-1.1 channel, bench_max_loop_cycles |
 | Window with 16 subtractions | at most 192 cycles | 192 | same, bench_max_window_cycles |
-| Benches on RTL | pass | channel 15 of 15 items, top 17 of 17 (11 runs, rdo_full among them) | release-1.0 channel, release-1.1 top |
-| Gate-level simulation | pass | channel 22 of 22 items, top 22 of 22 (the ECO's final netlist) | release-1.0 channel, release-1.1 top |
-| Mutants | 85% of 30, 70% of 20 | channel 27 of 30, 18 of 20; top 29 of 30, 17 of 20 | release-1.0 channel, release-1.1 top |
-| Coverage | 90% lines and branches | channel 99.7% / 99.4%, top 99.7% / 99.0% | release-1.0 channel, release-1.1 top |
-| Channel setup, slow corner | met | +0.098 ns (u_finder.u_marker) | release-1.0 channel |
-| Channel hold, all corners | met | met (+0.015 ns, fast shift, scan_out[0] output; +0.075 ns fast shift and +0.091 ns fast func between registers) | release-1.0 channel |
-| Channel clocks, pin slew, capacitance | pass | pass (worst clock-pin slew 141 ps) | release-1.0 channel |
-| Channel DRC, LVS | clean | DRC deck with the extra rules 0 violations, LVS clean | release-1.0 channel |
-| Channel static IR drop | 2.0% | 0.064% | release-1.0 channel |
-| Channel power, workload | | 35.0 mW | release-1.0 channel |
-| Channel die area | at most 1,688,000 um2 | 1,687,806 um2 | release-1.0 channel |
-| Channel utilization | 52% | 54.7% (529,545 um2 cells, 381,980 um2 macros) | release-1.0, check-utilization |
-| Top setup, slow corner | met | +0.141 ns (u_ch1 cfg_rdata into the bridge; +0.140 ns with the diode; +0.202 ns in release 1.0) | release-1.1 top, ccp_top_eco1_diode |
+| Benches on RTL | pass | channel 15 of 15 items, top 17 of 17 (11 runs, rdo_full among them) | release-1.1 channel, release-1.1 top |
+| Gate-level simulation | pass | channel 22 of 22 items, top 22 of 22 (the ECO's final netlist) | release-1.1 channel, release-1.1 top |
+| Mutants | 85% of 30, 70% of 20 | channel 27 of 30, 18 of 20; top 29 of 30, 17 of 20 | release-1.1 channel, release-1.1 top |
+| Coverage | 90% lines and branches | channel 99.7% / 99.4%, top 99.7% / 99.0% | release-1.1 channel, release-1.1 top |
+| Channel setup, slow corner | met | +0.098 ns (u_finder.u_marker) | release-1.1 channel |
+| Channel hold, all corners | met | met (+0.015 ns, fast shift, scan_out[0] output; +0.075 ns fast shift and +0.091 ns fast func between registers) | release-1.1 channel |
+| Channel clocks, pin slew, capacitance | pass | pass (worst clock-pin slew 141 ps) | release-1.1 channel |
+| Channel DRC, LVS | clean | DRC deck with the extra rules 0 violations, LVS clean | release-1.1 channel |
+| Channel static IR drop | 2.0% | 0.064% | release-1.1 channel |
+| Channel power, workload | | 35.0 mW | release-1.1 channel |
+| Channel die area | at most 1,688,000 um2 | 1,687,806 um2 | release-1.1 channel |
+| Channel utilization | 52% | 54.7% (529,545 um2 cells, 381,980 um2 macros) | release-1.1 checks (utilization) |
+| Top setup, slow corner | met | +0.140 ns (u_ch1 cfg_rdata[13] into the bridge; +0.202 ns in release 1.0) | release-1.1 top |
 | Top hold | met | met at every corner and mode (+0.006 ns fast shift at the rdo_data[8] output; +0.074 ns fast between registers) | release-1.1 top |
 | Top clocks, pin slew, capacitance, fanout, port buffers | pass | pass | release-1.1 top |
 | Top routing, LVS, levels | clean | router 0 violations, routing, LVS and levels pass | release-1.1 top |
-| Antenna ratios in the GDS, no credit for a diode joined only above (own check) | at most 200 | channel 0 markers; release 1.0 top 6 markers on one net (axi_araddr[3], 201.9); revision 1.1 top with the diode 0 markers | release_build2 (channel, top), ccp_top_eco1_diode |
+| Antenna ratios in the GDS, no credit for a diode joined only above (own check, not in make signoff) | at most 200 | channel 0 markers; release 1.0 top 6 markers on one net (axi_araddr[3], 201.9); revision 1.1 top with the diode 0 markers | release_build2 (channel, top), ccp_top_eco1_diode, on GDS equal to release 1.1's but for their dates (scripts/gds_digest.py) |
 | Top DRC | clean | the kit's main rules: 0 violations (the channels as black boxes, passed in their own run); extra rules not run at the top | release-1.1 top |
 | Top static IR drop | 1.0% | 0.081% | release-1.1 top |
 | Top power, whole chip at the workload | | 146.3 mW (each channel counted with its own run's 35.0 mW) | release-1.1 top |
 | Top die area | at most 10,949,000 um2 | 10,948,780 um2 | release-1.1 top |
 | ECO cells added, removed, moved | at most 45, 35, 0 (the specification, Revision 1.1) | 43, 35, 0 | release-1.1 top, frozen |
-| ECO nets rerouted | at most 350 | 277 (279 with the diode) | release-1.1 top, ccp_top_eco1_diode, frozen |
+| ECO nets rerouted | at most 350 | 279 | release-1.1 top, frozen |
 | ECO frozen items | ports, pins, pin order, outline, clock tree, placement unchanged | unchanged (35 removed cells listed by name) | release-1.1 top, frozen |
-| Core and ADC clock insertion through the hierarchy | at most 5.1 ns | core_clk 4.162 ns (u_ch1), adc_dclk 3.178 ns (u_ch0), slow corner | eco1-checks (clocks) |
-| Skew within a channel | 0.6 ns | 0.460 ns slow, 0.273 ns typical, 0.216 ns fast | release-1.0, check-clocks |
-| Skew across levels | 0.8 ns | 0.758 ns slow, 0.424 ns typical, 0.286 ns fast | eco1-checks (clocks) |
-| Shift pin window, adc_dclk against core_clk at each channel | 0.3 ns | 0.090 ns slow, 0.059 ns typical, 0.060 ns fast (u_ch1) | eco1-checks (clocks) |
-| ADC port register skew | 0.5 ns | 0.255 ns slow | eco1-checks (clocks) |
-| ctl_clk to core_clk at the bridge | 0.8 ns | 0.367 ns slow (0.362 ns with the diode, 0.348 ns in release 1.0) | eco1-checks (clocks), ccp_top_eco1_diode |
-| Hold buffers | under 10% per level | channel 6.27% (511 ADC port delay cells counted in), top 3.75% | eco1-checks (hold-area, hold-report) |
-| Flat timing, slow, typical and fast, both modes | met | met: func setup +0.096 ns slow (inside u_ch3), hold +0.231 ns slow, +0.072 ns fast shift | release-1.0, check-flat-timing |
-| Scan shift | every chain | all 20 chains shift, 15,545 of 15,545 scan flops | eco1-checks (scan) |
-| Reset four-state simulation | no unknown control output | 0 of 5 (channel, release-1.0), 0 of 11 (top, patched RTL) | check-xprop, eco1-checks (xprop) |
-| Constraints table against the SDC | every command with a row and a reason | pass | release-1.0, check-constraints |
+| Core and ADC clock insertion through the hierarchy | at most 5.1 ns | core_clk 4.162 ns (u_ch1), adc_dclk 3.178 ns (u_ch0), slow corner | release-1.1 checks (ECO clocks) |
+| Skew within a channel | 0.6 ns | 0.460 ns slow, 0.273 ns typical, 0.216 ns fast | release-1.1 checks (clocks) |
+| Skew across levels | 0.8 ns | 0.758 ns slow, 0.424 ns typical, 0.286 ns fast | release-1.1 checks (ECO clocks) |
+| Shift pin window, adc_dclk against core_clk at each channel | 0.3 ns | 0.090 ns slow, 0.059 ns typical, 0.060 ns fast (u_ch1) | release-1.1 checks (ECO clocks) |
+| ADC port register skew | 0.5 ns | 0.255 ns slow | release-1.1 checks (ECO clocks) |
+| ctl_clk to core_clk at the bridge | 0.8 ns | 0.362 ns slow (0.348 ns in release 1.0) | release-1.1 checks (ECO clocks) |
+| Hold buffers | under 10% per level | channel 6.27% (511 ADC port delay cells counted in), top 3.75% | release-1.1 checks (ECO hold-area, hold-report) |
+| Flat timing, slow, typical and fast, both modes | met | met: func setup +0.096 ns slow (inside u_ch3), hold +0.233 ns slow, +0.071 ns fast shift (release 1.0's top: +0.096, +0.231, +0.072 ns) | release-1.1 checks (ECO flat timing, flat timing) |
+| Scan shift | every chain | all 20 chains shift, 15,545 of 15,545 scan flops | release-1.1 checks (ECO scan) |
+| Reset four-state simulation | no unknown control output | 0 of 5 (channel), 0 of 11 (top, patched RTL) | release-1.1 checks (xprop, ECO xprop) |
+| Constraints table against the SDC | every command with a row and a reason | pass | release-1.1 checks (constraints, ECO constraints) |
 
 <img src="runs/ccp_channel_final.png" width="320" alt="ccp_channel of release 1.0, routed, SRAM macros on the west edge">
 
@@ -175,22 +184,20 @@ sign-off output (`make eco1-checks-database`); and the ECO of revision 1.1
 timing and the comparison on the ECO database (`make eco1-checks-signoff`)
 and the hand-off set of release 1.1. A failing sign-off run or check leaves
 a mark in build/signoff_marks and the rest goes on; make signoff ends with
-an error if any mark stands. Before this order, make signoff ran the ECO's
-sign-off run and its checks after the rest, one after another; in the clean
-build of e9e5dbb the top's sign-off run, flat timing and compare-views
-ended 4 h 48 min after the start, before the ECO's sign-off run began (runs/release_build2.rst).
+an error if any mark stands. In the clean build of release 1.1 (runs/release_1.1.rst) the ECO began 10
+minutes after the top's database was ready, since `make -j 3` gave its job
+slots first to the top's sign-off run and release 1.0's checks, and make
+signoff ended 4 h 39 min after the start.
 `make release-top-eco1` can start as soon as the ECO's recorded sign-off
-run has ended. How long make signoff takes in the new order has not been
-measured.
-`make signoff SIGNOFF_FLAGS=--record` writes both sign-off runs' figures to
+run has ended.
+`make signoff SIGNOFF_FLAGS=--record` writes the sign-off runs' figures to
 runs/signoff.csv, and `make release-runs` then runs `signoff run --release`
 at both levels, which compares its figures with that record (the command
-refuses --release and --record in one run). In the release 1.0 build (runs/release_1.0.rst)
-the channel took 1 h 58 min from synthesis to its routed database after
-the ECO stage and 2 h 02 min to its views, the top 61 minutes from
-synthesis to its routed database with three routes, the channel's
-recorded sign-off run 24 minutes at -j 4 and the top's 42 minutes at -j 8;
-make signoff took 4 h 08 min in all.
+refuses --release and --record in one run). In the release 1.1 build
+the channel took 1 h 44 min from synthesis to its views, the top 75
+minutes from synthesis to its extracted database with three routes, the
+ECO 19 minutes, the channel's recorded sign-off run 30 minutes at -j 4,
+the top's 53 minutes and the ECO configuration's 56 minutes at -j 8.
 
 Stages of a level can be rerun alone (`make channel-cts`, `make top-route`
 and so on); each writes the database of its stage under build/.
@@ -224,6 +231,11 @@ was written (runs/checks_*.rst):
 | compare-views | scripts/compare_views.py | the top's timing on the channel's views against flat timing, per corner and mode |
 | check-antenna | scripts/check_antenna.py | antenna ratios in each level's whole GDS by the kit's deck, with no credit for a diode that only a higher metal joins (not part of make signoff; self-test in CI) |
 
+scripts/gds_digest.py (no make target) gives the MD5 of a GDS file with
+the date fields of its library and cell headers left out, so that two
+streams of one layout compare equal; it fails on a file that ends inside a
+record.
+
 The ctl_clk divider (u_ctl_div) is clocked from an early tap of core_clk by
 design, so check-clocks reports it apart from the core_clk skew.
 
@@ -255,37 +267,29 @@ clean build of f56690a, with every project check passing on it
 both levels; the hand-off set (make views, with a manifest), the
 constraints tables and the integration notes. signoff/pending is empty.
 
-Revision 1.1: the ECO (`make top-eco1`, flow/ccp_top/eco_cones.py and
-eco.tcl) ran on the databases of release 1.0's clean build, and its
-configuration ended SIGNOFF PASS in a recorded run with 31 checks, [frozen]
-and the ECO goals among them (runs/ccp_top_eco1.rst); every project check
-passed on the ECO database. `signoff run --release` on the ECO
-configuration on the same databases (`make release-top-eco1`, 23:03 to
-23:57 UTC on 2026-12-24): SIGNOFF PASS with 32 checks, record 17 of 17. The
-ECO of the current flow adds an antenna diode on axi_araddr[3]; on a copy
-of the same databases it ended SIGNOFF PASS with 32 checks
-(ccp_top_eco1_diode), passed every project check, and passed
-`signoff run --release` (32 checks, record 17 of 17). A clean build of e9e5dbb (runs/release_build2.rst)
-reproduced release 1.0's two levels and the ECO's database byte for byte,
-with the channel's release run passing again, and was stopped before the
-ECO's sign-off run since the whole sequence would have outrun the time
-available. make signoff now runs the ECO and its sign-off run beside the
-top's sign-off run, so that the ECO's sign-off run (52 minutes in
-ccp_top_eco1_diode) no longer waits for the top's sign-off run and flat
-timing; how long make signoff takes in this order has not been measured. Open: one `make signoff` from a
-clean checkout of the current flow through the ECO's sign-off run, its
-checks and the hand-off set, then `signoff run --release` on the ECO
-configuration from that build; until then the revision's figures rest on
-the ECO applied to release 1.0's databases, which the clean build showed to
-be reproduced exactly.
+Release 1.1 (revision 1.1): one `make signoff SIGNOFF_FLAGS=--record`
+from a clean checkout of 49f1887 built release 1.0's levels, the ECO
+(`make top-eco1`, flow/ccp_top/eco_cones.py and eco.tcl) on release 1.0's
+routed top, the sign-off runs of all three configurations, every project
+check on both top databases and the hand-off set, with no mark; the ECO
+configuration ended SIGNOFF PASS with 31 checks, [frozen] and the ECO
+goals among them, and `signoff run --release` on the same build ended
+SIGNOFF PASS with 32 checks (record 17 of 17) (runs/release_1.1.rst). The channel's release run on the same build ended
+SIGNOFF PASS with 30 checks (record 17 of 17). Before it, the ECO had been
+signed off on release 1.0's own build, without the diode (31 checks
+recorded, 32 in its release run) and with it (run ccp_top_eco1_diode);
+runs/ccp_top_eco1.rst.
 
-Open, found by the project's antenna check (scripts/check_antenna.py, not
-a sign-off check): release 1.0's top has one net over the kit's antenna
-ratio in its GDS, axi_araddr[3] into the delay cell hold3728, at a
-cumulative ratio of 201.9 through Metal5 against 200, with no diode on the
-net (runs/release_build2.rst). signoff's antenna check reads the router's
-view and passes it. Release 1.0 is left as released; revision 1.1 carries
-a diode on the net and its GDS passes the check. The channel's GDS passes.
+Open in release 1.0, found by the project's antenna check
+(scripts/check_antenna.py, not a sign-off check and not part of make
+signoff): release 1.0's top has one net over the kit's antenna ratio in
+its GDS, axi_araddr[3] into the delay cell hold3728, at a cumulative ratio
+of 201.9 through Metal5 against 200, with no diode on the net
+(runs/release_build2.rst). signoff's antenna check reads the router's
+view and passes it. Release 1.0 is left as released; release 1.1 carries a
+diode on the net and its GDS passes the check (run on the GDS of
+ccp_top_eco1_diode, which equals release 1.1's but for its date records,
+scripts/gds_digest.py). The channel's GDS passes.
 
 Closed on the way there, each from a cause found in the reports:
 
@@ -380,7 +384,7 @@ for used[6]) fail the rdo_full run, but they are not sign-off results. The
 bench checks that rdo_full reads 0 after core_rst_n and during and after
 link_rst_n, which release 1.0 also passes, so those checks catch only a bit
 that fails to clear. The ECO's worst setup path is release 1.0's, u_ch1's
-cfg_rdata[13] into the bridge, and lost 0.061 ns (+0.202 to +0.141) to the
+cfg_rdata[13] into the bridge, and lost 0.062 ns (+0.202 to +0.140) to the
 capacitance of the new wires beside its nets, though none of its cells
 changed. The [frozen] except table names the 35 removed cells of release
 1.0's database, so a rebuild of release 1.0 that names its cells otherwise
@@ -392,6 +396,7 @@ changed output port or a new register stops it with an error. ECO1_DIODE_PINS na
 table names its removed cells. The antenna check edits the kit's deck by
 text at run time and stops with an error if the deck's text changes; its
 report is only as good as the deck's own net tracing, and it has been run
-on the channel, on release 1.0's top and on the two ECO databases only. The
-reordered make signoff (the ECO beside the top's sign-off run) has not yet
-run from a clean checkout.
+on the channel, on release 1.0's top and on the two ECO databases only,
+not by make signoff. In make signoff, `make -j 3` of the three lanes
+starts the ECO only once release 1.0's checks have left it a job slot (10
+minutes late in the release 1.1 build).
