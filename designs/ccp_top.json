@@ -100,7 +100,8 @@
       "+test=ts_reset",
       "+test=backpressure",
       "+test=relay_hold",
-      "+test=workload +adc_period_ns=24"
+      "+test=workload +adc_period_ns=24",
+      "+test=rdo_full"
     ]
   },
   "spec": "doc/spec.rst",

@@ -5,9 +5,10 @@ The block has two levels. ccp_top is the block handed to chip integration and
 ccp_channel is the hardened channel partition, placed four times in it. The
 behaviour behind the ports is given in the Sieradz-CCP specification.
 
-Release 1.0 and revision 1.1 have the same ports and channel. Revision 1.1
-differs only in the value of the ID register and in STATUS bit 2 (rdo_full),
-which is reserved in release 1.0.
+Release 1.0, revision 1.1 and revision 2.0 have the same ports and the same
+channel function. Revisions 1.1 and 2.0 differ from release 1.0 only in the
+value of the ID register and in STATUS bit 2 (rdo_full), which is reserved in
+release 1.0.
 
 Top ports
 ---------
@@ -361,7 +362,8 @@ register is 32 bits wide and reset by core_rst_n.
    * - 0x000
      - ID
      - RO
-     - 0x4343_5001 in release 1.0, 0x4343_5002 in revision 1.1
+     - 0x4343_5001 in release 1.0, 0x4343_5002 in revision 1.1, 0x4343_5003
+       in revision 2.0
    * - 0x004
      - CONTROL
      - RW
@@ -369,7 +371,7 @@ register is 32 bits wide and reset by core_rst_n.
    * - 0x008
      - STATUS
      - RO
-     - bit 0 idle, bit 1 run, bit 2 rdo_full (revision 1.1), bits 11:8
+     - bit 0 idle, bit 1 run, bit 2 rdo_full (from revision 1.1), bits 11:8
        channel idle (channel 0 in bit 8); see STATUS below
    * - 0x00C
      - T2D_SHIFT
@@ -419,7 +421,7 @@ STATUS
    * - Bits
      - Name
      - Release 1.0
-     - Revision 1.1
+     - Revisions 1.1 and 2.0
    * - 0
      - idle
      - every channel idle and no record held in the top, as in the
@@ -463,8 +465,8 @@ or hold window of a core_clk edge. With records waiting, the packer writes
 the next record at one word a cycle, so the bit rises again four core_clk
 cycles later at the earliest.
 
-Each reset acts on rdo_full as follows (revision 1.1; in release 1.0 bit 2
-reads 0 in every case).
+Each reset acts on rdo_full as follows in revisions 1.1 and 2.0. In release
+1.0 bit 2 reads 0 in every case.
 
 .. list-table::
    :header-rows: 1
@@ -585,7 +587,7 @@ Where requests meet
    * - crossing just after a span
      - opens a window with a shortened pre-trigger
    * - STATUS read while the readout FIFO fills or a record leaves
-       (revision 1.1)
+       (revisions 1.1 and 2.0)
      - rdo_full shows the FIFO as it stands before the core_clk edge that
        ends the access cycle; a fourth word written on that edge is not yet
        counted

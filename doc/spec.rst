@@ -731,6 +731,29 @@ Changes after the freeze:
   leaves these ports without a path in func. Nothing changes in shift and
   capture, where test_mode is high.
 
+Both changes above are in release 1.0. Revision 2.0 changes the RTL once
+more, in ccp_regfile and ccp_top. Reason: the respin of revision 2.0 takes in
+the released ECO of revision 1.1 (review case E1), whose RTL change had until
+then been kept as a patch applied to a copy of the sources. The two modules
+now hold that patch as it stands, with a new ID value so that software can
+tell revision 2.0 from release 1.1. The channel RTL does not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0
+     - Revision 2.0
+   * - ID
+     - 0x4343_5001
+     - 0x4343_5003
+   * - STATUS bit 2
+     - reserved, reads 0
+     - rdo_full, as in revision 1.1
+
+The top testbench keeps every test of revision 1.1, rdo_full among them, and
+expects the new ID value.
+
 Release 1.0
 -----------
 

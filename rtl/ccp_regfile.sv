@@ -12,6 +12,7 @@ module ccp_regfile (
   output logic              response_error,
   input  logic [3:0]        channel_idle,
   input  logic              datapath_idle,
+  input  logic              rdo_full,
   output logic [1:0]        counter_kind,
   output logic [1:0]        counter_channel,
   input  logic [31:0]       counter_data,
@@ -26,7 +27,7 @@ module ccp_regfile (
   input  logic [15:0]       table_read_data
 );
 
-  localparam logic [31:0] IDENTIFIER = 32'h4343_5001;
+  localparam logic [31:0] IDENTIFIER = 32'h4343_5003;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -237,7 +238,7 @@ module ccp_regfile (
     case (1'b1)
       access_local[0]: local_data = IDENTIFIER;
       access_local[1]: local_data = {31'd0, run};
-      access_local[2]: local_data = {20'd0, channel_idle_held, 6'd0, run, status_idle};
+      access_local[2]: local_data = {20'd0, channel_idle_held, 5'd0, rdo_full, run, status_idle};
       access_local[3]: local_data = {28'd0, t2d_shift};
       access_local[4]: local_data = {30'd0, template_channel};
       access_local[5]: local_data = counter_data;

@@ -98,6 +98,7 @@ module ccp_top (
   logic [6:0]       published_gray;
   logic [6:0]       sent_gray;
   logic             datapath_idle;
+  logic             rdo_full;
   logic             axi_request_load;
   logic             axi_request_write;
   logic [11:2]      axi_request_address;
@@ -408,6 +409,7 @@ module ccp_top (
     .response_error     (response_error),
     .channel_idle       (channel_idle),
     .datapath_idle      (datapath_idle),
+    .rdo_full           (rdo_full),
     .counter_kind       (counter_kind),
     .counter_channel    (counter_channel),
     .counter_data       (counter_data),
@@ -573,6 +575,8 @@ module ccp_top (
     .rdo_valid      (rdo_valid),
     .rdo_ready      (rdo_ready)
   );
+
+  assign rdo_full = ~fifo_room;
 
   assign datapath_idle = ~merge_valid[0] & ~merge_valid[1] & ~granted_valid & ~drift_busy & fifo_empty;
 
