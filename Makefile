@@ -6,7 +6,7 @@ BUILD := $(ROOT)/build
 
 export TMPDIR ?= /tmp
 
-.PHONY: all bench ci signoff signoff-channel signoff-top signoff-top-eco1 views clean
+.PHONY: all bench ci signoff signoff-channel signoff-top views clean
 
 all: bench
 
@@ -57,59 +57,74 @@ top-build:
 	$(MAKE) -j1 top-synth top-floorplan top-place top-cts top-grt top-route top-fill
 	$(MAKE) -j1 top-shift-measure top-grt top-route top-fill
 	$(MAKE) -j1 top-shift-measure top-grt top-route top-fill top-final
+	$(MAKE) -j1 top-skew-gate
 
 signoff-checks: marked-check-xprop marked-check-hold-area marked-check-clocks marked-check-scan \
   marked-check-utilization marked-check-constraints marked-hold-report
 
+# the top's final route is measured with its extraction before sign-off,
+# and measured and routed once more when core_clk skew across levels exceeds
+# 0.75 ns: release 1.0 signed off at 0.760 ns against the specification's
+# 0.8 after a third route that nothing measured
+TOP_SKEW_GATE = python3 scripts/skew_gate.py --channel $(CHANNEL_RESULTS) --top $(TOP_RESULTS) \
+  --views $(TOP_CHANNEL_VIEWS) --out $(TOP_WORK)/skew_gate
+top-skew-gate:
+	status=0; $(TOP_SKEW_GATE) --log $(TOP_WORK)/skew_gate_1.log || status=$$?; \
+	if [ $$status -eq 3 ]; then \
+	  $(MAKE) -j1 top-shift-measure top-grt top-route top-fill top-final || exit 1; \
+	  $(TOP_SKEW_GATE) --gate 0.8 --log $(TOP_WORK)/skew_gate_2.log; \
+	elif [ $$status -ne 0 ]; then \
+	  exit 1; \
+	fi
+
 # after both levels are built, three lanes run side by side (-j 3): the
 # top's sign-off run, then flat timing and the comparison of views, which
-# read its netlist and extraction; release 1.0's database checks, then the
-# ECO's once its database exists; and the ECO, then its sign-off run. A
-# sign-off run keeps about five of its eight threads busy (its checks wait
-# on DRC), so two of them and a check fill the machine. The ECO's flat
-# timing, its comparison and the hand-off set come last.
-.PHONY: signoff-lane-top signoff-lane-checks signoff-lane-eco1
+# read its netlist and extraction; the checks of both databases; and the
+# kit's antenna deck on each level's GDS. A sign-off run keeps about five of
+# its eight threads busy (its checks wait on DRC), so the other lanes fill
+# the machine.
+.PHONY: signoff-lane-top signoff-lane-checks signoff-lane-antenna
 signoff-lane-top:
 	$(MAKE) -j1 marked-signoff-top marked-check-flat-timing marked-compare-views
 
-signoff-lane-checks: signoff-checks marked-top-eco1
-	$(MAKE) -j1 marked-eco1-checks-database
+signoff-lane-checks: signoff-checks
 
-signoff-lane-eco1: marked-top-eco1
-	$(MAKE) -j1 marked-signoff-top-eco1
+signoff-lane-antenna:
+	$(MAKE) -j1 marked-check-antenna-top marked-check-antenna-margin-top
 
 signoff:
 	rm -rf $(SIGNOFF_MARKS)
 	$(MAKE) channel-build
-	$(MAKE) -j 2 marked-signoff-channel top-build
-	$(MAKE) -j 3 signoff-lane-top signoff-lane-checks signoff-lane-eco1
-	$(MAKE) marked-eco1-checks-signoff
+	$(MAKE) -j 3 marked-signoff-channel top-build marked-check-antenna-channel-all
+	$(MAKE) -j 3 signoff-lane-top signoff-lane-checks signoff-lane-antenna
 	$(MAKE) marked-views
 	@if [ -n "$$(ls $(SIGNOFF_MARKS))" ]; then echo "make signoff: failed: $$(ls $(SIGNOFF_MARKS) | tr '\n' ' ')"; exit 1; fi
 	@echo "make signoff: every sign-off run and check passed"
 
-# revision 1.1: the ECO configuration on the ECO database
-signoff-top-eco1:
-	signoff run signoff/ccp_top_eco1.toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ccp_top_eco1
+.PHONY: check-antenna-channel-all
+check-antenna-channel-all:
+	$(MAKE) -j1 marked-check-antenna-channel marked-check-antenna-margin-channel
 
 # release runs on the databases in build/, each in a folder of its own,
 # after make signoff SIGNOFF_FLAGS=--record has written the record that they
-# compare with. Release 1.1 is the channel of 1.0 and the ECO top; release-top
-# repeats release 1.0's top.
-.PHONY: release-runs release-channel release-top release-top-eco1
+# compare with
+.PHONY: release-runs release-channel release-top
 release-channel:
 	signoff run signoff/ccp_channel.toml -j $(SIGNOFF_CHANNEL_CORES) --release --out $(BUILD)/signoff_release/ccp_channel
 
 release-top:
 	signoff run signoff/ccp_top.toml -j $(SIGNOFF_TOP_CORES) --release --out $(BUILD)/signoff_release/ccp_top
 
-release-top-eco1:
-	signoff run signoff/ccp_top_eco1.toml -j $(SIGNOFF_TOP_CORES) --release --out $(BUILD)/signoff_release/ccp_top_eco1
-
 release-runs:
 	rm -rf $(SIGNOFF_MARKS)
-	$(MAKE) -j 2 marked-release-channel marked-release-top-eco1
+	$(MAKE) -j 2 marked-release-channel marked-release-top
 	@if [ -n "$$(ls $(SIGNOFF_MARKS))" ]; then echo "make release-runs: failed: $$(ls $(SIGNOFF_MARKS) | tr '\n' ' ')"; exit 1; fi
+
+# the top's DRC with the kit's extra rules, in a run of its own on the
+# routed top; it takes hours, so it stays out of make signoff
+.PHONY: top-drc-extra
+top-drc-extra:
+	signoff run signoff/ccp_top_drc_extra.toml --only drc -j $(SIGNOFF_TOP_CORES) --out $(BUILD)/signoff_drc_extra/ccp_top
 
 # hand-off views of both levels
 views: channel-handoff top-handoff

@@ -6,7 +6,8 @@ working concrete cases through it: area and pin counts against the
 floorplan, timing budgets across boundaries and corners, the clock and power
 plans, and the design's own hazards. A second pass over the plan and the
 specification added the cases C1 to C6, work on the readout reset added
-C7, and revision 1.1 added E1. Each fault below was fixed in the
+C7, revision 1.1 added E1, and a review of the revision 2.0 plan (spare
+cells and a new base) added S1 to S5. Each fault below was fixed in the
 specification before the RTL was written, except where the table says
 otherwise. The covering test is a run of a testbench (channel:
 ccp_channel_tb, top: ccp_top_tb, named by its +test value) or a flow run
@@ -195,3 +196,63 @@ recorded in runs/.
      - top rdo_full, core_reset and relay_hold, with STATUS read in the
        first access after each reset ends, and equivalence in the ECO's
        sign-off (ccp_top_eco1, release 1.1)
+   * - S1
+     - Spare groups are placed before global placement, so the scan stitch
+       meets 40 spare sg13g2_sdfrbp_1 in the channel and 32 at the top. A
+       stitch that traces each clock pin to its root stops on a tied clock;
+       one that skips the spares still fails the chain count, and a spare
+       with its scan enable tied low would put a stuck stage in any chain
+       that took it.
+     - high
+     - The stitch and every scan count leave out instances named spare_*
+       and list them apart. Spare registers keep D, SCD, SCE and RESET_B
+       tied low and join no chain in the base. Their clock pins join
+       core_clk, because sign-off fails a register that no mode clocks
+       (the specification, section Spare cells).
+     - CI's placed channel (stitch log and check_floorplan.py: spare groups,
+       spare inputs tied, spare registers out of the chains); check-scan on
+       the final databases of both levels; check-scan-spare-probe, a copy
+       of the channel with spare_14_sdfrbp_1_1 spliced into chain 1, which
+       the scan check fails (runs/checks_scan.rst)
+   * - S2
+     - Revision 1.1 needed 39 gates, four repeaters on a 4.9 mm wire, four
+       sized-up drivers and a delay cell and diode near one block. Two
+       groups of drive-1 cells beside the register file give too few
+       buffers, no stronger driver, no delay cell and no diode.
+     - high
+     - Each group adds two buf_4, two dlygate4sd3_1 and one antennanp (29
+       cells, 395.5 um2). The top has four groups beside the register file
+       and bridge and four beside the packer and u_rdo_fifo.
+     - the specification's section Spare cells (capacity beside each
+       block); the metal-only ECO on this base, which is its own job
+   * - S3
+     - Skew across levels reached 0.760 ns against 0.8 after a third route
+       that nothing measured. The top's rdo_data[8] output (+0.007 ns, fast
+       shift) and the channel's scan_out[0] (+0.015 ns) are outputs that the
+       hold passes do not time, and spare groups now stand in the readout
+       band.
+     - medium
+     - The top's final route is measured (top-skew-gate) and routed again
+       above 0.75 ns. At both levels the shift-mode port measurement
+       (flow/shift_ports.tcl) puts a delay cell ahead of each output port
+       buffer within 0.1 ns of a hold miss.
+     - top-skew-gate and check-clocks on revision 2.0's build, the
+       5_4_shift_ports logs of both levels, and the hold report
+   * - S4
+     - The first 24-cell group was 328.4 um2, not 310. The 52% target
+       belongs to the stage after the tree and hold repair, so comparing
+       the placed stage with it was wrong, and spares were both left out
+       of and counted in the hold-cell area.
+     - low
+     - Figures for the 29-cell group: channel 20 groups, 7,910 um2, about
+       0.5 points at every stage; top 16 groups, 6,328 um2. Spares count
+       in utilization and standard-cell area and are never hold cells.
+     - check-utilization and check-hold-area on revision 2.0's build, with
+       spare cells listed apart
+   * - S5
+     - spare_<group>_<cell> names four nand2_1 of one group alike, and the
+       database refuses a duplicate instance name.
+     - low
+     - spare_<group>_<cell>_<index>.
+     - the spare-cell script on the channel in CI (channel_place step), and
+       check_floorplan.py's spare-group check

@@ -36,6 +36,22 @@ on that port's net on its side. Release 1.1's GDS has no antenna marker
 (the check ran on the GDS of run ccp_top_eco1_diode, which equals release
 1.1's but for its date records).
 
+Release 1.1 is built at commit 49f1887, where revision 1.1 is a functional
+ECO on release 1.0's routed top and the channel is release 1.0's. The RTL
+and bench changes are patches in eco/eco1 at that commit, applied to a
+copy. ``make top-eco1`` synthesizes the patched RTL, copies into the routed
+database the cones of the three registers whose next state changed (39
+gates), sweeps 35 dead gates, adds 4 repeaters on the 4.9 mm fifo_room wire
+and the antenna diode, places the new cells with every other cell locked
+and routes 111 nets again (runs/ccp_top_eco1.rst). Its sign-off
+configuration, signoff/ccp_top_eco1.toml at that commit, includes the top's
+locked limits, freezes ports, pins, pin order, outline, clock tree and
+placement against release 1.0's routed top, and sets goals on the ECO's
+figures. Release 1.1's set is rebuilt there by ``make signoff
+SIGNOFF_FLAGS=--record``, which writes it last, and ``make release-runs``.
+From revision 2.0 on, revision 1.1's function is part of the RTL, and the
+ECO's files are no longer in the tree.
+
 Clocks
 ------
 

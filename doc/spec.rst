@@ -703,6 +703,157 @@ SRAM budgets
    * - crossings
      - Gray pointers, toggles and held data bounded by set_max_delay 7.5 ns
 
+Spare cells
+-----------
+
+From revision 2.0 on, both levels carry groups of spare cells, so that a later
+fix can be made in the metal and via layers alone. Each group holds 29 cells
+of 395.5 um2 (slow Liberty area):
+
+.. list-table:: Contents of one spare group
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - sg13g2_sdfrbp_1
+     - 2
+     - a register, which an ECO can stitch into its chain
+   * - sg13g2_nand2_1, sg13g2_nor2_1
+     - 4 each
+     - decode
+   * - sg13g2_a21oi_1, sg13g2_o21ai_1, sg13g2_mux2_1
+     - 2 each
+     - select and complex gates
+   * - sg13g2_xor2_1
+     - 1
+     - compare and parity
+   * - sg13g2_inv_1
+     - 4
+     - polarity
+   * - sg13g2_buf_2, sg13g2_buf_4
+     - 1 and 2
+     - repeaters, fanout splits and stronger drivers on ECO wires
+   * - sg13g2_dlygate4sd3_1
+     - 2
+     - hold delay on a new register's data path
+   * - sg13g2_antennanp
+     - 1
+     - a diode for a new long wire
+   * - sg13g2_tielo, sg13g2_tiehi
+     - 1 each
+     - the group's own ties
+
+Cells are named spare_<group>_<cell>_<index>, where <cell> is the kit cell
+without its sg13g2\_ prefix and <index> counts from 0 within the group (for
+example spare_3_nand2_1_2), so an ECO finds them by pattern.
+
+.. list-table:: Spare groups
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Cells
+     - Area
+     - Places
+   * - ccp_channel
+     - 20
+     - 580
+     - 7,910 um2
+     - a grid over the east column and the north band, four groups beside
+       the cluster marker and the pass logic, two beside the reader
+   * - ccp_top
+     - 16
+     - 464
+     - 6,328 um2
+     - eight along the north strip, one every 600 um, four beside the
+       register file and the bridge, four beside the packer and u_rdo_fifo
+
+The groups are placed at the floorplan stage, after the macros and the row
+cuts and before the power grid. The placement script takes an anchor point
+for each group and searches the rows, found by query, for the nearest free
+box of three rows by 42 um that keeps 30 um from every macro, 10 um from the
+core edge and from the other groups, and clear of every placement blockage.
+The cells are fixed there (FIRM) before global placement and are marked
+do-not-touch, except the registers, so that buffer removal and the repair
+steps leave them alone. Their supply pins are joined to VDD and VSS by the
+script itself, because global_connect skips do-not-touch cells.
+
+Every input is tied to the group's own tie cells. The registers' D, SCD, SCE
+and RESET_B go to the tie-low net, so each register is held in reset and
+reads 0. NOR, MUX, XOR and diode inputs go to the tie-low net, and the other
+gates' inputs to the tie-high net. Outputs are left open. The registers'
+clock pins are connected to core_clk (at the top, to the output of the
+core_clk root mux) and are built into its tree like any other register.
+Sign-off requires every register to be clocked in some mode. With the clock
+pins tied low, the constrained check of the placed channel failed with "40
+registers are clocked in no mode", and case analysis on the tied pins did not
+clear it. Held in reset, the spare registers never change state, so they
+cost only their clock-pin load on the tree.
+
+The scan stitch leaves out every register named spare_*, and the scan check
+lists them apart. Spare cells count in the standard-cell area and in
+utilization, and the project's figures give the cell counts and utilization
+with and without them. Their delay cells are never counted as hold cells.
+
+A metal-only ECO on this base picks the spare cells nearest to the change by
+name pattern, disconnects the inputs that it needs from the group's tie nets
+and joins them to the new logic, and routes the touched nets again
+incrementally. A spare register joins a chain by taking SCD from the chain,
+SCE from scan_en and RESET_B from the block's reset, and passing its Q on to
+the next register's SCD. The groups beside each block together carry an ECO
+of the size of revision 1.1 (39 gates, four repeaters on a long wire, four
+stronger drivers, one hold delay and one antenna diode):
+
+.. list-table:: ECO capacity beside each block
+   :header-rows: 1
+
+   * - Place
+     - Groups
+     - Registers
+     - Gates
+     - Repeaters and drivers
+     - Delay cells
+     - Diodes
+   * - top: register file and bridge
+     - 4
+     - 8
+     - 76
+     - 4 buf_2, 8 buf_4
+     - 8
+     - 4
+   * - top: packer and u_rdo_fifo
+     - 4
+     - 8
+     - 76
+     - 4 buf_2, 8 buf_4
+     - 8
+     - 4
+   * - top: north strip, each 600 um
+     - 1
+     - 2
+     - 19
+     - 1 buf_2, 2 buf_4
+     - 2
+     - 1
+   * - channel: marker and pass logic
+     - 4
+     - 8
+     - 76
+     - 4 buf_2, 8 buf_4
+     - 8
+     - 4
+   * - channel: reader
+     - 2
+     - 4
+     - 38
+     - 2 buf_2, 4 buf_4
+     - 4
+     - 2
+
+Gates count the NAND, NOR, AOI, OAI, MUX, XOR and inverter cells (19 a
+group).
+
 RTL freeze
 ----------
 

@@ -63,6 +63,11 @@ CHANNEL_ECO_SETUP_MARGIN ?= 0.2
 CHANNEL_ECO_HOLD_MARGIN ?= 0.0
 CHANNEL_ECO_GATE_BALANCE ?= 1
 channel-eco:
+	for corner in fast slow; do \
+	  $(CHANNEL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/shift_ports.tcl RUN_LOG_NAME_STEM=5_4_shift_ports_$$corner \
+	    CORNERS=$$corner SHIFT_PORTS_CORNER=$$corner SHIFT_PORTS_MARGIN=0.1 SHIFT_PORTS_DB=$(CHANNEL_RESULTS)/5_3_fillcell.odb \
+	    SHIFT_PORTS_SDC=$(CURDIR)/constraints/ccp_channel.shift.sdc SHIFT_PORTS_OUT=$(CHANNEL_RESULTS)/5_4_shift_ports.$$corner.tcl || exit 1; \
+	done
 	$(CHANNEL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ccp_channel/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  CHANNEL_ECO_SETUP_MARGIN=$(CHANNEL_ECO_SETUP_MARGIN) CHANNEL_ECO_HOLD_MARGIN=$(CHANNEL_ECO_HOLD_MARGIN) \
 	  CHANNEL_ECO_GATE_BALANCE=$(CHANNEL_ECO_GATE_BALANCE)
@@ -117,3 +122,5 @@ CHANNEL_PICTURE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef 
 .PHONY: channel-picture
 channel-picture:
 	$(PYTHON_EXE) flow/ccp_top/picture.py $(CHANNEL_RESULTS)/6_final.def runs/ccp_channel_final.png $(CHANNEL_PICTURE_LEFS)
+	$(PYTHON_EXE) flow/ccp_top/picture.py $(CHANNEL_RESULTS)/6_final.def runs/ccp_channel_spares.png $(CHANNEL_PICTURE_LEFS) \
+	  --mark '^spare_'

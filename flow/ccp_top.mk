@@ -86,6 +86,8 @@ TOP_PICTURE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 .PHONY: top-picture
 top-picture:
 	$(PYTHON_EXE) flow/ccp_top/picture.py $(TOP_RESULTS)/6_final.def runs/ccp_top_final.png $(TOP_PICTURE_LEFS)
+	$(PYTHON_EXE) flow/ccp_top/picture.py $(TOP_RESULTS)/6_final.def runs/ccp_top_spares.png $(TOP_PICTURE_LEFS) \
+	  --mark '^spare_' --area 0 1500 6151 1780
 
 top-pictures:
 	$(PYTHON_EXE) flow/ccp_top/picture.py $(TOP_RESULTS)/5_1_grt_place.def runs/ccp_top_place.png $(TOP_PICTURE_LEFS)
@@ -117,5 +119,10 @@ top-shift-measure:
 	  CORNERS=slow TOP_SHIFT_SDC=$(CURDIR)/constraints/ccp_top.shift.sdc
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ccp_top/clock_measure.tcl RUN_LOG_NAME_STEM=5_4_clock_measure \
 	  CORNERS=slow
+	for corner in fast slow; do \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/shift_ports.tcl RUN_LOG_NAME_STEM=5_4_shift_ports_$$corner \
+	    CORNERS=$$corner SHIFT_PORTS_CORNER=$$corner SHIFT_PORTS_MARGIN=0.1 SHIFT_PORTS_DB=$(TOP_RESULTS)/5_3_fillcell.odb \
+	    SHIFT_PORTS_SDC=$(CURDIR)/constraints/ccp_top.shift.sdc SHIFT_PORTS_OUT=$(TOP_RESULTS)/5_4_shift_ports.$$corner.tcl || exit 1; \
+	done
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ccp_top/shift_swaps.tcl RUN_LOG_NAME_STEM=5_4_shift_swaps \
 	  CORNERS=slow

@@ -5,8 +5,7 @@ CHECK_CHANNEL_VIEWS ?= $(CURDIR)/build/ccp_channel/views
 CHECK_CHANNEL_SIGNOFF ?= $(CURDIR)/build/signoff/ccp_channel
 CHECK_TOP_SIGNOFF ?= $(CURDIR)/build/signoff/ccp_top
 
-.PHONY: check-all check-xprop check-hold-area check-clocks check-flat-timing check-scan check-utilization \
-  check-antenna check-antenna-selftest
+.PHONY: check-all check-xprop check-hold-area check-clocks check-flat-timing check-scan check-utilization
 
 # make -k check-all runs every check and reports each miss
 check-all: check-xprop check-hold-area check-clocks check-flat-timing check-scan check-utilization
@@ -33,21 +32,13 @@ check-scan:
 	python3 scripts/check_scan.py ccp_channel --channel $(CHECK_CHANNEL_RESULTS) --out $(CHECK_OUT)/scan_channel
 	python3 scripts/check_scan.py ccp_top --channel $(CHECK_CHANNEL_RESULTS) --top $(CHECK_TOP_RESULTS) \
 	  --out $(CHECK_OUT)/scan_top
+	python3 scripts/check_scan.py ccp_channel --channel $(CHECK_CHANNEL_RESULTS) --probe --out $(CHECK_OUT)/scan_spare_probe
+
+# a copy of the channel with a spare register spliced into chain 1 must fail the scan check
+.PHONY: check-scan-spare-probe
+check-scan-spare-probe:
+	python3 scripts/check_scan.py ccp_channel --channel $(CHECK_CHANNEL_RESULTS) --probe --out $(CHECK_OUT)/scan_spare_probe
 
 # utilization and the rest of the floorplan targets on the channel's final database
 check-utilization:
 	openroad -exit -no_init -python scripts/check_floorplan.py $(CHECK_CHANNEL_RESULTS)/6_final.odb
-
-# antenna ratios in each level's GDS with no credit for a diode that only a
-# higher metal joins (scripts/check_antenna.py); not part of make signoff.
-# The top's GDS holds the channels' layout too. About 20 minutes a level.
-ANTENNA_THREADS ?= 2
-check-antenna:
-	$(PYTHON_EXE) scripts/check_antenna.py --gds $(CHECK_CHANNEL_RESULTS)/6_final.gds --top ccp_channel \
-	  --name ccp_channel --threads $(ANTENNA_THREADS) --out $(CHECK_OUT)/antenna
-	$(PYTHON_EXE) scripts/check_antenna.py --gds $(CHECK_TOP_RESULTS)/6_final.gds --top ccp_top \
-	  --name ccp_top --threads $(ANTENNA_THREADS) --out $(CHECK_OUT)/antenna
-
-# the check must fail on a gate with a 2 mm wire and no diode
-check-antenna-selftest:
-	$(PYTHON_EXE) scripts/check_antenna.py --selftest --out $(CHECK_OUT)/antenna_selftest

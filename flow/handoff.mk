@@ -3,11 +3,10 @@ HANDOFF_LOGS = $(HANDOFF)/logs
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_THREADS ?= 2
 
-# databases named in the manifest: release 1.1 is release 1.0's channel and
-# the top of ECO 1 (flow/eco1.mk)
-CHANNEL_RUN ?= release-1.0
-TOP_RUN ?= release-1.1
-HANDOFF_TOP_RESULTS ?= $(ECO1_RESULTS)
+# databases named in the manifest
+CHANNEL_RUN ?= release-2.0
+TOP_RUN ?= release-2.0
+HANDOFF_TOP_RESULTS ?= $(TOP_RESULTS)
 
 .PHONY: channel-handoff top-handoff handoff-manifest compare-views
 
@@ -59,17 +58,17 @@ handoff-manifest: channel-handoff top-handoff
 	python3 scripts/handoff_manifest.py $(HANDOFF) --run ccp_channel=$(CHANNEL_RUN) --run ccp_top=$(TOP_RUN) \
 	  --out $(HANDOFF)/manifest.csv
 	rm -f $(HANDOFF)/hold_report.csv $(HANDOFF)/hold_report.rst
-	if [ -s $(ECO1_CHECK_OUT)/hold_report/hold_report.rst ]; then \
-	  cp $(ECO1_CHECK_OUT)/hold_report/hold_report.csv $(ECO1_CHECK_OUT)/hold_report/hold_report.rst $(HANDOFF)/; \
+	if [ -s $(HOLD_REPORT_OUT)/hold_report.rst ]; then \
+	  cp $(HOLD_REPORT_OUT)/hold_report.csv $(HOLD_REPORT_OUT)/hold_report.rst $(HANDOFF)/; \
 	else \
-	  echo "views: no hold report of $(TOP_RUN) yet (make eco1-hold-report)"; \
+	  echo "views: no hold report of $(TOP_RUN) yet (make hold-report)"; \
 	fi
 
 # the top's sign-off timing on the channel views against the flat run of check-flat-timing
 COMPARE_SIGNOFF ?= $(CURDIR)/build/signoff/ccp_top
 COMPARE_FLAT ?= $(CURDIR)/build/checks/flat
 COMPARE_OUT ?= $(CURDIR)/build/checks/compare_views.rst
-COMPARE_RUN ?= release-1.0 in release-1.0
+COMPARE_RUN ?= release-2.0
 compare-views:
 	python3 scripts/compare_views.py --signoff $(COMPARE_SIGNOFF) --flat $(COMPARE_FLAT) \
 	  --run "$(COMPARE_RUN)" --out $(COMPARE_OUT)

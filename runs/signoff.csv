@@ -29,18 +29,3 @@ ccp_top,setup_slack_ns,0.201906
 ccp_top,synth_cells,5260
 ccp_top,timed_endpoints,7186
 ccp_top,wire_length_um,1.80152e+06
-ccp_top_eco1,bench_cycles,4706
-ccp_top_eco1,bench_link_words_per_cycle,1
-ccp_top_eco1,cell_area_um2,193442
-ccp_top_eco1,core_area_um2,1.07757e+07
-ccp_top_eco1,die_area_um2,1.09488e+07
-ccp_top_eco1,excepted_endpoints,162
-ccp_top_eco1,exceptions,14
-ccp_top_eco1,hold_slack_ns,0.005789
-ccp_top_eco1,max_delays_ns,7.5
-ccp_top_eco1,period_ns,7.519
-ccp_top_eco1,power_mw,146.324
-ccp_top_eco1,setup_slack_ns,0.139905
-ccp_top_eco1,synth_cells,5270
-ccp_top_eco1,timed_endpoints,7186
-ccp_top_eco1,wire_length_um,1.8099e+06

@@ -84,10 +84,18 @@ def session(level, odb, corner, mode="func"):
     if result.returncode != 0 or ["clocks", "done"] not in lines:
         fail(f"{level} {corner}: the timing session stopped (exit {result.returncode}, {log})")
     figures = {}
+    for words in (line.split() for line in open(log) if line.startswith("spare_on_clock ")):
+        if len(words) != 3 or words[2] not in ("held", "free"):
+            fail(f"cannot read '{' '.join(words)}' in {log}")
+        if words[2] == "free":
+            figures.setdefault("free_spares", []).append(words[1])
+            print(f"clocks: {level} {corner} spare register {words[1]} is on a clock and not held in reset")
     for words in lines:
         if words == ["clocks", "done"]:
             continue
-        if len(words) == 5 and words[1] != "pin":
+        if words[1] == "spares" and len(words) == 4:
+            figures["spares"] = (int(words[2]), int(words[3]))
+        elif len(words) == 5 and words[1] != "pin":
             figures[words[1]] = (int(words[2]), float(words[3]), float(words[4]))
         elif len(words) == 5:
             figures[(words[2], words[3])] = float(words[4])
@@ -100,6 +108,17 @@ def need(figures, key, level, corner):
     if key not in figures:
         fail(f"{level} {corner}: no {key} registers found")
     return figures[key]
+
+
+# spare registers stay out of the figures; one on a clock must be held in reset
+def spares(figures, level, corner):
+    count, clocked = need(figures, "spares", level, corner)
+    free = figures.get("free_spares", [])
+    verdict = "ok" if not free else "MISS"
+    if verdict != "ok":
+        misses.append(f"{corner} {level} spare registers clocked out of reset")
+    print(f"clocks: {corner} {level} spare registers {count}, {clocked} on a clock ({len(free)} of them not held "
+          f"in reset), left out of the figures  {verdict}")
 
 
 for tool in ["openroad"]:
@@ -131,6 +150,7 @@ for corner in CORNERS:
         if port[0] != 80:
             misses.append(f"{corner} adc port count")
             print(f"clocks: MISS {corner}: {port[0]} adc_data port registers found, 80 expected")
+        spares(channel, "ccp_channel", corner)
         judge(f"{corner} channel core_clk insertion", core[2], INSERTION_MAX)
         judge(f"{corner} channel core_clk skew ({core[0]} flops)", core[2] - core[1], CHANNEL_SKEW_MAX)
         judge(f"{corner} channel adc_dclk insertion", adc[2], INSERTION_MAX)
@@ -142,6 +162,7 @@ for corner in CORNERS:
         adc_top = need(top, "adc_dclk", "ccp_top", corner)
         bridge_core = need(top, "bridge_core", "ccp_top", corner)
         bridge_ctl = need(top, "bridge_ctl", "ccp_top", corner)
+        spares(top, "ccp_top", corner)
         judge(f"{corner} top core_clk insertion", core_top[2], INSERTION_MAX)
         judge(f"{corner} top adc_dclk insertion", adc_top[2], INSERTION_MAX)
         bridge = max(bridge_ctl[2] - bridge_core[1], bridge_core[2] - bridge_ctl[1])

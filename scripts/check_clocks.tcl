@@ -31,11 +31,17 @@ if {$level eq "ccp_channel"} {
 read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
 
-# late arrival of the rising edge at each standard-cell flop of a clock
+# late arrival of the rising edge at each standard-cell flop of a clock;
+# spare registers are listed apart and left out of the figures
+set clocked_spares {}
 proc arrivals {clock {prefix *} {exclude {}}} {
   set values {}
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
+    if {[string match spare_* [get_full_name $cell]]} {
+      lappend ::clocked_spares [get_full_name $cell]
+      continue
+    }
     if {![string match sg13g2_* [get_property $cell ref_name]] || ![string match $prefix [get_full_name $cell]]
         || ($exclude ne "" && [string match $exclude [get_full_name $cell]])} {
       continue
@@ -155,6 +161,26 @@ if {[info exists ::env(CHECK_MODE)] && $::env(CHECK_MODE) eq "shift"} {
     foreach port {core_clk adc_dclk} {
       puts [format "clocks pin %s %s %.4f" $instance $port [get_property [get_pins $instance/$port] arrival_max_rise]]
     }
+  }
+}
+
+# spare registers, those of them on a clock, and whether a tie cell holds
+# each of those in reset
+if {![info exists ::env(CHECK_MODE)] || $::env(CHECK_MODE) ne "shift"} {
+  set spares [get_cells -quiet -filter "ref_name=~sg13g2_sdf*" spare_*]
+  set clocked_spares [lsort -unique $clocked_spares]
+  puts "clocks spares [llength $spares] [llength $clocked_spares]"
+  foreach name $clocked_spares {
+    set reset [[[ord::get_db_block] findInst $name] findITerm RESET_B]
+    set held free
+    if {[$reset getNet] ne "NULL"} {
+      foreach iterm [[$reset getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [[$iterm getInst] getMaster] eq [[ord::get_db] findMaster sg13g2_tielo]} {
+          set held held
+        }
+      }
+    }
+    puts "spare_on_clock $name $held"
   }
 }
 puts "clocks done"

@@ -30,6 +30,11 @@ MACROS = [
     ("u_template", "RM_IHPSG13_1P_256x64_c2_bm_bist", 721.0, 840.0, "MX"),
 ]
 CHAIN_CLOCKS = ["adc_dclk", "core_clk", "core_clk", "core_clk"]
+SPARE_GROUPS = 20
+SPARE_CLOCK = "core_clk"
+SPARE_NAME = re.compile(r"spare_(\d+)_(\w+)_(\d+)")
+SPARE_GROUP = {"sdfrbp_1": 2, "nand2_1": 4, "nor2_1": 4, "a21oi_1": 2, "o21ai_1": 2, "mux2_1": 2, "xor2_1": 1,
+               "inv_1": 4, "buf_2": 1, "buf_4": 2, "dlygate4sd3_1": 2, "antennanp": 1, "tielo": 1, "tiehi": 1}
 SOUTH_PATTERNS = [r"adc_dclk", r"adc_data\[\d+\]", r"ts_sync"]
 
 results = []
@@ -63,11 +68,18 @@ def check_outline(block):
     report("outline aspect", low <= aspect <= high, f"{width:.2f} x {height:.2f} um, {aspect:.3f}", f"{low} to {high}")
 
 
+def is_spare(inst):
+    return inst.getName().startswith("spare_")
+
+
 def check_utilization(block):
     core = block.getCoreArea()
     core_area = microns(block, core.dx()) * microns(block, core.dy())
     cell_area = 0.0
+    spare_area = 0.0
     macro_area = 0.0
+    cells = 0
+    spares = 0
     for inst in block.getInsts():
         master = inst.getMaster()
         area = microns(block, master.getWidth()) * microns(block, master.getHeight())
@@ -75,10 +87,70 @@ def check_utilization(block):
             macro_area += area
         elif master.getType().startswith("CORE") and not master.isFiller():
             cell_area += area
+            cells += 1
+            if is_spare(inst):
+                spare_area += area
+                spares += 1
     utilization = 100.0 * (cell_area + macro_area) / core_area
-    figure = f"{utilization:.1f}% (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, core {core_area:.0f} um2)"
+    without = 100.0 * (cell_area - spare_area + macro_area) / core_area
+    figure = (f"{utilization:.1f}% with spare cells, {without:.1f}% without (standard cells {cell_area:.0f} um2 "
+              f"with {spare_area:.0f} um2 of spare cells, macros {macro_area:.0f} um2, core {core_area:.0f} um2)")
     target = f"{UTILIZATION_TARGET} +/- {UTILIZATION_TOLERANCE}%"
     report("utilization", abs(utilization - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE, figure, target)
+    print(f"  standard cells {cells}: {cells - spares} of the function, {spares} spare "
+          f"({100.0 * spare_area / cell_area if cell_area else 0.0:.2f}% of the standard-cell area)")
+
+
+# spare groups are placed whole, fixed and do-not-touch
+def check_spares(block):
+    groups = {}
+    loose = []
+    for inst in block.getInsts():
+        if not is_spare(inst):
+            continue
+        match = SPARE_NAME.fullmatch(inst.getName())
+        if not match or inst.getMaster().getName() != f"sg13g2_{match.group(2)}":
+            loose.append(inst.getName())
+            continue
+        groups.setdefault(int(match.group(1)), []).append(inst)
+    broken = []
+    open_inputs = []
+    clocked = 0
+    for group, members in sorted(groups.items()):
+        ties = {f"spare_{group}_lo", f"spare_{group}_hi"}
+        for inst in members:
+            for iterm in inst.getITerms():
+                if iterm.getMTerm().getSigType() in ("POWER", "GROUND") or iterm.getIoType() != "INPUT":
+                    continue
+                net = iterm.getNet()
+                # a register's clock pin is tied or on core_clk's tree
+                if net is not None and iterm.getMTerm().getName() == "CLK" and net.getName() not in ties:
+                    if clock_root(iterm) == SPARE_CLOCK:
+                        clocked += 1
+                        continue
+                if net is None or net.getName() not in ties:
+                    open_inputs.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+        mix = {}
+        for inst in members:
+            cell = SPARE_NAME.fullmatch(inst.getName()).group(2)
+            mix[cell] = mix.get(cell, 0) + 1
+        # the tree builder moves register clock pins, so only the other cells are do-not-touch
+        unfixed = [inst.getName() for inst in members if inst.getPlacementStatus() not in ("FIRM", "LOCKED")
+                   or not (inst.isDoNotTouch() or inst.getMaster().isSequential())]
+        if mix != SPARE_GROUP or unfixed:
+            broken.append(group)
+            print(f"  spare group {group}: {len(members)} cells, {len(unfixed)} not fixed or not do-not-touch")
+    for name in loose[:5]:
+        print(f"  spare cell {name} is named outside the scheme spare_<group>_<cell>_<index>")
+    for name in open_inputs[:5]:
+        print(f"  spare input {name} is open or on a net outside its group's ties")
+    cells = sum(len(members) for members in groups.values())
+    report("spare groups", len(groups) == SPARE_GROUPS and not broken and not loose,
+           f"{len(groups)} groups, {cells} cells, {len(broken)} groups incomplete or unfixed, {len(loose)} misnamed",
+           f"{SPARE_GROUPS} groups of {sum(SPARE_GROUP.values())} cells, FIRM, all but the registers do-not-touch")
+    report("spare inputs tied", not open_inputs,
+           f"{len(open_inputs)} inputs open or on other nets, {clocked} register clock pins on {SPARE_CLOCK}",
+           f"on the group's spare_<group>_lo or spare_<group>_hi, register clocks there or on {SPARE_CLOCK}")
 
 
 def find_macro(block, leaf, master_name):
@@ -325,11 +397,14 @@ def chain_successors(net):
 
 def check_chains(block):
     flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("sg13g2_sdf")]
+    spares = sorted((inst.getName() for inst in flops if is_spare(inst)),
+                    key=lambda name: [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)])
     plain = [inst for inst in block.getInsts()
              if re.match(r"sg13g2_(dfrbp|dfrbpq|dlh|dll)", inst.getMaster().getName())]
     report("registers without scan", not plain, len(plain), 0)
 
     seen = set()
+    stitched = []
     for index, clock in enumerate(CHAIN_CLOCKS):
         scan_in = block.findBTerm(f"scan_in[{index}]")
         scan_out = block.findBTerm(f"scan_out[{index}]")
@@ -349,15 +424,33 @@ def check_chains(block):
             inst = nexts[0]
             seen.add(inst.getName())
             chain.append(inst)
+            if is_spare(inst):
+                stitched.append(f"{inst.getName()} in chain {index}")
             net = inst.findITerm("Q").getNet()
-        roots = {clock_root(inst.findITerm("CLK")) for inst in chain}
+        roots = {clock_root(inst.findITerm("CLK")) for inst in chain if not is_spare(inst)}
         pure = roots == {clock}
         last = chain[-1].getName() if chain else "none"
         report(f"chain {index}", bool(chain) and ends and pure,
                f"{len(chain)} flops on {'/'.join(sorted(roots)) or 'none'}, ends at scan_out: {ends}",
                f"unbroken, all {clock}")
         report(f"chain {index} end", bool(chain) and "stage1" not in last, last, "no synchronizer first stage")
-    report("scan flops in a chain", len(seen) == len(flops), f"{len(seen)} of {len(flops)}", "all")
+
+    # spare registers: their scan data comes from a tie cell and their Q feeds no scan input
+    for name in spares:
+        inst = block.findInst(name)
+        scan_data = inst.findITerm("SCD").getNet()
+        drivers = [iterm.getInst().getMaster().getName() for iterm in scan_data.getITerms()
+                   if iterm.isOutputSignal()] if scan_data else []
+        nexts, ports = chain_successors(inst.findITerm("Q").getNet())
+        if name not in seen and (drivers not in (["sg13g2_tielo"], ["sg13g2_tiehi"]) or nexts or ports):
+            stitched.append(f"{name} on a scan path")
+    for item in stitched[:5]:
+        print(f"  spare register {item}")
+    print(f"  spare registers {len(spares)}: {' '.join(spares[:6])}{' ...' if len(spares) > 6 else ''}")
+    report("spare registers out of the chains", not stitched, f"{len(stitched)} of {len(spares)} on a scan path", 0)
+    chained = len([name for name in seen if not name.startswith("spare_")])
+    report("scan flops in a chain", chained == len(flops) - len(spares),
+           f"{chained} of {len(flops) - len(spares)}, spare registers left out", "all")
 
 
 def main():
@@ -388,6 +481,7 @@ def main():
     checks = [
         ("outline", lambda: check_outline(block)),
         ("utilization", lambda: check_utilization(block)),
+        ("spare groups", lambda: check_spares(block)),
         ("macros", lambda: check_macro_group(block)),
         ("pins", lambda: check_pins(block)),
         ("layers", lambda: check_layers(block, settings)),

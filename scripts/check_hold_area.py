@@ -21,14 +21,21 @@ def database(path):
     return None
 
 
+def is_spare(inst):
+    return inst.getName().startswith("spare_")
+
+
+# the spare groups' delay cells wait for an ECO and are never hold cells
 def is_hold_cell(inst):
+    if is_spare(inst):
+        return False
     return inst.getName().startswith("hold") or inst.getMaster().getName().startswith("sg13g2_dlygate")
 
 
-# cell classes by master; hold cells are also standard cells
+# cell classes by master; hold and spare cells are also standard cells
 def classify(block):
     micron = block.getDbUnitsPerMicron()
-    area = {"hold": 0.0, "cells": 0.0, "taps": 0.0, "fill": 0.0, "macros": 0.0}
+    area = {"hold": 0.0, "spare": 0.0, "cells": 0.0, "taps": 0.0, "fill": 0.0, "macros": 0.0}
     count = {key: 0 for key in area}
     for inst in block.getInsts():
         master = inst.getMaster()
@@ -50,6 +57,11 @@ def classify(block):
         if key == "cells" and is_hold_cell(inst):
             area["hold"] += size
             count["hold"] += 1
+        if is_spare(inst):
+            if key != "cells":
+                raise ValueError(f"spare cell {inst.getName()} has master {name} of type {kind}, not a standard cell")
+            area["spare"] += size
+            count["spare"] += 1
     return area, count
 
 
@@ -90,13 +102,20 @@ if __name__ == "__main__":
         print(f"hold_area: {level} database {path}")
         print(f"hold_area: {level} hold cells {count['hold']}, {area['hold']:.0f} um2 of {area['cells']:.0f} um2 "
               f"standard-cell area ({count['cells']} cells): {share:.2f}% (limit under {HOLD_LIMIT_PCT}%)  {verdict}")
+        spare_delay = sum(1 for inst in block.getInsts()
+                          if is_spare(inst) and inst.getMaster().getName().startswith("sg13g2_dlygate"))
+        print(f"hold_area: {level} spare cells {count['spare']}, {area['spare']:.0f} um2 "
+              f"({100.0 * area['spare'] / area['cells']:.2f}% of the standard-cell area, counted in it), "
+              f"their {spare_delay} delay cells not counted as hold cells")
 
         if level == "ccp_channel":
             core = block.getCoreArea()
             core_area = core.dx() * core.dy() / micron / micron
             used = area["cells"] + area["taps"] + area["macros"]
-            print(f"hold_area: {level} utilization {100.0 * used / core_area:.1f}% (cells {area['cells']:.0f}, "
-                  f"taps {area['taps']:.0f}, macros {area['macros']:.0f} um2 over a core of {core_area:.0f} um2)")
+            print(f"hold_area: {level} utilization {100.0 * used / core_area:.1f}% with spare cells, "
+                  f"{100.0 * (used - area['spare']) / core_area:.1f}% without (cells {area['cells']:.0f} with "
+                  f"{area['spare']:.0f} of spare cells, taps {area['taps']:.0f}, macros {area['macros']:.0f} um2 "
+                  f"over a core of {core_area:.0f} um2)")
 
     if misses:
         fail(f"{misses} levels missing or over the hold-buffer limit")

@@ -38,10 +38,9 @@ PY
 
 step channel_function signoff_step build/ci/signoff_channel signoff/ccp_channel.toml --only lock,design,bench,coverage,mutants
 step top_function signoff_step build/ci/signoff_top signoff/ccp_top.toml --only lock,design,bench,coverage,mutants
-step eco1_sources make eco1-sources
-step top_eco1_function signoff_step build/ci/signoff_top_eco1 signoff/ccp_top_eco1.toml --only lock,design,bench,coverage,mutants
 step constraints_table make check-constraints
 step antenna_selftest make check-antenna-selftest CHECK_OUT=build/ci/checks
+step antenna_margin_selftest make check-antenna-margin-selftest CHECK_OUT=build/ci/checks
 step channel_place make channel-synth channel-floorplan channel-place
 step channel_floorplan_check make channel-check-floorplan
 step channel_early signoff_step build/ci/early_channel signoff/ccp_channel.toml --early build/ccp_channel/flow/results/ihp-sg13g2/ccp_channel/base/3_place.odb

@@ -80,6 +80,7 @@ def count_cells(level, path):
 
     print(f"hold_report cells standard {count['cells']} {area['cells']:.1f}")
     print(f"hold_report cells hold {count['hold']} {area['hold']:.1f}")
+    print(f"hold_report cells spare {count['spare']} {area['spare']:.1f}")
     print(f"hold_report cells port {len(port_cells)} {sum(map(size, port_cells)):.1f}")
     print(f"hold_report cells clock {len(clock_cells)} {sum(map(size, clock_cells)):.1f}")
     print(f"hold_report ends {len(port_ends)} {len(ends)}")
@@ -181,7 +182,7 @@ def main():
         found = {words[2]: (int(words[3]), float(words[4])) for words in
                  (line.split() for line in text.splitlines() if line.startswith("hold_report cells "))}
         ends = re.search(r"^hold_report ends (\d+) (\d+)$", text, re.M)
-        if set(found) != {"standard", "hold", "port", "clock"} or not ends or found["standard"][0] == 0:
+        if set(found) != {"standard", "hold", "spare", "port", "clock"} or not ends or found["standard"][0] == 0:
             problem(f"{level} cells: incomplete report ({log})")
             continue
         if ends.group(1) != ends.group(2) or int(ends.group(1)) != PORT_ENDS[level]:
@@ -198,11 +199,15 @@ def main():
               f"{share:.2f}% (limit under {HOLD_LIMIT_PCT}%)  {verdict}")
         print(f"hold_report: {level} of these, adc port-register delay cells {found['port'][0]} "
               f"({found['port'][1]:.0f} um2), clock-path delay cells {found['clock'][0]} ({found['clock'][1]:.0f} um2)")
+        print(f"hold_report: {level} spare cells {found['spare'][0]} ({found['spare'][1]:.0f} um2) in the "
+              "standard-cell area, none of them hold cells")
         rows += [
             [level, odb, "standard_cells", "", "", found["standard"][0], "cells", "", ""],
             [level, odb, "standard_cell_area", "", "", f"{found['standard'][1]:.1f}", "um2", "", ""],
             [level, odb, "hold_cells", "", "", found["hold"][0], "cells", "", ""],
             [level, odb, "hold_area", "", "", f"{found['hold'][1]:.1f}", "um2", "", ""],
+            [level, odb, "spare_cells", "", "", found["spare"][0], "cells", "", ""],
+            [level, odb, "spare_area", "", "", f"{found['spare'][1]:.1f}", "um2", "", ""],
             [level, odb, "adc_port_delay_cells", "", "", found["port"][0], "cells", "", ""],
             [level, odb, "adc_port_delay_area", "", "", f"{found['port'][1]:.1f}", "um2", "", ""],
             [level, odb, "clock_delay_cells", "", "", found["clock"][0], "cells", "", ""],
@@ -290,7 +295,8 @@ def write_rst(path, databases, views, spefs, cells, slacks, notes, problems, mis
     lines = ["Hold-buffer report", "=================="]
     paragraph(lines, "This report is written by scripts/hold_report.py (make hold-report) from the final database "
               "of each level. Hold cells are the standard cells whose instance name starts with hold and every "
-              "sg13g2_dlygate cell, as scripts/check_hold_area.py counts them. Fill, decap, tap and endcap cells, "
+              "sg13g2_dlygate cell, as scripts/check_hold_area.py counts them, except the spare cells (spare_*). "
+              "Spare cells count in the standard-cell area and are shown apart. Fill, decap, tap and endcap cells, "
               "SRAMs and the channel blocks are not standard-cell area. The ADC port-register delay cells are the "
               "hold cells between the adc_data pins and the D pins of the u_adc_port registers (at the top, the "
               "adc_data pins of the channels). They are counted in the hold cells and shown apart, as are the "
@@ -317,16 +323,17 @@ def write_rst(path, databases, views, spefs, cells, slacks, notes, problems, mis
     body = []
     for level in LEVELS:
         if level not in cells:
-            body.append([level, "not read", "", "", "", "", "FAIL"])
+            body.append([level, "not read", "", "", "", "", "", "FAIL"])
             continue
         found = cells[level]
         share = 100.0 * found["hold"][1] / found["standard"][1]
         body.append([level, f"{found['standard'][1]:,.0f} ({found['standard'][0]:,})",
+                     f"{found['spare'][1]:,.0f} ({found['spare'][0]:,})",
                      f"{found['hold'][1]:,.0f} ({found['hold'][0]:,})",
                      f"{found['port'][1]:,.0f} ({found['port'][0]:,})",
                      f"{found['clock'][1]:,.0f} ({found['clock'][0]:,})", f"{share:.2f}",
                      "PASS" if share < HOLD_LIMIT_PCT else "FAIL"])
-    table(lines, ["Level", "Standard cells, um2 (cells)", "Hold cells, um2 (cells)",
+    table(lines, ["Level", "Standard cells, um2 (cells)", "of which spare cells", "Hold cells, um2 (cells)",
                   "of which ADC port delay", "of which on clock paths", "Hold share (%)", "Budget"], body)
 
     lines += ["", "Hold slack", "----------"]

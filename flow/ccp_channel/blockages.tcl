@@ -32,3 +32,6 @@ for {set i 1} {$i < [llength $macros]} {incr i} {
   puts "soft blockage between [[lindex $macros [expr {$i - 1}]] getName] and [[lindex $macros $i] getName]"
 }
 
+
+# spare-cell groups, once rows and keep-outs stand and before the power grid
+source [file join [file dirname [info script]] spares.tcl]

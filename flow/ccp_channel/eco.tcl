@@ -155,6 +155,12 @@ if {$::env(CHANNEL_ECO_GATE_BALANCE)} {
   }
 }
 
+# output ports within 0.1 ns of a shift hold miss on the routed channel
+# (shift_ports.tcl) get a delay cell ahead of their port buffer
+source $::env(CHANNEL_FLOW)/../shift_ports_apply.tcl
+shift_ports::read [list $results/5_4_shift_ports.fast.tcl $results/5_4_shift_ports.slow.tcl]
+utl::info FLW 59 "eco: [shift_ports::apply] output ports delayed for shift hold"
+
 # sizing and pin swaps only: a net that the repair creates has no extracted
 # parasitics and is timed on wire-load models (EST-0027), so the buffers that
 # repair_design put on the pedestal settings' fanout in the first trial of
@@ -223,6 +229,14 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 54 "eco: $changed cells new, resized or moved"
 
+# gate pins within the antenna margin on the routed wires get a diode before
+# the channel is routed again (antenna_repair.tcl)
+source $::env(CHANNEL_FLOW)/../antenna_repair.tcl
+set margin_pins [ccp_antenna::near_pins $ccp_antenna::margin $::env(REPORTS_DIR)/5_4_eco_antennas_routed.log]
+if {[llength $margin_pins] > 0} {
+  ccp_antenna::add_diodes $margin_pins
+}
+
 # the guides of the touched nets follow the new cells; every signal wire is
 # then destroyed and the channel routed again along the guides
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
@@ -247,7 +261,7 @@ while {[check_antennas] && $rounds < 3} {
   detailed_route {*}$route_args
   incr rounds
 }
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+ccp_antenna::repair 3 $route_args $::env(REPORTS_DIR)/5_4_eco_antennas.log
 if {![design_is_routed]} {
   error "eco: the channel has unrouted nets"
 }

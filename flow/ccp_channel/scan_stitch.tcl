@@ -80,9 +80,16 @@ proc can_end {inst} {
   return [expr {[llength [[[$inst findITerm Q] getNet] getBTerms]] == 0}]
 }
 
+# spare registers (spare_*) have their clock and scan pins tied and stay
+# out of every chain; they are counted and listed apart
 set domains [dict create adc_dclk {} core_clk {}]
+set spares {}
 foreach inst [$block getInsts] {
   if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    lappend spares [$inst getName]
     continue
   }
   set root [clock_root [$inst findITerm CLK]]
@@ -91,6 +98,8 @@ foreach inst [$block getInsts] {
   }
   dict lappend domains $root $inst
 }
+
+puts "scan: [llength $spares] spare registers left out: [lsort -dictionary $spares]"
 
 # chain 0 takes the adc_dclk registers, and the core_clk registers are
 # split into three bands of equal count from north to south

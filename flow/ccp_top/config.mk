@@ -116,6 +116,7 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # detailed route, fill and the final report
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_report.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_antenna.tcl
 # plain fill: the kit's decap cells break M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 

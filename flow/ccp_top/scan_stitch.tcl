@@ -98,9 +98,16 @@ proc can_end {inst} {
   return [expr {[llength [[[$inst findITerm Q] getNet] getBTerms]] == 0}]
 }
 
+# spare registers (spare_*) have their clock and scan pins tied and stay
+# out of every chain; they are counted and listed apart
 set chains [dict create 16 {} 17 {} 18 {} 19 {}]
+set spares {}
 foreach inst [$block getInsts] {
   if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    lappend spares [$inst getName]
     continue
   }
   set mux [clock_mux [$inst findITerm CLK]]
@@ -109,6 +116,8 @@ foreach inst [$block getInsts] {
   }
   dict lappend chains [dict get $chain_of_mux $mux] $inst
 }
+
+puts "scan: [llength $spares] spare registers left out: [lsort -dictionary $spares]"
 
 dict for {k members} $chains {
   set chain [serpentine $members $row_pitch]

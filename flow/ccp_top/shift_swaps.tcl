@@ -79,7 +79,12 @@ proc lift {driver registers mean gap} {
 }
 source $::env(RESULTS_DIR)/5_4_clock_lifts.tcl
 
-if {[llength $::lifts] > 0 || [llength $::hold_pins] > 0} {
+# output ports within 0.1 ns of a shift hold miss (shift_ports.tcl)
+source [file join [file dirname [info script]] .. shift_ports_apply.tcl]
+shift_ports::read [list $::env(RESULTS_DIR)/5_4_shift_ports.fast.tcl $::env(RESULTS_DIR)/5_4_shift_ports.slow.tcl]
+set port_delays 0
+
+if {[llength $::lifts] > 0 || [llength $::hold_pins] > 0 || [dict size $shift_ports::needs] > 0} {
   set ::clock_tree_built 1
   read_sdc $::env(TOP_FUNC_SDC)
   set_propagated_clock [all_clocks]
@@ -109,6 +114,8 @@ if {[llength $::lifts] > 0 || [llength $::hold_pins] > 0} {
       -net_name shift_hold_${count}_net
     utl::info FLW 91 [format "shift hold: %s, %s for %.3f ns" $pin_name $cell $need]
   }
+
+  set port_delays [shift_ports::apply]
 
   set longer [dict create sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 \
     sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 ""]
@@ -196,5 +203,5 @@ if {[llength $::lifts] > 0 || [llength $::hold_pins] > 0} {
   detailed_placement
   check_placement -verbose
 }
-utl::info FLW 78 "clock lift: [llength $::lifts] leaf groups lifted and [llength $::hold_pins] data pins delayed in 4_cts.odb"
+utl::info FLW 78 "clock lift: [llength $::lifts] leaf groups lifted, [llength $::hold_pins] data pins and $port_delays output ports delayed in 4_cts.odb"
 write_db $::env(RESULTS_DIR)/4_cts.odb
