@@ -119,9 +119,12 @@ top-shift-measure:
 	  CORNERS=slow TOP_SHIFT_SDC=$(CURDIR)/constraints/ccp_top.shift.sdc
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ccp_top/clock_measure.tcl RUN_LOG_NAME_STEM=5_4_clock_measure \
 	  CORNERS=slow
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ccp_top/setup_measure.tcl RUN_LOG_NAME_STEM=5_4_setup_measure \
+	  CORNERS=slow
 	for corner in fast slow; do \
 	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/shift_ports.tcl RUN_LOG_NAME_STEM=5_4_shift_ports_$$corner \
 	    CORNERS=$$corner SHIFT_PORTS_CORNER=$$corner SHIFT_PORTS_MARGIN=0.1 SHIFT_PORTS_DB=$(TOP_RESULTS)/5_3_fillcell.odb \
+	    SHIFT_PORTS_REGISTERS=1 \
 	    SHIFT_PORTS_SDC=$(CURDIR)/constraints/ccp_top.shift.sdc SHIFT_PORTS_OUT=$(TOP_RESULTS)/5_4_shift_ports.$$corner.tcl || exit 1; \
 	done
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ccp_top/shift_swaps.tcl RUN_LOG_NAME_STEM=5_4_shift_swaps \

@@ -64,6 +64,29 @@ foreach port [get_ports -filter "direction == output"] {
   incr count
   utl::info FLW 97 [format "shift ports: %s at %.3f ns (%s)" [get_full_name $port] $slack $corner]
 }
+
+# register data pins within the margin, for the top, whose post-route hold
+# measurement (shift_measure.tcl) reads the slow corner alone; the need is
+# written in slow-corner terms, where the delay cells are about 2.5 times
+# slower than at the fast corner
+if {[info exists ::env(SHIFT_PORTS_REGISTERS)] && $::env(SHIFT_PORTS_REGISTERS)} {
+  set scale [expr {$corner eq "fast" ? 2.5 : 1.0}]
+  set registers 0
+  foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 500 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port] || ![string match */D [get_full_name $pin]]} {
+      continue
+    }
+    if {![string match sg13g2_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set slack [get_property $path slack]
+    puts $file [list hold_pin [get_full_name $pin] [format %.4f [expr {($margin - $slack) * $scale}]]]
+    incr registers
+    utl::info FLW 94 [format "shift ports: register pin %s at %.3f ns (%s)" [get_full_name $pin] $slack $corner]
+  }
+  utl::info FLW 93 "shift ports: $registers register data pins within $margin ns of a hold miss at $corner"
+}
 close $file
 if {$timed == 0} {
   utl::error FLW 98 "shift ports: no output port is timed for hold"

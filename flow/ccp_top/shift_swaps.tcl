@@ -79,12 +79,38 @@ proc lift {driver registers mean gap} {
 }
 source $::env(RESULTS_DIR)/5_4_clock_lifts.tcl
 
-# output ports within 0.1 ns of a shift hold miss (shift_ports.tcl)
+# output ports within 0.1 ns of a shift hold miss (shift_ports.tcl), and
+# register pins within it at the fast corner, which shift_measure.tcl does
+# not read; a pin named twice keeps its larger need
 source [file join [file dirname [info script]] .. shift_ports_apply.tcl]
 shift_ports::read [list $::env(RESULTS_DIR)/5_4_shift_ports.fast.tcl $::env(RESULTS_DIR)/5_4_shift_ports.slow.tcl]
 set port_delays 0
+set needs [dict create]
+foreach entry $::hold_pins {
+  lassign $entry pin_name need
+  if {![dict exists $needs $pin_name] || [dict get $needs $pin_name] < $need} {
+    dict set needs $pin_name $need
+  }
+}
+set ::hold_pins {}
+dict for {pin_name need} $needs {
+  lappend ::hold_pins [list $pin_name $need]
+}
 
-if {[llength $::lifts] > 0 || [llength $::hold_pins] > 0 || [dict size $shift_ports::needs] > 0} {
+# weak gates driving long wires on func setup paths (setup_measure.tcl)
+set ::setup_buffers {}
+proc setup_buffer {pin} {
+  lappend ::setup_buffers $pin
+}
+set ::clock_buffers {}
+proc clock_buffer {net pins} {
+  lappend ::clock_buffers [list $net $pins]
+}
+source $::env(RESULTS_DIR)/5_4_setup_fixes.tcl
+set setup_count 0
+
+if {[llength $::lifts] > 0 || [llength $::hold_pins] > 0 || [dict size $shift_ports::needs] > 0
+    || [llength $::setup_buffers] > 0 || [llength $::clock_buffers] > 0} {
   set ::clock_tree_built 1
   read_sdc $::env(TOP_FUNC_SDC)
   set_propagated_clock [all_clocks]
@@ -116,6 +142,60 @@ if {[llength $::lifts] > 0 || [llength $::hold_pins] > 0 || [dict size $shift_po
   }
 
   set port_delays [shift_ports::apply]
+
+  # a buf_8 beside each listed gate drives all of its loads
+  foreach pin_name $::setup_buffers {
+    set pin [get_pins $pin_name]
+    if {[llength $pin] != 1} {
+      utl::error FLW 123 "setup buffer: no pin $pin_name in 4_cts.odb"
+    }
+    set net [get_nets -of_objects $pin]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    incr setup_count
+    while {[$block findInst setup_buffer_$setup_count] ne "NULL"} {
+      incr setup_count
+    }
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_name $net] -load_pins $loads \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name setup_buffer_$setup_count \
+      -net_name setup_buffer_${setup_count}_net
+    utl::info FLW 124 "setup buffer: setup_buffer_$setup_count after $pin_name, [llength $loads] loads"
+  }
+
+  # a buf_8 at the centre of each far cluster of a slow clock net's loads;
+  # the tree's database may hang a cluster on other leaf nets than the routed
+  # one does, so the pins are grouped by their net here
+  set clock_count 0
+  foreach entry $::clock_buffers {
+    lassign $entry net_name pin_names
+    set groups [dict create]
+    foreach pin_name $pin_names {
+      set pin [get_pins $pin_name]
+      if {[llength $pin] != 1} {
+        utl::error FLW 126 "clock buffer: no pin $pin_name in 4_cts.odb"
+      }
+      dict lappend groups [get_name [get_nets -of_objects $pin]] $pin
+    }
+    dict for {group_net pins} $groups {
+      set sum_x 0
+      set sum_y 0
+      foreach pin $pins {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      incr clock_count
+      while {[$block findInst clock_slew_$clock_count] ne "NULL"} {
+        incr clock_count
+      }
+      # insert_buffer appends a number to the names it is given
+      set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_8 -net $group_net -load_pins $pins \
+        -location [list [ord::dbu_to_microns [expr {$sum_x / [llength $pins]}]] [ord::dbu_to_microns [expr {$sum_y / [llength $pins]}]]] \
+        -buffer_name clock_slew_$clock_count -net_name clock_slew_${clock_count}_net]]
+      [[$buffer findITerm X] getNet] setSigType CLOCK
+      utl::info FLW 127 "clock buffer: [$buffer getName] on $group_net, [llength $pins] loads (routed on $net_name)"
+    }
+  }
 
   set longer [dict create sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 \
     sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 ""]
@@ -203,5 +283,5 @@ if {[llength $::lifts] > 0 || [llength $::hold_pins] > 0 || [dict size $shift_po
   detailed_placement
   check_placement -verbose
 }
-utl::info FLW 78 "clock lift: [llength $::lifts] leaf groups lifted, [llength $::hold_pins] data pins and $port_delays output ports delayed in 4_cts.odb"
+utl::info FLW 78 "clock lift: [llength $::lifts] leaf groups lifted, [llength $::hold_pins] data pins and $port_delays output ports delayed, [llength $::setup_buffers] gates and [llength $::clock_buffers] clock-load clusters buffered in 4_cts.odb"
 write_db $::env(RESULTS_DIR)/4_cts.odb
