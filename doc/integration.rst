@@ -487,12 +487,13 @@ The sign-off runs of both levels leave out the following checks.
    * - antenna ratios in the GDS
      - ccp_channel and ccp_top
      - signoff's antenna check reads the router's view, which has no
-       antenna figures for the channel's pins. The project's check
-       (scripts/check_antenna.py, `make check-antenna`, not part of make
-       signoff) runs the kit's deck on the whole GDS with no credit for a
-       diode that only a higher metal joins: channel 0 markers, release
-       1.0's top 6 markers on axi_araddr[3], revision 1.1's top with the
-       diode 0 markers (runs/release_build2.rst, runs/ccp_top_eco1.rst).
+       antenna figures for the channel's pins. Releases 1.0 and 1.1 were
+       checked with a stricter copy of the kit's deck, outside make signoff
+       (channel 0 markers, release 1.0's top 6 markers on axi_araddr[3],
+       revision 1.1's top with the diode 0 markers; runs/release_build2.rst,
+       runs/ccp_top_eco1.rst). From revision 2.0 on, make signoff runs the
+       kit's deck as shipped on each level's whole GDS and holds every net
+       of the router's view 10% below its limit (runs/checks_antenna.rst).
 
 Sign-off does not judge flat timing of the whole hierarchy, the channel's
 Liberty views against its layout, or whether the budgets of the two levels
@@ -608,20 +609,15 @@ file name.
 Rebuilding
 ~~~~~~~~~~
 
-``make signoff`` builds both levels of release 1.0 from RTL to GDS, runs
-sign-off and the project's checks at both levels, builds revision 1.1's top
-by the ECO on release 1.0's routed top, signs it off with its own
-configuration and runs the project's checks on it, and writes the hand-off
-set of release 1.1 last. ``make views`` writes the hand-off set again from
-the databases in build/: the channel's final database and the ECO top's
-(HANDOFF_TOP_RESULTS, by default the top's eco1 results folder), with the
-database names for the manifest from CHANNEL_RUN and TOP_RUN (by default
-release-1.0 and release-1.1). The set of release 1.0 is written with::
-
-   make views TOP_RUN=release-1.0 HANDOFF_TOP_RESULTS=build/ccp_top/flow/results/ihp-sg13g2/ccp_top/base
-
-The hold-buffer report of the same two databases (make eco1-hold-report)
-is copied beside the level folders when it exists.
+``make signoff`` at the head of the repository builds both levels of
+revision 2.0 from RTL to GDS, runs sign-off and the project's checks at both
+levels, and writes the hand-off set last. ``make views`` writes the set again
+from the databases in build/, with the database names for the manifest from
+CHANNEL_RUN and TOP_RUN (by default release-2.0). The hold-buffer report of
+the same two databases (make hold-report) is copied beside the level folders
+when it exists. Releases 1.0 and 1.1 are rebuilt from their own commits
+(f56690a and 49f1887), where ``make signoff`` and ``make views`` behave as
+those releases' notes above describe.
 
 HANDOFF moves the set to another folder, and HANDOFF_THREADS (2) sets the
 threads of the openroad sessions that write the top's views. Each run of

@@ -162,7 +162,7 @@ if {[llength $::lifts] > 0 || [llength $::hold_pins] > 0 || [dict size $shift_po
     utl::info FLW 124 "setup buffer: setup_buffer_$setup_count after $pin_name, [llength $loads] loads"
   }
 
-  # a buf_8 at the centre of each far cluster of a slow clock net's loads;
+  # a buf_8 at the centre of each cluster of a slow clock net's loads;
   # the tree's database may hang a cluster on other leaf nets than the routed
   # one does, so the pins are grouped by their net here
   set clock_count 0

@@ -1,0 +1,86 @@
+Revision 2.0 trial build
+========================
+
+The first build of revision 2.0 ran stage by stage in the working tree on
+2026-12-25, to find what the spare groups, the folded RTL and the new flow
+steps break before a clean ``make signoff``. The channel was built with the
+revision 2.0 flow. The top was built as a trial on release 1.1's channel
+views (build of 49f1887), since the new channel's views were not ready, so
+its timing figures show where the flow stands and are not revision 2.0's.
+
+Spare cells
+-----------
+
+Three faults of the first spare-cell script stopped the channel after
+placement, and each restarted it from the floorplan:
+
+* The registers' clock pins were tied low. On the placed channel,
+  ``signoff run --early`` failed constrained with "40 registers are clocked
+  in no mode", and structure failed with 40 undriven clock pins.
+  Case analysis on the tied pins cleared the per-mode items but not the
+  registers item. The registers' clock pins now join core_clk (the
+  specification, section Spare cells). The early run then passed constrained
+  (19 of 19), and structure and equiv passed on the placed database (6 of 6
+  each).
+* global_connect skips do-not-touch cells (ODB-0383, 1,001 warnings in the
+  channel's power-grid step), so 540 spare cells had no supply. The script
+  now joins VDD and VSS itself, and the same step reads 0 warnings and 0
+  spare cells without supply.
+* The clock pin is of type CLOCK in the kit's LEF, and the script tied only
+  SIGNAL pins, so the clock pins stayed open. Both types are now handled.
+
+The scan stitch left out 40 spare registers in the channel and 32 at the top,
+and the placed databases kept all 580 and 464 spare cells, FIRM.
+
+Trial top
+---------
+
+The trial top went through the three routes, the skew gate and a sign-off run
+of every layout and timing check except drc and lvs, with a configuration
+that named release 1.1's channel views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - third route, sign-off subset
+     - 18 checks pass; slack fails: func setup -0.075 ns slow,
+       u_ch2/rec_valid through u_arbiter to u_ch3/rec_ready; shift hold
+       -0.079 ns fast, u_rdo_read/link_ready to u_link_ready_sync/stage1
+   * - fourth route, with the fast-corner register measurement and the
+       setup buffers
+     - slack passes (setup +0.303 ns, hold +0.066 ns); clocks fails:
+       154.6 ps typical at spare_6_sdfrbp_1_0/CLK against 150
+   * - skew gate
+     - 0.667 ns, then 0.611 ns slow (gate 0.75 ns)
+   * - antenna margin
+     - 11 diodes, then 2, then no gate pin within 10% of its limit;
+       check-antenna-margin-top passes
+
+The setup miss came from a nor3_2 in the arbiter that drove 80 fF with
+0.82 ns of slew after routing. The global-route estimates had not shown it,
+and the top has no repair after routing. The shift hold miss was at the fast
+corner, which the top's post-route measurement did not read. Both are now
+measured on each routed top (setup_measure.tcl, and shift_ports.tcl with
+register pins), and the fixes go into the tree's database before the next
+route, like the shift alignment's swaps.
+
+The clock slew miss was a leaf net that the tree builder ran along 1.2 mm
+of the north strip to the spare registers of three groups. Clock nets whose
+register pins read more than 0.18 ns at the slow corner now get a buffer at
+the centre of each cluster of far loads.
+
+Channel
+-------
+
+The channel's port measurement found no output within 0.1 ns of a shift
+hold miss at either corner, and the ECO stage added 18 antenna diodes for
+gate pins within the 10% margin before routing again.
+
+Not run
+-------
+
+No clean ``make signoff`` of revision 2.0 has run, the top has not been
+built on the revision 2.0 channel, and neither drc nor lvs has run on a
+revision 2.0 top. The top's DRC with the extra rules has not run.

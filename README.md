@@ -66,7 +66,11 @@ Revision 2.0 is not signed off yet. It has revision 1.1's function in the
 RTL (ID 0x4343_5003), spare-cell groups at both levels, the kit's antenna
 deck as shipped in make signoff, shift-mode hold margins at output ports and
 a skew gate before the top's sign-off run. `make signoff` at the head of
-this repository builds revision 2.0. Releases 1.0 and 1.1 are built from
+this repository builds revision 2.0. Its first build ran stage by stage, and
+the top only on release 1.1's channel views
+([runs/revision_2.0_trial.rst](runs/revision_2.0_trial.rst)). The
+specification's section Spare cells gives the groups (channel 20 groups, 580
+cells, 7,910 um2; top 16 groups, 464 cells, 6,328 um2) and their ties. Releases 1.0 and 1.1 are built from
 their own commits, in a clean clone with an empty build folder: `git
 checkout 49f1887` (f56690a for release 1.0), then `make signoff
 SIGNOFF_FLAGS=--record` and `make release-runs`. Their builds, earlier runs
@@ -123,6 +127,16 @@ on a bad input (runs/checks_*.rst).
 | check-antenna-margin-channel, check-antenna-margin-top | scripts/check_antenna_margin.py | the router's antenna ratios, held below the kit's limits by the repair margin of flow/antenna_repair.tcl |
 
 ## Open, not run and weak
+
+- Revision 2.0 is not signed off. No clean `make signoff` of it has run,
+  no sign-off run has judged a revision 2.0 top built on the revision 2.0
+  channel, and the release runs and the top's DRC with the extra rules
+  (`make top-drc-extra`) have not run on it.
+- The spare registers' clock pins join core_clk and its tree, where the plan
+  tied them low, because sign-off fails a register that no mode clocks.
+- The top's post-route fixes (setup buffers, fast-corner hold cells, clock
+  buffers at far loads) were tried on the trial top alone, on release 1.1's
+  channel views.
 
 - Not run: the kit's density rules (no metal fill is drawn), and the kit's
   extra DRC rules at the top, which outran the 180-minute time-out on
