@@ -612,6 +612,32 @@ instance between the same databases.
        (969 um2), ECO stage 7 clock buffers, 17 gate-balance cells and 9
        resized drivers (401 um2)
 
+.. list-table:: Channel utilization in the revision 2.0 trial build
+   :header-rows: 1
+
+   * - Stage
+     - Standard cells (of them spare)
+     - Utilization with spares
+     - Without spares
+   * - placed (3_place)
+     - 30,954 cells (580), 467,021 um2 (7,911)
+     - 51.0%
+     - 50.5%
+   * - after the tree and hold repair (4_cts)
+     - 34,185 cells (580), 527,143 um2 (7,911)
+     - 54.6%
+     - 54.1%
+   * - final (6_final)
+     - 35,158 cells (580), 544,612 um2 (7,911)
+     - 55.7%
+     - 55.2%
+
+The spare groups add 0.5 points at every stage, as planned. Without them
+the channel reads 0.1 to 0.5 points more than release 1.0, although its RTL
+is unchanged. The repair steps after placement added that area, and its
+cause has not been analysed. These figures are check_floorplan.py's on the
+trial build (runs/revision_2.0_trial.rst), not on a clean build.
+
 The stage after the tree reads above 52% because the outline was frozen from
 an estimate and every later cell is placed inside it. The estimate was about
 495,000 um2 of standard cells at this stage, the placed area of the depth-8

@@ -52,8 +52,12 @@ that named release 1.1's channel views.
        setup buffers
      - slack passes (setup +0.303 ns, hold +0.066 ns); clocks fails:
        154.6 ps typical at spare_6_sdfrbp_1_0/CLK against 150
+   * - fifth route, far clock loads buffered
+     - slack passes (setup +0.237 ns, hold +0.085 ns); clocks fails:
+       150.1 ps typical at spare_5_sdfrbp_1_1/CLK, a near load of the
+       same leaf net
    * - skew gate
-     - 0.667 ns, then 0.611 ns slow (gate 0.75 ns)
+     - 0.667, 0.611 and 0.659 ns slow (gate 0.75 ns)
    * - antenna margin
      - 11 diodes, then 2, then no gate pin within 10% of its limit;
        check-antenna-margin-top passes
@@ -67,20 +71,64 @@ register pins), and the fixes go into the tree's database before the next
 route, like the shift alignment's swaps.
 
 The clock slew miss was a leaf net that the tree builder ran along 1.2 mm
-of the north strip to the spare registers of three groups. Clock nets whose
-register pins read more than 0.18 ns at the slow corner now get a buffer at
-the centre of each cluster of far loads.
+of the north strip to the spare registers of three groups. A buffer at each
+cluster of loads more than 150 um from the driver left a near spare register
+on the long wire, at 150.1 ps. Clock nets whose register pins read more than
+0.16 ns at the slow corner now get a buffer at every cluster of their
+register loads, so that the long wire drives buffer inputs alone. The sixth
+route of the trial applied that rule before SRAM clock pins were excluded
+from it, and buffered u_rdo_fifo's and u_t2d's clock pins at 0.176 ns, so it
+is no test of the committed rule.
 
 Channel
 -------
 
 The channel's port measurement found no output within 0.1 ns of a shift
-hold miss at either corner, and the ECO stage added 18 antenna diodes for
-gate pins within the 10% margin before routing again.
+hold miss at either corner. The ECO stage added 18 antenna diodes for gate
+pins within the 10% margin before routing again, and 4 more in one round
+after it, and then no gate pin lay within the margin
+(check-antenna-margin-channel: PASS, worst net at 0.849 of its limit).
+check-utilization passes at 55.7% with the spare cells and 55.2% without
+(35,158 cells, 580 of them spare, 7,911 um2).
+
+The sign-off run of the finished channel fails slack. Func setup at the slow
+corner misses by -2.199 ns from u_reader.current_time[6] to
+u_reader.current_time[31], 37 endpoints, -23.05 ns in all. The path is the
+reader's 32-bit time count, about 30 gates whose nets carry 40 to 80 fF
+each. The stages show where it went wrong:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Revision 2.0 trial
+     - Release 1.1 build
+   * - placement, worst setup
+     - -0.04 ns
+     - -0.02 ns
+   * - after the tree: setup repair, then hold repair
+     - -0.013 ns, then -1.14 ns after 1,187 hold buffers
+     - 0.00 ns after 681 hold buffers
+   * - ECO stage on the routed channel, before and after
+     - -4.13 ns, -2.20 ns
+     - met
+   * - time-count gates (_7530_ to _7937_), y range
+     - 450 to 488 um placed, 329 to 484 um after global route, 295 to 484 um
+       final
+     - 495 to 582 um final
+
+The count's registers lie at y 435 to 503 um up to global route, while the
+legalization after each repair step pushes its gates up to 150 um south. Spare groups
+5 (x 1008, y 514) and 19 (x 838, y 495) stand in the same rows of the east
+column, beside the reader as planned, and the hold repair put in 1.7 times
+the buffers of release 1.1. Neither cause is proven. The next build must
+find which stage moves the gates before the groups beside the reader are
+moved.
 
 Not run
 -------
 
 No clean ``make signoff`` of revision 2.0 has run, the top has not been
 built on the revision 2.0 channel, and neither drc nor lvs has run on a
-revision 2.0 top. The top's DRC with the extra rules has not run.
+revision 2.0 top. The top's DRC with the extra rules has not run, nor has
+the kit's antenna deck on a revision 2.0 GDS.

@@ -749,3 +749,50 @@ rerouted. Project checks on both top databases pass (release 1.0's: clocks
 0.760 ns across levels, hold cells 3.76%, flat timing, compare-views; the
 ECO's: clocks 0.758 ns across levels, window 0.090 ns, bridge 0.362 ns,
 hold cells 3.75%, flat timing, compare-views).
+
+Revision 2.0 trial build
+------------------------
+
+Stage by stage in the working tree, the top on release 1.1's channel views
+(runs/revision_2.0_trial.rst). Sign-off ran without drc and lvs on the trial
+top, in a configuration that named those views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Setup (ns)
+     - Hold (ns)
+     - Skew across levels (ns)
+     - Failed
+   * - channel, final
+     - slack fails, the other checks so far pass
+     - -2.199 (u_reader time count)
+     - 
+     - 
+     - slack
+   * - placed channel, early
+     - tied spare clocks: constrained fails; clocked spares: PASS
+     - 
+     - 
+     - 
+     - registers clocked in no mode (tied clocks)
+   * - trial top, third route
+     - 18 checks pass, slack fails
+     - -0.075
+     - -0.079 (fast, shift)
+     - 0.667
+     - slack
+   * - trial top, fourth route
+     - slack passes, clocks fails
+     - +0.303
+     - +0.066
+     - 0.611
+     - clock-pin slew 154.6 ps typical at a spare register
+   * - trial top, fifth route
+     - 9 of 10 checks pass
+     - +0.237
+     - +0.085
+     - 0.659
+     - clock-pin slew 150.1 ps typical at a spare register

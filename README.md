@@ -128,8 +128,11 @@ on a bad input (runs/checks_*.rst).
 
 ## Open, not run and weak
 
-- Revision 2.0 is not signed off. No clean `make signoff` of it has run,
-  no sign-off run has judged a revision 2.0 top built on the revision 2.0
+- Revision 2.0 is not signed off. Its trial channel misses func setup by
+  2.199 ns in the reader's time count, whose gates the repair steps push
+  up to 150 um from its registers, beside two spare groups
+  (runs/revision_2.0_trial.rst). No clean `make signoff` of it has run, no
+  sign-off run has judged a revision 2.0 top built on the revision 2.0
   channel, and the release runs and the top's DRC with the extra rules
   (`make top-drc-extra`) have not run on it.
 - The spare registers' clock pins join core_clk and its tree, where the plan
