@@ -121,9 +121,46 @@ The count's registers lie at y 435 to 503 um up to global route, while the
 legalization after each repair step pushes its gates up to 150 um south. Spare groups
 5 (x 1008, y 514) and 19 (x 838, y 495) stand in the same rows of the east
 column, beside the reader as planned, and the hold repair put in 1.7 times
-the buffers of release 1.1. Neither cause is proven. The next build must
-find which stage moves the gates before the groups beside the reader are
-moved.
+the buffers of release 1.1. Neither cause is proven. Cell density, by cell centre, in the
+east column around the reader reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Box (um)
+     - Revision 2.0 trial, placed / global route
+     - Release 1.1, placed / global route
+   * - x 700 to 1,106, y 250 to 650 (reader and smoothing)
+     - 0.64 / 0.75 (2,373 um2 of spare cells in it)
+     - 0.61 / 0.70
+   * - x 950 to 1,106, y 400 to 530 (the time count)
+     - 0.85 / 0.97
+     - 0.80 / 0.96
+   * - x 100 to 1,000, y 900 to 1,400 (north band)
+     - 0.42 / 0.47
+     - 0.40 / 0.46
+
+The reader's part of the east column was already the densest region of
+release 1.1, and revision 2.0 adds 5 points there, of which the six spare
+groups in the box give 1.5 and the repair steps the rest.
+
+A second channel was taken through the tree with the east column's groups
+moved off the reader's rows (anchors 780 300, 780 580, 1030 200, 960 740,
+870 700 and 1030 700 in place of 860 350, 860 500, 1030 300, 1030 520, 870
+640 and 1030 640). The tree step still ended at -1.05 ns after 1,264 hold
+buffers, so the groups beside the reader are not the cause. The same placed
+database with the 40 spare registers' clock pins disconnected took 627 hold
+buffers in the tree step (1,254 endpoints), against 1,264 with them on
+core_clk and 681 in release 1.1, and ended at -0.80 ns. The spare registers
+on the tree thus double the hold repair, and something else costs setup
+after the tree as well. Both need a look at the tree's skew and at the
+failing paths of the tree step before the next build.
+
+The sign-off run of the trial channel otherwise passes 28 checks, DRC with
+the extra rules and LVS among them (hold +0.056 ns, power 36.05 mW). record
+fails too, since runs/signoff.csv still holds release 1.1's channel (wire
+length 2.2187e+06 against 2.1632e+06 um); a recorded clean build replaces
+those rows.
 
 Not run
 -------

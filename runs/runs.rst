@@ -767,11 +767,11 @@ top, in a configuration that named those views.
      - Skew across levels (ns)
      - Failed
    * - channel, final
-     - slack fails, the other checks so far pass
+     - 28 checks pass, slack and record fail
      - -2.199 (u_reader time count)
+     - +0.056
      - 
-     - 
-     - slack
+     - slack, record (release 1.1's rows)
    * - placed channel, early
      - tied spare clocks: constrained fails; clocked spares: PASS
      - 

@@ -130,7 +130,9 @@ on a bad input (runs/checks_*.rst).
 
 - Revision 2.0 is not signed off. Its trial channel misses func setup by
   2.199 ns in the reader's time count, whose gates the repair steps push
-  up to 150 um from its registers, beside two spare groups
+  up to 150 um from its registers. The spare registers on core_clk double
+  the hold repair of the tree step (1,264 buffers against 627 without
+  them), and setup after that step reads -0.80 ns even without them
   (runs/revision_2.0_trial.rst). No clean `make signoff` of it has run, no
   sign-off run has judged a revision 2.0 top built on the revision 2.0
   channel, and the release runs and the top's DRC with the extra rules
