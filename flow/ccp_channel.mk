@@ -6,11 +6,11 @@ CHANNEL_CONFIG = $(CURDIR)/flow/ccp_channel/config.mk
 CHANNEL_RTL_DIRS ?= rtl
 # threads of each stage, pinned, since placement and routing repeat exactly
 # only at a fixed thread count: synthesis and floorplan on 8, placement,
-# tree and global route on 4, detailed route and the final step on 6, as
-# ccp_channel_route5 and ccp_channel_route6 were built
+# tree and global route on 4, detailed route and the final step on 12 (6 up
+# to revision 2.0's trial build; the channel builds alone, ahead of the top)
 CHANNEL_CORES = 8
 CHANNEL_PLACE_CORES = 4
-CHANNEL_ROUTE_CORES = 6
+CHANNEL_ROUTE_CORES = 12
 
 CHANNEL_ORFS_AT = mkdir -p $(CHANNEL_WORK) && $(MAKE) -C $(CHANNEL_WORK) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CHANNEL_CONFIG) WORK_HOME=$(CHANNEL_WORK) NUM_CORES=$(1)

@@ -5,7 +5,7 @@ TOP_SDC ?= $(CURDIR)/constraints/ccp_top.func.sdc
 TOP_WORK ?= $(CURDIR)/build/ccp_top/flow
 TOP_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/ccp_top/config.mk WORK_HOME=$(TOP_WORK) \
            CHANNEL_VIEWS=$(TOP_CHANNEL_VIEWS) CHANNEL_LIB_DIR=$(TOP_CHANNEL_LIBS) TOP_RTL=$(TOP_RTL) \
-           TOP_FUNC_SDC=$(TOP_SDC) NUM_CORES=4
+           TOP_FUNC_SDC=$(TOP_SDC) NUM_CORES=8
 
 # until the channel flow writes its GDS, the top's GDS holds an empty ccp_channel
 TOP_EMPTY_GDS = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)

@@ -17,12 +17,17 @@
 # scan enable and active-low reset to the tie-low net (held in reset), the
 # other inputs split between the tie-low and tie-high nets. Outputs stay open.
 #
-# The registers' clock pins join the level's core_clk net and its tree:
-# sign-off fails a register that no mode clocks ("registers clocked in no
-# mode" in the constrained check of the placed channel with tied clock pins),
-# and case analysis on the tied pins did not clear it. Held in reset, they
-# never toggle. Registers are not do-not-touch, since the tree builder moves
-# their clock pins onto its leaf nets.
+# The registers' clock pins join the level's core_clk net: sign-off fails a
+# register that no mode clocks ("registers clocked in no mode" in the
+# constrained check of the placed channel with tied clock pins), and case
+# analysis on the tied pins did not clear it. Held in reset, they never
+# toggle. They stay out of the tree: spare::clocks_off takes their clock pins
+# off the net before the tree is built, and spare::clocks_on joins each to the
+# nearest leaf net of the built tree that has room under the fanout limit. As
+# sinks of the tree builder they reshaped the channel's register tree (59 leaf
+# buffers against none, 1,187 hold buffers against 627 without them, revision
+# 2.0 trial build). Registers are not do-not-touch, since their clock pins
+# move.
 
 namespace eval spare {
   # the group's contents: master, count and the tie net of its inputs
@@ -314,4 +319,94 @@ proc spare::place_groups {anchors clock_net {macro_margin 30.0} {core_margin 10.
   }
   puts "spare: $group groups, $placed cells"
   return $placed
+}
+
+# takes the spare registers' clock pins off their net ahead of the tree
+# builder; returns the number of pins
+proc spare::clocks_off {} {
+  set block [ord::get_db_block]
+  set ::spare_clock_pins {}
+  foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]] || ![[$inst getMaster] isSequential]} {
+      continue
+    }
+    set iterm [$inst findITerm CLK]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      error "spare: [$inst getName]/CLK is on no net"
+    }
+    lappend ::spare_clock_pins [list [$inst getName] [$net getName]]
+    $iterm disconnect
+  }
+  puts "spare: [llength $::spare_clock_pins] register clock pins held apart from the tree"
+  return [llength $::spare_clock_pins]
+}
+
+# joins each clock pin taken off by spare::clocks_off to the nearest net of
+# the built tree below its former net (reached through tree buffers, so never
+# behind a clock gate) whose loads include a register and number under the
+# fanout limit; returns the number of pins joined
+proc spare::clocks_on {{fanout_limit 8}} {
+  set block [ord::get_db_block]
+  if {![info exists ::spare_clock_pins]} {
+    error "spare: clocks_on without clocks_off"
+  }
+  set joined 0
+  foreach entry $::spare_clock_pins {
+    lassign $entry inst_name root_name
+    set inst [$block findInst $inst_name]
+    set iterm [$inst findITerm CLK]
+    lassign [$iterm getAvgXY] found x y
+    set root [$block findNet $root_name]
+    if {$root eq "NULL"} {
+      error "spare: clock net $root_name is gone"
+    }
+    # the tree below the root, through buffers only
+    set best ""
+    set pending [list $root]
+    while {[llength $pending] > 0} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      set loads 0
+      set registers 0
+      set driver ""
+      foreach it [$net getITerms] {
+        if {[$it isOutputSignal]} {
+          set driver $it
+          continue
+        }
+        if {![$it isInputSignal]} {
+          continue
+        }
+        incr loads
+        set load [$it getInst]
+        set master [$load getMaster]
+        if {[string match sg13g2_buf_* [$master getName]]} {
+          set output [[$load findITerm X] getNet]
+          if {$output ne "NULL"} {
+            lappend pending $output
+          }
+        } elseif {[$master isSequential] && ![$master isBlock]} {
+          incr registers
+        }
+      }
+      if {$driver eq "" || $registers == 0 || $loads >= $fanout_limit} {
+        continue
+      }
+      lassign [$driver getAvgXY] found dx dy
+      set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      error "spare: no leaf net below $root_name with room for $inst_name/CLK"
+    }
+    $iterm connect $best
+    incr joined
+    puts [format "spare: %s/CLK on %s, %.0f um from its driver" $inst_name [$best getName] \
+      [ord::dbu_to_microns $best_distance]]
+  }
+  return $joined
 }

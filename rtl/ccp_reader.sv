@@ -195,7 +195,35 @@ module ccp_reader (
   logic [6:0]  low_difference;
   logic [25:0] upper_less_one;
   assign low_difference = {1'b0, current_time[5:0]} - {1'b0, current_q};
-  assign upper_less_one = current_time[31:6] - 26'd1;
+
+  // Bit i of the decrement flips when all upper bits below it are zero. That
+  // condition is formed in groups of four bits and a prefix over the groups,
+  // and the group and prefix nets are kept through synthesis: mapped for
+  // area, 'current_time[31:6] - 1' became a ripple of 16 gates, and the path
+  // through it followed the placement (+0.22 ns in release 1.1, -2.20 ns in
+  // the revision 2.0 trial build at the slow corner). The function is
+  // unchanged.
+  (* keep *) logic [5:0] upper_group_zero;   // bits 4g+3..4g of the upper part are zero
+  (* keep *) logic [6:1] upper_prefix_zero;  // groups 0..g-1 are zero
+  logic [25:0] upper_zero_below;
+  for (genvar g = 0; g < 6; g++) begin : g_upper_group
+    assign upper_group_zero[g] = ~|current_time[6 + 4*g +: 4];
+  end
+  for (genvar g = 1; g < 7; g++) begin : g_upper_prefix
+    assign upper_prefix_zero[g] = &upper_group_zero[g-1:0];
+  end
+  for (genvar i = 0; i < 26; i++) begin : g_upper_borrow
+    if (i < 4 && i == 0) begin : g_first
+      assign upper_zero_below[i] = 1'b1;
+    end else if (i < 4) begin : g_low
+      assign upper_zero_below[i] = ~|current_time[6 +: i];
+    end else if (i % 4 == 0) begin : g_group_start
+      assign upper_zero_below[i] = upper_prefix_zero[i/4];
+    end else begin : g_inner
+      assign upper_zero_below[i] = upper_prefix_zero[i/4] & ~|current_time[6 + 4*(i/4) +: i%4];
+    end
+    assign upper_less_one[i] = current_time[6 + i] ^ upper_zero_below[i];
+  end
 
   always_ff @(posedge time_clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -7,6 +7,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 source $::env(CHANNEL_FLOW)/sram_clocks_on.tcl
+# spare registers join the nearest leaf net of the built tree
+spare::clocks_on
 estimate_parasitics -placement
 report_channel_clocks
 report_tns

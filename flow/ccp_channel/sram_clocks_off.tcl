@@ -18,3 +18,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "clock: [llength $::sram_clock_pins] sram clock pins held apart from the tree"
+
+# the spare registers stay out of the tree as well (flow/spare_cells.tcl)
+source [file join [file dirname [info script]] .. spare_cells.tcl]
+spare::clocks_off

@@ -39,6 +39,11 @@ proc add_spine {block buffer source_net sink spine_y spacing} {
 # core_clk: a copy of the root mux feeds the channel pins and the divider,
 # so that the top's own tree can be delayed apart from them; the port itself
 # meets one buffer, which drives both muxes
+# the spare registers stay out of the tree (flow/spare_cells.tcl); post_cts.tcl
+# joins them to the nearest leaf net of the built tree
+source [file join [file dirname [info script]] .. spare_cells.tcl]
+spare::clocks_off
+
 set root_mux [$block findInst u_core_clk_mux/u_cell]
 set port_net [[$root_mux findITerm A0] getNet]
 set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clock_core_port]
