@@ -39,6 +39,8 @@ PY
 step channel_function signoff_step build/ci/signoff_channel signoff/ccp_channel.toml --only lock,design,bench,coverage,mutants
 step top_function signoff_step build/ci/signoff_top signoff/ccp_top.toml --only lock,design,bench,coverage,mutants
 step constraints_table make check-constraints
+step reader_decrement python3 scripts/prove_reader_decrement.py
+step reader_decrement_probe python3 scripts/prove_reader_decrement.py --probe
 step antenna_selftest make check-antenna-selftest CHECK_OUT=build/ci/checks
 step antenna_margin_selftest make check-antenna-margin-selftest CHECK_OUT=build/ci/checks
 step channel_place make channel-synth channel-floorplan channel-place
