@@ -810,12 +810,19 @@ and RESET_B go to the tie-low net, so each register is held in reset and
 reads 0. NOR, MUX, XOR and diode inputs go to the tie-low net, and the other
 gates' inputs to the tie-high net. Outputs are left open. The registers'
 clock pins are connected to core_clk (at the top, to the output of the
-core_clk root mux) and are built into its tree like any other register.
-Sign-off requires every register to be clocked in some mode. With the clock
-pins tied low, the constrained check of the placed channel failed with "40
-registers are clocked in no mode", and case analysis on the tied pins did not
-clear it. Held in reset, the spare registers never change state, so they
-cost only their clock-pin load on the tree.
+core_clk root mux) through placement, and stay out of the clock tree: the
+tree step takes them off the net before the tree is built and then joins
+each to the nearest leaf net of the built tree whose loads include a
+register and number fewer than eight (flow/spare_cells.tcl, spare::clocks_off
+and spare::clocks_on). Sign-off requires every register to be clocked in some
+mode. With the clock pins tied low, the constrained check of the placed
+channel failed with "40 registers are clocked in no mode", and case analysis
+on the tied pins did not clear it. As sinks of the tree builder, the spare
+registers reshaped the channel's register tree in the first revision 2.0
+build (59 leaf buffers where release 1.1 had none, and 1,187 hold buffers in
+the tree step against 627 with their clock pins off the net). Held in reset,
+the spare registers never change state, so they cost only their clock-pin
+load on a leaf net.
 
 The scan stitch leaves out every register named spare_*, and the scan check
 lists them apart. Spare cells count in the standard-cell area and in
@@ -913,7 +920,19 @@ more, in ccp_regfile and ccp_top. Reason: the respin of revision 2.0 takes in
 the released ECO of revision 1.1 (review case E1), whose RTL change had until
 then been kept as a patch applied to a copy of the sources. The two modules
 now hold that patch as it stands, with a new ID value so that software can
-tell revision 2.0 from release 1.1. The channel RTL does not change.
+tell revision 2.0 from release 1.1.
+
+Revision 2.0 also changes ccp_reader. The decrement of current_time's upper
+26 bits is formed from the zero conditions of four-bit groups and a prefix
+over the groups, whose nets are kept through synthesis, in place of
+``current_time[31:6] - 26'd1``. Reason: mapped for area, the subtraction
+became a ripple of 16 gates, and the path through it followed the placement:
++0.22 ns after the tree in release 1.1, and -2.20 ns slow func setup in the
+sign-off run of revision 2.0's first channel build, whose placement the
+spare groups had changed. The function is the same for every input:
+scripts/prove_reader_decrement.py proves it against the subtraction with
+yosys, and its probe, a wrong variant, fails. The channel bench covers it as
+before.
 
 .. list-table::
    :header-rows: 1
