@@ -344,8 +344,11 @@ proc spare::clocks_off {} {
 
 # joins each clock pin taken off by spare::clocks_off to the nearest net of
 # the built tree below its former net (reached through tree buffers, so never
-# behind a clock gate) whose loads include a register and number under the
-# fanout limit; returns the number of pins joined
+# behind a clock gate) whose loads number under the fanout limit, nearness
+# being the distance to the net's nearest pin, along which its wire runs;
+# returns the number of pins joined. At the top, whose registers are sparse,
+# the leaf nets are full and the nearest leaf with room lay up to 1.3 mm
+# from a group, so any net of the tree serves.
 proc spare::clocks_on {{fanout_limit 8}} {
   set block [ord::get_db_block]
   if {![info exists ::spare_clock_pins]} {
@@ -368,11 +371,16 @@ proc spare::clocks_on {{fanout_limit 8}} {
       set net [lindex $pending 0]
       set pending [lrange $pending 1 end]
       set loads 0
-      set registers 0
-      set driver ""
+      set driven 0
+      set distance ""
       foreach it [$net getITerms] {
+        lassign [$it getAvgXY] found px py
+        set d [expr {abs($px - $x) + abs($py - $y)}]
+        if {$distance eq "" || $d < $distance} {
+          set distance $d
+        }
         if {[$it isOutputSignal]} {
-          set driver $it
+          set driven 1
           continue
         }
         if {![$it isInputSignal]} {
@@ -380,21 +388,16 @@ proc spare::clocks_on {{fanout_limit 8}} {
         }
         incr loads
         set load [$it getInst]
-        set master [$load getMaster]
-        if {[string match sg13g2_buf_* [$master getName]]} {
+        if {[string match sg13g2_buf_* [[$load getMaster] getName]]} {
           set output [[$load findITerm X] getNet]
           if {$output ne "NULL"} {
             lappend pending $output
           }
-        } elseif {[$master isSequential] && ![$master isBlock]} {
-          incr registers
         }
       }
-      if {$driver eq "" || $registers == 0 || $loads >= $fanout_limit} {
+      if {!$driven || $loads >= $fanout_limit} {
         continue
       }
-      lassign [$driver getAvgXY] found dx dy
-      set distance [expr {abs($dx - $x) + abs($dy - $y)}]
       if {$best eq "" || $distance < $best_distance} {
         set best $net
         set best_distance $distance
@@ -405,7 +408,7 @@ proc spare::clocks_on {{fanout_limit 8}} {
     }
     $iterm connect $best
     incr joined
-    puts [format "spare: %s/CLK on %s, %.0f um from its driver" $inst_name [$best getName] \
+    puts [format "spare: %s/CLK on %s, %.0f um from its nearest pin" $inst_name [$best getName] \
       [ord::dbu_to_microns $best_distance]]
   }
   return $joined
