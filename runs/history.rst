@@ -42,176 +42,6 @@ commit 49f1887 and before.
      - +0.006 (fast, shift, rdo_data[8] output)
      - runs/release_1.1.rst, runs/ccp_top_eco1.rst
 
-Release 1.1: targets and results
----------------------------------
-
-Release 1.1 (commit 49f1887) was the newest signed-off release before
-revision 2.0. Every level ended SIGNOFF PASS in one ``make signoff
-SIGNOFF_FLAGS=--record`` from a clean checkout and in ``signoff run
---release`` on that build, and every project check passed (release_1.1.rst).
-"release-1.1 channel" and "release-1.1 top" are its recorded runs of the
-channel and of the ECO configuration (runs/signoff.csv at commit 49f1887),
-and "release-1.1
-checks" its project checks (on release 1.0's databases where a row says
-channel, on the ECO database where it says top). The channel is release
-1.0's.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Target
-     - Required
-     - Measured
-     - Run
-   * - Subtract-retest loop
-     - at most 8 cycles
-     - 8
-     - release-1.1 channel, bench_max_loop_cycles
-   * - Window with 16 subtractions
-     - at most 192 cycles
-     - 192
-     - same, bench_max_window_cycles
-   * - Benches on RTL
-     - pass
-     - channel 15 of 15 items, top 17 of 17 (11 runs, rdo_full among them)
-     - release-1.1 channel, release-1.1 top
-   * - Gate-level simulation
-     - pass
-     - channel 22 of 22 items, top 22 of 22 (the ECO's final netlist)
-     - release-1.1 channel, release-1.1 top
-   * - Mutants
-     - 85% of 30, 70% of 20
-     - channel 27 of 30, 18 of 20; top 29 of 30, 17 of 20
-     - release-1.1 channel, release-1.1 top
-   * - Coverage
-     - 90% lines and branches
-     - channel 99.7% / 99.4%, top 99.7% / 99.0%
-     - release-1.1 channel, release-1.1 top
-   * - Channel setup, slow corner
-     - met
-     - +0.098 ns (u_finder.u_marker)
-     - release-1.1 channel
-   * - Channel hold, all corners
-     - met
-     - met (+0.015 ns, fast shift, scan_out[0] output; +0.075 ns fast shift and +0.091 ns fast func between registers)
-     - release-1.1 channel
-   * - Channel clocks, pin slew, capacitance
-     - pass
-     - pass (worst clock-pin slew 141 ps)
-     - release-1.1 channel
-   * - Channel DRC, LVS
-     - clean
-     - DRC deck with the extra rules 0 violations, LVS clean
-     - release-1.1 channel
-   * - Channel static IR drop
-     - 2.0%
-     - 0.064%
-     - release-1.1 channel
-   * - Channel power, workload
-     -  
-     - 35.0 mW
-     - release-1.1 channel
-   * - Channel die area
-     - at most 1,688,000 um2
-     - 1,687,806 um2
-     - release-1.1 channel
-   * - Channel utilization
-     - 52%
-     - 54.7% (529,545 um2 cells, 381,980 um2 macros)
-     - release-1.1 checks (utilization)
-   * - Top setup, slow corner
-     - met
-     - +0.140 ns (u_ch1 cfg_rdata[13] into the bridge; +0.202 ns in release 1.0)
-     - release-1.1 top
-   * - Top hold
-     - met
-     - met at every corner and mode (+0.006 ns fast shift at the rdo_data[8] output; +0.074 ns fast between registers)
-     - release-1.1 top
-   * - Top clocks, pin slew, capacitance, fanout, port buffers
-     - pass
-     - pass
-     - release-1.1 top
-   * - Top routing, LVS, levels
-     - clean
-     - router 0 violations, routing, LVS and levels pass
-     - release-1.1 top
-   * - Antenna ratios in the GDS, no credit for a diode joined only above (own check, not in make signoff)
-     - at most 200
-     - channel 0 markers; release 1.0 top 6 markers on one net (axi_araddr[3], 201.9); revision 1.1 top with the diode 0 markers
-     - release_build2 (channel, top), ccp_top_eco1_diode, on GDS equal to release 1.1's but for their dates (scripts/gds_digest.py)
-   * - Top DRC
-     - clean
-     - the kit's main rules: 0 violations (the channels as black boxes, passed in their own run); extra rules not run at the top
-     - release-1.1 top
-   * - Top static IR drop
-     - 1.0%
-     - 0.081%
-     - release-1.1 top
-   * - Top power, whole chip at the workload
-     -  
-     - 146.3 mW (each channel counted with its own run's 35.0 mW)
-     - release-1.1 top
-   * - Top die area
-     - at most 10,949,000 um2
-     - 10,948,780 um2
-     - release-1.1 top
-   * - ECO cells added, removed, moved
-     - at most 45, 35, 0 (the specification, Revision 1.1)
-     - 43, 35, 0
-     - release-1.1 top, frozen
-   * - ECO nets rerouted
-     - at most 350
-     - 279
-     - release-1.1 top, frozen
-   * - ECO frozen items
-     - ports, pins, pin order, outline, clock tree, placement unchanged
-     - unchanged (35 removed cells listed by name)
-     - release-1.1 top, frozen
-   * - Core and ADC clock insertion through the hierarchy
-     - at most 5.1 ns
-     - core_clk 4.162 ns (u_ch1), adc_dclk 3.178 ns (u_ch0), slow corner
-     - release-1.1 checks (ECO clocks)
-   * - Skew within a channel
-     - 0.6 ns
-     - 0.460 ns slow, 0.273 ns typical, 0.216 ns fast
-     - release-1.1 checks (clocks)
-   * - Skew across levels
-     - 0.8 ns
-     - 0.758 ns slow, 0.424 ns typical, 0.286 ns fast
-     - release-1.1 checks (ECO clocks)
-   * - Shift pin window, adc_dclk against core_clk at each channel
-     - 0.3 ns
-     - 0.090 ns slow, 0.059 ns typical, 0.060 ns fast (u_ch1)
-     - release-1.1 checks (ECO clocks)
-   * - ADC port register skew
-     - 0.5 ns
-     - 0.255 ns slow
-     - release-1.1 checks (ECO clocks)
-   * - ctl_clk to core_clk at the bridge
-     - 0.8 ns
-     - 0.362 ns slow (0.348 ns in release 1.0)
-     - release-1.1 checks (ECO clocks)
-   * - Hold buffers
-     - under 10% per level
-     - channel 6.27% (511 ADC port delay cells counted in), top 3.75%
-     - release-1.1 checks (ECO hold-area, hold-report)
-   * - Flat timing, slow, typical and fast, both modes
-     - met
-     - met: func setup +0.096 ns slow (inside u_ch3), hold +0.233 ns slow, +0.071 ns fast shift (release 1.0's top: +0.096, +0.231, +0.072 ns)
-     - release-1.1 checks (ECO flat timing, flat timing)
-   * - Scan shift
-     - every chain
-     - all 20 chains shift, 15,545 of 15,545 scan flops
-     - release-1.1 checks (ECO scan)
-   * - Reset four-state simulation
-     - no unknown control output
-     - 0 of 5 (channel), 0 of 11 (top, patched RTL)
-     - release-1.1 checks (xprop, ECO xprop)
-   * - Constraints table against the SDC
-     - every command with a row and a reason
-     - pass
-     - release-1.1 checks (constraints, ECO constraints)
-
 Rebuilding a release
 --------------------
 
