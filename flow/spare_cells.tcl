@@ -342,28 +342,50 @@ proc spare::clocks_off {} {
   return [llength $::spare_clock_pins]
 }
 
-# joins each clock pin taken off by spare::clocks_off to the nearest net of
-# the built tree below its former net (reached through tree buffers, so never
-# behind a clock gate) whose loads number under the fanout limit, nearness
-# being the distance to the net's nearest pin, along which its wire runs;
-# returns the number of pins joined. At the top, whose registers are sparse,
-# the leaf nets are full and the nearest leaf with room lay up to 1.3 mm
-# from a group, so any net of the tree serves.
-proc spare::clocks_on {{fanout_limit 8}} {
+# joins the clock pins taken off by spare::clocks_off, group by group,
+# through a clock buffer of the group's own (clkbuf_spare_<group>, a buf_2
+# beside the group's registers) to the nearest net of the built tree below
+# their former net, reached through tree buffers, so never behind a clock
+# gate. The net must have room under the fanout limit and a worst load slew
+# of at most slew_limit ns (the session's slowest corner); nearness is the
+# distance to the net's nearest pin, along which its wire runs. Returns the
+# number of buffers. The buffer keeps the tree's long wire off the registers'
+# clock pins: joined to tree nets directly, a spare register 124 um from the
+# nearest pin of an upper net read 208 ps at typical against sign-off's 150
+# ps (revision 2.0's first clean build), and the leaf nets near the groups
+# were full.
+proc spare::clocks_on {{fanout_limit 8} {slew_limit 0.12} {buffer_master sg13g2_buf_2}} {
   set block [ord::get_db_block]
   if {![info exists ::spare_clock_pins]} {
     error "spare: clocks_on without clocks_off"
   }
-  set joined 0
+  set master [[ord::get_db] findMaster $buffer_master]
+  # the groups' registers, with the net that they left
+  set groups [dict create]
   foreach entry $::spare_clock_pins {
     lassign $entry inst_name root_name
-    set inst [$block findInst $inst_name]
-    set iterm [$inst findITerm CLK]
-    lassign [$iterm getAvgXY] found x y
+    if {![regexp {^spare_(\d+)_} $inst_name -> group]} {
+      error "spare: $inst_name is not a spare cell"
+    }
+    dict lappend groups $group [list $inst_name $root_name]
+  }
+  set buffers 0
+  dict for {group members} $groups {
+    set root_name [lindex $members 0 1]
     set root [$block findNet $root_name]
     if {$root eq "NULL"} {
       error "spare: clock net $root_name is gone"
     }
+    # the buffer goes at the mean of the group's register clock pins
+    set sx 0
+    set sy 0
+    foreach member $members {
+      lassign [[[$block findInst [lindex $member 0]] findITerm CLK] getAvgXY] found px py
+      incr sx $px
+      incr sy $py
+    }
+    set x [expr {$sx / [llength $members]}]
+    set y [expr {$sy / [llength $members]}]
     # the tree below the root, through buffers only
     set best ""
     set pending [list $root]
@@ -373,6 +395,7 @@ proc spare::clocks_on {{fanout_limit 8}} {
       set loads 0
       set driven 0
       set distance ""
+      set slew 0.0
       foreach it [$net getITerms] {
         lassign [$it getAvgXY] found px py
         set d [expr {abs($px - $x) + abs($py - $y)}]
@@ -388,28 +411,50 @@ proc spare::clocks_on {{fanout_limit 8}} {
         }
         incr loads
         set load [$it getInst]
-        if {[string match sg13g2_buf_* [[$load getMaster] getName]]} {
+        set pin_slew [get_property [get_pins [$load getName]/[[$it getMTerm] getName]] slew_max]
+        if {$pin_slew > $slew} {
+          set slew $pin_slew
+        }
+        if {[string match sg13g2_buf_* [[$load getMaster] getName]]
+            && ![string match clkbuf_spare_* [$load getName]]} {
           set output [[$load findITerm X] getNet]
           if {$output ne "NULL"} {
             lappend pending $output
           }
         }
       }
-      if {!$driven || $loads >= $fanout_limit} {
+      if {!$driven || $loads >= $fanout_limit || $slew > $slew_limit} {
         continue
       }
       if {$best eq "" || $distance < $best_distance} {
         set best $net
         set best_distance $distance
+        set best_slew $slew
       }
     }
     if {$best eq ""} {
-      error "spare: no leaf net below $root_name with room for $inst_name/CLK"
+      error "spare: no net below $root_name with room and slew for group $group"
     }
-    $iterm connect $best
-    incr joined
-    puts [format "spare: %s/CLK on %s, %.0f um from its nearest pin" $inst_name [$best getName] \
-      [ord::dbu_to_microns $best_distance]]
+    set buffer [odb::dbInst_create $block $master clkbuf_spare_$group]
+    set net [odb::dbNet_create $block clknet_spare_$group]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm X] connect $net
+    foreach supply {VDD VSS} {
+      set iterm [$buffer findITerm $supply]
+      if {$iterm ne "NULL"} {
+        $iterm connect [$block findNet $supply]
+        $iterm setSpecial
+      }
+    }
+    foreach member $members {
+      [[$block findInst [lindex $member 0]] findITerm CLK] connect $net
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr buffers
+    puts [format "spare: group %s, %d register clock pins behind clkbuf_spare_%s on %s, %.0f um from its nearest pin, load slew %.3f ns before" \
+      $group [llength $members] $group [$best getName] [ord::dbu_to_microns $best_distance] $best_slew]
   }
-  return $joined
+  return $buffers
 }
