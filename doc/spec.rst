@@ -795,6 +795,14 @@ example spare_3_nand2_1_2), so an ECO finds them by pattern.
      - eight along the north strip, one every 600 um, four beside the
        register file and the bridge, four beside the packer and u_rdo_fifo
 
+.. image:: ../runs/ccp_channel_spares.png
+   :width: 320
+   :alt: the routed channel of revision 2.0's first clean build, spare groups in red
+
+The picture shows the channel of revision 2.0's first clean build (commit
+399ef91, runs/revision_2.0_build1.rst) with its 20 spare groups in red,
+drawn by flow/ccp_top/picture.py from the final DEF (make channel-picture).
+
 The groups are placed at the floorplan stage, after the macros and the row
 cuts and before the power grid. The placement script takes an anchor point
 for each group and searches the rows, found by query, for the nearest free
@@ -811,18 +819,23 @@ reads 0. NOR, MUX, XOR and diode inputs go to the tie-low net, and the other
 gates' inputs to the tie-high net. Outputs are left open. The registers'
 clock pins are connected to core_clk (at the top, to the output of the
 core_clk root mux) through placement, and stay out of the clock tree: the
-tree step takes them off the net before the tree is built and then joins
-each to the nearest leaf net of the built tree whose loads include a
-register and number fewer than eight (flow/spare_cells.tcl, spare::clocks_off
-and spare::clocks_on). Sign-off requires every register to be clocked in some
+tree step takes them off the net before the tree is built, and then feeds
+each group's registers from a buf_2 of the group's own (clkbuf_spare_<group>,
+beside the registers), whose input joins the nearest net of the built tree
+that has fewer than eight loads and at most 0.12 ns of load slew at the slow
+corner (flow/spare_cells.tcl, spare::clocks_off and spare::clocks_on).
+Joined to tree nets directly, a spare register 124 um from an upper net of
+the channel's tree read 208 ps of clock slew at typical, against sign-off's
+150 ps (revision 2.0's first clean build), since the leaf nets near the
+groups were full. Sign-off requires every register to be clocked in some
 mode. With the clock pins tied low, the constrained check of the placed
 channel failed with "40 registers are clocked in no mode", and case analysis
 on the tied pins did not clear it. As sinks of the tree builder, the spare
 registers reshaped the channel's register tree in the first revision 2.0
 build (59 leaf buffers where release 1.1 had none, and 1,187 hold buffers in
 the tree step against 627 with their clock pins off the net). Held in reset,
-the spare registers never change state, so they cost only their clock-pin
-load on a leaf net.
+the spare registers never change state, so they cost only one buffer input
+on the tree for each group.
 
 The scan stitch leaves out every register named spare_*, and the scan check
 lists them apart. Spare cells count in the standard-cell area and in
