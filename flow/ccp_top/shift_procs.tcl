@@ -1,4 +1,10 @@
 # shift-mode alignment shared by shift_align.tcl and shift_measure.tcl
+
+# the clock pins of the registers below a clock mux, through buffers, delay
+# cells and clock gates; spare registers (spare_*) are left out, since no
+# path is timed through them: counted in, four spare registers on one leaf
+# net of revision 2.0's first clean build made it a leaf group to lift, and
+# the lift stopped on the net's eight pins (FLW-0075)
 proc tree_registers {block mux} {
   set pins {}
   set frontier [list [[[$block findInst $mux] findITerm X] getNet]]
@@ -18,7 +24,8 @@ proc tree_registers {block mux} {
           lappend next [[$inst findITerm X] getNet]
         } elseif {$master eq "sg13g2_slgcp_1" && [[$iterm getMTerm] getName] eq "CLK"} {
           lappend next [[$inst findITerm GCLK] getNet]
-        } elseif {[string match sg13g2_sdf* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        } elseif {[string match sg13g2_sdf* $master] && [[$iterm getMTerm] getName] eq "CLK"
+                  && ![string match spare_* [$inst getName]]} {
           lappend pins [get_pins [$inst getName]/CLK]
         }
       }
