@@ -54,11 +54,16 @@ if {$stage >= 4} {
 # the arrival range of the channel's own core_clk registers, which the top's
 # tree aligns with its registers (clock_align.tcl). The midpoint of the view's
 # min and max clock-tree paths, 1.64 ns, lay 0.56 ns before the registers'
-# mean at the slow corner (ccp_channel_route6)
+# mean at the slow corner (ccp_channel_route6). Spare registers (spare_*)
+# are left out, since no path is timed through them: counted in, those on
+# upper tree nets put the earliest arrival at 0.144 ns in revision 2.0's
+# first clean build, and the top's measurement lifted 219 leaf groups
 if {$corner eq "slow" && $stage >= 4} {
   set times {}
   foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
-    if {[string match sg13g2_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    set cell [get_cells -of_objects $pin]
+    if {[string match sg13g2_* [get_property $cell ref_name]]
+        && ![string match spare_* [get_full_name $cell]]} {
       lappend times [get_property $pin arrival_max_rise]
     }
   }
