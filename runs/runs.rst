@@ -796,3 +796,25 @@ top, in a configuration that named those views.
      - +0.085
      - 0.659
      - clock-pin slew 150.1 ps typical at a spare register
+
+Revision 2.0 first clean build
+------------------------------
+
+One ``make signoff SIGNOFF_FLAGS=--record`` of commit 399ef91 from a clean
+clone (runs/revision_2.0_build1.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Setup (ns)
+     - Hold (ns)
+     - Skew across levels (ns)
+     - Failed
+   * - channel, final (recorded)
+     - FAIL, 26 checks pass
+     - -1.163 (u_finder.u_marker, s2_remainder[0] to s3_remainder[2])
+     - +0.039 (fast, func and shift)
+     - 
+     - slack; clocks (207.99 ps typical at spare_2_sdfrbp_1_0/CLK)

@@ -66,16 +66,18 @@ Revision 2.0 is not signed off yet. It has revision 1.1's function in the
 RTL (ID 0x4343_5003), spare-cell groups at both levels, the kit's antenna
 deck as shipped in make signoff, shift-mode hold margins at output ports and
 a skew gate before the top's sign-off run. `make signoff` at the head of
-this repository builds revision 2.0. Its first build ran stage by stage, and
-the top only on release 1.1's channel views
-([runs/revision_2.0_trial.rst](runs/revision_2.0_trial.rst)). The
+this repository builds revision 2.0. Its first clean build (commit 399ef91,
+[runs/revision_2.0_build1.rst](runs/revision_2.0_build1.rst)) failed the
+channel's sign-off run on slack and clocks; the trial build before it is in
+[runs/revision_2.0_trial.rst](runs/revision_2.0_trial.rst). The
 specification's section Spare cells gives the groups (channel 20 groups, 580
-cells, 7,910 um2; top 16 groups, 464 cells, 6,328 um2) and their ties. Releases 1.0 and 1.1 are built from
-their own commits, in a clean clone with an empty build folder: `git
-checkout 49f1887` (f56690a for release 1.0), then `make signoff
-SIGNOFF_FLAGS=--record` and `make release-runs`. Their builds, earlier runs
-and closed items are in [runs/history.rst](runs/history.rst), and every run
-is in [runs/runs.rst](runs/runs.rst).
+cells, 7,910 um2; top 16 groups, 464 cells, 6,328 um2) and their ties.
+Releases 1.0 and 1.1 are built from their own commits, in a clean clone with
+an empty build folder: `git checkout 49f1887` (f56690a for release 1.0),
+then `make signoff SIGNOFF_FLAGS=--record` and `make release-runs`. Their
+builds, earlier runs and closed items are in
+[runs/history.rst](runs/history.rst), and every run is in
+[runs/runs.rst](runs/runs.rst).
 
 ## Tools
 
@@ -95,8 +97,9 @@ make, Python 3, and the IHP SG13G2 kit in $PDK_ROOT.
     make top-drc-extra   # the top's DRC with the kit's extra rules, a run of its own
 
 `make ci` runs the function checks of both levels (lock, design, bench,
-coverage, mutants), the constraints table, the antenna self-test, the
-channel flow through placement with its floorplan and scan check, and
+coverage, mutants), the constraints table, the proof of the reader's
+decrement and its probe, the antenna self-tests, the channel flow through
+placement with its floorplan and scan check, and
 `signoff run --early` at both levels. `make signoff` builds the channel,
 whose routed database `make channel-eco` repairs on its extraction and
 routes again (runs/ccp_channel_eco.rst), then the top on the channel's
@@ -123,29 +126,49 @@ on a bad input (runs/checks_*.rst).
 | check-xprop | scripts/check_xprop.py | four-state reset simulation of both levels in Icarus |
 | check-utilization | scripts/check_floorplan.py | the channel's utilization and floorplan targets on its final database |
 | check-constraints | scripts/check_constraints.py | every SDC command against the constraints reference, each with a reason |
+| (CI steps reader_decrement, reader_decrement_probe) | scripts/prove_reader_decrement.py | the reader's decrement, built from kept group and prefix nets, against current_time[31:6] - 1 for every input (yosys); the probe proves a wrong variant and must fail |
 | check-antenna-channel, check-antenna-top | scripts/check_antenna.py | the kit's antenna deck as shipped on each level's whole GDS |
 | check-antenna-margin-channel, check-antenna-margin-top | scripts/check_antenna_margin.py | the router's antenna ratios, held below the kit's limits by the repair margin of flow/antenna_repair.tcl |
 
 ## Open, not run and weak
 
-- Revision 2.0 is not signed off. Its trial channel misses func setup by
-  2.199 ns in the reader's time count, whose gates the repair steps push
-  up to 150 um from its registers. The spare registers on core_clk double
-  the hold repair of the tree step (1,264 buffers against 627 without
-  them), and setup after that step reads -0.80 ns even without them
-  (runs/revision_2.0_trial.rst). No clean `make signoff` of it has run, no
-  sign-off run has judged a revision 2.0 top built on the revision 2.0
-  channel, and the release runs and the top's DRC with the extra rules
-  (`make top-drc-extra`) have not run on it.
-- The spare registers' clock pins join core_clk and its tree, where the plan
-  tied them low, because sign-off fails a register that no mode clocks.
+- Revision 2.0 is not signed off. In its first clean build (commit 399ef91,
+  runs/revision_2.0_build1.rst) the channel's sign-off run passed 26 checks
+  and failed two:
+  - slack: func setup -1.163 ns at the slow corner, from
+    u_finder.u_marker/s2_remainder[0] to s3_remainder[2], 16 endpoints,
+    -12.46 ns in all. The ECO stage's sizing had brought that endpoint
+    from -0.92 to +0.170 ns; its second detailed route, which routes every
+    signal net again, spent about 50 minutes on 13 to 15 Metal2 shorts and
+    left -1.163 ns. The path's gates lie over 170 by 185 um in the
+    channel's densest area, the east column below the macros, where four
+    spare groups stand. The cause is not settled: the same route without
+    the 15 antenna-margin diodes placed before it did no better, and the
+    spare anchors follow release 1.0's module centroids, which this
+    placement no longer matches.
+  - clocks: 207.99 ps typical at spare_2_sdfrbp_1_0/CLK against 150 ps,
+    2 of 3,636 pins. The spare registers had joined tree nets directly;
+    each group now has a clock buffer of its own (commit bb2fa8a), which
+    reads 0.051 ns slow at the worst spare clock pin on that build's tree
+    database, but no build has run with it.
+  - The channel's core_clk registers arrive over 0.817 ns at the slow
+    corner (1.855 to 2.672 ns, u_settings.pedestal last), against 0.460 ns
+    in release 1.1 and the specification's 0.6 ns; not analysed.
+  - The top's flow stopped at its first measurement (FLW-0075): spare
+    registers on a leaf net were counted as a leaf group to lift, and the
+    channel's view put the start of its register window at 0.144 ns. Both
+    now leave spare registers out (commits 7c81c0e and 4178bb6). The top's
+    sign-off run, the project's checks and `make views` did not run.
+- The reader's time count, -2.199 ns in the trial build, no longer shows
+  among the 40 worst endpoints after the tree, with the decrement built from
+  kept group and prefix nets (proved equal to the subtraction in CI).
+- The top's DRC with the extra rules (`make top-drc-extra`) has not run on a
+  revision 2.0 top built on the revision 2.0 channel. On the trial top
+  (release 1.1's channel views) it ran for @@DRCTIME@@ without ending.
 - The top's post-route fixes (setup buffers, fast-corner hold cells, clock
-  buffers at far loads) were tried on the trial top alone, on release 1.1's
-  channel views.
+  buffers at far loads) were tried on the trial top alone.
 
-- Not run: the kit's density rules (no metal fill is drawn), and the kit's
-  extra DRC rules at the top, which outran the 180-minute time-out on
-  ccp_top_route6 and now run alone in `make top-drc-extra` (no run recorded).
+- Not run: the kit's density rules (no metal fill is drawn).
 - The RTL benches start from zeros, so only gate-level runs see power-on
   effects. The channel bench has no withdrawn readout word, which the top
   bench covers (C7). The rdo_full checks after a reset catch only a bit
