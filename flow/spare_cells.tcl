@@ -354,7 +354,7 @@ proc spare::clocks_off {} {
 # nearest pin of an upper net read 208 ps at typical against sign-off's 150
 # ps (revision 2.0's first clean build), and the leaf nets near the groups
 # were full.
-proc spare::clocks_on {{fanout_limit 8} {slew_limit 0.12} {buffer_master sg13g2_buf_2}} {
+proc spare::clocks_on {{fanout_limit 8} {slew_limit 0.12} {buffer_master sg13g2_buf_2} {repeat_distance 300.0}} {
   set block [ord::get_db_block]
   if {![info exists ::spare_clock_pins]} {
     error "spare: clocks_on without clocks_off"
@@ -399,8 +399,11 @@ proc spare::clocks_on {{fanout_limit 8} {slew_limit 0.12} {buffer_master sg13g2_
       foreach it [$net getITerms] {
         lassign [$it getAvgXY] found px py
         set d [expr {abs($px - $x) + abs($py - $y)}]
-        if {$distance eq "" || $d < $distance} {
+        # another group's buffer is no point of the tree's own wire
+        if {($distance eq "" || $d < $distance) && ![string match clkbuf_spare_* [[$it getInst] getName]]} {
           set distance $d
+          set near_x $px
+          set near_y $py
         }
         if {[$it isOutputSignal]} {
           set driven 1
@@ -426,35 +429,48 @@ proc spare::clocks_on {{fanout_limit 8} {slew_limit 0.12} {buffer_master sg13g2_
       if {!$driven || $loads >= $fanout_limit || $slew > $slew_limit} {
         continue
       }
-      if {$best eq "" || $distance < $best_distance} {
+      if {$distance ne "" && ($best eq "" || $distance < $best_distance)} {
         set best $net
         set best_distance $distance
         set best_slew $slew
+        set best_x $near_x
+        set best_y $near_y
       }
     }
     if {$best eq ""} {
       error "spare: no net below $root_name with room and slew for group $group"
     }
-    set buffer [odb::dbInst_create $block $master clkbuf_spare_$group]
-    set net [odb::dbNet_create $block clknet_spare_$group]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $best
-    [$buffer findITerm X] connect $net
-    foreach supply {VDD VSS} {
-      set iterm [$buffer findITerm $supply]
-      if {$iterm ne "NULL"} {
-        $iterm connect [$block findNet $supply]
-        $iterm setSpecial
+    # a group far from the tree's nets with room is reached through
+    # repeaters (clkbuf_spare_<group>_<k>), one every repeat_distance along
+    # the straight line from the net's nearest pin: at the top, the groups
+    # of the north strip lay 0.2 to 4.6 mm from the nearest such net
+    set steps [expr {max(1, int(ceil(double($best_distance) / [ord::microns_to_dbu $repeat_distance])))}]
+    set source $best
+    for {set k 1} {$k <= $steps} {incr k} {
+      set name [expr {$k == $steps ? "clkbuf_spare_$group" : "clkbuf_spare_${group}_$k"}]
+      set buffer [odb::dbInst_create $block $master $name]
+      set net [odb::dbNet_create $block [expr {$k == $steps ? "clknet_spare_$group" : "clknet_spare_${group}_$k"}]]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $source
+      [$buffer findITerm X] connect $net
+      foreach supply {VDD VSS} {
+        set iterm [$buffer findITerm $supply]
+        if {$iterm ne "NULL"} {
+          $iterm connect [$block findNet $supply]
+          $iterm setSpecial
+        }
       }
+      set along [expr {double($k) / $steps}]
+      $buffer setLocation [expr {int($best_x + ($x - $best_x) * $along)}] [expr {int($best_y + ($y - $best_y) * $along)}]
+      $buffer setPlacementStatus PLACED
+      set source $net
+      incr buffers
     }
     foreach member $members {
-      [[$block findInst [lindex $member 0]] findITerm CLK] connect $net
+      [[$block findInst [lindex $member 0]] findITerm CLK] connect $source
     }
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    incr buffers
-    puts [format "spare: group %s, %d register clock pins behind clkbuf_spare_%s on %s, %.0f um from its nearest pin, load slew %.3f ns before" \
-      $group [llength $members] $group [$best getName] [ord::dbu_to_microns $best_distance] $best_slew]
+    puts [format "spare: group %s, %d register clock pins behind clkbuf_spare_%s and %d repeaters on %s, %.0f um from its nearest pin, load slew %.3f ns before" \
+      $group [llength $members] $group [expr {$steps - 1}] [$best getName] [ord::dbu_to_microns $best_distance] $best_slew]
   }
   return $buffers
 }

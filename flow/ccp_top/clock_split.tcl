@@ -39,10 +39,11 @@ proc add_spine {block buffer source_net sink spine_y spacing} {
 # core_clk: a copy of the root mux feeds the channel pins and the divider,
 # so that the top's own tree can be delayed apart from them; the port itself
 # meets one buffer, which drives both muxes
-# the spare registers stay out of the tree (flow/spare_cells.tcl); post_cts.tcl
-# joins them to the nearest leaf net of the built tree
-source [file join [file dirname [info script]] .. spare_cells.tcl]
-spare::clocks_off
+# the spare registers stay sinks of the tree builder here, unlike in the
+# channel (flow/spare_cells.tcl, spare::clocks_on): the top's registers are
+# sparse and its tree nets full, so that joined after the tree, the groups of
+# the north strip lay up to 4.8 mm from the nearest tree net with room (117
+# buffers with repeaters, on the tree of revision 2.0's first clean build)
 
 set root_mux [$block findInst u_core_clk_mux/u_cell]
 set port_net [[$root_mux findITerm A0] getNet]

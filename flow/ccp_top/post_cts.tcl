@@ -1,8 +1,5 @@
 source [file join [file dirname [info script]] clock_align.tcl]
 
-# spare registers join the nearest leaf net of the built tree
-spare::clocks_on
-
 # port budgets follow the tree, so the constraints are read again once it stands
 set ::clock_tree_built 1
 source $::env(TOP_FLOW_SDC)
