@@ -208,9 +208,11 @@ recorded in runs/.
        and list them apart. Spare registers keep D, SCD, SCE and RESET_B
        tied low and join no chain in the base. Their clock pins join
        core_clk, because sign-off fails a register that no mode clocks,
-       but stay out of the tree: after the tree is built, each group's
-       registers hang on a buffer of the group's own, fed from the nearest
-       tree net with room (the specification, section Spare cells).
+       and in the channel stay out of the tree: after the tree is built,
+       each group's registers hang on a buffer of the group's own, fed from
+       the nearest tree net with room. At the top they stay sinks of the
+       tree builder, whose nets near the north strip have no room (the
+       specification, section Spare cells).
      - CI's placed channel (stitch log and check_floorplan.py: spare groups,
        spare inputs tied, spare registers out of the chains); check-scan on
        the final databases of both levels; check-scan-spare-probe, a copy

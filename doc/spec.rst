@@ -818,24 +818,32 @@ and RESET_B go to the tie-low net, so each register is held in reset and
 reads 0. NOR, MUX, XOR and diode inputs go to the tie-low net, and the other
 gates' inputs to the tie-high net. Outputs are left open. The registers'
 clock pins are connected to core_clk (at the top, to the output of the
-core_clk root mux) through placement, and stay out of the clock tree: the
-tree step takes them off the net before the tree is built, and then feeds
-each group's registers from a buf_2 of the group's own (clkbuf_spare_<group>,
-beside the registers), whose input joins the nearest net of the built tree
-that has fewer than eight loads and at most 0.12 ns of load slew at the slow
-corner (flow/spare_cells.tcl, spare::clocks_off and spare::clocks_on).
+core_clk root mux) through placement. In the channel they stay out of the
+clock tree: the tree step takes them off the net before the tree is built,
+and then feeds each group's registers from a buf_2 of the group's own
+(clkbuf_spare_<group>, beside the registers), whose input joins the nearest
+net of the built tree that has fewer than eight loads and at most 0.12 ns of
+load slew at the slow corner, with a repeater every 300 um where that net
+lies farther (flow/spare_cells.tcl, spare::clocks_off and spare::clocks_on).
 Joined to tree nets directly, a spare register 124 um from an upper net of
 the channel's tree read 208 ps of clock slew at typical, against sign-off's
 150 ps (revision 2.0's first clean build), since the leaf nets near the
-groups were full. Sign-off requires every register to be clocked in some
+groups were full. At the top the spare registers stay sinks of the tree
+builder, unlike the plan: the top's registers are sparse and its tree nets
+full, and joined after the tree the groups of the north strip lay up to
+4.8 mm from the nearest tree net with room (117 buffers with repeaters, on
+the tree of the same build). The top's clock alignment and measurement
+leave them out of the register groups that they balance.
+Sign-off requires every register to be clocked in some
 mode. With the clock pins tied low, the constrained check of the placed
 channel failed with "40 registers are clocked in no mode", and case analysis
 on the tied pins did not clear it. As sinks of the tree builder, the spare
 registers reshaped the channel's register tree in the first revision 2.0
 build (59 leaf buffers where release 1.1 had none, and 1,187 hold buffers in
 the tree step against 627 with their clock pins off the net). Held in reset,
-the spare registers never change state, so they cost only one buffer input
-on the tree for each group.
+the spare registers never change state, so they cost only their clock load:
+one buffer input a group in the channel, two register clock pins a group at
+the top.
 
 The scan stitch leaves out every register named spare_*, and the scan check
 lists them apart. Spare cells count in the standard-cell area and in

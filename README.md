@@ -148,9 +148,11 @@ on a bad input (runs/checks_*.rst).
     placement no longer matches.
   - clocks: 207.99 ps typical at spare_2_sdfrbp_1_0/CLK against 150 ps,
     2 of 3,636 pins. The spare registers had joined tree nets directly;
-    each group now has a clock buffer of its own (commit bb2fa8a), which
-    reads 0.051 ns slow at the worst spare clock pin on that build's tree
-    database, but no build has run with it.
+    each channel group now has a clock buffer of its own (commits bb2fa8a
+    and 3dce8f4), which reads 0.051 ns slow at the worst spare clock pin on
+    that build's tree database, but no build has run with it. At the top
+    the spare registers stay sinks of the tree builder, unlike the plan,
+    since the top's tree has no net with room near the north strip.
   - The channel's core_clk registers arrive over 0.817 ns at the slow
     corner (1.855 to 2.672 ns, u_settings.pedestal last), against 0.460 ns
     in release 1.1 and the specification's 0.6 ns; not analysed.
