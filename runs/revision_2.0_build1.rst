@@ -155,3 +155,52 @@ behind its clock gate), 0.817 ns apart; 3,129 registers: 653 before 2.0 ns,
 1,978 from 2.0 to 2.3 ns, 466 from 2.3 to 2.5 ns and 32 after. Release 1.1's
 channel read 0.460 ns within the channel after the ECO stage's gate balance.
 The project's clock check (check-clocks) did not run on this build.
+
+Fixes after the build, not yet in a clean build
+-----------------------------------------------
+
+* Channel spare clocks (commits bb2fa8a and 3dce8f4): each group's
+  registers hang on a buf_2 of the group's own, fed from the nearest tree
+  net with fewer than eight loads and at most 0.12 ns of load slew, with a
+  repeater every 300 um beyond that. On this build's tree database
+  (4_1_cts.odb, clock pins taken off and joined again, placement estimates,
+  slow corner) the worst spare clock pin reads 0.051 ns, against 0.335 ns
+  with the rule that the build used, and no group needs a repeater.
+* Top spare clocks (commit 3dce8f4): the same rule on the top's tree of this
+  build hung the north strip's groups on nets up to 4.8 mm away, through
+  117 buffers and repeaters, since the top's tree nets near them are full.
+  At the top the spare registers therefore stay sinks of the tree builder,
+  as in the trial top.
+* Top clock alignment and measurement (commit 7c81c0e) and the channel's
+  timing view (commit 4178bb6) leave spare registers out.
+
+With commits bb2fa8a, 7c81c0e and 4178bb6 (the top's spare registers then
+behind group buffers without repeaters), the top's flow ran again in this build folder from the tree
+through its first measurement on the channel's views, written again with
+the fixed timing view: the measurement lifted 16 leaf groups (channel
+registers 3.382 to 4.307 ns from the top's root, top groups 3.614 to 4.204
+ns), found no gate to buffer for setup, two clock nets over 0.16 ns and no
+output port within 0.1 ns of a shift hold miss, and shift_swaps.tcl ended
+without error.
+
+At the head (commit 3dce8f4, the top's spare registers sinks of its tree
+again), the top's flow ran once more in the same build folder from the
+tree through its first measurement, 23:54 to 00:16: the measurement found
+the channel registers at 3.268 to 4.210 ns and the top's 214 leaf groups at
+3.771 to 4.012 ns from the top's root, lifted no group, put a buffer on 3
+gates for setup and on 8 clusters of 3 slow clock nets, and delayed 95
+register data pins and 12 output ports for fast-corner shift hold;
+shift_swaps.tcl ended without error. The top's later routes, its sign-off
+run and the project's checks did not run in this session.
+
+Top DRC with the extra rules
+----------------------------
+
+``signoff run signoff/ccp_top_drc_extra.toml --only drc -j 3`` ran from
+19:18 on the trial top's GDS (revision 2.0's top built on release 1.1's
+channel views, runs/revision_2.0_trial.rst; its GDS streamed for this run
+from the trial's 6_1_fill.odb), not on a top of this build, which has none.
+extra1 (LU.a) ended at 21:56 with 0 markers after 2 h 25 min. extra0 ended
+at 22:33, 3 h 3 min after its start, with no report. extra2, extra3 and
+extra4 were still running at 00:17 (extra4 since 19:30), and the run ends
+with the session, so it stays a listed miss.

@@ -818,3 +818,10 @@ clone (runs/revision_2.0_build1.rst).
      - +0.039 (fast, func and shift)
      - 
      - slack; clocks (207.99 ps typical at spare_2_sdfrbp_1_0/CLK)
+   * - top, first measurement (in make signoff)
+     - stopped (FLW-0075), no sign-off run
+     - 
+     - 
+     - 
+     - spare registers counted as a leaf group to lift; channel window
+       from 0.144 ns
