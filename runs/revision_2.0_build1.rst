@@ -191,7 +191,7 @@ the channel registers at 3.268 to 4.210 ns and the top's 214 leaf groups at
 gates for setup and on 8 clusters of 3 slow clock nets, and delayed 95
 register data pins and 12 output ports for fast-corner shift hold;
 shift_swaps.tcl ended without error. The top's later routes, its sign-off
-run and the project's checks did not run in this session.
+run and the project's checks have not run on it.
 
 Top DRC with the extra rules
 ----------------------------
@@ -202,5 +202,5 @@ channel views, runs/revision_2.0_trial.rst; its GDS streamed for this run
 from the trial's 6_1_fill.odb), not on a top of this build, which has none.
 extra1 (LU.a) ended at 21:56 with 0 markers after 2 h 25 min. extra0 ended
 at 22:33, 3 h 3 min after its start, with no report. extra2, extra3 and
-extra4 were still running at 00:17 (extra4 since 19:30), and the run ends
-with the session, so it stays a listed miss.
+extra4 were still running at 00:17 (extra4 since 19:30). The run did not
+end, so the top's DRC with the extra rules stays a listed miss.
