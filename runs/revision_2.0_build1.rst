@@ -200,7 +200,8 @@ Top DRC with the extra rules
 19:18 on the trial top's GDS (revision 2.0's top built on release 1.1's
 channel views, runs/revision_2.0_trial.rst; its GDS streamed for this run
 from the trial's 6_1_fill.odb), not on a top of this build, which has none.
-extra1 (LU.a) ended at 21:56 with 0 markers after 2 h 25 min. extra0 ended
-at 22:33, 3 h 3 min after its start, with no report. extra2, extra3 and
-extra4 were still running at 00:17 (extra4 since 19:30). The run did not
-end, so the top's DRC with the extra rules stays a listed miss.
+extra1 (LU.a) ended at 21:56 with 0 markers after 2 h 25 min, and extra2
+(LU.d) at 23:58 with 0 markers after 2 h 2 min. extra0 ended at 22:33, 3 h 3
+min after its start, with no report. extra3, extra4 and extra5 were still
+running when the run was stopped at 00:30 (extra4 since 19:30), so the top's
+DRC with the extra rules stays a listed miss.

@@ -166,10 +166,10 @@ on a bad input (runs/checks_*.rst).
   kept group and prefix nets (proved equal to the subtraction in CI).
 - The top's DRC with the extra rules (`make top-drc-extra`) has not run on a
   revision 2.0 top built on the revision 2.0 channel. On the trial top
-  (release 1.1's channel views) it ran from 19:18 and had not ended five
-  hours later: extra1 passed with 0 markers after 2 h 25 min, extra0 ended
-  after 3 h 3 min with no report, and extra2 to extra4 were still running
-  (runs/revision_2.0_build1.rst).
+  (release 1.1's channel views) it ran from 19:18 and was stopped, unended,
+  at 00:30: extra1 (LU.a) and extra2 (LU.d) passed with 0 markers after
+  2 h 25 min and 2 h 2 min, extra0 ended after 3 h 3 min with no report,
+  and extra3 to extra5 were still running (runs/revision_2.0_build1.rst).
 - The top's post-route fixes (setup buffers, fast-corner hold cells, clock
   buffers at far loads) were tried on the trial top alone.
 
