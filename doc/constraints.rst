@@ -546,7 +546,8 @@ configuration of each level, which judges them.
      - Declared crossing
    * - reset ports, both levels
      - reset scheme on adc_rst_n and core_rst_n (and link_rst_n at the top)
-       in func, and at the top the raw resets into the channels
+       in func, each limited to the stages of its own reset synchronizers,
+       and at the top the raw resets into the channels
    * - channel, adc_dclk and core_clk
      - synchronizer scheme on the window and drop toggles, the Gray head
        pointer, the release request and acknowledge, the returned run value,
@@ -560,7 +561,7 @@ configuration of each level, which judges them.
 
 The reset entries are declared for func only. In the RTL of both levels the
 reset ports reach nothing but the asynchronous reset inputs of ccp_reset_sync
-instances (at the top some through an AND of two resets) and the channels'
+instances (at the top one through an AND of two resets) and the channels'
 reset pins, and test_mode forces every synchronizer's output inactive. In
 shift the reset-port exceptions therefore cover only the two registers of
 each synchronizer, and rest on the resets being held while shifting, which

@@ -52,8 +52,10 @@ recorded in runs/.
        sees a false edge, clearing every timestamp in mid-run. A trigger on
        the ts_sync edge could take the old count.
      - high
-     - Every toggle crossing follows the cross-reset rule; a trigger on the
-       ts_sync edge takes the cleared count.
+     - The timestamp-reset toggle is reset by adc_rst_n alone on both sides,
+       so core_rst_n does not change it, and every other toggle crossing
+       follows the cross-reset rule; a trigger on the ts_sync edge takes the
+       cleared count.
      - top ts_reset, channel tsreset
    * - R5
      - The ADC baseline enters the amplitude, and each pass subtracts it too,

@@ -118,6 +118,17 @@ mode and one for the shift mode.
      - port adc_dclk
      - 40.000
 
+ctl_clk_out runs while core_rst_n is released. The divider has a
+synchronous reset, which core_rst_n reaches through three core_clk
+registers, so after core_rst_n is asserted ctl_clk_out runs on with whole
+phases for up to three core_clk edges and then stays low. It rises again on
+the fifth rising core_clk edge after core_rst_n is released, or one edge
+later when the release falls inside the setup or hold window of the first
+edge. No phase of ctl_clk_out is shorter than one core_clk period. After
+power-up it is low from the third rising core_clk edge with core_rst_n
+asserted. Whatever ctl_clk_out clocks, the control processor included,
+must not be needed to end core_rst_n, because the clock is stopped until then.
+
 The ctl_clk definition sits on the output of the buffer after the divider
 register, because a generated clock on the register output stops the tree
 builder. In shift, test_mode selects scan_clk in u_core_clk_mux,

@@ -57,7 +57,9 @@ Top ports
      - 1
      - (clock)
      - west
-     - ctl_clk forwarded to the control processor (core_clk / 2)
+     - ctl_clk forwarded to the control processor (core_clk / 2), stops low
+       during core_rst_n as the Sieradz-CCP integration notes give under
+       Clocks
    * - axi_awaddr
      - in
      - 12
@@ -281,8 +283,7 @@ middle. All other ports sit on the north edge.
      - out
      - 32
      - core_clk
-     - read data, valid two cycles after the read cycle and held until the
-       next read
+     - read data, timed as given under Configuration bus
    * - evt_window, evt_drop, evt_cluster
      - out
      - 1 each
@@ -306,10 +307,11 @@ Configuration bus
 The top drives one bus to the four channels and u_t2d. An access is one
 core_clk cycle with cfg_select high. With cfg_write high it is a write of
 cfg_wdata. With cfg_write low it is a read, and cfg_rdata holds the result
-from the second rising edge after that cycle until the next read. The top
-issues at most one access every four cycles. Template read data comes from
-the register that also takes the template words of a pass, so after a
-template read cfg_rdata holds only until the next read or the next pass.
+from the rising edge after the one that samples the read until the next
+read. The top issues at most one access every four cycles. Template read
+data comes from the register that also takes the template words of a pass,
+so after a template read cfg_rdata holds only until the next read or the
+next pass.
 
 .. list-table:: Channel configuration addresses
    :header-rows: 1
@@ -333,7 +335,7 @@ template read cfg_rdata holds only until the next read or the next pass.
    * - 0x003
      - EDGE_THRESHOLD
      - 11:0
-     - first-difference threshold of the cluster marker
+     - first-difference threshold of the cluster marker, unsigned
    * - 0x004
      - TEMPLATE_BANK
      - 0
@@ -344,13 +346,15 @@ template read cfg_rdata holds only until the next read or the next pass.
      - template word cfg_addr[8:1], low half when cfg_addr[0] is 0, high
        half when 1
 
-Unused bits read as 0. All settings reset to 0.
+Unused bits read as 0. All settings but TEMPLATE reset to 0.
 
 Registers
 ---------
 
 The byte addresses below are those of axi_awaddr and axi_araddr. Every
-register is 32 bits wide and reset by core_rst_n.
+register is 32 bits wide. core_rst_n resets every register but T2D and
+TEMPLATE, which keep their contents through every reset and are undefined
+after power-up until written.
 
 .. list-table::
    :header-rows: 1

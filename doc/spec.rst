@@ -94,32 +94,48 @@ Resets
      - readers, smoothing, working buffers, markers, passes, record FIFOs,
        settings, register file, AXI slave, bridge, counters, relays, arbiter,
        drift conversion, packer and readout FIFO write side; through the
-       crossings also each ring's write side, descriptor and drop toggles,
-       the timestamp-reset detector and the readout FIFO read side at a
-       record boundary
+       crossings also each ring's write side, descriptor and drop toggles
+       and the readout FIFO read side at a record boundary
    * - adc_rst_n
      - adc_dclk
      - port registers, setting synchronizers, trigger, ring write side,
        timestamp; through the crossings also each ring's read side and
-       window pipeline (see below) and the timestamp-reset toggle
+       window pipeline (see below) and the timestamp-reset toggle and
+       detector
    * - link_rst_n
      - link_clk
      - readout FIFO read side and readout port; through link_ready also a
        synchronous clear of the readout FIFO write side, the packer, drift
        conversion and the arbiter
 
-Each reset is asserted asynchronously and released through a ccp_reset_sync
-in its own domain at each level. A reset of either side of a crossing also
-resets the other side through a reset synchronizer there, so Gray pointers
-and toggles restart together and no edge detector sees a false toggle.
+Each reset is asserted asynchronously and released through a ccp_reset_sync in
+its own domain at each level. A reset of either side of a crossing also resets
+the other side through a reset synchronizer there, so Gray pointers and
+toggles restart together. An asynchronous assertion reaches only registers
+that the same reset clears, and synchronizer registers that take it onto a
+clock. The core side of each ring therefore takes
+adc_rst_n from two further core_clk registers (u_core_ring_sync), so the
+marker, pass, record FIFO and counters see it on a core_clk edge, while the
+ring's release request and acknowledge are cleared at once on both sides. A
+toggle that adc_rst_n clears can reach its edge detector before the ring reset
+does, so evt_window and evt_drop leave the channel through three registers
+that the ring reset clears, and no false pulse is counted. The timestamp-reset
+path is reset by adc_rst_n alone, on both sides.
 
 The reset synchronizer has two registers, so its output is released by the
 second rising clock edge after the reset input rises, and the first update
 of the logic behind it follows on the third. A reset input that rises within
-the setup or hold window of an edge may be taken one edge later. adc_rst_n is
+the setup or hold window of an edge may be taken one edge later. The core side
+of a ring takes adc_rst_n through u_core_ring_sync as well, so it is asserted
+by the second rising core_clk edge after adc_rst_n falls and released by the
+fourth after it rises. adc_rst_n is
 driven on the falling adc_dclk edge, so the ring's write side leaves reset on
 exactly the second rising adc_dclk edge, and the channel testbench accepts
 only that latency.
+
+core_rst_n must stay low for at least 24 ns (three adc_dclk cycles), so that
+the ADC side has seen the run bit fall before its ring leaves reset. adc_rst_n
+and link_rst_n need no more than the cells' own reset pulse width.
 
 No port accepts a transfer while the logic behind it is in reset: rec_ready,
 the AXI ready outputs and rdo_valid are held low.
@@ -141,14 +157,13 @@ Pedestal and trigger
 Each sample is reduced by the channel pedestal P_ped (PEDESTAL, 10 bits) to
 the signed value ``x = s - P_ped``. Lane i of word t crosses the threshold
 T (THRESHOLD, 10 bits, unsigned) when ``x[t][i] >= T`` and the sample before
-it is below T. The sample before lane 0 is lane 7 of word t-1. For the first
-word after adc_rst_n is released, the sample before lane 0 is taken as above
-every threshold, so lane 0 of that word never crosses.
+it is below T. The sample before lane 0 is lane 7 of word t-1.
 
 A word with a crossing in any lane is a trigger word H. While the run bit (as
 synchronized to adc_dclk) is 0 no word is a trigger word. The run bit and the
-settings restart their synchronizers with adc_rst_n, so no word is a trigger
-word during the first three words after adc_rst_n is released.
+settings restart their synchronizers with adc_rst_n, so words 0 and 1 after
+adc_rst_n is released are never trigger words, and in word 2 the sample before
+lane 0 is taken as above every threshold, so lane 0 of word 2 never crosses.
 
 Windows and spans
 ~~~~~~~~~~~~~~~~~
@@ -279,8 +294,8 @@ The marker tests one word w at a time, from 0 to 63, on the current contents
 of the working buffer (after every subtraction made so far in the window).
 
 * An edge is the first lane l of word w (n = 8w + l) with
-  ``d1[n] > EDGE_THRESHOLD`` and ``d2[n] > 0``. With no edge the marker moves
-  to word w+1.
+  ``d1[n] > EDGE_THRESHOLD`` (12 bits, unsigned) and ``d2[n] > 0``. With no
+  edge the marker moves to word w+1.
 * The amplitude is ``A = max(0, max(y[n .. min(n+7, 511)])) >> 1`` (10 bits).
   The peak search never looks past the window's last sample.
 * The phase is ``floor(16 max(d1[n-1], 0) / d1[n])``, 0 to 15. Since
@@ -399,8 +414,9 @@ window opened before the stop always arrives before the returned value
 falls.
 The channel drives idle high when that returned value is 0, no window toggle
 is pending, and the descriptor queue, reader, working buffer, marker, pass
-and record FIFO are empty. A window opened just before the stop is therefore
-always seen before idle rises.
+and record FIFO are empty. run, once raised, stays high for at least 10
+core_clk cycles, which the register file's CONTROL writes always meet. A
+window opened just before the stop is therefore always seen before idle rises.
 
 Settings
 ~~~~~~~~
@@ -478,11 +494,14 @@ ccp_sync, and after link_rst_n the read side fetches nothing until that
 acknowledge has arrived.
 
 A reset request from core_rst_n is held on the link side until the record in
-transmission is complete. The read side then clears its pointer, and the write
-side stays cleared until link_ready returns, so both pointers restart at 0
-together even while rdo_ready is low. Records taken by the arbiter before a
-clear are lost with the write side. The serializer never receives part of a
-record, and after any reset the first word sent carries the marker.
+transmission is complete. A record whose first word is offered before the
+request has passed its two link_clk registers completes as well, so up to two
+records leave after core_rst_n is asserted. The read side then clears its
+pointer, and the write side stays cleared until link_ready returns, so both
+pointers restart at 0 together even while rdo_ready is low. Records taken by
+the arbiter before a clear are lost with the write side. The serializer never
+receives part of a record, and after any reset the first word sent carries
+the marker.
 
 A record is in transmission once its first word is offered (rdo_valid high).
 An offered word stays on rdo_data until it moves, also across a core reset
@@ -510,10 +529,13 @@ ts_reset is registered on core_clk. Each rise (sampled high after low) is one
 request. It flips a toggle that is synchronized once onto adc_dclk beside the
 adc_dclk root, and the edge detector gives one ts_sync pulse, timed on
 adc_dclk to all four channels, which clear their timestamps on the same edge.
-The word captured with ts_sync (the flagged word) is captured 4 to 6
-adc_dclk cycles after ts_reset rises at the pin. Requests less
-than 8 core_clk cycles apart may merge into one. core_rst_n alone does not
-give a ts_sync pulse, and timestamps run on through it.
+The word captured with ts_sync (the flagged word) is captured on the fourth
+to sixth rising adc_dclk edge after ts_reset rises at the pin, or one edge
+later when the toggle changes inside the setup or hold window of an adc_dclk
+edge. Requests less than 8 core_clk cycles apart may merge into one.
+core_rst_n does not reset this path. It gives no ts_sync pulse and does not
+shorten one, a rise of ts_reset while core_rst_n is low is still a request,
+and timestamps run on through it.
 
 Counters
 ~~~~~~~~
@@ -970,6 +992,33 @@ before.
 
 The top testbench keeps every test of revision 1.1, rdo_full among them, and
 expects the new ID value.
+
+Revision 2.0 also changes how the assertion of one reset reaches logic outside
+it, in ccp_channel, ccp_top and ccp_ts_reset. Reason: adc_rst_n cleared the
+core side of each ring at once, so the finder's flush, the smoothed words,
+idle and the evt_window and evt_drop pulses changed between core_clk edges at
+registers that adc_rst_n does not reset, and a record FIFO could take a header
+without its trailer or lose step with its count. core_rst_n likewise cleared
+ts_sync in mid-pulse while the channels' port registers, which only adc_rst_n
+resets, sampled it. The core side of each ring now takes adc_rst_n from two
+further core_clk registers (u_core_ring_sync), evt_window and evt_drop leave
+the channel through three registers that the ring reset clears, and the
+timestamp-reset path is reset by adc_rst_n alone. The reset crossing entries
+of both levels now name each reset's own synchronizer stages, and the top's
+entry fails on the previous RTL, where core_rst_n reached the timestamp-reset
+synchronizers.
+
+Revision 2.0 also gives the ctl_clk divider (ccp_clock_div2) a synchronous
+reset in place of an asynchronous one, taken from the core reset
+synchronizer through two further core_clk registers (u_ctl_div_reset_sync).
+Reason: a core_rst_n asserted in a high phase of ctl_clk_out ended that phase
+at once, anything from 0 to 7.5 ns after it began, while the control
+processor's AXI timing counts from that pin. The two registers keep the
+synchronizer's asynchronous assertion out of the divider's setup and hold
+window. The top testbench's core_reset run asserts core_rst_n at six points of a
+ctl_clk_out cycle and failed on the asynchronous reset, and every run of the
+top testbench now checks that each phase of ctl_clk_out lasts one core_clk
+period.
 
 Release 1.0
 -----------

@@ -31,7 +31,9 @@ module ccp_channel #(
   logic        adc_ring_reset_n;
   logic        core_reset_n;
   logic        core_cross_reset_n;
+  logic        core_cross_ready;
   logic        core_ring_reset_n;
+  logic        release_reset_n;
   logic        run_adc;
   logic        run_settled;
   logic        run_returned;
@@ -65,6 +67,10 @@ module ccp_channel #(
   logic [31:0] trigger_time;
   logic [5:0]  window_q;
   logic        drop_toggle;
+  logic        window_announce;
+  logic        drop_pulse;
+  logic [2:0]  window_event;
+  logic [2:0]  drop_event;
   logic [8:0]  head;
   logic        read_enable;
   logic [7:0]  read_addr;
@@ -118,8 +124,25 @@ module ccp_channel #(
     .rst_n       (core_cross_reset_n)
   );
 
+  // adc_rst_n clears the core side of the ring from core_clk registers,
+  // because the finder, the record FIFO and the counters stay out of that
+  // reset. The registers have no reset, so that core_rst_n alone releases
+  // the ring together with the rest of the core side.
+  ccp_sync #(
+    .WIDTH (1)
+  ) u_core_ring_sync (
+    .clk      (core_clk),
+    .rst_n    (1'b1),
+    .async_in (core_cross_reset_n),
+    .sync_out (core_cross_ready)
+  );
+
   assign adc_ring_reset_n  = adc_reset_n & adc_cross_reset_n;
-  assign core_ring_reset_n = core_reset_n & core_cross_reset_n;
+  assign core_ring_reset_n = core_reset_n & (core_cross_ready | test_mode);
+
+  // the release handshake is reset at once on both sides, as it reaches
+  // nothing on core_clk outside the ring
+  assign release_reset_n = core_reset_n & core_cross_reset_n;
 
   // settings
   ccp_channel_settings u_settings (
@@ -276,7 +299,7 @@ module ccp_channel #(
     .window_q      (window_q),
     .advance       (advance),
     .head          (head),
-    .announce      (evt_window),
+    .announce      (window_announce),
     .read_enable   (read_enable),
     .read_addr     (read_addr),
     .read_first    (read_first),
@@ -290,7 +313,7 @@ module ccp_channel #(
 
   ccp_release u_release (
     .clk             (core_clk),
-    .rst_n           (core_ring_reset_n),
+    .rst_n           (release_reset_n),
     .scan_en         (scan_en),
     .head            (head),
     .pretrigger      (pretrigger),
@@ -305,8 +328,26 @@ module ccp_channel #(
     .clk    (core_clk),
     .rst_n  (core_ring_reset_n),
     .toggle (drop_toggle),
-    .pulse  (evt_drop)
+    .pulse  (drop_pulse)
   );
+
+  // event pulses to the counters
+  // adc_rst_n clears the window and drop toggles at once, while the ring
+  // reset reaches their receivers up to four core_clk edges after the
+  // change. The pulses therefore pass three registers, which this reset
+  // clears before a false pulse reaches a counter.
+  always_ff @(posedge core_clk or negedge core_ring_reset_n) begin
+    if (!core_ring_reset_n) begin
+      window_event <= '0;
+      drop_event   <= '0;
+    end else begin
+      window_event <= {window_event[1:0], window_announce};
+      drop_event   <= {drop_event[1:0], drop_pulse};
+    end
+  end
+
+  assign evt_window = window_event[2];
+  assign evt_drop   = drop_event[2];
 
   // word_start_ts and word_q come from the reader's current window, which
   // cannot move on while that window's first word is still in the smoother

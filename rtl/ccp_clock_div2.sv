@@ -6,7 +6,9 @@ module ccp_clock_div2 (
 
   logic phase;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the reset is synchronous, so that its assertion ends a high phase of the
+  // divided clock at the next edge of clk instead of cutting it short
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase <= 1'b0;
     end else begin

@@ -45,6 +45,7 @@ module ccp_top (
   logic             ctl_clock;
   logic             core_reset_n;
   logic             ctl_reset_n;
+  logic             ctl_div_reset_n;
   logic             toggle_reset_n;
   logic             ts_adc_reset_n;
   logic             link_reset_n;
@@ -141,9 +142,21 @@ module ccp_top (
     .clk_out   (link_clock)
   );
 
+  // the divider takes core_rst_n through two more core_clk registers, so that
+  // its synchronous reset never changes inside a setup or hold window and
+  // ctl_clk_out stops and restarts with whole phases
+  ccp_sync #(
+    .WIDTH (1)
+  ) u_ctl_div_reset_sync (
+    .clk      (core_clock),
+    .rst_n    (1'b1),
+    .async_in (core_reset_n),
+    .sync_out (ctl_div_reset_n)
+  );
+
   ccp_clock_div2 u_ctl_div (
     .clk     (core_clock),
-    .rst_n   (core_reset_n),
+    .rst_n   (ctl_div_reset_n),
     .clk_div (ctl_clock_divided)
   );
 
@@ -171,16 +184,18 @@ module ccp_top (
     .rst_n       (ctl_reset_n)
   );
 
+  // core_rst_n stays out of the timestamp reset, so that it never cuts a
+  // ts_sync pulse that the channels' port registers sample
   ccp_reset_sync u_toggle_reset_sync (
     .clk         (core_clock),
-    .async_rst_n (core_rst_n & adc_rst_n),
+    .async_rst_n (adc_rst_n),
     .test_mode   (test_mode),
     .rst_n       (toggle_reset_n)
   );
 
   ccp_reset_sync u_ts_adc_reset_sync (
     .clk         (adc_clock),
-    .async_rst_n (adc_rst_n & core_rst_n),
+    .async_rst_n (adc_rst_n),
     .test_mode   (test_mode),
     .rst_n       (ts_adc_reset_n)
   );
@@ -221,13 +236,12 @@ module ccp_top (
 
   // timestamp reset
   ccp_ts_reset u_ts_reset (
-    .core_clk     (core_clock),
-    .core_rst_n   (core_reset_n),
-    .toggle_rst_n (toggle_reset_n),
-    .ts_reset     (ts_reset),
-    .adc_clk      (adc_clock),
-    .adc_rst_n    (ts_adc_reset_n),
-    .ts_sync      (ts_sync)
+    .core_clk   (core_clock),
+    .core_rst_n (toggle_reset_n),
+    .ts_reset   (ts_reset),
+    .adc_clk    (adc_clock),
+    .adc_rst_n  (ts_adc_reset_n),
+    .ts_sync    (ts_sync)
   );
 
   // scan data gates

@@ -1,7 +1,6 @@
 module ccp_ts_reset (
   input  logic core_clk,
   input  logic core_rst_n,
-  input  logic toggle_rst_n,
   input  logic ts_reset,
   input  logic adc_clk,
   input  logic adc_rst_n,
@@ -25,8 +24,8 @@ module ccp_ts_reset (
     end
   end
 
-  always_ff @(posedge core_clk or negedge toggle_rst_n) begin
-    if (!toggle_rst_n) begin
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       toggle <= 1'b0;
     end else if (request & ~request_last) begin
       toggle <= ~toggle;

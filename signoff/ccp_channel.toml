@@ -108,9 +108,17 @@ reason = "toggles and the Gray head pointer change one bit at a time; settings a
 
 [[crossing]]
 scheme = "reset"
-from = ["adc_rst_n", "core_rst_n"]
+from = ["adc_rst_n"]
+to = ["u_adc_reset_sync.stage1", "u_adc_reset_sync.stage2", "u_core_cross_reset_sync.stage1", "u_core_cross_reset_sync.stage2"]
 modes = ["func"]
-reason = "each reset is released through a ccp_reset_sync in its own domain and, across the ring, in the other domain too"
+reason = "adc_rst_n is released through a ccp_reset_sync on adc_dclk and, for the ring, another on core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2", "u_adc_cross_reset_sync.stage1", "u_adc_cross_reset_sync.stage2"]
+modes = ["func"]
+reason = "core_rst_n is released through a ccp_reset_sync on core_clk and, for the ring, another on adc_dclk"
 
 [[crossing]]
 scheme = "qualified"

@@ -78,6 +78,21 @@ reason = "raw resets enter the channel partitions, which release them through th
 
 [[crossing]]
 scheme = "reset"
-from = ["adc_rst_n", "core_rst_n", "link_rst_n"]
+from = ["adc_rst_n"]
+to = ["u_ts_adc_reset_sync.stage1", "u_ts_adc_reset_sync.stage2", "u_toggle_reset_sync.stage1", "u_toggle_reset_sync.stage2"]
 modes = ["func"]
-reason = "each reset is released through a ccp_reset_sync in its own domain and, across each crossing, in the other domain too"
+reason = "adc_rst_n is released through a ccp_reset_sync on adc_dclk and, for the timestamp-reset toggle, another on core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2", "u_ctl_reset_sync.stage1", "u_ctl_reset_sync.stage2", "u_core_link_reset_sync.stage1", "u_core_link_reset_sync.stage2", "u_link_ready_reset_sync.stage1", "u_link_ready_reset_sync.stage2"]
+modes = ["func"]
+reason = "core_rst_n is released through a ccp_reset_sync on core_clk, on ctl_clk and, for the readout FIFO, on link_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["link_rst_n"]
+to = ["u_link_reset_sync.stage1", "u_link_reset_sync.stage2", "u_link_ready_reset_sync.stage1", "u_link_ready_reset_sync.stage2"]
+modes = ["func"]
+reason = "link_rst_n is released through a ccp_reset_sync on link_clk"

@@ -110,6 +110,21 @@ module ccp_channel_tb;
     end
   endtask
 
+  // an ADC reset reaches the core side of the ring through core_clk registers,
+  // so the event pulses and idle change only on core_clk edges
+  realtime core_edge_time = -1.0;
+
+  always @(posedge core_clk) begin
+    core_edge_time = $realtime;
+  end
+
+  always @(evt_window or evt_drop or idle) begin
+    if (core_rst_n === 1'b1 && $realtime > 0.0 && $realtime != core_edge_time) begin
+      finish_fail($sformatf("evt_window, evt_drop or idle changed %0.3f ns after a core_clk edge",
+                            $realtime - core_edge_time));
+    end
+  end
+
   function automatic string describe(input logic [47:0] record);
     case (record[47:46])
       2'b01: return $sformatf("header seq %0d q %0d start %0d", record[45:38], record[37:32],

@@ -502,6 +502,29 @@ module ccp_top_tb;
     end
   end
 
+  // every phase of ctl_clk_out lasts a core_clk period, in every run and through every reset.
+  // Phases are timed between edges from a known level, and 2 ps allow for the rounding of
+  // core_clk's half periods to the time precision.
+  realtime ctl_edge_time = 0.0;
+  bit ctl_level_known = 1'b0;
+  int ctl_rises = 0;
+
+  always @(ctl_clk_out) begin
+    if (ctl_clk_out === 1'b0 || ctl_clk_out === 1'b1) begin
+      if (ctl_level_known && $realtime - ctl_edge_time < core_period - 0.002) begin
+        fail($sformatf("ctl_clk_out %s for %0.3f ns, shorter than a core_clk period",
+                       ctl_clk_out ? "low" : "high", $realtime - ctl_edge_time));
+      end
+      if (ctl_clk_out) begin
+        ctl_rises++;
+      end
+      ctl_edge_time = $realtime;
+      ctl_level_known = 1'b1;
+    end else begin
+      ctl_level_known = 1'b0;
+    end
+  end
+
   // axi master: one process per direction, so that a write and a read can start on one edge
   bit write_request = 1'b0;
   logic [11:0] write_address;
@@ -1777,6 +1800,54 @@ module ccp_top_tb;
     end
   endtask
 
+  // core_rst_n asserted at points of a ctl_clk_out cycle, from 0.5 ns after its rise to
+  // 0.5 ns before the next. The divider's reset arrives through three core_clk registers, so
+  // the clock runs on with whole phases for up to three edges, then stays low through the
+  // reset and rises again on the fifth core_clk edge after the release.
+  localparam int CtlStopEdges = 3;
+  localparam int CtlRestartEdge = 5;
+
+  task automatic sweep_ctl_clock_reset();
+    real offsets [6] = '{0.5, 1.5, 3.7, 6.0, 11.0, 14.5};
+    realtime asserted;
+    realtime stopped;
+    int rises;
+    int edges;
+    foreach (offsets[k]) begin
+      @(posedge ctl_clk_out);
+      #(offsets[k]);
+      core_rst_n = 1'b0;
+      asserted = $realtime;
+      repeat (CtlStopEdges) @(posedge core_clk);
+      #0.1;
+      rises = ctl_rises;
+      #60.0;
+      stopped = ctl_edge_time;
+      if (ctl_clk_out !== 1'b0 || ctl_rises != rises) begin
+        fail($sformatf("ctl_clk_out ran during core reset asserted %0.1f ns after its rise", offsets[k]));
+      end
+      core_rst_n = 1'b1;
+      edges = 0;
+      do begin
+        @(posedge core_clk);
+        #0.1;
+        edges++;
+      end while (ctl_clk_out !== 1'b1 && edges < 10);
+      if (stopped >= asserted) begin
+        $display("core reset %0.1f ns after ctl_clk_out rose: it fell %0.3f ns later and rose on core_clk edge %0d after the release",
+                 offsets[k], stopped - asserted, edges);
+      end else begin
+        $display("core reset %0.1f ns after ctl_clk_out rose: it stayed low and rose on core_clk edge %0d after the release",
+                 offsets[k], edges);
+      end
+      if (edges != CtlRestartEdge) begin
+        fail($sformatf("ctl_clk_out rose on core_clk edge %0d after core reset, expected %0d", edges,
+                       CtlRestartEdge));
+      end
+      repeat (20) @(posedge core_clk);
+    end
+  endtask
+
   task automatic run_core_reset();
     int stream_records;
     int drained_records;
@@ -1785,6 +1856,7 @@ module ccp_top_tb;
     int offered_records;
     logic [15:0] first_word;
     reset_all();
+    sweep_ctl_clock_reset();
     configure(0);
     pulse_ts_now();
     set_run(1'b1);

@@ -125,8 +125,19 @@ utl::info FLW 51 [format "smoother: %d registers and clock gates, %d logic cells
   $registers [expr {$count - $registers}] [expr {$area / 1e6}] [ord::dbu_to_microns $x_min] [ord::dbu_to_microns $x_max] \
   [ord::dbu_to_microns $y_min] [ord::dbu_to_microns $y_max]]
 
-global_placement -incremental -density $::env(PLACE_DENSITY) \
-  -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
+# the rest is placed again round the held members: an incremental placement
+# skips a design whose cells are all placed (GPL-0156), which left the
+# members laid over the cells already there, and the band where the box met
+# the reader and the marker at 100% after legalization. The pin channel
+# between u_wave1 and u_wave2 is blocked meanwhile, since logic placed there
+# reached the north band over the template macro and global routing
+# overflowed above it; the SRAM output registers follow at their pins.
+set channel_blockage [odb::dbBlockage_create $block [$core xMin] [[[lindex $waves 1] getBBox] yMax] \
+  $x_min [[[lindex $waves 2] getBBox] yMin]]
+global_placement -density $::env(PLACE_DENSITY) \
+  -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
+  {*}$::global_placement_args
+odb::dbBlockage_destroy $channel_blockage
 foreach inst $members {
   $inst setPlacementStatus PLACED
 }
