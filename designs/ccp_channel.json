@@ -66,6 +66,7 @@
       "+test=ringfull",
       "+test=stall_end",
       "+test=adc_reset",
+      "+test=event_reset",
       "+test=core_reset",
       "+test=tsreset",
       "+test=deadtime",

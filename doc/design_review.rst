@@ -154,8 +154,9 @@ recorded in runs/.
        the window's missing words, or fills them from the next window.
      - high
      - A reset of the ring flushes the core-side window pipeline; a window
-       whose header was sent ends with an aborted trailer.
-     - channel adc_reset, top adc_reset
+       whose header was sent ends with an aborted trailer. The core side of
+       the ring takes the reset on a core_clk edge.
+     - channel adc_reset, channel event_reset, top adc_reset
    * - C5
      - A window that spans a timestamp reset gives cluster times from the
        old epoch, and a trigger on the ts_sync edge gives negative times

@@ -1006,7 +1006,10 @@ the channel through three registers that the ring reset clears, and the
 timestamp-reset path is reset by adc_rst_n alone. The reset crossing entries
 of both levels now name each reset's own synchronizer stages, and the top's
 entry fails on the previous RTL, where core_rst_n reached the timestamp-reset
-synchronizers.
+synchronizers. The crossing check does not judge reset-domain crossings, so
+the channel's part is shown by its testbench: the event_reset run asserts
+adc_rst_n while a window's evt_window pulse is in flight and fails on the
+previous RTL, where the pulse ended between core_clk edges.
 
 Revision 2.0 also gives the ctl_clk divider (ccp_clock_div2) a synchronous
 reset in place of an asynchronous one, taken from the core reset

@@ -920,6 +920,57 @@ def build_core_reset(start):
     return stimulus
 
 
+def word_at_phase(t, reference, fraction):
+    step = ADC_PERIOD - CORE_PERIOD
+    while (((t - reference) * ADC_PERIOD) - fraction * CORE_PERIOD) % CORE_PERIOD >= step:
+        t += 1
+    return t
+
+
+def build_event_reset(start):
+    settings = Settings(threshold=150, pedestal=40, pretrigger=16, edge_threshold=EDGE_THRESHOLD)
+    template, _ = matched_template()
+    length = start + 1600
+    stimulus = new_run("event_reset", length, settings, template)
+    rng = random.Random(121)
+    stimulus.fill("run", start, length - 20, 1)
+    q = settings.pretrigger
+    t = start + 60
+    window_with(stimulus, t, q, settings, rng, pulses=5, passes=None)
+    t += 300
+
+    # adc_rst_n falls on each of the words 2 to 7 after a trigger word, at three phases
+    # of the ADC clock against core_clk, while the window's toggle and evt_window pulse
+    # are in flight. The event outputs and idle must still change on core_clk edges alone.
+    reference = t
+    trials = []
+    for fraction in (0.0, 1 / 3, 2 / 3):
+        for offset in range(2, 8):
+            h = word_at_phase(t, reference, fraction)
+            trigger_pulse(stimulus, h, rng, settings)
+            trials.append(h)
+            reset = h + offset
+            stimulus.fill("adc_reset", reset, reset + 4, 1)
+            released = reset + 4
+            stimulus.ts_sync[released + 10] = 1
+            t = released + 40
+
+    # recovery
+    t += 60
+    window_with(stimulus, t, q, settings, rng, pulses=5, passes=None)
+    if t + 150 > length:
+        raise SystemExit("event_reset: stimulus too short")
+
+    def check_trials(stimulus):
+        found = {window.h: window for window in stimulus.windows}
+        for h in trials:
+            if h not in found or found[h].kind != KIND_MAY_VANISH:
+                raise SystemExit(f"event_reset: no window cut by a reset at {h}")
+    stimulus.after_analysis = check_trials
+    stimulus.info_min_windows = 2
+    return stimulus
+
+
 def build_tsreset(start):
     settings = Settings(threshold=150, pedestal=40, pretrigger=16, edge_threshold=EDGE_THRESHOLD)
     template, _ = matched_template()
@@ -1139,8 +1190,8 @@ def build_slow_adc(start):
 
 BUILDERS = {"workload": build_workload, "basic": build_basic, "pileup": build_pileup,
             "ringfull": build_ringfull, "adc_reset": build_adc_reset, "core_reset": build_core_reset,
-            "tsreset": build_tsreset, "deadtime": build_deadtime, "settings": build_settings,
-            "stall_end": build_stall_end, "slow_adc": build_slow_adc}
+            "event_reset": build_event_reset, "tsreset": build_tsreset, "deadtime": build_deadtime,
+            "settings": build_settings, "stall_end": build_stall_end, "slow_adc": build_slow_adc}
 
 
 def main():
