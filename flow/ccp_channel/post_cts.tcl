@@ -17,6 +17,11 @@ report_worst_slack -min
 
 # setup and hold at both corners
 repair_timing_helper
+source $::env(CHANNEL_FLOW)/../rebuffer_chains.tcl
+if {[ccp_rebuffer::remove_chains [ord::get_db_block]] > 0} {
+  estimate_parasitics -placement
+  ccp_rebuffer::repair $::env(SETUP_SLACK_MARGIN) $::env(HOLD_SLACK_MARGIN)
+}
 
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \

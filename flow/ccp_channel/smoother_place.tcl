@@ -7,9 +7,17 @@
 # path. A region serves no better: the global placer keeps every other cell
 # out of it and charged it more fixed area than it held (GPL-0301). So after
 # global placement the smoother's registers, clock gates and the logic that
-# feeds nothing else move into the box, held there while an incremental
-# global placement makes room round them. The registers at the SRAM outputs
-# and their clock gates stay out, since they stand at their pins.
+# feeds nothing else move into the box, and detailed placement moves the
+# cells they cover. The registers at the SRAM outputs and their clock gates
+# stay out, since they stand at their pins.
+#
+# The legalization packs the north end of the box, where the reader and the
+# marker stand, to about 100%. Placing those cells again did not serve: an
+# incremental global placement finds every cell placed and does nothing
+# (GPL-0156); with the covered cells unplaced it moved the whole channel and
+# filled the pin channels, and global routing overflowed over the macros
+# (778 to 1,846 overflows); with the cells outside the box held it diverged
+# (GPL-0305).
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set waves {}
@@ -119,25 +127,7 @@ foreach inst $members {
   set width [[$inst getMaster] getWidth]
   set height [[$inst getMaster] getHeight]
   $inst setLocation [expr {min($new_x($inst), $x_max - $width)}] [expr {min($new_y($inst), $y_max - $height)}]
-  $inst setPlacementStatus FIRM
 }
 utl::info FLW 51 [format "smoother: %d registers and clock gates, %d logic cells, %.0f um2, into x %.1f to %.1f, y %.1f to %.1f um" \
   $registers [expr {$count - $registers}] [expr {$area / 1e6}] [ord::dbu_to_microns $x_min] [ord::dbu_to_microns $x_max] \
   [ord::dbu_to_microns $y_min] [ord::dbu_to_microns $y_max]]
-
-# the rest is placed again round the held members: an incremental placement
-# skips a design whose cells are all placed (GPL-0156), which left the
-# members laid over the cells already there, and the band where the box met
-# the reader and the marker at 100% after legalization. The pin channel
-# between u_wave1 and u_wave2 is blocked meanwhile, since logic placed there
-# reached the north band over the template macro and global routing
-# overflowed above it; the SRAM output registers follow at their pins.
-set channel_blockage [odb::dbBlockage_create $block [$core xMin] [[[lindex $waves 1] getBBox] yMax] \
-  $x_min [[[lindex $waves 2] getBBox] yMin]]
-global_placement -density $::env(PLACE_DENSITY) \
-  -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
-  {*}$::global_placement_args
-odb::dbBlockage_destroy $channel_blockage
-foreach inst $members {
-  $inst setPlacementStatus PLACED
-}
