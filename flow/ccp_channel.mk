@@ -51,8 +51,11 @@ channel-cts:
 	  CHANNEL_SHIFT_SDC=$(CURDIR)/constraints/ccp_channel.shift.sdc
 	cp $(CHANNEL_RESULTS)/4_2_shift_hold.odb $(CHANNEL_RESULTS)/4_cts.odb
 
+# the repair at global route sizes, swaps and clones but adds no buffer:
+# rebuffer chains cannot be removed there, since remove_buffers on the
+# routed database stopped with signal 11 (GlobalRouter::removeNet)
 channel-grt:
-	$(CHANNEL_ORFS_PLACE) do-5_1_grt
+	export SETUP_MOVE_SEQUENCE=unbuffer,sizeup,swap,clone; $(CHANNEL_ORFS_PLACE) do-5_1_grt
 
 channel-route:
 	$(CHANNEL_ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc

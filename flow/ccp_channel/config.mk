@@ -90,7 +90,6 @@ export HOLD_SLACK_MARGIN = 0.15
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(CHANNEL_FLOW)/global_route.tcl
-export POST_GLOBAL_ROUTE_TCL = $(CHANNEL_FLOW)/post_global_route.tcl
 
 # detailed route and fill
 # decap cells break M1.b beside the routed wires, so plain fill only
