@@ -111,16 +111,60 @@ set y_min [expr {[$core yMin] + int(ceil(double($foot - [$core yMin]) / $row_hei
 set y_max [expr {$y_min + int($area / ($smoother_density * ($x_max - $x_min)))}]
 set y_max [expr {$y_min + int(ceil(double($y_max - $y_min) / $row_height)) * $row_height}]
 
-# members keep their order in x and in y, spread evenly over the box
+# members keep their order in x and in y, evenly spread in x. In y they
+# follow the room that the other cells leave in each band of ten rows up to
+# a density of 0.75: spread evenly, they packed the band at the north end of
+# the box, where the reader and the marker stand, to 100% after legalization
+# and the marker's paths missed by up to 2.68 ns at global route.
 set count [llength $members]
 set rank 0
 foreach entry [lsort -integer -index 1 [lmap inst $members { list $inst [lindex [$inst getLocation] 0] }]] {
   set new_x([lindex $entry 0]) [expr {$x_min + int(($x_max - $x_min) * ($rank + 0.5) / $count)}]
   incr rank
 }
+
+set band_height [expr {10 * $row_height}]
+set bands [expr {int(ceil(double($y_max - $y_min) / $band_height))}]
+set member_names [dict create]
+foreach inst $members {
+  dict set member_names [$inst getName] 1
+}
+for {set band 0} {$band < $bands} {incr band} {
+  set occupied($band) 0.0
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [dict exists $member_names [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set center_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set center_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {$center_x < $x_min || $center_x > $x_max || $center_y < $y_min || $center_y >= $y_min + $bands * $band_height} {
+    continue
+  }
+  set band [expr {($center_y - $y_min) / $band_height}]
+  set occupied($band) [expr {$occupied($band) + [$box getDX] * double([$box getDY])}]
+}
+set room_total 0.0
+for {set band 0} {$band < $bands} {incr band} {
+  set room($band) [expr {max(0.0, 0.75 * ($x_max - $x_min) * double($band_height) - $occupied($band))}]
+  set room_total [expr {$room_total + $room($band)}]
+}
+if {$room_total < $area} {
+  utl::error FLW 82 [format "smoother: %.0f um2 of room in the box for %.0f um2 of members" \
+    [expr {$room_total / 1e6}] [expr {$area / 1e6}]]
+}
+
 set rank 0
+set band 0
+set before 0.0
 foreach entry [lsort -integer -index 1 [lmap inst $members { list $inst [lindex [$inst getLocation] 1] }]] {
-  set new_y([lindex $entry 0]) [expr {$y_min + int(($y_max - $y_min) * ($rank + 0.5) / $count)}]
+  set target [expr {$room_total * ($rank + 0.5) / $count}]
+  while {$band < $bands - 1 && $before + $room($band) < $target} {
+    set before [expr {$before + $room($band)}]
+    incr band
+  }
+  set new_y([lindex $entry 0]) [expr {$y_min + $band * $band_height + int($band_height * ($target - $before) / $room($band))}]
   incr rank
 }
 foreach inst $members {
