@@ -113,9 +113,10 @@ set y_max [expr {$y_min + int(ceil(double($y_max - $y_min) / $row_height)) * $ro
 
 # members keep their order in x and in y, evenly spread in x. In y they
 # follow the room that the other cells leave in each band of ten rows up to
-# a density of 0.75: spread evenly, they packed the band at the north end of
+# a density of 0.75. Spread evenly, they took the band at the north end of
 # the box, where the reader and the marker stand, to 100% after legalization
-# and the marker's paths missed by up to 2.68 ns at global route.
+# (the marker missed by 1.34 ns at global route, 0.65 ns with this spread,
+# which still leaves that band at 96 to 99%).
 set count [llength $members]
 set rank 0
 foreach entry [lsort -integer -index 1 [lmap inst $members { list $inst [lindex [$inst getLocation] 0] }]] {
