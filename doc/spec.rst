@@ -819,10 +819,10 @@ example spare_3_nand2_1_2), so an ECO finds them by pattern.
 
 .. image:: ../runs/ccp_channel_spares.png
    :width: 320
-   :alt: the routed channel of revision 2.0's first clean build, spare groups in red
+   :alt: the routed channel of revision 2.0's second clean build, spare groups in red
 
-The picture shows the channel of revision 2.0's first clean build (commit
-399ef91, runs/revision_2.0_build1.rst) with its 20 spare groups in red,
+The picture shows the channel of revision 2.0's second clean build (commit
+6d1ee1d, runs/revision_2.0_build2.rst) with its 20 spare groups in red,
 drawn by flow/ccp_top/picture.py from the final DEF (make channel-picture).
 
 The groups are placed at the floorplan stage, after the macros and the row

@@ -825,3 +825,56 @@ clone (runs/revision_2.0_build1.rst).
      - 
      - spare registers counted as a leaf group to lift; channel window
        from 0.144 ns
+
+Revision 2.0 channel trials and second clean build
+--------------------------------------------------
+
+Channel trials from the floorplan of commit 15aa52e to global route, and one
+``make signoff SIGNOFF_FLAGS=--record`` of commit 6d1ee1d from a clean clone
+(runs/revision_2.0_build2.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - Setup (ns)
+     - Hold (ns)
+     - Overflow
+     - Failed
+   * - trial, 15aa52e as committed
+     - global route
+     - -2.679, -36.02 in all
+     - +0.075
+     - 0
+     - u_finder.u_marker in the box's packed north end
+   * - trials, other cells placed again round the smoother's box (five)
+     - global route or placement
+     - 
+     - 
+     - 37 to 3,139, or GPL-0305
+     - overflow over the macro stack
+   * - trial, chains removed, repair at global route without buffers
+     - global route
+     - -1.344, -21.48 in all
+     - +0.054
+     - 0
+     - 
+   * - trial, same with the room profile
+     - global route
+     - -0.649, -14.87 in all
+     - +0.147
+     - 0
+     - 
+   * - channel, 6d1ee1d, final (recorded)
+     - sign-off run: FAIL, 27 checks pass
+     - -0.635 (u_reader.current_time[6] to [30])
+     - +0.042 (fast, func and shift)
+     - 0 (router violations 0)
+     - slack
+   * - top, 6d1ee1d
+     - stopped in its flow, no sign-off run
+     - 
+     - 
+     - 
+     - 

@@ -132,38 +132,31 @@ on a bad input (runs/checks_*.rst).
 
 ## Open, not run and weak
 
-- Revision 2.0 is not signed off. In its first clean build (commit 399ef91,
-  runs/revision_2.0_build1.rst) the channel's sign-off run passed 26 checks
-  and failed two:
-  - slack: func setup -1.163 ns at the slow corner, from
-    u_finder.u_marker/s2_remainder[0] to s3_remainder[2], 16 endpoints,
-    -12.46 ns in all. The ECO stage's sizing had brought that endpoint
-    from -0.92 to +0.170 ns; its second detailed route, which routes every
-    signal net again, spent about 50 minutes on 13 to 15 Metal2 shorts and
-    left -1.163 ns. The path's gates lie over 170 by 185 um in the
-    channel's densest area, the east column below the macros, where four
-    spare groups stand. The cause is not settled: the same route without
-    the 15 antenna-margin diodes placed before it did no better, and the
-    spare anchors follow release 1.0's module centroids, which this
-    placement no longer matches.
-  - clocks: 207.99 ps typical at spare_2_sdfrbp_1_0/CLK against 150 ps,
-    2 of 3,636 pins. The spare registers had joined tree nets directly;
-    each channel group now has a clock buffer of its own (commits bb2fa8a
-    and 3dce8f4), which reads 0.051 ns slow at the worst spare clock pin on
-    that build's tree database, but no build has run with it. At the top
-    the spare registers stay sinks of the tree builder, unlike the plan,
-    since the top's tree has no net with room near the north strip.
-  - The channel's core_clk registers arrive over 0.817 ns at the slow
-    corner (1.855 to 2.672 ns, u_settings.pedestal last), against 0.460 ns
-    in release 1.1 and the specification's 0.6 ns; not analysed.
-  - The top's flow stopped at its first measurement (FLW-0075): spare
-    registers on a leaf net were counted as a leaf group to lift, and the
-    channel's view put the start of its register window at 0.144 ns. Both
-    now leave spare registers out (commits 7c81c0e and 4178bb6). The top's
-    sign-off run, the project's checks and `make views` did not run.
-- The reader's time count, -2.199 ns in the trial build, no longer shows
-  among the 40 worst endpoints after the tree, with the decrement built from
-  kept group and prefix nets (proved equal to the subtraction in CI).
+- Revision 2.0 is not signed off. Its second clean build (commit 6d1ee1d,
+  with the reset and ctl_clk_out divider repairs, runs/revision_2.0_build2.rst)
+  gave the channel's sign-off run 27 passing checks and one failure:
+  - slack: func setup -0.635 ns at the slow corner, from
+    u_reader.current_time[6] to current_time[30], 5 of 7,539 endpoints,
+    -2.124 ns in all. The path is the decrement of the reader's time count,
+    19 gates whose cells lie between y 290 and 520 um in the east column,
+    where legalization packs the smoother's box to 96 to 100%. The ECO
+    stage's sizing took it from -1.466 to -0.232 ns on the routed wires
+    before its second route; a second ECO round resized 3 cells.
+  - Clock-pin slew passes (149.9 ps typical), with each spare group on a
+    clock buffer of its own. Hold, DRC with the extra rules, LVS, IR drop,
+    power, gate-level simulation and mutants pass.
+  - The top's flow started on that build's channel and had not finished
+    when the work stopped, so the top's sign-off run, the project's checks
+    and `make views` have not run on revision 2.0.
+  - The first clean build (399ef91, runs/revision_2.0_build1.rst) had failed
+    the channel on slack (-1.163 ns, u_finder.u_marker) and clock slew. Two
+    faults of the flow stood behind the slack: the incremental placement
+    after the smoother's move did nothing (GPL-0156), and repair_timing
+    strung chains of rebuffer cells. The chains are now removed after the
+    tree, and the repair at global route adds no buffer. Placements that
+    also moved other cells overflowed at global route.
+  - The room profile for the smoother's box (commit 193f44f) was judged at
+    global route on earlier RTL and has not been through a full build.
 - The top's DRC with the extra rules (`make top-drc-extra`) has not run on a
   revision 2.0 top built on the revision 2.0 channel. On the trial top
   (release 1.1's channel views) it ran from 19:18 and was stopped, unended,
