@@ -965,14 +965,16 @@ then been kept as a patch applied to a copy of the sources. The two modules
 now hold that patch as it stands, with a new ID value so that software can
 tell revision 2.0 from release 1.1.
 
-Revision 2.0 also changes ccp_reader. The decrement of current_time's upper
-26 bits is formed from the zero conditions of four-bit groups and a prefix
-over the groups, whose nets are kept through synthesis, in place of
-``current_time[31:6] - 26'd1``. Reason: mapped for area, the subtraction
-became a ripple of 16 gates, and the path through it followed the placement:
-+0.22 ns after the tree in release 1.1, and -2.20 ns slow func setup in the
-sign-off run of revision 2.0's first channel build, whose placement the
-spare groups had changed. The function is the same for every input:
+Revision 2.0 also changes ccp_reader. The decrement of current_time's upper 26
+bits is formed from the zero conditions of four-bit groups and a prefix over
+the groups, built as a tree of pair and quad nets, whose nets are kept through
+synthesis, in place of ``current_time[31:6] - 26'd1``. Reason: mapped for
+area, the subtraction became a ripple of 16 gates, and the path through it
+followed the placement: +0.22 ns after the tree in release 1.1, and -2.20 ns
+slow func setup in the sign-off run of revision 2.0's first channel build,
+whose placement the spare groups had changed. With the prefix nets alone kept,
+area mapping formed each prefix from the one below it, and the path missed by
+0.635 ns in revision 2.0's second clean build. The function is the same for every input:
 scripts/prove_reader_decrement.py proves it against the subtraction with
 yosys, and its probe, a wrong variant, fails. The channel bench covers it as
 before.

@@ -202,16 +202,27 @@ module ccp_reader (
   // area, 'current_time[31:6] - 1' became a ripple of 16 gates, and the path
   // through it followed the placement (+0.22 ns in release 1.1, -2.20 ns in
   // the revision 2.0 trial build at the slow corner). The function is
-  // unchanged.
+  // unchanged. The prefix is a tree of kept pair and quad nets: with only the
+  // prefix nets kept, area mapping formed each from the one below it, a
+  // chain of 12 gates (-0.635 ns in revision 2.0's second clean build).
   (* keep *) logic [5:0] upper_group_zero;   // bits 4g+3..4g of the upper part are zero
+  (* keep *) logic [2:0] upper_pair_zero;    // groups 2p+1 and 2p are zero
+  (* keep *) logic       upper_quad_zero;    // groups 3..0 are zero
   (* keep *) logic [6:1] upper_prefix_zero;  // groups 0..g-1 are zero
   logic [25:0] upper_zero_below;
   for (genvar g = 0; g < 6; g++) begin : g_upper_group
     assign upper_group_zero[g] = ~|current_time[6 + 4*g +: 4];
   end
-  for (genvar g = 1; g < 7; g++) begin : g_upper_prefix
-    assign upper_prefix_zero[g] = &upper_group_zero[g-1:0];
+  for (genvar p = 0; p < 3; p++) begin : g_upper_pair
+    assign upper_pair_zero[p] = &upper_group_zero[2*p +: 2];
   end
+  assign upper_quad_zero = &upper_pair_zero[1:0];
+  assign upper_prefix_zero[1] = upper_group_zero[0];
+  assign upper_prefix_zero[2] = upper_pair_zero[0];
+  assign upper_prefix_zero[3] = upper_pair_zero[0] & upper_group_zero[2];
+  assign upper_prefix_zero[4] = upper_quad_zero;
+  assign upper_prefix_zero[5] = upper_quad_zero & upper_group_zero[4];
+  assign upper_prefix_zero[6] = upper_quad_zero & upper_pair_zero[2];
   for (genvar i = 0; i < 26; i++) begin : g_upper_borrow
     if (i < 4 && i == 0) begin : g_first
       assign upper_zero_below[i] = 1'b1;
