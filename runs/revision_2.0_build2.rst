@@ -194,22 +194,53 @@ pins and brought the reader's path from -0.635 to -0.328 ns by the repair's
 own figure (with its 0.2 ns margin), against 30 cells and -1.466 to -0.232
 ns in the first round. Sizing has little left to take on that path; its
 depth and the split placement are what remain.
-SECOND_ROUND_PLACEHOLDER
+After its second route (0 violations) the path read -0.76 ns, -2.21 ns in
+all, against -0.64 and -2.12 ns after the first round: the route again, not
+the sizing, set the figure. A second round is not part of the flow.
+
+Experiment: the decrement's prefix as a tree
+--------------------------------------------
+
+The decrement's prefix nets were kept, so area mapping formed each prefix
+from the one below it, a chain of 12 gates. With kept pair and quad nets the
+prefix is a tree (commit 0e693eb, proven equal to the subtraction by
+scripts/prove_reader_decrement.py, channel bench 16 of 16). Both variants
+ran from synthesis to global route on commit ab80468's flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path at global route (slow)
+     - Prefix nets kept
+     - Tree of kept nets
+   * - current_time[6] to current_time[30]
+     - +1.329 ns
+     - +2.266 ns
+   * - current_time[6] to current_time[24]
+     - +0.915 ns
+     - +2.442 ns
+   * - worst setup of the channel
+     - -0.391 ns, -3.14 ns in all (u_finder.u_marker/s1_edge[1])
+     - -0.399 ns, -4.96 ns in all (u_finder.u_pass/scaled_q[46])
+
+No full build has run with the tree.
 
 Top
 ---
 
 The top's flow started on this build's channel views at 15:14, beside the
-channel's sign-off run. It had not reached its first route when the work
-was stopped, so no top sign-off run, no project check and no hand-off view
-ran on this build.
+channel's sign-off run. Its first route ended at 15:54, and the first
+measurement lifted no leaf group, delayed 19 data pins and 13 output ports
+for shift hold and buffered three register-file gates for setup
+(setup_buffer_1 to 3 after u_regfile/_697_, _698_ and _703_). The second
+route was running when the work was stopped, so no top sign-off run, no
+project check and no hand-off view ran on this build.
 
 Not settled
 -----------
 
-* The reader's decrement: its prefix of group zero flags is still formed as
-  a chain after area mapping. A balanced tree of kept nets, or the
-  decrement placed beside the count, is the next step.
+* The reader's decrement with the prefix tree (commit 0e693eb) has been
+  judged at global route only.
 * The box's north end stays at 96 to 99% after legalization in every
   placement that keeps the pin channels clear.
 * The room profile (commit 193f44f) was judged at global route on 15aa52e's

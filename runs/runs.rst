@@ -872,9 +872,21 @@ Channel trials from the floorplan of commit 15aa52e to global route, and one
      - +0.042 (fast, func and shift)
      - 0 (router violations 0)
      - slack
+   * - channel, second ECO round on that build's database
+     - ECO stage
+     - -0.76, -2.21 in all
+     - +0.02
+     - 0 (router violations 0)
+     - 
+   * - trials, ab80468 and 0e693eb (decrement's prefix as a tree)
+     - global route
+     - -0.391 and -0.399; current_time[6] to [30] +1.329 and +2.266
+     - +0.094 and +0.089
+     - 0
+     - 
    * - top, 6d1ee1d
-     - stopped in its flow, no sign-off run
+     - first route and measurement; stopped in its second route
      - 
      - 
      - 
-     - 
+     - no sign-off run

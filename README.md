@@ -141,13 +141,16 @@ on a bad input (runs/checks_*.rst).
     19 gates whose cells lie between y 290 and 520 um in the east column,
     where legalization packs the smoother's box to 96 to 100%. The ECO
     stage's sizing took it from -1.466 to -0.232 ns on the routed wires
-    before its second route; a second ECO round resized 3 cells.
+    before its second route. A second ECO round resized 3 cells and read
+    -0.76 ns after its route. The decrement's prefix is now a tree of kept
+    nets (commit 0e693eb), +0.94 ns on that path at global route; no full
+    build has run with it.
   - Clock-pin slew passes (149.9 ps typical), with each spare group on a
     clock buffer of its own. Hold, DRC with the extra rules, LVS, IR drop,
     power, gate-level simulation and mutants pass.
-  - The top's flow started on that build's channel and had not finished
-    when the work stopped, so the top's sign-off run, the project's checks
-    and `make views` have not run on revision 2.0.
+  - The top's flow started on that build's channel and was in its second
+    route when the work stopped, so the top's sign-off run, the project's
+    checks and `make views` have not run on revision 2.0.
   - The first clean build (399ef91, runs/revision_2.0_build1.rst) had failed
     the channel on slack (-1.163 ns, u_finder.u_marker) and clock slew. Two
     faults of the flow stood behind the slack: the incremental placement
