@@ -504,14 +504,32 @@ module ccp_top_tb;
 
   // every phase of ctl_clk_out lasts a core_clk period, in every run and through every reset.
   // Phases are timed between edges from a known level, and 2 ps allow for the rounding of
-  // core_clk's half periods to the time precision.
+  // core_clk's half periods to the time precision. Judging starts once core_rst_n has been
+  // low for three core_clk edges, from which the divider is low: before that a gate-level run
+  // starts from random register values, and its first level comes at time zero.
   realtime ctl_edge_time = 0.0;
   bit ctl_level_known = 1'b0;
+  bit ctl_judged = 1'b0;
+  int ctl_reset_edges = 0;
   int ctl_rises = 0;
+
+  always @(posedge core_clk) begin
+    if (!ctl_judged && core_rst_n === 1'b0) begin
+      ctl_reset_edges++;
+      if (ctl_reset_edges == 3) begin
+        #0.1;
+        if (ctl_clk_out !== 1'b0) begin
+          fail("ctl_clk_out not low on the third core_clk edge with core_rst_n asserted");
+        end
+        ctl_judged = 1'b1;
+        ctl_level_known = 1'b0;
+      end
+    end
+  end
 
   always @(ctl_clk_out) begin
     if (ctl_clk_out === 1'b0 || ctl_clk_out === 1'b1) begin
-      if (ctl_level_known && $realtime - ctl_edge_time < core_period - 0.002) begin
+      if (ctl_judged && ctl_level_known && $realtime - ctl_edge_time < core_period - 0.002) begin
         fail($sformatf("ctl_clk_out %s for %0.3f ns, shorter than a core_clk period",
                        ctl_clk_out ? "low" : "high", $realtime - ctl_edge_time));
       end
