@@ -229,12 +229,64 @@ Top
 ---
 
 The top's flow started on this build's channel views at 15:14, beside the
-channel's sign-off run. Its first route ended at 15:54, and the first
-measurement lifted no leaf group, delayed 19 data pins and 13 output ports
-for shift hold and buffered three register-file gates for setup
-(setup_buffer_1 to 3 after u_regfile/_697_, _698_ and _703_). The second
-route was running when the work was stopped, so no top sign-off run, no
-project check and no hand-off view ran on this build.
+channel's sign-off run. The first measurement lifted no leaf group, delayed
+19 data pins and 13 output ports for shift hold and buffered three
+register-file gates for setup. The skew gate read 0.767 ns after the third
+route, over its 0.75 ns gate, so the top was routed a fourth time (0.787 ns
+slow, within 0.8 ns). Its recorded sign-off run ended at about 16:50:
+
+::
+
+   PASS  slack        39 of 39 items passed, 148 s
+   FAIL  gatesim      0 of 22 items passed, 249 s
+           fail synth/test=workload: fails from seed1, seed2, seed3, ones: BENCH FAIL, after: ERROR 4.7 ns: ctl_clk_out high for 4.660 ns, shorter than a core_clk period
+   PASS  lvs          12 of 12 items passed, 1122 s
+   PASS  drc          3 of 3 items passed, 1732 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail ccp_channel: .../signoff/ccp_channel/report.json says FAIL
+   SIGNOFF FAIL ccp_top (not signed off): 27 passed; failed: gatesim, levels; not applicable: lock, frozen, rebuilt, faults, record
+
+The gate-level failure is the top bench's own: its check that every phase
+of ctl_clk_out lasts a core_clk period timed the first phase from time zero,
+where a gate-level run starts from random register values. The bench now
+judges phases from the third core_clk edge with core_rst_n asserted and
+checks the divider low there (commit 6dd775c). With that bench the top's
+gatesim check passed 22 of 22 on this build's netlists
+(``signoff run signoff/ccp_top.toml --only gatesim``); the RTL bench passes
+17 of 17. levels fails because the channel's run failed.
+
+The project's checks on this build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - check-clocks
+     - FAIL: the channel's core_clk skew 0.677 ns at the slow corner over
+       3,137 registers, against the specification's 0.6 ns (typical 0.390,
+       fast 0.263 ns); core_clk skew across levels 0.787 ns slow, within
+       0.8 ns
+   * - check-flat-timing
+     - FAIL: flat func setup -0.635 ns at the slow corner, the channel's
+       reader path; hold met
+   * - check-antenna-margin-top
+     - FAIL: one net inside the 10% margin, net3621 at 0.978 of its limit on
+       Metal2 into shift_hold_413778, none over the limit
+   * - check-antenna-top, check-antenna-channel, check-antenna-margin-channel
+     - PASS, 0 markers; channel 0 nets inside the margin
+   * - check-hold-area
+     - PASS: hold cells 5.92% of the channel's standard-cell area, 3.23% of
+       the top's
+   * - hold-report
+     - PASS: worst hold +0.042 ns (channel, fast), +0.072 ns (top, fast)
+   * - check-scan, check-xprop, check-constraints, check-utilization
+     - PASS (utilization 54.9% with spare cells, target 52 +/- 5%)
+   * - compare-views
+     - 12 rows written; fast hold 0.072 ns on the views against 0.043 ns
+       flat
+
+The hand-off views were being written when the work was stopped.
 
 Not settled
 -----------

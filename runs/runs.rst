@@ -884,9 +884,16 @@ Channel trials from the floorplan of commit 15aa52e to global route, and one
      - +0.094 and +0.089
      - 0
      - 
-   * - top, 6d1ee1d
-     - first route and measurement; stopped in its second route
+   * - top, 6d1ee1d, final (recorded)
+     - sign-off run: FAIL, 27 checks pass
+     - met (slack 39 of 39)
+     - +0.072 (fast, hold report)
+     - 0.787 slow after a fourth route
+     - gatesim (the bench's ctl_clk_out check from time zero), levels
+   * - project checks, 6d1ee1d
+     - check-clocks, check-flat-timing and check-antenna-margin-top fail
+     - -0.635 flat
      - 
      - 
-     - 
-     - no sign-off run
+     - channel core_clk skew 0.677 slow; one top net at 0.978 of its
+       antenna limit

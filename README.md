@@ -148,9 +148,17 @@ on a bad input (runs/checks_*.rst).
   - Clock-pin slew passes (149.9 ps typical), with each spare group on a
     clock buffer of its own. Hold, DRC with the extra rules, LVS, IR drop,
     power, gate-level simulation and mutants pass.
-  - The top's flow started on that build's channel and was in its second
-    route when the work stopped, so the top's sign-off run, the project's
-    checks and `make views` have not run on revision 2.0.
+  - The top's sign-off run on that build passed 27 checks, slack, DRC and
+    LVS among them, and failed gatesim and levels. gatesim failed on the
+    top bench's own check of ctl_clk_out, which timed the first phase from
+    time zero of a gate-level run; the corrected bench (commit 6dd775c)
+    passes 22 of 22 on the same netlists. levels fails with the channel.
+  - Project checks on that build: check-clocks fails on the channel's
+    core_clk skew, 0.677 ns slow against the specification's 0.6 ns;
+    check-flat-timing fails on the channel's reader path (-0.635 ns);
+    check-antenna-margin-top fails on one net at 0.978 of its limit, none
+    over it. Hold area, hold report, scan, four-state reset, constraints,
+    utilization and the antenna decks pass.
   - The first clean build (399ef91, runs/revision_2.0_build1.rst) had failed
     the channel on slack (-1.163 ns, u_finder.u_marker) and clock slew. Two
     faults of the flow stood behind the slack: the incremental placement
