@@ -286,7 +286,9 @@ The project's checks on this build:
      - 12 rows written; fast hold 0.072 ns on the views against 0.043 ns
        flat
 
-The hand-off views were being written when the work was stopped.
+make views then wrote the hand-off set in build/handoff. make signoff ended
+at 16:53, 3 h 16 min after it began, with the marks check-antenna-margin-top,
+check-clocks, check-flat-timing, signoff-channel and signoff-top.
 
 Not settled
 -----------
