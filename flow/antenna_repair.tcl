@@ -43,6 +43,7 @@ proc ccp_antenna::add_diodes { pins } {
   set master [[ord::get_db] findMaster $diode_cell]
   set nets {}
   set added {}
+  set targets [dict create]
   foreach pin $pins {
     set cut [string last / $pin]
     set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
@@ -61,6 +62,7 @@ proc ccp_antenna::add_diodes { pins } {
     [$diode findITerm A] connect $net
     lappend added $diode
     lappend nets $net
+    dict set targets [$diode getName] [list $x $y]
   }
   global_connect
 
@@ -75,9 +77,96 @@ proc ccp_antenna::add_diodes { pins } {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+  lappend nets {*}[place_far $added $targets]
   check_placement
   utl::info FLW 110 "antenna margin: [llength $added] diodes on [llength [lsort -unique $nets]] nets"
   return [lsort -unique $nets]
+}
+
+# a diode that the legalizer put more than far_limit um from its pin, where
+# the rows beside the pin are full, protects nothing: its net joins it on a
+# higher layer. Three diodes stood 80 to 87 um from shift_hold_413778/A in
+# a packed row at the core's west edge, and the pin's Metal2 stayed at 0.978
+# of its limit through three rounds (the top of revision 2.0's second clean
+# build). Such a diode is placed again at its pin, with the cells within
+# window um of the pin free to move, registers too, but no cell that drives
+# a clock net; every other cell stays. Returns the nets of the cells that
+# moved, clock nets included.
+proc ccp_antenna::place_far { added targets {far_limit 5.0} {window 15.0} } {
+  set block [ord::get_db_block]
+  set limit [ord::microns_to_dbu $far_limit]
+  set reach [ord::microns_to_dbu $window]
+  set far {}
+  foreach diode $added {
+    lassign [dict get $targets [$diode getName]] x y
+    lassign [$diode getLocation] dx dy
+    if {abs($dx - $x) + abs($dy - $y) > $limit} {
+      lappend far $diode
+    }
+  }
+  if {$far eq {}} {
+    return {}
+  }
+
+  set free {}
+  set start [dict create]
+  foreach diode $far {
+    lassign [dict get $targets [$diode getName]] x y
+    $diode setLocation $x $y
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] ne "PLACED" || [lsearch -exact $added $inst] >= 0} {
+        continue
+      }
+      set box [$inst getBBox]
+      if {[$box xMax] < $x - $reach || [$box xMin] > $x + $reach || [$box yMax] < $y - $reach || [$box yMin] > $y + $reach} {
+        continue
+      }
+      set clocked 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [$iterm isOutputSignal]} {
+          set clocked 1
+        }
+      }
+      if {!$clocked && ![dict exists $start [$inst getName]]} {
+        lappend free $inst
+        dict set start [$inst getName] [$inst getLocation]
+      }
+    }
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $far $inst] < 0 && ![dict exists $start [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  set nets {}
+  set moved 0
+  foreach inst $free {
+    if {[$inst getLocation] ne [dict get $start [$inst getName]]} {
+      incr moved
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          lappend nets $net
+        }
+      }
+    }
+  }
+  foreach diode $far {
+    lassign [dict get $targets [$diode getName]] x y
+    lassign [$diode getLocation] dx dy
+    utl::info FLW 113 [format "antenna margin: %s placed again %.1f um from its pin" [$diode getName] \
+      [ord::dbu_to_microns [expr {abs($dx - $x) + abs($dy - $y)}]]]
+  }
+  utl::info FLW 114 "antenna margin: [llength $far] far diodes placed again, $moved of [llength $free] cells beside them moved"
+  return $nets
 }
 
 # rounds of diodes and routing; reroute is "touched" to route again only the
