@@ -61,8 +61,13 @@ channel-route:
 	$(CHANNEL_ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # setup and hold repair on the routed database with extracted parasitics,
-# from the filled route so that the stage can run again
-CHANNEL_ECO_SETUP_MARGIN ?= 0.2
+# from the filled route so that the stage can run again. The stage routes
+# every signal wire again after the repair, which cost the worst path up to
+# 0.32 ns against the repaired wires: at a margin of 0.2 ns the third clean
+# build of revision 2.0 repaired to +0.212 and routed to -0.109 ns; at 0.5
+# the same database repaired to +0.451 and routed to +0.076
+# (ccp_channel_eco_margin1)
+CHANNEL_ECO_SETUP_MARGIN ?= 0.5
 CHANNEL_ECO_HOLD_MARGIN ?= 0.0
 CHANNEL_ECO_GATE_BALANCE ?= 1
 channel-eco:
