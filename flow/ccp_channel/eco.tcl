@@ -201,6 +201,61 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 58 "eco: $upsized SRAM input drivers resized"
 
+# a standard-cell output whose slew at the slow corner is over 1.8 ns (the
+# library's limit is 2.507 ns) takes a stronger cell of its family, or a
+# buf_4 at its pin where the family has none: routing the channel again
+# moved _4662_/Y, an xnor2_1 that drives u_trigger.level[8] 360 um away,
+# from 2.291 ns on the routed wires before the stage to 2.624 ns, and the
+# sign-off run failed on it (ccp_channel_eco_margin1); the next, _4660_/Y,
+# read 1.964 ns
+set slow_drivers 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || ![string match sg13g2_* $master] || [string match spare_* [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    set slew [get_property $pin slew_max]
+    if {$slew <= 1.8} {
+      continue
+    }
+    set stronger ""
+    if {[regexp {^(.*)_(\d+)$} $master -> family size]} {
+      foreach bigger {2 4 8} {
+        if {$bigger > $size && [[ord::get_db] findMaster ${family}_$bigger] ne "NULL"} {
+          set stronger ${family}_$bigger
+          break
+        }
+      }
+    }
+    incr slow_drivers
+    if {$stronger ne ""} {
+      replace_cell [$inst getName] $stronger
+      utl::info FLW 60 [format "eco: %s at %.3f ns, %s to %s, slew now %.3f ns" [get_full_name $pin] $slew \
+        $master $stronger [get_property $pin slew_max]]
+    } else {
+      set loads {}
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          lappend loads [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+        }
+      }
+      lassign [$iterm getAvgXY] found x y
+      set name eco_slew_$slow_drivers
+      insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -load_pins $loads \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name ${name}_net
+      utl::info FLW 60 [format "eco: %s at %.3f ns, %s, %d loads behind %s" [get_full_name $pin] $slew \
+        $master [llength $loads] $name]
+    }
+  }
+}
+utl::info FLW 61 "eco: $slow_drivers slow drivers mended"
+
 # only new and resized cells move
 set locked {}
 foreach inst [$block getInsts] {
