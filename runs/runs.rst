@@ -897,3 +897,86 @@ Channel trials from the floorplan of commit 15aa52e to global route, and one
      - 
      - channel core_clk skew 0.677 slow; one top net at 0.978 of its
        antenna limit
+
+Revision 2.0 third clean build and ECO-stage trials
+---------------------------------------------------
+
+One ``make signoff SIGNOFF_FLAGS=--record`` of commit 17937b6 from a clean
+clone, and trials of the ECO stage and the top on copies of its databases
+(runs/revision_2.0_build3.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - Setup (ns)
+     - Hold (ns)
+     - Overflow or skew
+     - Failed
+   * - channel, 17937b6, global route
+     - global route
+     - -0.40
+     - 
+     - 0
+     - 
+   * - channel, 17937b6, final (recorded)
+     - sign-off run: FAIL, 28 checks pass
+     - -0.109 (u_finder.u_marker/s2_triple[0] to s3_remainder[4])
+     - +0.066 (fast shift)
+     - core_clk skew 0.599 slow
+     - slack
+   * - top, 17937b6, final (recorded)
+     - sign-off run: FAIL, 29 checks pass
+     - +0.142
+     - +0.081 (fast)
+     - 0.653 slow across levels, three routes
+     - levels
+   * - project checks, 17937b6
+     - check-flat-timing fails
+     - -0.108 flat
+     - 
+     - 
+     - every other check passes
+   * - ccp_channel_eco_gates1, second build's channel
+     - ECO stage, final
+     - -0.92
+     - 
+     - core_clk skew 0.383 slow
+     - 
+   * - ccp_channel_eco_gates2, same
+     - ECO stage, final
+     - -0.78
+     - 
+     - core_clk skew 0.515 slow
+     - 
+   * - ccp_channel_eco_margin1, third build's channel
+     - sign-off run: FAIL, 29 checks pass
+     - +0.076 (flow's report)
+     - 
+     - core_clk skew 0.483 slow
+     - electrical (one output at 2.624 ns of slew)
+   * - ccp_top_antenna1, second build's top
+     - margin repair and route
+     - 
+     - 
+     - no pin within the margin, 0 route violations
+     - 
+   * - ccp_top_trial3, on ccp_channel_eco_margin1
+     - second global route
+     - 
+     - 
+     - 6 overflows west of u_ch0
+     - global route
+   * - ccp_top_trial4, same, with the west column blocked
+     - third detailed route (stopped)
+     - 
+     - 
+     - 0 at each of three global routes
+     - 
+   * - ccp_channel_eco_slew1, third build's channel
+     - PENDING
+     - 
+     - 
+     - 
+     - 

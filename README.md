@@ -65,10 +65,16 @@ top). The channel is release 1.0's.
 Revision 2.0 is not signed off yet. It has revision 1.1's function in the
 RTL (ID 0x4343_5003), spare-cell groups at both levels, the kit's antenna
 deck as shipped in make signoff, shift-mode hold margins at output ports and
-a skew gate before the top's sign-off run. `make signoff` at the head of
-this repository builds revision 2.0. Its first clean build (commit 399ef91,
-[runs/revision_2.0_build1.rst](runs/revision_2.0_build1.rst)) failed the
-channel's sign-off run on slack and clocks; the trial build before it is in
+a skew gate before the top's sign-off run, and the repairs of its reset
+assertions and of the ctl_clk_out divider (the specification, section RTL
+freeze). `make signoff` at the head of this repository builds revision 2.0.
+Its third clean build (commit 17937b6,
+[runs/revision_2.0_build3.rst](runs/revision_2.0_build3.rst)) failed the
+channel's sign-off run on slack alone and the top's on levels alone; the
+first and second clean builds are in
+[runs/revision_2.0_build1.rst](runs/revision_2.0_build1.rst) and
+[runs/revision_2.0_build2.rst](runs/revision_2.0_build2.rst), the trial
+build before them in
 [runs/revision_2.0_trial.rst](runs/revision_2.0_trial.rst). The
 specification's section Spare cells gives the groups (channel 20 groups, 580
 cells, 7,910 um2; top 16 groups, 464 cells, 6,328 um2) and their ties.
@@ -132,42 +138,36 @@ on a bad input (runs/checks_*.rst).
 
 ## Open, not run and weak
 
-- Revision 2.0 is not signed off. Its second clean build (commit 6d1ee1d,
-  with the reset and ctl_clk_out divider repairs, runs/revision_2.0_build2.rst)
-  gave the channel's sign-off run 27 passing checks and one failure:
-  - slack: func setup -0.635 ns at the slow corner, from
-    u_reader.current_time[6] to current_time[30], 5 of 7,539 endpoints,
-    -2.124 ns in all. The path is the decrement of the reader's time count,
-    19 gates whose cells lie between y 290 and 520 um in the east column,
-    where legalization packs the smoother's box to 96 to 100%. The ECO
-    stage's sizing took it from -1.466 to -0.232 ns on the routed wires
-    before its second route. A second ECO round resized 3 cells and read
-    -0.76 ns after its route. The decrement's prefix is now a tree of kept
-    nets (commit 0e693eb), +0.94 ns on that path at global route; no full
-    build has run with it.
-  - Clock-pin slew passes (149.9 ps typical), with each spare group on a
-    clock buffer of its own. Hold, DRC with the extra rules, LVS, IR drop,
-    power, gate-level simulation and mutants pass.
-  - The top's sign-off run on that build passed 27 checks, slack, DRC and
-    LVS among them, and failed gatesim and levels. gatesim failed on the
-    top bench's own check of ctl_clk_out, which timed the first phase from
-    time zero of a gate-level run; the corrected bench (commit 6dd775c)
-    passes 22 of 22 on the same netlists. levels fails with the channel.
-  - Project checks on that build: check-clocks fails on the channel's
-    core_clk skew, 0.677 ns slow against the specification's 0.6 ns;
-    check-flat-timing fails on the channel's reader path (-0.635 ns);
-    check-antenna-margin-top fails on one net at 0.978 of its limit, none
-    over it. Hold area, hold report, scan, four-state reset, constraints,
-    utilization and the antenna decks pass.
-  - The first clean build (399ef91, runs/revision_2.0_build1.rst) had failed
-    the channel on slack (-1.163 ns, u_finder.u_marker) and clock slew. Two
-    faults of the flow stood behind the slack: the incremental placement
-    after the smoother's move did nothing (GPL-0156), and repair_timing
-    strung chains of rebuffer cells. The chains are now removed after the
-    tree, and the repair at global route adds no buffer. Placements that
-    also moved other cells overflowed at global route.
-  - The room profile for the smoother's box (commit 193f44f) was judged at
-    global route on earlier RTL and has not been through a full build.
+- Revision 2.0 is not signed off. Its third clean build (commit 17937b6,
+  runs/revision_2.0_build3.rst):
+  - The channel's sign-off run passed 28 checks and failed slack: func setup
+    -0.109 ns at the slow corner, u_finder.u_marker/s2_triple[0] to
+    s3_remainder[4], 2 of 7,539 endpoints. The ECO stage's sizing had
+    brought the path to +0.212 ns on the routed wires; routing every wire
+    again cost it 0.32 ns.
+  - The top's sign-off run passed 29 checks, gatesim (22 of 22) and slack
+    among them, and failed levels, with the channel.
+  - Project checks: check-flat-timing failed on the channel's path
+    (-0.108 ns). check-clocks passed with the channel's core_clk skew at
+    0.599 ns slow against 0.6, because the clock-gate balance had counted
+    the spare registers and lifted nothing. Every other check passed.
+- Flow changes after that build, judged on copies of its databases and not
+  yet through a clean build (runs/revision_2.0_build3.rst):
+  - The ECO stage's setup margin is 0.5 ns, and its clock-gate balance
+    leaves spare registers out and lifts only groups that break the skew
+    target (commit 2e263ad). On the third build's filled route:
+    +0.076 ns and core_clk skew 0.483 ns slow (ccp_channel_eco_margin1).
+    That channel's sign-off run failed electrical alone, on one xnor2_1
+    output at 2.624 ns of slew against 2.507.
+  - The ECO stage gives an output over 1.8 ns of slew a stronger cell or a
+    buffer (commit c5bc480): ccp_channel_eco_slew1, PENDING.
+  - The antenna margin repair places a far diode again beside its pin
+    (commit cccc042): on the second build's top it cleared the one pin left
+    at 0.978 of its limit (ccp_top_antenna1).
+  - The top keeps cells out of the north end of the column west of u_ch0
+    (commit d7e5a09): a top on ccp_channel_eco_margin1's views had
+    overflowed by 6 there at its second global route (ccp_top_trial3), and
+    with the blockage routed globally without overflow (ccp_top_trial4).
 - The top's DRC with the extra rules (`make top-drc-extra`) has not run on a
   revision 2.0 top built on the revision 2.0 channel. On the trial top
   (release 1.1's channel views) it ran from 19:18 and was stopped, unended,
