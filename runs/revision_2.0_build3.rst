@@ -136,7 +136,8 @@ sign-off runs' in both clean builds.
      - same
      - as margin1, with slow drivers mended (two xnor2_1 outputs behind a
        buf_4)
-     - +0.06 ns by the flow's report, no slew over the limit; PENDING
+     - +0.055 ns by its sign-off run, which passed; 0.472 ns (0.292
+       typical, 0.222 fast)
 
 The second clean build's figure on the same path was -0.64 ns, so the two
 balance trials on it differ from it by what a full reroute moves
@@ -158,7 +159,39 @@ _4662_ is an xnor2_1 that drives u_trigger.level[8] 360 um away; it read
 2.291 ns on the third clean build's routed wires before the stage and passed
 there. The ECO stage now gives any output over 1.8 ns a stronger cell of its
 family, or a buf_4 at its pin (commit c5bc480), which is what
-ccp_channel_eco_slew1 runs.
+ccp_channel_eco_slew1 runs. It put _4660_ and _4662_ (1.964 and 2.291 ns
+before the stage) behind a buf_4 each, lifted the same two marker groups,
+sized to the 0.5 ns margin and routed again with 0 violations. Its sign-off
+run (``signoff run signoff/ccp_channel.toml -j 4``, 21:17 to 21:43, not
+recorded) passed:
+
+::
+
+   PASS  electrical   19 of 19 items passed, 242 s
+   PASS  slack        39 of 39 items passed, 254 s
+   SIGNOFF PASS ccp_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ccp_channel_eco_slew1's sign-off run)
+     - Value
+   * - setup, func, slow / typ / fast
+     - +0.055 / +1.695 / +2.337 ns
+   * - hold, fast, func / shift
+     - +0.082 / +0.054 ns
+   * - benches, gate-level simulation; mutants
+     - 16 of 16, 24 of 24 items; 90%
+   * - cell area, utilization (spare cells in)
+     - 538,859 um2, 55.3%
+   * - power (typical, workload); IR drop on VDD
+     - 35.65 mW; 0.097%
+   * - DRC with the extra rules, LVS
+     - 0 violations, pass
+
+This channel is a trial: the ECO stage of commit c5bc480 on the third clean
+build's filled route, with the flow's thread counts. A clean build of a
+commit with these changes has not run.
 
 Antenna margin at the top
 -------------------------
@@ -188,5 +221,42 @@ repair did not cause it. The top now keeps cells out of the column's north
 150 um (flow/ccp_top/tapcell.tcl, commit d7e5a09). ccp_top_trial4 built
 that top on the same channel views: its three global routes had no
 overflow, and it was stopped in its third detailed route, since
-ccp_top_trial5 builds the same top on ccp_channel_eco_slew1's views:
-PENDING.
+ccp_top_trial5 builds the same top on ccp_channel_eco_slew1's views.
+
+ccp_top_trial5 (``make top-build`` of commit d7e5a09 on
+ccp_channel_eco_slew1's views, 21:17 to 22:07, then the sign-off lanes of
+make signoff without --record) had no overflow at any of its three global
+routes, and its skew gate read 0.734 ns across levels at the slow corner,
+within 0.75. Its sign-off run, with ccp_channel_eco_slew1's run under
+build/signoff for levels, passed every check but record:
+
+::
+
+   PASS  slack        39 of 39 items passed
+   PASS  gatesim      22 of 22 items passed
+   PASS  drc          3 of 3 items passed, 1499 s
+   PASS  levels       1 of 1 items passed, 0 s
+   FAIL  record       14 of 17 items passed, 0 s
+           fail cell_area_um2: 1.9793e+05, recorded as 1.933e+05 (within 3.87e+03)
+           fail power_mw: 151.04, recorded as 146.31 (within 2.93)
+           fail wire_length_um: 1.8412e+06, recorded as 1.8015e+06 (within 3.6e+04)
+   SIGNOFF FAIL ccp_top (not signed off): 30 passed; failed: record; not applicable: frozen, rebuilt, faults
+
+record compares a run without --record with runs/signoff.csv, which holds
+release 1.1's figures; revision 2.0's spare groups and repairs have moved
+the top's cell area, power and wire length past its tolerances. A run with
+--record, as in make signoff, writes the figures in place of comparing
+them. Setup +0.101 / +2.236 / +2.954 ns (slow, typical, fast), hold
++0.038 ns (fast shift), mutants 96.7%, IR drop 0.096%, power 151.04 mW.
+Project checks on the pair: check-clocks passed (channel core_clk skew
+0.472 ns slow, 0.734 ns across levels), and hold area, hold report, scan,
+four-state reset, constraints and utilization (55.3%) passed;
+check-flat-timing passed (func setup +0.056 ns slow), and the top's antenna
+deck (0 markers) and antenna margin (0 nets within it) passed. The channel's
+antenna checks were not run on this pair.
+
+.. image:: ccp_top_trial5.png
+   :width: 560
+
+The north end of the column west of u_ch0, a solid block of cells in the
+third clean build's picture above, is empty here.

@@ -974,9 +974,15 @@ clone, and trials of the ECO stage and the top on copies of its databases
      - 
      - 0 at each of three global routes
      - 
+   * - ccp_top_trial5, d7e5a09 on ccp_channel_eco_slew1
+     - sign-off run: FAIL, 30 checks pass (levels among them)
+     - +0.101; flat +0.056
+     - +0.038 (fast shift)
+     - 0 at each of three global routes; 0.734 slow across levels
+     - record (release 1.1's figures; run without --record)
    * - ccp_channel_eco_slew1, third build's channel
-     - PENDING
-     - 
-     - 
-     - 
+     - sign-off run: PASS, 30 checks
+     - +0.055
+     - +0.054 (fast shift)
+     - core_clk skew 0.472 slow
      - 

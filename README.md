@@ -160,7 +160,10 @@ on a bad input (runs/checks_*.rst).
     That channel's sign-off run failed electrical alone, on one xnor2_1
     output at 2.624 ns of slew against 2.507.
   - The ECO stage gives an output over 1.8 ns of slew a stronger cell or a
-    buffer (commit c5bc480): ccp_channel_eco_slew1, PENDING.
+    buffer (commit c5bc480). On the same filled route, that stage's channel
+    ended SIGNOFF PASS with 30 checks (setup +0.055 ns slow, hold
+    +0.054 ns fast shift), core_clk skew 0.472 ns slow
+    (ccp_channel_eco_slew1, a trial, not recorded).
   - The antenna margin repair places a far diode again beside its pin
     (commit cccc042): on the second build's top it cleared the one pin left
     at 0.978 of its limit (ccp_top_antenna1).
@@ -168,6 +171,14 @@ on a bad input (runs/checks_*.rst).
     (commit d7e5a09): a top on ccp_channel_eco_margin1's views had
     overflowed by 6 there at its second global route (ccp_top_trial3), and
     with the blockage routed globally without overflow (ccp_top_trial4).
+  - The top of d7e5a09 on ccp_channel_eco_slew1's views (ccp_top_trial5)
+    passed 30 checks of its sign-off run, levels, slack (+0.101 ns), DRC
+    and LVS among them, and failed record, which a run without --record
+    takes from release 1.1's figures (cell area, power and wire length
+    have moved past its tolerances). Its project checks passed: skew
+    across levels 0.734 ns slow, flat setup +0.056 ns.
+  - None of these changes has been through a clean build, and neither
+    `make release-runs` nor `make top-drc-extra` has run on revision 2.0.
 - The top's DRC with the extra rules (`make top-drc-extra`) has not run on a
   revision 2.0 top built on the revision 2.0 channel. On the trial top
   (release 1.1's channel views) it ran from 19:18 and was stopped, unended,
