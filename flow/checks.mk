@@ -42,3 +42,12 @@ check-scan-spare-probe:
 # utilization and the rest of the floorplan targets on the channel's final database
 check-utilization:
 	openroad -exit -no_init -python scripts/check_floorplan.py $(CHECK_CHANNEL_RESULTS)/6_final.odb
+
+# the minimum-area markers of make top-drc-extra, measured on the top's whole
+# GDS: the DRC run's own GDS holds the channels as black boxes and keeps some
+# of their via pads without the wire under them
+DRC_EXTRA_OUT ?= $(CURDIR)/build/signoff_drc_extra/ccp_top
+.PHONY: check-drc-extra-markers
+check-drc-extra-markers:
+	$(PYTHON_EXE) scripts/check_min_area_markers.py --gds $(CHECK_TOP_RESULTS)/6_final.gds \
+	  --report $(or $(wildcard $(DRC_EXTRA_OUT)/drc/*.lyrdb),$(error no DRC report in $(DRC_EXTRA_OUT)/drc: run make top-drc-extra))
