@@ -9,48 +9,84 @@ the checks left out and the hand-off set. The behaviour behind the ports is
 given in the Sieradz-CCP specification and the Sieradz-CCP interface
 reference.
 
-Revision 1.1
-------------
+Release 2.0
+-----------
 
-Revision 1.1 (release 1.1) is handed over with the same ports, pins,
-outline, clock tree and channel as release 1.0. It differs in the ID value
-(0x4343_5002) and STATUS bit 2 (rdo_full), given in the interface
-reference, section Registers. Its top is release 1.0's routed top with 43
-cells added and 35 removed, none moved, and one antenna diode
-(ccp_top_eco1). The figures below are release 1.0's unless a table names
-release 1.1. For the top in release 1.1 (the clean build of release 1.1,
-runs/release_1.1.rst): setup +0.140 ns at the slow corner, hold +0.006 ns
-(fast, shift, rdo_data[8] output budget) and +0.074 ns between registers,
-static IR drop 0.081%, power 146.3 mW, hold cells 3.75% of 193,442 um2,
-core_clk skew across levels 0.758 / 0.424 / 0.286 ns at slow / typical /
-fast and a shift pin window of 0.090 ns (the ECO configuration's sign-off
-run and the project's checks on the ECO database).
+Release 2.0 is built from the RTL and flow of commit 40948df, both levels
+from RTL to GDS. It is not an ECO. The RTL has revision 1.1's function, with
+the ID reading 0x4343_5003 and STATUS bit 2 reading rdo_full (the interface
+reference, section Registers), and, as the specification's section RTL
+freeze gives, the repairs of reset assertion and a synchronous reset for the
+ctl_clk_out divider. Both levels carry spare-cell groups, 20 groups of 580
+cells in the channel and 16 groups of 464 cells at the top, as the
+specification's section Spare cells gives. Ports, pins, outlines, clocks and
+power grid are those of release 1.0.
 
-The antenna diode (sg13g2_antennanp) sits on the axi_araddr[3] input net,
-beside the delay cell hold3728. Without it that net reaches a cumulative
-antenna ratio of 201.9 through Metal5 against the kit's 200 in the top's
-GDS, with no diode on the net (the project's antenna check,
-scripts/check_antenna.py; signoff's antenna check passes the net). Release
-1.0's top has the violation; a chip that takes release 1.0 needs a diode
-on that port's net on its side. Release 1.1's GDS has no antenna marker
-(the check ran on the GDS of run ccp_top_eco1_diode, which equals release
-1.1's but for its date records).
+The figures of these notes are release 2.0's unless they name another
+release. They come from one ``make signoff SIGNOFF_FLAGS=--record`` in a
+clean clone with an empty build folder. "release-2.0 channel" and
+"release-2.0 top" are its recorded sign-off runs of the two levels, both
+SIGNOFF PASS, and "release-2.0 checks" are the project's own checks in the
+same make signoff. The release runs (``signoff run --release``) of both
+levels passed on the same build.
 
-Release 1.1 is built at commit 49f1887, where revision 1.1 is a functional
-ECO on release 1.0's routed top and the channel is release 1.0's. The RTL
-and bench changes are patches in eco/eco1 at that commit, applied to a
-copy. ``make top-eco1`` synthesizes the patched RTL, copies into the routed
-database the cones of the three registers whose next state changed (39
-gates), sweeps 35 dead gates, adds 4 repeaters on the 4.9 mm fifo_room wire
-and the antenna diode, places the new cells with every other cell locked
-and routes 111 nets again (runs/ccp_top_eco1.rst). Its sign-off
-configuration, signoff/ccp_top_eco1.toml at that commit, includes the top's
-locked limits, freezes ports, pins, pin order, outline, clock tree and
-placement against release 1.0's routed top, and sets goals on the ECO's
-figures. Release 1.1's set is rebuilt there by ``make signoff
-SIGNOFF_FLAGS=--record``, which writes it last, and ``make release-runs``.
-From revision 2.0 on, revision 1.1's function is part of the RTL, and the
-ECO's files are no longer in the tree.
+.. list-table:: Release 2.0, worst figures
+   :header-rows: 1
+
+   * - Figure
+     - ccp_channel
+     - ccp_top
+     - Run
+   * - setup, func, slow / fast
+     - +0.055 ns (u_finder.u_marker, s2_remainder[0] to s3_remainder[4]) /
+       +2.337 ns
+     - +0.101 ns (u_ch2 rec_valid to rec_ready) / +2.954 ns
+     - release-2.0 channel, release-2.0 top
+   * - hold, slow / fast
+     - +0.233 ns / +0.054 ns in shift at the scan_out[0] output, +0.082 ns
+       in func
+     - +0.303 ns / +0.038 ns in shift in the bridge, +0.085 ns in func
+     - same
+   * - static IR drop, VDD
+     - 0.0975%
+     - 0.096%
+     - same
+   * - power at the workload
+     - 35.65 mW
+     - 151.04 mW for the whole block
+     - same
+   * - hold cells in the standard-cell area
+     - 6.30%
+     - 2.79%
+     - release-2.0 checks
+   * - core_clk skew, slow / typical / fast
+     - 0.472 / 0.292 / 0.222 ns within the channel
+     - 0.734 / 0.460 / 0.317 ns across levels
+     - release-2.0 checks
+   * - shift pin window, worst channel, slow / typical / fast
+     - 0.044 / 0.029 / 0.024 ns
+     -
+     - release-2.0 checks
+   * - ctl_clk to core_clk at the bridge, slow / typical / fast
+     -
+     - 0.420 / 0.216 / 0.114 ns
+     - release-2.0 checks
+
+Releases 1.0 and 1.1 stay buildable from their own commits, f56690a and
+49f1887. In a clean clone with an empty build folder, ``git checkout
+f56690a`` (or 49f1887), then ``make signoff SIGNOFF_FLAGS=--record`` and
+``make release-runs``, rebuild that release's databases, sign-off runs and
+hand-off set. At 49f1887 the top of release 1.1 is a functional ECO
+(ccp_top_eco1) on release 1.0's routed top, and the channel is release
+1.0's. Release 1.1's figures are in its build record (runs/release_1.1.rst)
+and hold for release 1.1 alone.
+
+Release 1.0's top breaks the kit's antenna rule on the axi_araddr[3] input
+net (a cumulative ratio of 201.9 through Metal5 against 200 in its GDS,
+which signoff's antenna check passes), so a chip that takes release 1.0
+needs a diode on that net on its side. Release 1.1 carries that diode, and a
+stricter copy of the kit's deck finds no antenna marker in a GDS equal to
+release 1.1's but for its date records (ccp_top_eco1_diode).
 
 Clocks
 ------
@@ -128,6 +164,9 @@ edge. No phase of ctl_clk_out is shorter than one core_clk period. After
 power-up it is low from the third rising core_clk edge with core_rst_n
 asserted. Whatever ctl_clk_out clocks, the control processor included,
 must not be needed to end core_rst_n, because the clock is stopped until then.
+Releases 1.0 and 1.1 reset the divider asynchronously, so in those releases
+an assertion of core_rst_n can end a high phase of ctl_clk_out at once, 0 to
+7.5 ns after it began.
 
 The ctl_clk definition sits on the output of the buffer after the divider
 register, because a generated clock on the register output stops the tree
@@ -162,21 +201,22 @@ channel clock pins are reached as below in func, at the slow corner.
    * - u_chN/adc_dclk
      - about 1.2 ns after the top's adc_dclk pin, as the channel's adc_data
        budget assumes (Port budgets)
-     - 1.05 to 1.48 ns (u_ch2 to u_ch0)
-     - release 1.0, check-clocks
+     - 0.95 to 1.31 ns (u_ch1 to u_ch3)
+     - release-2.0 checks (check-clocks)
    * - u_chN/core_clk
      - about 2.0 ns, early by the channel's own insertion, so that the top's
        registers and the channel's registers arrive together
-     - 1.70 to 1.80 ns (u_ch3 to u_ch1)
-     - release 1.0, check-clocks
+     - 1.67 to 1.80 ns (u_ch0 to u_ch2)
+     - release-2.0 checks (check-clocks)
    * - channel core_clk registers, from the channel's pin
      - about 1.5 ns
-     - 1.906 to 2.366 ns
-     - release 1.0 (ccp_channel_clock_slow.txt of its views)
+     - 1.769 to 2.241 ns
+     - release 2.0 (ccp_channel_clock_slow.txt of its views)
    * - latest register through the hierarchy
      - at most 5.1 ns (the specification's)
-     - core_clk 4.162 ns (u_ch1), adc_dclk 3.178 ns (u_ch0)
-     - release 1.0, check-clocks
+     - core_clk 4.172 ns (the top's u_regfile), adc_dclk 2.989 ns (u_ch0
+       and u_ch3)
+     - release-2.0 checks (check-clocks)
 
 The top's tree takes each channel's core_clk pin as a sink that already
 carries the midpoint of the channel's register range above, which the
@@ -193,12 +233,12 @@ driven through a mux and a buffer of its own (clock_shift_mux_N), both of
 whose inputs hang on the pin's spine: the func input takes the delay that
 aligns the pin in func, and the shift input takes delay cells until the
 pin lands on the channel's adc_dclk pin. A root mux alone could not hold
-the window, because the adc_dclk spines differ by up to 0.55 ns from
-channel to channel. In shift the channels' adc_dclk pins land the channel's
-own insertion ahead of the top's core_clk registers, as the core_clk pins
-do in func.
+the window, because the adc_dclk spines reach the channels between 0.95 and
+1.31 ns at the slow corner (table above). In shift the channels' adc_dclk
+pins land the channel's own insertion ahead of the top's core_clk
+registers, as the core_clk pins do in func.
 
-.. list-table:: Shift-mode window at the channel pins, adc_dclk pin minus core_clk pin, worst channel
+.. list-table:: Shift-mode window at the channel pins, adc_dclk pin against core_clk pin, worst channel
    :header-rows: 1
 
    * - Corner
@@ -207,15 +247,15 @@ do in func.
      - Run
    * - slow
      - 0.3
-     - 0.091 (u_ch1)
-     - check-clocks, release 1.0
+     - 0.044 (u_ch1)
+     - release-2.0 checks (check-clocks)
    * - typical
      - 0.3
-     - 0.059 (u_ch1)
+     - 0.029 (u_ch3)
      - same
    * - fast
      - 0.3
-     - 0.060 (u_ch1)
+     - 0.024 (u_ch2)
      - same
 
 In ccp_top_route12 the same figures were 0.122, 0.074 and 0.063 ns (u_ch3).
@@ -305,9 +345,16 @@ add 0.0 to 0.3 ns. Counted from the channel's own adc_dclk pin, the data
 therefore arrives between 0.8 - 1.2 + 0.0 = -0.4 ns and
 3.6 - 1.2 + 0.3 = 2.7 ns. The early figure uses the slow corner's insertion,
 because hold at the port registers binds there. At the fast corner the spine
-is faster and both figures move later, which only adds to the hold margin
-and leaves more than 5 ns of setup margin. ts_sync is launched on adc_dclk
-beside the spine and takes the same window.
+is faster and both figures move later, which only adds to the hold margin.
+At the fast corner the adc_data inputs, which pass the port registers' hold
+delay cells, are the top's worst setup paths in func (+2.954 ns with the
+views, +2.735 ns flat). ts_sync is launched on adc_dclk
+beside the spine and takes the same window. In release 2.0 the spine
+reaches u_ch1 and u_ch2 at 0.95 ns (Clock arrivals), so their latest data
+can arrive 3.6 - 0.95 + 0.3 = 2.95 ns after their adc_dclk pin, later than
+the 2.70 ns that the channel's own sign-off assumes. The top's sign-off and
+the flat timing check time these paths whole, and both pass them (Abstract
+timing against flat timing).
 
 On core_clk, the top's tree treats each channel's core_clk pin as a sink
 that already carries the channel's own insertion, so the top's registers and
@@ -411,36 +458,37 @@ top, since the drops of the two levels add.
    * - ccp_channel
      - TopMetal1
      - 2.0%
-     - 0.064%
-     - 35.0 mW
-     - release 1.0 (ccp_channel)
+     - 0.0975%
+     - 35.65 mW
+     - release-2.0 channel
    * - ccp_top
      - TopMetal2
      - 1.0%
-     - 0.080%
-     - 146.3 mW for the whole block, each channel counted with its own
-       run's 35.0 mW
-     - release 1.0 (ccp_top)
+     - 0.096%
+     - 151.04 mW for the whole block, each channel counted with its own
+       run's 35.65 mW
+     - release-2.0 top
 
 Hold buffers
 ------------
 
-make hold-report writes the hold-buffer report of both levels into
-build/handoff from their final databases. In release 1.0, hold cells take
-33,229 um2 of the channel's 529,545 um2 of standard-cell area (6.27%) and
-7,261 um2 of the top's 193,299 um2 (3.76%), within the specification's 10%
-at each level. In the channel, 511 of the 2,038 hold cells (8,344 um2) are
-the delay cells ahead of the adc_data port registers, which are counted in,
-and 12 (174 um2) are the clock-gate balance's delay cells. At the top, 191
-of the 463 hold cells (2,820 um2) are delay cells of
-the clock and shift alignment and the leaf-group lifts, also counted as
-hold cells.
+make hold-report writes the hold-buffer report of both levels from their
+final databases into build/checks/hold_report, and make views copies it
+into build/handoff. Hold cells take 33,975 um2 of the channel's 538,859 um2
+of standard-cell area (6.30%) and 5,521 um2 of the top's 197,931 um2
+(2.79%), within the specification's 10% at each level (release-2.0 checks).
+In the channel, 510 of the 2,085 hold cells (8,328 um2) are the delay cells
+ahead of the adc_data port registers, which are counted in, and none is on a
+clock path. At the top, 64 of the 350 hold cells (953 um2) are delay cells
+on clock paths, also counted as hold cells. Spare cells count in the
+standard-cell area (580 cells and 7,911 um2 in the channel, 464 cells and
+6,329 um2 at the top) and are never hold cells, their delay cells included.
 
 Hold slack is read with the extracted parasitics in func and shift at the
 slow, typical and fast corners, the typical SPEF derived from the nominal
 extraction at a capacitance scale of 1.0, since the flow writes none.
 
-.. list-table:: Worst hold slack (ns), release 1.0 (make hold-report in make signoff)
+.. list-table:: Worst hold slack (ns), release-2.0 checks (make hold-report in make signoff)
    :header-rows: 1
 
    * - Level and mode
@@ -448,29 +496,31 @@ extraction at a capacitance scale of 1.0, since the flow writes none.
      - typical
      - fast
    * - ccp_channel func
-     - 0.331
-     - 0.179
-     - 0.091
+     - 0.233
+     - 0.144
+     - 0.082
    * - ccp_channel shift
-     - 0.331
-     - 0.167
-     - 0.015
+     - 0.233
+     - 0.144
+     - 0.054
    * - ccp_top func
-     - 0.231
-     - 0.134
-     - 0.074
+     - 0.303
+     - 0.169
+     - 0.085
    * - ccp_top shift
-     - 0.231
-     - 0.128
-     - 0.007
+     - 0.303
+     - 0.136
+     - 0.038
 
-The adc_data port registers keep 1.12 ns of hold margin at the slow corner
-and 0.20 ns at the fast one. The channel's 0.015 ns in shift at the fast
-corner is the output budget of scan_out[0]; between registers the
-channel's worst shift hold is 0.075 ns (release 1.0 channel sign-off). The
-top's 0.007 ns in shift at the fast corner is the output budget of
-rdo_data[8]; between registers the top's worst hold is 0.074 ns in both
-modes (release 1.0 top sign-off).
+The adc_data port registers keep 1.502 ns of hold margin at the slow corner
+and 0.356 ns at the fast one in func. The channel's 0.054 ns in shift at
+the fast corner is the output budget of scan_out[0]. Its other fast-corner
+figures are the cfg_wdata[13] input budget into u_template (0.082 ns in
+func) and, in shift, a path between registers from u_release to
+u_ring_writer (0.078 ns, release-2.0 channel). The top's 0.038 ns in shift
+at the fast corner is a path between registers of the bridge, from
+ctl_request[42] to core_request_strobe_ok, and its worst output budget
+there is 0.068 ns at axi_rdata[9] (release-2.0 top).
 
 Checks not run
 --------------
@@ -487,9 +537,15 @@ The sign-off runs of both levels leave out the following checks.
      - ccp_top
      - extra0 and extra4 ran past the sign-off command's 180-minute time-out
        on ccp_top_route6, and a whole run of ccp_top_route8 with them was
-       cut off by a machine stop. The top runs the kit's main rules (0
-       violations in release 1.0, the channels as black boxes). The
-       channel runs the extra rules (0 violations in release 1.0).
+       cut off by a machine stop, so the top's configuration leaves them
+       out. The top runs the kit's main rules (590 rules, 0 violations, the
+       channels as black boxes, release-2.0 top). The channel runs them
+       with the extra rules (862 rules, 0 violations, release-2.0 channel).
+       ``make top-drc-extra`` runs the extra rules on the top apart. On a
+       GDS equal to release 2.0's, its sets 1, 2, 3 and 5 ended with four
+       M2.d markers at channel Via2 pads that the black-boxed GDS keeps
+       without their wire (0.901 to 2.061 um2 on the whole GDS), and sets
+       0 and 4 had not ended after 3 h 30 min (runs/release_2.0.rst).
    * - the kit's density rules
      - ccp_channel and ccp_top
      - the flow places filler cells but draws no metal fill, so metal
@@ -505,6 +561,9 @@ The sign-off runs of both levels leave out the following checks.
        runs/ccp_top_eco1.rst). From revision 2.0 on, make signoff runs the
        kit's deck as shipped on each level's whole GDS and holds every net
        of the router's view 10% below its limit (runs/checks_antenna.rst).
+       In release 2.0 the deck finds 0 markers in the GDS of either level,
+       and no net of either level lies within the margin (release-2.0
+       checks).
 
 Sign-off does not judge flat timing of the whole hierarchy, the channel's
 Liberty views against its layout, or whether the budgets of the two levels
@@ -620,15 +679,14 @@ file name.
 Rebuilding
 ~~~~~~~~~~
 
-``make signoff`` at the head of the repository builds both levels of
-revision 2.0 from RTL to GDS, runs sign-off and the project's checks at both
-levels, and writes the hand-off set last. ``make views`` writes the set again
+``make signoff`` builds both levels from RTL to GDS, runs sign-off and the
+project's checks at both levels, and writes the hand-off set last. At
+commit 40948df it builds release 2.0. ``make views`` writes the set again
 from the databases in build/, with the database names for the manifest from
 CHANNEL_RUN and TOP_RUN (by default release-2.0). The hold-buffer report of
 the same two databases (make hold-report) is copied beside the level folders
 when it exists. Releases 1.0 and 1.1 are rebuilt from their own commits
-(f56690a and 49f1887), where ``make signoff`` and ``make views`` behave as
-those releases' notes above describe.
+(f56690a and 49f1887) as given under Release 2.0.
 
 HANDOFF moves the set to another folder, and HANDOFF_THREADS (2) sets the
 threads of the openroad sessions that write the top's views. Each run of
@@ -657,7 +715,7 @@ The table is filled from ``make compare-views`` on one pair of databases,
 named in its caption, and a negative difference means that flat timing is
 worse than timing with the views.
 
-.. list-table:: Worst slack in ns, with views against flat (make compare-views, release 1.0)
+.. list-table:: Worst slack in ns, with views against flat (make compare-views, release-2.0 top and release-2.0 checks)
    :header-rows: 1
 
    * - Corner
@@ -671,114 +729,117 @@ worse than timing with the views.
    * - slow
      - func
      - setup
-     - 0.202
-     - ``u_bridge/core_response_held[13]$_DFF_PN0_/D`` from ``u_ch1``
-     - 0.096
-     - ``u_ch3/u_finder.u_marker/s1_edge[2]$_DFF_P_/D`` from ``u_ch3/u_finder.u_marker/test_pointer[0]$_DFFE_PN0P_``
-     - -0.106
+     - 0.101
+     - ``u_ch2/rec_ready`` from ``u_ch2``
+     - 0.056
+     - ``u_ch3/u_finder.u_marker/s3_remainder[4]$_DFF_P_/D`` from ``u_ch3/u_finder.u_marker/s2_remainder[0]$_SDFF_PN0_``
+     - -0.045
    * - slow
      - func
      - hold
-     - 0.231
-     - ``u_bridge/core_request_write_data[4]$_DFF_PN0_/SCD`` from ``u_bridge/core_request_write_data[19]$_DFF_PN0_``
-     - 0.231
-     - ``u_bridge/core_request_write_data[4]$_DFF_PN0_/SCD`` from ``u_bridge/core_request_write_data[19]$_DFF_PN0_``
-     - +0.000
+     - 0.303
+     - ``u_counters/g_count[9].value[26]$_DFF_PN0_/SCD`` from ``u_regfile/channel_idle_held[1]$_DFF_PN0_``
+     - 0.235
+     - ``u_ch0/u_reader.g_entry[2].stored[29]$_DFF_PN0_/SCD`` from ``u_ch0/u_reader.g_entry[0].stored[29]$_DFF_PN0_``
+     - -0.068
    * - slow
      - shift
      - setup
-     - 4.064
-     - ``u_ts_adc_reset_sync/stage2$_DFF_PN0_/RESET_B`` from ``adc_rst_n``
-     - 4.329
-     - ``u_ts_adc_reset_sync/stage2$_DFF_PN0_/RESET_B`` from ``adc_rst_n``
-     - +0.265
+     - 4.448
+     - ``u_link_ready_reset_sync/stage1$_DFF_PN0_/RESET_B`` from ``core_rst_n``
+     - 4.814
+     - ``u_link_ready_reset_sync/stage1$_DFF_PN0_/RESET_B`` from ``core_rst_n``
+     - +0.366
    * - slow
      - shift
      - hold
-     - 0.231
-     - ``u_bridge/core_request_write_data[4]$_DFF_PN0_/SCD`` from ``u_bridge/core_request_write_data[19]$_DFF_PN0_``
-     - 0.231
-     - ``u_bridge/core_request_write_data[4]$_DFF_PN0_/SCD`` from ``u_bridge/core_request_write_data[19]$_DFF_PN0_``
-     - +0.000
+     - 0.303
+     - ``u_counters/g_count[9].value[26]$_DFF_PN0_/SCD`` from ``u_regfile/channel_idle_held[1]$_DFF_PN0_``
+     - 0.235
+     - ``u_ch0/u_reader.g_entry[2].stored[29]$_DFF_PN0_/SCD`` from ``u_ch0/u_reader.g_entry[0].stored[29]$_DFF_PN0_``
+     - -0.068
    * - typ
      - func
      - setup
-     - 2.205
-     - ``u_ch2/adc_data[21]`` from ``adc_data_ch2[21]``
-     - 1.921
-     - ``u_ch2/u_adc_port.port_data[21]$_DFF_PN0_/D`` from ``adc_data_ch2[21]``
-     - -0.284
+     - 2.236
+     - ``u_ch1/adc_data[36]`` from ``adc_data_ch1[36]``
+     - 1.933
+     - ``u_ch1/u_adc_port.port_data[36]$_DFF_PN0_/D`` from ``adc_data_ch1[36]``
+     - -0.303
    * - typ
      - func
      - hold
-     - 0.134
-     - ``u_bridge/core_request_write_data[4]$_DFF_PN0_/SCD`` from ``u_bridge/core_request_write_data[19]$_DFF_PN0_``
-     - 0.134
-     - ``u_bridge/core_request_write_data[4]$_DFF_PN0_/SCD`` from ``u_bridge/core_request_write_data[19]$_DFF_PN0_``
-     - +0.000
+     - 0.169
+     - ``u_counters/g_count[9].value[26]$_DFF_PN0_/SCD`` from ``u_regfile/channel_idle_held[1]$_DFF_PN0_``
+     - 0.161
+     - ``u_ch0/u_reader.g_entry[2].stored[7]$_DFF_PN0_/SCD`` from ``u_ch0/u_reader.g_entry[1].stored[7]$_DFF_PN0_``
+     - -0.008
    * - typ
      - shift
      - setup
-     - 5.396
-     - ``u_ts_adc_reset_sync/stage2$_DFF_PN0_/RESET_B`` from ``adc_rst_n``
-     - 5.545
-     - ``u_ts_adc_reset_sync/stage2$_DFF_PN0_/RESET_B`` from ``adc_rst_n``
-     - +0.149
+     - 5.599
+     - ``u_link_ready_reset_sync/stage1$_DFF_PN0_/RESET_B`` from ``core_rst_n``
+     - 5.812
+     - ``u_link_ready_reset_sync/stage1$_DFF_PN0_/RESET_B`` from ``core_rst_n``
+     - +0.213
    * - typ
      - shift
      - hold
-     - 0.128
-     - ``rdo_data[8]`` from ``u_rdo_read/rdo_data[8]$_DFF_PN0_``
-     - 0.134
-     - ``u_bridge/core_request_write_data[4]$_DFF_PN0_/SCD`` from ``u_bridge/core_request_write_data[19]$_DFF_PN0_``
-     - +0.006
-   * - fast
-     - func
-     - setup
-     - 2.909
-     - ``u_ch2/adc_data[21]`` from ``adc_data_ch2[21]``
-     - 2.707
-     - ``u_ch2/u_adc_port.port_data[21]$_DFF_PN0_/D`` from ``adc_data_ch2[21]``
-     - -0.202
-   * - fast
-     - func
-     - hold
-     - 0.074
-     - ``u_bridge/core_request_write_data[4]$_DFF_PN0_/SCD`` from ``u_bridge/core_request_write_data[19]$_DFF_PN0_``
-     - 0.074
-     - ``u_bridge/core_request_write_data[4]$_DFF_PN0_/SCD`` from ``u_bridge/core_request_write_data[19]$_DFF_PN0_``
+     - 0.136
+     - ``u_bridge/core_request_strobe_ok$_DFF_PN0_/D`` from ``u_bridge/ctl_request[42]$_DFF_PN0_``
+     - 0.136
+     - ``u_bridge/core_request_strobe_ok$_DFF_PN0_/D`` from ``u_bridge/ctl_request[42]$_DFF_PN0_``
      - +0.000
    * - fast
+     - func
+     - setup
+     - 2.954
+     - ``u_ch1/adc_data[36]`` from ``adc_data_ch1[36]``
+     - 2.735
+     - ``u_ch1/u_adc_port.port_data[36]$_DFF_PN0_/D`` from ``adc_data_ch1[36]``
+     - -0.219
+   * - fast
+     - func
+     - hold
+     - 0.085
+     - ``u_bridge/core_response_held[19]$_DFF_PN0_/SCD`` from ``u_bridge/core_request_write_data[10]$_DFF_PN0_``
+     - 0.079
+     - ``u_counters/event_held[8]$_DFF_PN0_/D`` from ``u_ch0/u_finder.u_record.evt_cluster$_DFF_PN0_``
+     - -0.006
+   * - fast
      - shift
      - setup
-     - 6.118
-     - ``u_ts_adc_reset_sync/stage2$_DFF_PN0_/RESET_B`` from ``adc_rst_n``
-     - 6.214
-     - ``u_ts_adc_reset_sync/stage2$_DFF_PN0_/RESET_B`` from ``adc_rst_n``
-     - +0.096
+     - 6.228
+     - ``u_link_ready_reset_sync/stage1$_DFF_PN0_/RESET_B`` from ``core_rst_n``
+     - 6.357
+     - ``u_link_ready_reset_sync/stage1$_DFF_PN0_/RESET_B`` from ``core_rst_n``
+     - +0.129
    * - fast
      - shift
      - hold
-     - 0.007
-     - ``rdo_data[8]`` from ``u_rdo_read/rdo_data[8]$_DFF_PN0_``
-     - 0.072
-     - ``rdo_data[8]`` from ``u_rdo_read/rdo_data[8]$_DFF_PN0_``
-     - +0.065
+     - 0.038
+     - ``u_bridge/core_request_strobe_ok$_DFF_PN0_/D`` from ``u_bridge/ctl_request[42]$_DFF_PN0_``
+     - 0.032
+     - ``u_counters/g_count[2].value[20]$_DFF_PN0_/SCD`` from ``scan_in[16]``
+     - -0.006
 
-Hold agrees to the last digit (1 ps) at every corner in func and at the
-slow corner in shift, where both end at the top's bridge. In shift at the
-typical and fast corners the views end at the rdo_data[8] output budget
-(0.128 and 0.007 ns) and flat timing reads 0.006 and 0.065 ns more: the
-top's shift constraints take the output budget from the scan_clk register
-pin nearest the mean arrival (at_mean_arrival), and in the flat run that
-mean includes the channels' 14,000 or so internal registers, so flat
-timing chooses another reference pin than the top's sign-off, which sees
-each channel as its view. The top's sign-off figure is the one that
-counts for this port. Setup at the slow corner in func ends at the top's
-bridge with the views (+0.202 ns) and inside u_ch3 flat (+0.096 ns, the
-channel's own worst path, which its sign-off reads at +0.098 ns). At the
-typical and fast corners in func the views read the adc_data inputs 0.20
-to 0.28 ns better than flat timing: with the views the path ends at the
-channel's adc_data pin, against the setup arc of the view, while flat
-timing ends it at the port register inside the channel. In shift both read
-the same reset path, and flat timing is 0.10 to 0.27 ns better.
+Setup at the slow corner in func ends at u_ch2's rec_ready pin with the
+views (+0.101 ns) and inside u_ch3 flat (+0.056 ns, the channel's own worst
+path in u_finder.u_marker, which its sign-off reads at +0.055 ns). At the
+typical and fast corners in func the views read the adc_data inputs 0.22 to
+0.30 ns better than flat timing: with the views the path ends at the
+channel's adc_data pin, against the setup arc of the view, while flat timing
+ends it at the port register inside the channel. In shift both read the same
+reset path, and flat timing is 0.13 to 0.37 ns better. Hold agrees to the
+last digit (1 ps) in shift at the typical corner, where both end in the
+top's bridge. At the slow corner, and in func at the typical corner, flat
+timing reads 0.068 and 0.008 ns less, at paths inside u_ch0's reader that
+the views leave out and that the channel's own sign-off times. At the fast
+corner in func flat timing ends at a path from u_ch0's evt_cluster into
+u_counters, 0.006 ns below the views. In shift at the fast corner flat
+timing ends at the scan_in[16] input budget (0.032 ns). The top's shift
+constraints take the port budgets from the scan_clk register pin nearest the
+mean arrival (at_mean_arrival), and in the flat run that mean includes the
+channels' registers, so flat timing chooses another reference pin than the
+top's sign-off, which sees each channel as its view. The top's sign-off
+figure is the one that counts for that port.

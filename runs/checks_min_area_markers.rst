@@ -10,7 +10,7 @@ Metal2 pad (0.21 x 0.29 um, 0.061 um2) stands alone and breaks M2.d (a
 minimum area of 0.144 um2, extra rule set 5).
 
 scripts/check_min_area_markers.py (make check-drc-extra-markers) reads
-every report of that run (drc/*.lyrdb) and, for each marker of a
+every report of that run (the .lyrdb files in its drc folder) and, for each marker of a
 minimum-area rule (M1.d to M5.d), merges the marker's layer in the top's
 whole GDS (build/ccp_top/.../6_final.gds, the channels' layout included)
 inside a 10 um window around the marker, and keeps the merged shapes that

@@ -986,3 +986,51 @@ clone, and trials of the ECO stage and the top on copies of its databases
      - +0.054 (fast shift)
      - core_clk skew 0.472 slow
      - 
+
+Release 2.0: clean build of 40948df
+===================================
+
+make signoff SIGNOFF_FLAGS=--record from a clean clone of 40948df
+(runs/release_2.0.rst), through both levels' sign-off runs, the project's
+checks and the hand-off set, with no mark; then signoff run --release of
+both levels on the same build. Its databases equal those of trials
+ccp_channel_eco_slew1 and ccp_top_trial5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Cells
+     - Std-cell area (um2)
+     - Setup (ns)
+     - Hold (ns)
+     - IR drop
+     - Power
+   * - ccp_channel (release-2.0)
+     - SIGNOFF PASS, recorded (29 checks) and release (30, record 17 of 17)
+     - 34,667
+     - 538,859
+     - +0.055
+     - +0.054 (fast, shift, scan_out[0] output)
+     - 0.0975%
+     - 35.65 mW
+   * - ccp_top (release-2.0)
+     - SIGNOFF PASS, recorded (30 checks, levels among them) and
+       release (31, record 17 of 17)
+     - 10,777
+     - 197,931
+     - +0.101
+     - +0.038 (fast, shift, in the bridge)
+     - 0.096%
+     - 151.04 mW
+
+Project checks pass: clocks (0.472 ns within the channel, 0.734 ns across
+levels, window 0.044 ns, bridge 0.420 ns), hold cells 6.30% and 2.79%,
+flat timing at 12 points (func setup +0.056 ns), compare-views, scan,
+xprop, utilization 55.3%, constraints, both antenna decks with 0 markers
+and no net within the antenna margin. ``make top-drc-extra`` on the GDS of
+ccp_top_trial5, equal to this build's but for its dates: sets 1, 2, 3 and 5
+and the main rules ended, with four M2.d markers from the black-boxed
+channels (signoff/pending, 'tool:'); sets 0 and 4 were still running after
+3 h 30 min.

@@ -9,81 +9,77 @@ clusters by template subtraction. The top (ccp_top) holds the AXI4-Lite
 registers, the 4:1 arbiter, drift-distance conversion, the record packer and
 the readout FIFO. There are 18 SRAM macros in all.
 
-<img src="runs/ccp_top_eco1.png" width="560" alt="ccp_top of release 1.1, routed on the L-shaped die, the four channels along the south edge, the ECO's cells in red">
+<img src="runs/ccp_top_final.png" width="560" alt="ccp_top of release 2.0, routed on the L-shaped die, the four channels along the south edge">
 
 ## Targets and results
 
-Release 1.1 (commit 49f1887) is the newest signed-off release. Every level
-ended SIGNOFF PASS in one `make signoff SIGNOFF_FLAGS=--record` from a clean
-checkout and in `signoff run --release` on that build, and every project
-check passed (runs/release_1.1.rst). "release-1.1 channel" and "release-1.1
-top" are its recorded runs of the channel and of the ECO configuration
-(runs/signoff.csv), and "release-1.1 checks" its project checks (on release
-1.0's databases where a row says channel, on the ECO database where it says
-top). The channel is release 1.0's.
+Release 2.0 (built from commit 40948df) is the newest signed-off release.
+One `make signoff SIGNOFF_FLAGS=--record` from a clean checkout with an
+empty build folder ended SIGNOFF PASS at both levels with every project
+check passing, and `signoff run --release` passed at both levels on that
+build (runs/release_2.0.rst). Both levels are built from RTL. "release-2.0
+channel" and "release-2.0 top" are its recorded sign-off runs
+(runs/signoff.csv), and "release-2.0 checks" the project's checks in the
+same make signoff.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Subtract-retest loop | at most 8 cycles | 8 | release-1.1 channel, bench_max_loop_cycles |
+| Subtract-retest loop | at most 8 cycles | 8 | release-2.0 channel, bench_max_loop_cycles |
 | Window with 16 subtractions | at most 192 cycles | 192 | same, bench_max_window_cycles |
-| Benches on RTL | pass | channel 15 of 15 items, top 17 of 17 (11 runs, rdo_full among them) | release-1.1 channel, release-1.1 top |
-| Gate-level simulation | pass | channel 22 of 22 items, top 22 of 22 (the ECO's final netlist) | release-1.1 channel, release-1.1 top |
-| Mutants | 85% of 30, 70% of 20 | channel 27 of 30, 18 of 20; top 29 of 30, 17 of 20 | release-1.1 channel, release-1.1 top |
-| Coverage | 90% lines and branches | channel 99.7% / 99.4%, top 99.7% / 99.0% | release-1.1 channel, release-1.1 top |
-| Channel setup, slow corner | met | +0.098 ns (u_finder.u_marker) | release-1.1 channel |
-| Channel hold, all corners | met | met (+0.015 ns, fast shift, scan_out[0] output; +0.075 ns fast shift and +0.091 ns fast func between registers) | release-1.1 channel |
-| Channel clocks, pin slew, capacitance | pass | pass (worst clock-pin slew 141 ps) | release-1.1 channel |
-| Channel DRC, LVS | clean | DRC deck with the extra rules 0 violations, LVS clean | release-1.1 channel |
-| Channel static IR drop | 2.0% | 0.064% | release-1.1 channel |
-| Channel power, workload | | 35.0 mW | release-1.1 channel |
-| Channel die area | at most 1,688,000 um2 | 1,687,806 um2 | release-1.1 channel |
-| Channel utilization | 52% | 54.7% (529,545 um2 cells, 381,980 um2 macros) | release-1.1 checks (utilization) |
-| Top setup, slow corner | met | +0.140 ns (u_ch1 cfg_rdata[13] into the bridge; +0.202 ns in release 1.0) | release-1.1 top |
-| Top hold | met | met at every corner and mode (+0.006 ns fast shift at the rdo_data[8] output; +0.074 ns fast between registers) | release-1.1 top |
-| Top clocks, pin slew, capacitance, fanout, port buffers | pass | pass | release-1.1 top |
-| Top routing, LVS, levels | clean | router 0 violations, routing, LVS and levels pass | release-1.1 top |
-| Antenna ratios in the GDS, no credit for a diode joined only above (own check, not in make signoff) | at most 200 | channel 0 markers; release 1.0 top 6 markers on one net (axi_araddr[3], 201.9); revision 1.1 top with the diode 0 markers | release_build2 (channel, top), ccp_top_eco1_diode, on GDS equal to release 1.1's but for their dates (scripts/gds_digest.py) |
-| Top DRC | clean | the kit's main rules: 0 violations (the channels as black boxes, passed in their own run); extra rules not run at the top | release-1.1 top |
-| Top static IR drop | 1.0% | 0.081% | release-1.1 top |
-| Top power, whole chip at the workload | | 146.3 mW (each channel counted with its own run's 35.0 mW) | release-1.1 top |
-| Top die area | at most 10,949,000 um2 | 10,948,780 um2 | release-1.1 top |
-| ECO cells added, removed, moved | at most 45, 35, 0 (the specification, Revision 1.1) | 43, 35, 0 | release-1.1 top, frozen |
-| ECO nets rerouted | at most 350 | 279 | release-1.1 top, frozen |
-| ECO frozen items | ports, pins, pin order, outline, clock tree, placement unchanged | unchanged (35 removed cells listed by name) | release-1.1 top, frozen |
-| Core and ADC clock insertion through the hierarchy | at most 5.1 ns | core_clk 4.162 ns (u_ch1), adc_dclk 3.178 ns (u_ch0), slow corner | release-1.1 checks (ECO clocks) |
-| Skew within a channel | 0.6 ns | 0.460 ns slow, 0.273 ns typical, 0.216 ns fast | release-1.1 checks (clocks) |
-| Skew across levels | 0.8 ns | 0.758 ns slow, 0.424 ns typical, 0.286 ns fast | release-1.1 checks (ECO clocks) |
-| Shift pin window, adc_dclk against core_clk at each channel | 0.3 ns | 0.090 ns slow, 0.059 ns typical, 0.060 ns fast (u_ch1) | release-1.1 checks (ECO clocks) |
-| ADC port register skew | 0.5 ns | 0.255 ns slow | release-1.1 checks (ECO clocks) |
-| ctl_clk to core_clk at the bridge | 0.8 ns | 0.362 ns slow (0.348 ns in release 1.0) | release-1.1 checks (ECO clocks) |
-| Hold buffers | under 10% per level | channel 6.27% (511 ADC port delay cells counted in), top 3.75% | release-1.1 checks (ECO hold-area, hold-report) |
-| Flat timing, slow, typical and fast, both modes | met | met: func setup +0.096 ns slow (inside u_ch3), hold +0.233 ns slow, +0.071 ns fast shift (release 1.0's top: +0.096, +0.231, +0.072 ns) | release-1.1 checks (ECO flat timing, flat timing) |
-| Scan shift | every chain | all 20 chains shift, 15,545 of 15,545 scan flops | release-1.1 checks (ECO scan) |
-| Reset four-state simulation | no unknown control output | 0 of 5 (channel), 0 of 11 (top, patched RTL) | release-1.1 checks (xprop, ECO xprop) |
-| Constraints table against the SDC | every command with a row and a reason | pass | release-1.1 checks (constraints, ECO constraints) |
+| Benches on RTL | pass | channel 16 of 16 items, top 17 of 17 | release-2.0 channel, release-2.0 top |
+| Gate-level simulation | pass | channel 24 of 24 items, top 22 of 22 | release-2.0 channel, release-2.0 top |
+| Mutants | 85% of 30, 70% of 20 | channel 27 of 30, 18 of 20; top 29 of 30, 18 of 20 | release-2.0 channel, release-2.0 top |
+| Coverage | 90% lines and branches | channel 99.74% / 99.37%, top 99.68% / 99.03% | release-2.0 channel, release-2.0 top |
+| Channel setup, slow corner | met | +0.055 ns (u_finder.u_marker, s2_remainder[0] to s3_remainder[4]) | release-2.0 channel |
+| Channel hold, all corners | met | met (+0.054 ns fast shift at the scan_out[0] output; +0.078 ns fast shift and +0.082 ns fast func elsewhere) | release-2.0 channel |
+| Channel clocks, pin slew, capacitance | pass | pass (worst clock-pin slew 101 ps, typical) | release-2.0 channel |
+| Channel DRC, LVS | clean | the kit's main and extra rules 0 violations, LVS clean | release-2.0 channel |
+| Channel static IR drop | 2.0% | 0.0975% | release-2.0 channel |
+| Channel power, workload | | 35.65 mW | release-2.0 channel |
+| Channel die area | at most 1,688,000 um2 | 1,687,806 um2 | release-2.0 channel |
+| Channel utilization | 52% | 55.3% with spare cells, 54.8% without (538,859 um2 cells, 381,980 um2 macros) | release-2.0 checks (utilization) |
+| Spare cells | 20 groups in the channel, 16 at the top | channel 580 cells, 7,911 um2 (1.47% of its cell area); top 464 cells, 6,329 um2 (3.20%) | release-2.0 checks (hold-area, utilization) |
+| Top setup, slow corner | met | +0.101 ns (u_ch2 rec_valid to rec_ready) | release-2.0 top |
+| Top hold | met | met at every corner and mode (+0.038 ns fast shift in the bridge; +0.085 ns fast func) | release-2.0 top |
+| Top clocks, pin slew, capacitance, fanout, port buffers | pass | pass | release-2.0 top |
+| Top routing, LVS, levels | clean | router 0 violations, routing, LVS and levels pass | release-2.0 top |
+| Top DRC | clean | the kit's main rules 0 violations (the channels as black boxes, passed in their own run); extra rules sets 1, 2, 3 and 5: four M2.d markers, the channels' Via2 pads without their wire in the black-boxed GDS (pending, 'tool:'), 0.901 to 2.061 um2 on the whole GDS; sets 0 and 4 not ended | release-2.0 top; top-drc-extra |
+| Antenna, the kit's deck on each whole GDS | no marker | 0 markers at each level; no net within the repair margin | release-2.0 checks (antenna, antenna-margin) |
+| Top static IR drop | 1.0% | 0.096% | release-2.0 top |
+| Top power, whole chip at the workload | | 151.04 mW (each channel counted with its own run's 35.65 mW) | release-2.0 top |
+| Top die area | at most 10,949,000 um2 | 10,948,780 um2 | release-2.0 top |
+| Core and ADC clock insertion through the hierarchy | at most 5.1 ns | core_clk 4.172 ns (the top's u_regfile), adc_dclk 2.989 ns (u_ch0), slow corner | release-2.0 checks (clocks) |
+| Skew within a channel | 0.6 ns | 0.472 ns slow, 0.292 ns typical, 0.222 ns fast | release-2.0 checks (clocks) |
+| Skew across levels | 0.8 ns | 0.734 ns slow, 0.460 ns typical, 0.317 ns fast | release-2.0 checks (clocks) |
+| Shift pin window, adc_dclk against core_clk at each channel | 0.3 ns | 0.044 ns slow, 0.029 ns typical, 0.024 ns fast | release-2.0 checks (clocks) |
+| ADC port register skew | 0.5 ns | 0.360 ns slow | release-2.0 checks (clocks) |
+| ctl_clk to core_clk at the bridge | 0.8 ns | 0.420 ns slow | release-2.0 checks (clocks) |
+| Hold buffers | under 10% per level | channel 6.30% (ADC port delay cells counted in), top 2.79%; spare cells never counted | release-2.0 checks (hold-area, hold-report) |
+| Flat timing, slow, typical and fast, both modes | met | met: func setup +0.056 ns slow (inside u_ch3), hold +0.235 ns slow, +0.032 ns fast shift | release-2.0 checks (flat timing) |
+| Scan shift | every chain | all 20 chains shift, 15,579 of 15,579 scan flops; spare registers left out | release-2.0 checks (scan) |
+| Reset four-state simulation | no unknown control output | 0 of 5 (channel), 0 of 11 (top) | release-2.0 checks (xprop) |
+| Constraints table against the SDC | every command with a row and a reason | pass | release-2.0 checks (constraints) |
 
-Revision 2.0 is not signed off yet. It has revision 1.1's function in the
-RTL (ID 0x4343_5003), spare-cell groups at both levels, the kit's antenna
-deck as shipped in make signoff, shift-mode hold margins at output ports and
+Revision 2.0 has revision 1.1's function in the RTL (ID 0x4343_5003),
+spare-cell groups at both levels, shift-mode hold margins at output ports,
 a skew gate before the top's sign-off run, and the repairs of its reset
 assertions and of the ctl_clk_out divider (the specification, section RTL
-freeze). `make signoff` at the head of this repository builds revision 2.0.
-Its third clean build (commit 17937b6,
-[runs/revision_2.0_build3.rst](runs/revision_2.0_build3.rst)) failed the
-channel's sign-off run on slack alone and the top's on levels alone; the
-first and second clean builds are in
-[runs/revision_2.0_build1.rst](runs/revision_2.0_build1.rst) and
-[runs/revision_2.0_build2.rst](runs/revision_2.0_build2.rst), the trial
-build before them in
-[runs/revision_2.0_trial.rst](runs/revision_2.0_trial.rst). The
-specification's section Spare cells gives the groups (channel 20 groups, 580
-cells, 7,910 um2; top 16 groups, 464 cells, 6,328 um2) and their ties.
-Releases 1.0 and 1.1 are built from their own commits, in a clean clone with
-an empty build folder: `git checkout 49f1887` (f56690a for release 1.0),
-then `make signoff SIGNOFF_FLAGS=--record` and `make release-runs`. Their
-builds, earlier runs and closed items are in
-[runs/history.rst](runs/history.rst), and every run is in
+freeze). The specification's section Spare cells gives the groups and their
+ties. The three clean builds before this one, which failed, and the trials
+between them are in runs/revision_2.0_build1.rst to
+runs/revision_2.0_build3.rst. Releases 1.0 and 1.1 are built from their
+own commits, in a clean clone with an empty build folder: `git checkout
+49f1887` (f56690a for release 1.0), then `make signoff
+SIGNOFF_FLAGS=--record` and `make release-runs`. Their builds, earlier runs
+and closed items are in [runs/history.rst](runs/history.rst) and
+[runs/release_1.1.rst](runs/release_1.1.rst), and every run is in
 [runs/runs.rst](runs/runs.rst).
+
+eco/eco1 keeps release 1.1's functional ECO on release 1.0's routed top,
+which revision 2.0's RTL no longer needs: its RTL and bench patches, and
+under eco/eco1/stage its scripts, make rules and sign-off configuration as
+they stand at commit 49f1887, where make signoff runs them. At the head
+nothing builds or tests them.
 
 ## Tools
 
@@ -101,6 +97,7 @@ make, Python 3, and the IHP SG13G2 kit in $PDK_ROOT.
     make views           # hand-off set in build/handoff, with a manifest
     make -k check-all    # the project's own checks
     make top-drc-extra   # the top's DRC with the kit's extra rules, a run of its own
+    make check-drc-extra-markers  # that run's minimum-area markers on the whole GDS
 
 `make ci` runs the function checks of both levels (lock, design, bench,
 coverage, mutants), the constraints table, the proof of the reader's
@@ -135,59 +132,32 @@ on a bad input (runs/checks_*.rst).
 | (CI steps reader_decrement, reader_decrement_probe) | scripts/prove_reader_decrement.py | the reader's decrement, built from kept group and prefix nets, against current_time[31:6] - 1 for every input (yosys); the probe proves a wrong variant and must fail |
 | check-antenna-channel, check-antenna-top | scripts/check_antenna.py | the kit's antenna deck as shipped on each level's whole GDS |
 | check-antenna-margin-channel, check-antenna-margin-top | scripts/check_antenna_margin.py | the router's antenna ratios, held below the kit's limits by the repair margin of flow/antenna_repair.tcl |
+| check-drc-extra-markers | scripts/check_min_area_markers.py | each minimum-area marker of make top-drc-extra, measured on the top's whole GDS with the channels' layout; stands in for the drc check's rule M2.d, which signoff/pending lists (runs/checks_min_area_markers.rst) |
 
 ## Open, not run and weak
 
-- Revision 2.0 is not signed off. Its third clean build (commit 17937b6,
-  runs/revision_2.0_build3.rst):
-  - The channel's sign-off run passed 28 checks and failed slack: func setup
-    -0.109 ns at the slow corner, u_finder.u_marker/s2_triple[0] to
-    s3_remainder[4], 2 of 7,539 endpoints. The ECO stage's sizing had
-    brought the path to +0.212 ns on the routed wires; routing every wire
-    again cost it 0.32 ns.
-  - The top's sign-off run passed 29 checks, gatesim (22 of 22) and slack
-    among them, and failed levels, with the channel.
-  - Project checks: check-flat-timing failed on the channel's path
-    (-0.108 ns). check-clocks passed with the channel's core_clk skew at
-    0.599 ns slow against 0.6, because the clock-gate balance had counted
-    the spare registers and lifted nothing. Every other check passed.
-- Flow changes after that build, judged on copies of its databases and not
-  yet through a clean build (runs/revision_2.0_build3.rst):
-  - The ECO stage's setup margin is 0.5 ns, and its clock-gate balance
-    leaves spare registers out and lifts only groups that break the skew
-    target (commit 2e263ad). On the third build's filled route:
-    +0.076 ns and core_clk skew 0.483 ns slow (ccp_channel_eco_margin1).
-    That channel's sign-off run failed electrical alone, on one xnor2_1
-    output at 2.624 ns of slew against 2.507.
-  - The ECO stage gives an output over 1.8 ns of slew a stronger cell or a
-    buffer (commit c5bc480). On the same filled route, that stage's channel
-    ended SIGNOFF PASS with 30 checks (setup +0.055 ns slow, hold
-    +0.054 ns fast shift), core_clk skew 0.472 ns slow
-    (ccp_channel_eco_slew1, a trial, not recorded).
-  - The antenna margin repair places a far diode again beside its pin
-    (commit cccc042): on the second build's top it cleared the one pin left
-    at 0.978 of its limit (ccp_top_antenna1).
-  - The top keeps cells out of the north end of the column west of u_ch0
-    (commit d7e5a09): a top on ccp_channel_eco_margin1's views had
-    overflowed by 6 there at its second global route (ccp_top_trial3), and
-    with the blockage routed globally without overflow (ccp_top_trial4).
-  - The top of d7e5a09 on ccp_channel_eco_slew1's views (ccp_top_trial5)
-    passed 30 checks of its sign-off run, levels, slack (+0.101 ns), DRC
-    and LVS among them, and failed record, which a run without --record
-    takes from release 1.1's figures (cell area, power and wire length
-    have moved past its tolerances). Its project checks passed: skew
-    across levels 0.734 ns slow, flat setup +0.056 ns.
-  - None of these changes has been through a clean build, and neither
-    `make release-runs` nor `make top-drc-extra` has run on revision 2.0.
-- The top's DRC with the extra rules (`make top-drc-extra`) has not run on a
-  revision 2.0 top built on the revision 2.0 channel. On the trial top
-  (release 1.1's channel views) it ran from 19:18 and was stopped, unended,
-  at 00:30: extra1 (LU.a) and extra2 (LU.d) passed with 0 markers after
-  2 h 25 min and 2 h 2 min, extra0 ended after 3 h 3 min with no report,
-  and extra3 to extra5 were still running (runs/revision_2.0_build1.rst).
-- The top's post-route fixes (setup buffers, fast-corner hold cells, clock
-  buffers at far loads) were tried on the trial top alone.
-
+- The top's DRC with the kit's extra rules (`make top-drc-extra`) ran on
+  the top of trial ccp_top_trial5, whose GDS equals release 2.0's but for
+  its date records. Sets 1, 2, 3 and 5 ended within 52 minutes of their
+  start, and set 5 found four M2.d markers that come from the channels'
+  black boxes (runs/checks_min_area_markers.rst). Sets 0 and 4 were still
+  running after 3 h 30 min, so the top's DRC with the extra rules is not
+  complete.
+- signoff/pending lists one row, for the configuration ccp_top_drc_extra
+  alone: the four M2.d markers above, whose reason begins 'tool:'.
+  make check-drc-extra-markers stands in for that rule.
+- The channel's ECO stage routes every signal wire again after its repair.
+  That moved the worst path by up to 0.32 ns in the third clean build, so
+  the stage repairs to a 0.5 ns margin, and release 2.0's channel keeps
+  +0.055 ns at sign-off. A larger move would need another route.
+- Skew across levels is 0.734 ns at the slow corner, 0.016 ns under the
+  0.75 ns at which the skew gate routes the top a fourth time, and 0.066 ns
+  under the specification's 0.8 ns.
+- The top's clock reaches u_ch1's and u_ch2's adc_dclk pins at 0.95 ns, not
+  the 1.2 ns that the channel's adc_data input budget assumes, so the
+  latest data can reach those channels 0.25 ns after the budget's end. The
+  top's sign-off run and flat timing time these paths whole and pass them
+  (the integration notes, Port budgets).
 - Not run: the kit's density rules (no metal fill is drawn).
 - The RTL benches start from zeros, so only gate-level runs see power-on
   effects. The channel bench has no withdrawn readout word, which the top
@@ -196,14 +166,15 @@ on a bad input (runs/checks_*.rst).
   the channel bench's slow_adc run are slower than the specification's
   125 MHz, so that the passes wait for their words.
 - Flat timing carries the channel's four func clock-to-clock exceptions and
-  has 883 partly annotated boundary nets. In shift it takes its scan_clk
-  reference among the channels' registers too, so it reads 0.065 ns more
-  hold at rdo_data[8] (fast, release 1.0) than the top's sign-off, which
-  is the figure that counts.
+  has 884 partly annotated boundary nets. In shift it takes its scan_clk
+  reference among the channels' registers too, so its fast shift hold
+  (+0.032 ns at scan_in[16]) differs from the top's sign-off (+0.038 ns in
+  the bridge), which is the figure that counts.
 - The channel's ECO stage repairs func hold and delays output ports near a
   shift hold miss, so shift hold between registers rests on the flow before
   it. The top's leaf-group lifts come after its hold repair, and each
   measurement routes the top again.
-- Nine mutants survive in release 1.1 (five in the channel, four in the
-  top), each argued invisible at the ports. ccp_marker.sv:434 is argued
-  equivalent but not proved. runs/history.rst lists them.
+- Eight mutants survive in release 2.0 (five in the channel, three in the
+  top), the same as in release 1.1, each argued invisible at the ports
+  (runs/history.rst). The command sets aside ccp_marker.sv:434, which is
+  argued equivalent but not proved, and ccp_smoother.sv:238.
