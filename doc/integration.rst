@@ -545,7 +545,7 @@ The sign-off runs of both levels leave out the following checks.
        GDS equal to release 2.0's, its sets 1, 2, 3 and 5 ended with four
        M2.d markers at channel Via2 pads that the black-boxed GDS keeps
        without their wire (0.901 to 2.061 um2 on the whole GDS), and sets
-       0 and 4 had not ended after 3 h 30 min (runs/release_2.0.rst).
+       0 and 4 had not ended after 4 h 51 min (runs/release_2.0.rst).
    * - the kit's density rules
      - ccp_channel and ccp_top
      - the flow places filler cells but draws no metal fill, so metal

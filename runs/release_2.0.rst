@@ -213,4 +213,5 @@ drc check's black-boxed GDS keeps without the wire under it
 channel wire of 0.901 to 2.061 um2 (make check-drc-extra-markers: PASS), so
 signoff/pending lists the rule with a 'tool:' reason. Sets 0 (well,
 diffusion, implant and gate rules, flat) and 4 (LU.c and LU.c1) were still
-running at 03:20, after 3 h 30 min.
+running at 04:41, 4 h 51 min after their start, and have no result in this
+record. The top's DRC with the extra rules is therefore not complete.

@@ -1033,4 +1033,4 @@ and no net within the antenna margin. ``make top-drc-extra`` on the GDS of
 ccp_top_trial5, equal to this build's but for its dates: sets 1, 2, 3 and 5
 and the main rules ended, with four M2.d markers from the black-boxed
 channels (signoff/pending, 'tool:'); sets 0 and 4 were still running after
-3 h 30 min.
+4 h 51 min.

@@ -141,11 +141,13 @@ on a bad input (runs/checks_*.rst).
   its date records. Sets 1, 2, 3 and 5 ended within 52 minutes of their
   start, and set 5 found four M2.d markers that come from the channels'
   black boxes (runs/checks_min_area_markers.rst). Sets 0 and 4 were still
-  running after 3 h 30 min, so the top's DRC with the extra rules is not
+  running after 4 h 51 min, so the top's DRC with the extra rules is not
   complete.
-- signoff/pending lists one row, for the configuration ccp_top_drc_extra
-  alone: the four M2.d markers above, whose reason begins 'tool:'.
-  make check-drc-extra-markers stands in for that rule.
+- signoff/pending lists two rows. One is for the configuration
+  ccp_top_drc_extra alone: the four M2.d markers above, whose reason begins
+  'tool:', and for which make check-drc-extra-markers stands in. The other,
+  top_drc_extra, is the project's own row for sets 0 and 4, which have no
+  result.
 - The channel's ECO stage routes every signal wire again after its repair.
   That moved the worst path by up to 0.32 ns in the third clean build, so
   the stage repairs to a 0.5 ns margin, and release 2.0's channel keeps
